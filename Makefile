@@ -1,0 +1,27 @@
+# Pheasant-ISER block build: RTL checks, testbench, synthesis, layout, sign-off and hand-off views.
+
+BUILD := build
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/pheasant_iser.toml
+
+.PHONY: all help lint bench model synth floorplan place route views signoff early ci clean
+
+all: views
+
+help:
+	@echo "targets: lint bench model synth floorplan place route views signoff early ci clean"
+
+# SIMULATION, SYNTHESIS AND EQUIVALENCE TOOLS
+-include tools/tools.mk
+
+# TESTBENCH
+-include tb/tb.mk
+
+# PROTOCOL MODELS
+-include model/model.mk
+
+# LAYOUT STAGES AND OWN CHECKS
+-include flow/flow.mk
+
+clean:
+	rm -rf $(BUILD)/*
