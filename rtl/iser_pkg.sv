@@ -40,7 +40,7 @@ package iser_pkg;
 
   // TRANSPORT HEADER BEAT
   typedef struct packed {
-    logic [31:0] reserved;
+    logic [23:0] reserved;
     logic [31:0] ieth_stag;             // invalidated STag, Send with Invalidate
     logic [31:0] reth_dma_len;
     logic [31:0] reth_rkey;
@@ -67,14 +67,14 @@ package iser_pkg;
     logic valid;
     logic must_inval;
     logic has_region;
-    logic [4:0] reserved;
+    logic reserved;
     logic [7:0] status;                 // engine status known at issue
     logic [QP_W-1:0] qp;
     logic [31:0] handle;
     logic [31:0] stag;
     logic [15:0] page_count;
     logic [PAGE_W-1:0] pl_base;
-    logic [4:0] reserved2;
+    logic reserved2;
   } tc_word_t;
 
   // TASK TOKEN, COMMAND PATH
