@@ -1,0 +1,1223 @@
+Pheasant-ISER interface
+=======================
+
+Pheasant-ISER is the iSER initiator engine of one port of the dual-port
+200 GbE RDMA adapter. It takes SCSI command descriptors from the host queue
+engine, fetches each scatter list over an AXI4 read master and registers it as
+a memory region with a fresh STag, then sends the iSCSI command with its iSER
+header to the RoCE transport. Inbound RDMA Write packets (SCSI data-in) are
+placed in host memory through an AXI4 write master. When the SCSI response
+arrives the engine invalidates the region and returns a 128-bit completion.
+Data-in and no-data commands are served. A data-out command completes with an
+error status.
+
+This note states what is seen at the ports and registers. A testbench is
+written from it alone. The internal structure is in the plan.
+
+Conventions
+-----------
+
+- Byte k of a 256-bit beat is bits [8k+7:8k]. The same holds for the 128-bit
+  completion and the 32-bit APB data.
+- Fields of iSCSI and iSER headers are big-endian within their bytes (the
+  most significant byte of a field has the lowest byte number).
+- The descriptor control beat, the transport header beat, the scatter-list
+  element and the completion word are bit fields. A field of n bits is an
+  unsigned binary number in the stated bit range.
+- A transfer takes place on a rising clock edge at which valid and ready are
+  both high. Cycle numbers count rising edges of ``clk``.
+- Reserved fields are driven as zero and ignored on input.
+
+Clocks and resets
+-----------------
+
+The three clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, functional
+     - Period, scan shift
+     - Domain
+   * - ``clk``
+     - 0.833 ns (1.2 GHz)
+     - 10 ns
+     - every port except APB, all engine logic and memories
+   * - ``apb_pclk``
+     - 10 ns
+     - 10 ns
+     - APB registers
+   * - ``ts_clk``
+     - 50 ns
+     - 10 ns
+     - sensor control and capture, sensor conversion clock
+
+Both reset inputs are synchronous and active low. Each passes a two-stage
+synchronizer in its own domain. The ``clk`` domain then adds one registered
+replica per unit, so its internal reset follows ``rst_n`` by three ``clk``
+cycles at both edges. The ``apb_pclk`` and ``ts_clk`` domains follow
+``apb_presetn`` by two cycles of their own clock. ``test_mode`` holds every
+internal reset inactive.
+
+``rst_n`` is also the interface reset of every ``clk``-domain port. The host
+queue engine, the transport and both AXI4 interconnect ports are reset with
+it, so no descriptor, packet or burst is left open across it.
+
+Reset of the ``clk`` domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every task, tag, queued command, tracker entry, page list, staged beat and
+  queued completion is discarded. Outstanding commands never complete.
+- The event counters return to zero.
+- After the reset ends, every region-state (RS) word and every task-context
+  (TC) word is written invalid, eight banks in parallel, which takes 256
+  cycles. Regions registered before the reset are therefore never valid again,
+  and a packet that names one is dropped.
+- The ``clk`` side then asks the APB domain for its configuration through the
+  crossing and loads the values that the registers hold. The APB domain and
+  the sensor keep running, and APB accesses go on meanwhile.
+- ``STATUS`` bit 0 reads 0 from the reset until the configuration has arrived.
+
+Reset of the APB and sensor domains alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``apb_presetn`` resets the APB registers to their reset values, stops the
+  sensor and clears ``SENSOR_DATA``. The counter mirror reads zero until its
+  next refresh, which shows the ``clk``-domain values again.
+- The ``clk`` domain keeps its configuration and its traffic. It loads a new
+  configuration only when an APB write starts a transfer, never because of an
+  APB reset. After an APB reset the registers can therefore read values that
+  differ from those in use, and software rewrites ``CTRL``, ``QP_BASE`` and
+  ``TASK_ATTR`` to bring both sides together.
+- A reset of one domain alone never causes a configuration transfer, a
+  counter clear or a sensor sample in the other.
+
+Ports during and after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port accepts a transfer while the logic behind it is in reset. Every
+``clk``-domain ready and valid output (``cmd_ready``, ``cpl_valid``,
+``sgl_arvalid``, ``sgl_rready``, ``pld_awvalid``, ``pld_wvalid``,
+``pld_bready``, ``rx_ready``, ``tx_valid``) is low from the third cycle after
+``rst_n`` is sampled low. It stays low after the reset ends until the RS and
+TC initialization and the configuration load have all finished. Only then may
+any of them rise. An access offered in the first cycle after ``rst_n`` rises
+is therefore held until then, and is not lost.
+
+``apb_pready`` is low while the ``apb_pclk`` domain is in reset. An access
+that starts in the first cycle after ``apb_presetn`` rises completes with wait
+states once the domain leaves reset. Out of reset, every access completes in
+its first access cycle.
+
+Ports
+-----
+
+Every input is registered at the port, and every output comes from a
+register. The clock column gives the clock that samples an input or launches
+an output. Input and output budgets are the external delays allowed in the
+functional mode.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - main clock
+   * - ``rst_n``
+     - 1
+     - in
+     - ``clk``
+     - reset of the ``clk`` domain and of its interfaces
+   * - ``apb_pclk``
+     - 1
+     - in
+     -
+     - APB clock
+   * - ``apb_presetn``
+     - 1
+     - in
+     - ``apb_pclk``
+     - reset of the APB and sensor domains
+   * - ``ts_clk``
+     - 1
+     - in
+     -
+     - sensor clock, 20 MHz
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - 1 in scan test, holds internal resets inactive and stops the sensor clock
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     - scan shift enable, also enables every clock gate
+   * - ``scan_in``
+     - 16
+     - in
+     - per chain
+     - scan chain inputs, chains 0 to 13 on ``clk``, 14 on ``apb_pclk``, 15 on ``ts_clk``
+   * - ``scan_out``
+     - 16
+     - out
+     - per chain
+     - scan chain outputs, zero in the RTL before the chains are stitched
+
+In functional operation ``test_mode`` and ``scan_en`` are 0.
+
+Command descriptors and completions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``cmd_valid``
+     - 1
+     - in
+     - ``clk``
+     - descriptor beat valid
+   * - ``cmd_ready``
+     - 1
+     - out
+     - ``clk``
+     - descriptor beat accepted, may fall between any two beats
+   * - ``cmd_data``
+     - 256
+     - in
+     - ``clk``
+     - descriptor beat
+   * - ``cmd_last``
+     - 1
+     - in
+     - ``clk``
+     - last beat of a descriptor, on beat 3
+   * - ``cpl_valid``
+     - 1
+     - out
+     - ``clk``
+     - completion valid
+   * - ``cpl_ready``
+     - 1
+     - in
+     - ``clk``
+     - completion accepted
+   * - ``cpl_data``
+     - 128
+     - out
+     - ``clk``
+     - completion word
+
+Transport
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``rx_valid``
+     - 1
+     - in
+     - ``clk``
+     - inbound beat valid
+   * - ``rx_ready``
+     - 1
+     - out
+     - ``clk``
+     - inbound beat accepted, may fall on any beat
+   * - ``rx_data``
+     - 256
+     - in
+     - ``clk``
+     - header beat or payload beat
+   * - ``rx_sop``
+     - 1
+     - in
+     - ``clk``
+     - header beat, first beat of a packet
+   * - ``rx_eop``
+     - 1
+     - in
+     - ``clk``
+     - last beat of a packet
+   * - ``rx_mty``
+     - 5
+     - in
+     - ``clk``
+     - empty bytes at the top of the last beat, read with ``rx_eop`` on a payload beat
+   * - ``tx_valid``
+     - 1
+     - out
+     - ``clk``
+     - outbound beat valid
+   * - ``tx_ready``
+     - 1
+     - in
+     - ``clk``
+     - outbound beat accepted
+   * - ``tx_data``
+     - 256
+     - out
+     - ``clk``
+     - header beat or payload beat
+   * - ``tx_sop``
+     - 1
+     - out
+     - ``clk``
+     - header beat
+   * - ``tx_eop``
+     - 1
+     - out
+     - ``clk``
+     - last beat of a packet
+   * - ``tx_mty``
+     - 5
+     - out
+     - ``clk``
+     - empty bytes at the top of the last beat
+
+The transport delivers each packet once, in PSN order per QP, after its own
+sequence and duplicate checks. On a QP it delivers every RDMA Write of a task
+ahead of that task's response.
+
+Scatter-list read master
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``sgl_arvalid``, ``sgl_arready``
+     - 1, 1
+     - out, in
+     - ``clk``
+     - read address handshake
+   * - ``sgl_araddr``
+     - 64
+     - out
+     - ``clk``
+     - byte address, 32-byte aligned
+   * - ``sgl_arid``
+     - 4
+     - out
+     - ``clk``
+     - always 0
+   * - ``sgl_arlen``
+     - 8
+     - out
+     - ``clk``
+     - beats minus one, at most 127
+   * - ``sgl_arsize``
+     - 3
+     - out
+     - ``clk``
+     - always 5 (32 bytes)
+   * - ``sgl_arburst``
+     - 2
+     - out
+     - ``clk``
+     - always 1 (INCR)
+   * - ``sgl_arcache``
+     - 4
+     - out
+     - ``clk``
+     - always 4'b0011
+   * - ``sgl_arprot``
+     - 3
+     - out
+     - ``clk``
+     - always 3'b000
+   * - ``sgl_rvalid``, ``sgl_rready``
+     - 1, 1
+     - in, out
+     - ``clk``
+     - read data handshake
+   * - ``sgl_rdata``
+     - 256
+     - in
+     - ``clk``
+     - two scatter-list elements
+   * - ``sgl_rid``
+     - 4
+     - in
+     - ``clk``
+     - not used, every read has ID 0
+   * - ``sgl_rresp``
+     - 2
+     - in
+     - ``clk``
+     - SLVERR or DECERR fails the command with ``ST_SGL_READ``
+   * - ``sgl_rlast``
+     - 1
+     - in
+     - ``clk``
+     - last beat of a burst
+
+Payload write master
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``pld_awvalid``, ``pld_awready``
+     - 1, 1
+     - out, in
+     - ``clk``
+     - write address handshake
+   * - ``pld_awaddr``
+     - 64
+     - out
+     - ``clk``
+     - physical byte address of the burst's first byte, any alignment
+   * - ``pld_awid``
+     - 4
+     - out
+     - ``clk``
+     - always 0
+   * - ``pld_awlen``
+     - 8
+     - out
+     - ``clk``
+     - beats minus one, at most 128 beats in a burst
+   * - ``pld_awsize``
+     - 3
+     - out
+     - ``clk``
+     - always 5 (32 bytes)
+   * - ``pld_awburst``
+     - 2
+     - out
+     - ``clk``
+     - always 1 (INCR)
+   * - ``pld_awcache``
+     - 4
+     - out
+     - ``clk``
+     - always 4'b0011
+   * - ``pld_awprot``
+     - 3
+     - out
+     - ``clk``
+     - always 3'b000
+   * - ``pld_wvalid``, ``pld_wready``
+     - 1, 1
+     - out, in
+     - ``clk``
+     - write data handshake
+   * - ``pld_wdata``
+     - 256
+     - out
+     - ``clk``
+     - payload at its address lanes
+   * - ``pld_wstrb``
+     - 32
+     - out
+     - ``clk``
+     - byte strobes, set exactly for the burst's bytes
+   * - ``pld_wlast``
+     - 1
+     - out
+     - ``clk``
+     - last beat of a burst
+   * - ``pld_bvalid``, ``pld_bready``
+     - 1, 1
+     - in, out
+     - ``clk``
+     - write response handshake
+   * - ``pld_bid``
+     - 4
+     - in
+     - ``clk``
+     - not used, every write has ID 0
+   * - ``pld_bresp``
+     - 2
+     - in
+     - ``clk``
+     - SLVERR or DECERR fails the task with ``ST_PLD_WRITE``
+
+APB
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1 each
+     - in
+     - ``apb_pclk``
+     - APB3 access control
+   * - ``apb_paddr``
+     - 12
+     - in
+     - ``apb_pclk``
+     - byte address
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - ``apb_pclk``
+     - write data
+   * - ``apb_prdata``
+     - 32
+     - out
+     - ``apb_pclk``
+     - read data, zero for writes and errors
+   * - ``apb_pready``
+     - 1
+     - out
+     - ``apb_pclk``
+     - high in every access cycle out of reset
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - ``apb_pclk``
+     - unmapped address, unaligned address or write to a read-only register
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay
+   * - ``rx_``, ``tx_``
+     - 300 ps
+   * - ``cmd_``, ``cpl_``
+     - 375 ps
+   * - ``sgl_``, ``pld_``
+     - 415 ps
+   * - ``apb_``
+     - 4 ns
+   * - every port in scan shift
+     - 3 ns
+
+Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+Command path
+------------
+
+Command descriptor
+~~~~~~~~~~~~~~~~~~
+
+A descriptor is four beats (128 bytes) with ``cmd_last`` on beat 3. Beat 0 is
+the control beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat 0 bits
+     - Field
+   * - [7:0]
+     - opcode: 0x01 SCSI command, 0x02 flush QP
+   * - [8]
+     - data-in
+   * - [9]
+     - data-out
+   * - [15:10]
+     - reserved
+   * - [31:16]
+     - scatter-list element count
+   * - [63:32]
+     - command handle, returned in the completion
+   * - [87:64]
+     - QP number
+   * - [95:88]
+     - reserved
+   * - [127:96]
+     - expected data transfer length in bytes
+   * - [191:128]
+     - scatter-list address, 16-byte aligned
+   * - [255:192]
+     - reserved
+
+Beat 1 and bytes 0 to 15 of beat 2 hold the 48-byte iSCSI SCSI Command BHS as
+the host built it (BHS byte n is beat 1 byte n for n < 32, and beat 2 byte
+n - 32 above). Bytes 16 to 31 of beat 2 and all of beat 3 are reserved.
+
+The engine passes the BHS on unchanged except for three fields:
+
+- Initiator Task Tag (BHS bytes 16 to 19) becomes the task tag, zero-extended
+  to 32 bits.
+- Expected Data Transfer Length (BHS bytes 20 to 23) becomes the descriptor's
+  expected length.
+- ATTR (BHS byte 1 bits [2:0]) becomes ``TASK_ATTR`` bits [2:0] when the host
+  left it zero.
+
+A descriptor whose ``cmd_last`` does not fall on its fourth beat is consumed
+up to ``cmd_last`` and completes with ``ST_BAD_OPCODE``.
+
+A SCSI command with neither direction bit set is a no-data command and
+registers no region. A flush descriptor uses only the opcode and the QP of
+beat 0. It takes no tag and no slot, and a flush of a QP outside the window is
+ignored.
+
+Admission
+~~~~~~~~~
+
+Every SCSI descriptor gets an 11-bit task tag and one of 64 queued-command
+slots. Tags are allocated round-robin among free tags. The region index of a
+task is its tag. ``cmd_ready`` stays low, and descriptors wait in order, while
+any of these holds:
+
+- no tag or no slot is free,
+- ``CTRL.enable`` is 0,
+- the descriptor is a data-in command for a QP with no outstanding data-in
+  command, and ``TRACKER_DEPTH`` QPs already have outstanding data-in
+  commands (a QP counts from the acceptance of its first such command until
+  its last one completes),
+- a flush descriptor is waiting for every earlier descriptor to leave the
+  command path.
+
+A slot is freed when the command's Send has left on ``tx_`` or its immediate
+completion has been queued. A tag is freed when its completion is accepted on
+``cpl_``.
+
+Scatter list
+~~~~~~~~~~~~
+
+Element i of the list is at ``sgl_address + 16*i``. Two elements fill a
+256-bit beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element bits
+     - Field
+   * - [63:0]
+     - address
+   * - [95:64]
+     - length in bytes
+   * - [127:96]
+     - reserved
+
+The engine reads the list with INCR bursts that never cross a 4 KB boundary.
+Each burst starts on a 32-byte boundary, so the unused half of a first or last
+beat is ignored. A data-in command with an expected length of zero or an
+element count of zero fetches nothing and registers no region.
+
+The list is accepted only if it keeps the page rule and fits:
+
+- every element but the first starts on a 4 KB boundary,
+- every element but the last ends on a 4 KB boundary,
+- no element has a length of zero,
+- the element lengths add up to the expected data transfer length,
+- the region needs at most 2,048 pages, counting the first element's offset in
+  its page.
+
+The region then has these properties. The first byte offset (fbo) is the
+first element's address bits [11:0]. Page p of the region is the 4 KB page
+that holds region bytes from 4096p - fbo, taken from the elements in order.
+The region's advertised virtual address (read VA) is fbo, and its length is
+the expected data transfer length. A VA in the region maps to the physical
+address ``PL[pl_base + (VA >> 12)] + VA[11:0]``.
+
+Each registration increments the region's 8-bit key, which survives
+invalidation. A ``clk`` reset sets every key to zero. The STag (and R_Key) is
+``{13'b0, region index[10:0], key[7:0]}``. With round-robin tags a key repeats
+for one region only after 256 registrations of that tag, which takes 524,288
+commands.
+
+The region's RS word is written before the first beat of its Send is offered
+on ``tx_``, and the task's TC word is written before that beat too.
+
+Outgoing Send
+~~~~~~~~~~~~~
+
+Every accepted SCSI command without an error goes out as one Send Only of
+four beats, in descriptor order. The header beat has opcode 0x04, ``dest_qp``
+the command's QP, ``psn`` 0 (the transport numbers packets), ``pay_len`` 76
+and every other field zero. The payload is the 28-byte iSER header followed
+by the 48-byte BHS, in three beats, with ``tx_mty`` = 20 on the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iSER header bytes
+     - Field
+   * - 0
+     - flags: 0x10 (control type), plus 0x04 (read STag valid) when a region is registered
+   * - 1 to 3
+     - reserved
+   * - 4 to 7
+     - write STag, 0
+   * - 8 to 15
+     - write VA, 0
+   * - 16 to 19
+     - read STag, 0 without a region
+   * - 20 to 27
+     - read VA (fbo), 0 without a region
+
+Payload beat 0 holds iSER bytes 0 to 27 and BHS bytes 0 to 3. Beat 1 holds BHS
+bytes 4 to 35, and beat 2 bytes 0 to 11 hold BHS bytes 36 to 47.
+
+Transport header beat
+---------------------
+
+The first beat of every packet on ``rx_`` and ``tx_`` is a header beat with
+``sop`` set. Payload starts at byte 0 of the next beat. The last beat of a
+packet has ``eop`` set and ``mty`` gives its empty top bytes. A packet with no
+payload has ``eop`` on its header beat, and ``mty`` is ignored there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [7:0]
+     - ``opcode``
+     - BTH opcode
+   * - [31:8]
+     - ``dest_qp``
+     - destination QP
+   * - [55:32]
+     - ``psn``
+     - packet sequence number
+   * - [68:56]
+     - ``pay_len``
+     - payload bytes of this packet, 0 to 4,096
+   * - [71:69]
+     - reserved
+     -
+   * - [135:72]
+     - ``reth_va``
+     - RETH virtual address, First and Only
+   * - [167:136]
+     - ``reth_rkey``
+     - RETH R_Key, First and Only
+   * - [199:168]
+     - ``reth_dma_len``
+     - RETH DMA length, First and Only
+   * - [231:200]
+     - ``ieth_stag``
+     - STag to invalidate, Send Only with Invalidate
+   * - [255:232]
+     - reserved
+     -
+
+Inbound packets
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Packet
+     - Treatment
+   * - 0x06
+     - RDMA Write First
+     - opens a message, carries the RETH
+   * - 0x07
+     - RDMA Write Middle
+     - placed by PSN offset
+   * - 0x08
+     - RDMA Write Last
+     - placed by PSN offset, closes the message
+   * - 0x0A
+     - RDMA Write Only
+     - placed at the RETH address
+   * - 0x04
+     - Send Only
+     - SCSI response
+   * - 0x17
+     - Send Only with Invalidate
+     - SCSI response that names the STag to invalidate
+   * - any other
+     -
+     - dropped, counted in ``UNKNOWN_PKT``
+
+The engine serves the 512 QPs ``QP_BASE*512`` to ``QP_BASE*512 + 511``. Its
+QP index is ``dest_qp[8:0]``. A packet whose ``dest_qp[23:9]`` differs from
+``QP_BASE`` is dropped and counted in ``UNKNOWN_PKT``.
+
+``pay_len`` is checked against the bytes that arrive (payload beats and the
+last beat's ``mty``). On a mismatch the event is counted in ``UNKNOWN_PKT``
+and the packet is handled as ``pay_len`` long: extra bytes are discarded and
+missing bytes are written as zero, so every AXI4 burst keeps the length its AW
+announced.
+
+A SCSI response carries the 28-byte iSER header and then the SCSI Response
+BHS, with ``pay_len`` of at least 76. The engine reads the response field
+(BHS byte 2), the status (byte 3), the Initiator Task Tag (bytes 16 to 19, of
+which bits [10:0] are the tag and the rest is ignored) and the residual count
+(bytes 44 to 47). Bytes after 76 (sense data) are ignored. A response with
+``pay_len`` below 76 is dropped and counted in ``UNKNOWN_PKT``.
+
+Placement
+---------
+
+Messages and the tracker
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A QP carries one RDMA Write message at a time. A First opens a tracker entry
+for its QP that holds the message's VA, DMA length, first PSN, MTU and
+region. A First on a QP that already has an entry replaces it, whether the new
+First is placed or dropped. A Last frees its QP's entry, whether it is placed
+or dropped. The tracker has ``TRACKER_DEPTH`` entries (32 in this design). A
+First that finds it full is dropped and counted in ``TRACKER_FULL``.
+
+The MTU of a message is the First's ``pay_len``, one of 256, 512, 1,024, 2,048
+or 4,096. Middle and Last packets are placed at::
+
+    VA = first VA + ((psn - first psn) mod 2^24) * MTU
+
+Checks
+~~~~~~
+
+Each packet is placed only if every check below passes. Otherwise it is
+dropped whole (no AW and no W beat), counted once, and charged to its task as
+given under error outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Applies to
+     - Counter on failure
+   * - R_Key bits [31:19] are zero, the region is valid and its key equals R_Key bits [7:0]
+     - First, Only
+     - ``RKEY_FAIL``
+   * - the region's owner is the packet's QP index
+     - First, Only
+     - ``RKEY_FAIL``
+   * - a tracker entry exists for the QP
+     - Middle, Last
+     - ``RKEY_FAIL``
+   * - the region is not in the pending-invalidate list
+     - every Write
+     - ``RKEY_FAIL``
+   * - a free tracker entry exists (or the QP's own entry is replaced)
+     - First
+     - ``TRACKER_FULL``
+   * - ``pay_len`` is 256, 512, 1,024, 2,048 or 4,096
+     - First
+     - ``BOUNDS_FAIL``
+   * - ``pay_len`` equals the message's MTU
+     - Middle
+     - ``BOUNDS_FAIL``
+   * - ``pay_len`` is at most the MTU
+     - Last
+     - ``BOUNDS_FAIL``
+   * - ``pay_len`` is at most ``reth_dma_len``
+     - Only
+     - ``BOUNDS_FAIL``
+   * - VA is at least fbo and VA + ``reth_dma_len`` is at most fbo + region length
+     - First, Only
+     - ``BOUNDS_FAIL``
+   * - ``(psn - first psn) * MTU + pay_len`` is at most the message's DMA length
+     - Middle, Last
+     - ``BOUNDS_FAIL``
+
+Where several checks fail, the first one in the table is counted.
+
+Bursts
+~~~~~~
+
+- A placed packet with a payload becomes one AW, or two when its bytes cross
+  a 4 KB page boundary. No burst crosses a 4 KB boundary. A packet with
+  ``pay_len`` of zero produces no AW.
+- ``pld_awaddr`` is the physical address of the burst's first byte.
+  ``pld_awlen`` + 1 is the number of 32-byte beats that its bytes touch.
+- Payload bytes sit in their address lanes. ``pld_wstrb`` is set for exactly
+  the burst's bytes, so the first and last beats of an unaligned burst have
+  partial strobes. ``pld_wlast`` is set on the burst's last beat only.
+- Every write uses AWID 0, so B responses return in AW order.
+
+Responses and completion
+------------------------
+
+A SCSI response travels through the placement pipeline as a marker, in packet
+order. Its task is found by the tag in its Initiator Task Tag. The response is
+dropped without a completion or a count when the tag has no live task, when
+the task's QP differs from the response's QP, or when the task has already
+taken a response.
+
+For a live task with a region:
+
+- A Send with Invalidate whose ``ieth_stag`` equals the region's STag
+  invalidates the region (remote invalidate, flag bit 0).
+- A Send with Invalidate that names any other STag completes with
+  ``ST_INV_STAG``. The engine invalidates the region itself (flag bit 1).
+- A Send without Invalidate makes the engine invalidate the region itself
+  (local invalidate, flag bit 1).
+
+Invalidating a region clears its RS valid bit and any tracker entry that
+names it, and frees its page list. A task without a region takes no
+invalidate and both flags are 0. A Send with Invalidate to such a task
+completes it with ``ST_INV_STAG``.
+
+Completion word
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [31:0]
+     - ``handle``
+     - the descriptor's command handle
+   * - [47:32]
+     - reserved
+     -
+   * - [55:48]
+     - ``scsi_status``
+     - SCSI status from the response, 0 without a response
+   * - [63:56]
+     - ``response``
+     - iSCSI response from the response, 0 without a response
+   * - [71:64]
+     - ``engine_status``
+     - engine status code
+   * - [79:72]
+     - ``flags``
+     - bit 0 remote invalidate, bit 1 local invalidate, others 0
+   * - [90:80]
+     - ``tag``
+     - task tag
+   * - [95:91]
+     - reserved
+     -
+   * - [127:96]
+     - ``residual``
+     - residual count from the response, 0 without a response
+
+Each task completes exactly once. A flush descriptor has no completion of its
+own.
+
+Ordering
+--------
+
+Data and completions
+~~~~~~~~~~~~~~~~~~~~
+
+- A task's completion leaves only after the RS write of its region's
+  invalidate has landed and after every packet accepted on ``rx_`` ahead of
+  the response has retired. A packet retires when the B responses of all its
+  bursts have arrived, or when it is dropped.
+- AWs leave in packet order, which is also the W order. The W beats of a
+  burst are contiguous and follow the bursts' AW order. A W beat may be
+  offered before its AW, as AXI4 allows.
+- Sends leave ``tx_`` in descriptor order. Completions of different tasks
+  come in any order. A task's completion never comes before its Send has left
+  on ``tx_``, except for an immediate completion, which has no Send.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A response and a First (or any Write) for the same region
+     - Packet order on ``rx_`` decides. A Write accepted before the response is checked and placed normally and retires before the completion. A Write accepted after it is dropped by the pending-invalidate list or the invalid RS word, counted in ``RKEY_FAIL`` and not charged to the task.
+   * - Two responses to one region back to back
+     - The first takes the task. The RS arbiter holds the second's read until the first's RS write lands. The second finds the task already answered and is dropped without a completion.
+   * - A flush and packets of its QP
+     - Packets accepted before the flush descriptor's marker enters the pipeline retire normally. The flush then clears the QP's tracker entry, invalidates the regions of the QP's live tasks and completes each with ``ST_FLUSHED``. Later Middle and Last packets of the QP find no entry, and later Firsts find their region invalid, so both are dropped and counted in ``RKEY_FAIL``. A response that retires ahead of the flush marker completes its task normally.
+   * - A flush and earlier commands of its QP
+     - The flush waits until every earlier descriptor has left the command path. Commands of the QP accepted after the flush descriptor are not affected by it.
+   * - A placement read and a registration write of RS for the same index
+     - Only a stale packet can name a region being registered, because a tag is reused only after its completion. Placement reads have priority. The packet sees either the old invalid word or the new key and is dropped either way.
+   * - An invalidate and a registration of the same region
+     - They never meet, because the tag is free only after the invalidate's RS write and the completion.
+   * - A First on a QP that holds a tracker entry
+     - The new message replaces the old entry. Later Middle and Last packets of the old message are placed as part of the new one or fail its bounds check.
+   * - An APB write to ``CTRL``, ``QP_BASE`` or ``TASK_ATTR`` while a configuration transfer is in flight
+     - The register takes the value at once. A new transfer with the current values of all three starts when the one in flight ends, so the ``clk`` domain ends with the last values written. Values in between may never reach it.
+   * - A configuration arriving while commands and packets are in flight
+     - Descriptors and packets accepted after the arrival use the new values. Changing ``QP_BASE`` with tasks outstanding strands them, so software changes it only while the engine is idle.
+   * - A counter increment and the clear of that counter in the same ``clk`` cycle
+     - The clear is applied first and the event is counted after it, so the counter reads 1.
+   * - A counter increment at its maximum
+     - It stays at 0xFFFF.
+   * - A sensor sample and a ``SENSOR_DATA`` read in the same ``apb_pclk`` cycle
+     - The read returns the earlier contents. The new sample is stored after the read and sets bit 31, so it is not lost.
+   * - A tag released and allocated in the same cycle
+     - The released tag is not given out in that cycle. The round-robin order decides when it is reused.
+
+Error outcomes
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+     - Outcome
+   * - 0x00
+     - ``ST_OK``
+     - no error
+     - normal completion
+   * - 0x01
+     - ``ST_DATA_OUT``
+     - SCSI descriptor with the data-out bit set
+     - immediate completion, no Send, no region
+   * - 0x02
+     - ``ST_SGL_ALIGN``
+     - the list breaks the page rule or has a zero-length element
+     - immediate completion, no Send, no region
+   * - 0x03
+     - ``ST_SGL_SIZE``
+     - over 2,048 pages, or the element lengths do not add up to the expected length
+     - immediate completion, no Send, no region
+   * - 0x04
+     - ``ST_SGL_READ``
+     - SLVERR or DECERR on a scatter-list read beat
+     - immediate completion after the burst's last beat, no Send, no region
+   * - 0x05
+     - ``ST_PLD_WRITE``
+     - SLVERR or DECERR on a payload write of the task
+     - completion after the response, write not retried
+   * - 0x06
+     - ``ST_PLACE``
+     - a Write of the task was dropped by a check
+     - completion after the response
+   * - 0x07
+     - ``ST_INV_STAG``
+     - Send with Invalidate names another STag, or the task has no region
+     - local invalidate, completion
+   * - 0x08
+     - ``ST_FLUSHED``
+     - the task's QP was flushed
+     - region invalidated, completion after every earlier write has retired
+   * - 0x09
+     - ``ST_BAD_OPCODE``
+     - unknown descriptor opcode, a QP outside the window, or a descriptor not of four beats
+     - immediate completion, no Send, no region
+
+An immediate completion carries the tag, the handle and the status, with
+``response``, ``scsi_status``, ``residual`` and ``flags`` zero. Where one task
+meets several errors, the completion carries the first of ``ST_PLD_WRITE``,
+``ST_PLACE`` and ``ST_INV_STAG`` in that order of priority.
+
+A dropped Write is charged to a task (``ST_PLACE``) only when the region it
+names belongs to a live task of the packet's own QP and the Write was accepted
+ahead of that task's response. Drops for another QP's region, for a stale key
+of a region not live, or behind the response are counted and not charged, so
+one QP cannot fail another QP's task.
+
+Registers
+---------
+
+APB3 slave with a 12-bit byte address and 32-bit data. Addresses not in the
+table, and addresses with bits [1:0] not zero, answer with ``apb_pslverr``
+and read as zero. A write to a read-only register other than a counter also
+answers with ``apb_pslverr`` and changes nothing. Reads never wait on the
+``clk`` domain. Unlisted bits read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - [31:0]
+     - 0x50495345
+     - block identifier
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - [0]
+     - 0
+     - enable, 0 holds ``cmd_ready`` low, placement and responses go on
+   * - 0x008
+     - ``QP_BASE``
+     - RW
+     - [14:0]
+     - 0
+     - the engine's QPs are ``QP_BASE*512`` to ``QP_BASE*512 + 511``
+   * - 0x00C
+     - ``TASK_ATTR``
+     - RW
+     - [7:0]
+     - 0
+     - bits [2:0] fill a zero ATTR in the outgoing BHS, bits [7:3] are stored only
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - [1:0]
+     - 0
+     - bit 0 configuration loaded in the ``clk`` domain, bit 1 configuration transfer pending or in flight
+   * - 0x020
+     - ``RKEY_FAIL``
+     - RO, write clears
+     - [15:0]
+     - 0
+     - Writes dropped by an access check
+   * - 0x024
+     - ``TRACKER_FULL``
+     - RO, write clears
+     - [15:0]
+     - 0
+     - Firsts dropped on a full tracker
+   * - 0x028
+     - ``BOUNDS_FAIL``
+     - RO, write clears
+     - [15:0]
+     - 0
+     - Writes dropped by a length or bounds check
+   * - 0x02C
+     - ``UNKNOWN_PKT``
+     - RO, write clears
+     - [15:0]
+     - 0
+     - unknown opcodes, QPs outside the window, short responses and ``pay_len`` mismatches
+   * - 0x040
+     - ``SENSOR_CTRL``
+     - RW
+     - [1:0]
+     - 0
+     - bit 0 enable, bit 1 channel (0 temperature, 1 voltage)
+   * - 0x044
+     - ``SENSOR_DATA``
+     - RO
+     - [31], [10:0]
+     - 0
+     - [9:0] code, [10] channel of the code, [31] new sample since the last read, cleared by the read
+
+A write to ``CTRL``, ``QP_BASE`` or ``TASK_ATTR`` starts a configuration
+transfer to the ``clk`` domain.
+
+The counters are 16-bit saturating counters kept in the ``clk`` domain and
+mirrored to the APB domain. A read returns a mirrored value that is at most 16
+``apb_pclk`` cycles old. A write of any value to a counter clears it in the
+``clk`` domain, and a read 16 ``apb_pclk`` cycles after the write returns the
+cleared value plus any events since.
+
+Sensor
+------
+
+The thermal sensor is a hard macro on its own 0.7 V supply (VDDA). It
+converts on the gated ``ts_clk`` and produces a 10-bit code for the channel
+selected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Width
+     - Dir
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - conversion clock, ``ts_clk`` through the sensor clock gate
+   * - ``en``
+     - 1
+     - in
+     - enable, from ``SENSOR_CTRL`` bit 0
+   * - ``sel``
+     - 1
+     - in
+     - channel, from ``SENSOR_CTRL`` bit 1
+   * - ``code``
+     - 10
+     - out
+     - conversion result
+   * - ``valid``
+     - 1
+     - out
+     - result strobe
+
+- ``en`` and ``sel`` are launched by ``ts_clk`` registers and need 2 ns of
+  setup to the sensor clock.
+- ``code`` and ``valid`` are launched 1.5 ns after a rising edge of the sensor
+  clock and held 0.8 ns past the next one. They are captured on the next
+  rising edge of ``ts_clk``.
+- The sensor clock runs while the enable, or the enable delayed by two
+  ``ts_clk`` cycles, is set, so the sensor sees the edges that sample a
+  disable. It never runs while ``test_mode`` is 1.
+- Each captured strobe stores the code and its channel in ``SENSOR_DATA`` and
+  sets bit 31. After a channel change, samples of the old channel can still
+  arrive for a few conversions, and bit 10 tells them apart.
+
+Performance
+-----------
+
+- Latency: with ``pld_awready`` high and no other traffic, ``pld_awvalid``
+  for the first AW of a Write is high at most 12 cycles after the cycle in
+  which its header beat is accepted. The design reaches it in 10, including
+  the second AW of a page-crossing packet in the cycle after the first.
+- Throughput: ``rx_`` accepts one 256-bit beat per cycle (307.2 Gb/s at
+  1.2 GHz) with up to ``TRACKER_DEPTH`` messages interleaved, while
+  ``pld_awready``, ``pld_wready``, ``cpl_ready`` and ``tx_ready`` are high.
+  The workload run must measure at least 307.0 Gb/s over its steady window.
+- ``rx_ready`` falls only on a downstream stall (AW queue, staging buffer,
+  completion queue, pending-invalidate list or RS arbiter). A low
+  ``pld_awready``, ``pld_wready`` or ``cpl_ready`` of any length stalls
+  ``rx_`` and never loses a beat.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - task tags, regions
+     - 2,048
+   * - queued-command slots
+     - 64
+   * - tracker entries (``TRACKER_DEPTH``)
+     - 32
+   * - QPs served
+     - 512
+   * - page-list entries
+     - 2,048 (8 MB of 4 KB pages)
+   * - largest region
+     - 2,048 pages less fbo
+   * - pending-invalidate list
+     - 4 regions
+   * - AW queue
+     - 16 bursts
+   * - staging buffer
+     - 1,024 beats (32 KB)
+   * - RS and TC initialization after a ``clk`` reset
+     - 256 cycles
+   * - STag key period for one tag
+     - 256 registrations
