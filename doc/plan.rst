@@ -1,0 +1,577 @@
+Pheasant-ISER plan
+==================
+
+Pheasant-ISER is the iSER initiator engine of the dual-port 200 GbE RDMA
+adapter, with one instance per port. We build it as one flat level,
+``pheasant_iser``, in ASAP7 at 1.2 GHz. It holds about 80,000 cells, 32 kit
+SRAM macros and the thermal sensor, which is a black-box macro
+(``thermal_sensor``) with views we write ourselves. There are no hardened
+partitions, so flat timing across a hierarchy does not apply and the whole
+IR-drop limit belongs to this level.
+
+The engine has two paths. The command path takes a 128-byte descriptor,
+allocates a task tag, fetches the scatter list, registers it as a memory
+region with a fresh STag and sends the iSCSI BHS with its 28-byte iSER header
+to the RoCE transport. The placement path matches each inbound RDMA Write
+against a tracker of open messages, computes its address, realigns the
+payload and writes it through an AXI4 master. When the SCSI response arrives,
+the region is invalidated and a 128-bit completion goes to the host. What is
+seen at the ports and registers is specified in the interface note.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Contents
+   * - ``clk``
+     - 0.833 ns
+     - 10 ns
+     - all engine logic and the 32 SRAMs
+   * - ``apb_pclk``
+     - 10 ns
+     - 10 ns
+     - APB registers
+   * - ``ts_clk``
+     - 50 ns
+     - 10 ns
+     - sensor control and capture, sensor clock pin
+
+The clocks are asynchronous to each other. Setup uncertainty is 25 ps and
+hold uncertainty 8 ps on every clock in both modes. Setup is signed off at SS
+(0.63 V, 100 C) and hold at SS and FF.
+
+- The modes are ``func`` and ``shift``. In ``shift`` the tester drives all
+  three clocks at 100 MHz with ``test_mode`` and ``scan_en`` high.
+- Resets are synchronous. ASAP7 has no scan flop with an asynchronous reset,
+  so every register has a synchronous reset or none, and only control state is
+  reset.
+- ``rst_n`` resets the ``clk`` domain and is the interface reset of every
+  ``clk``-domain port. ``apb_presetn`` resets the ``apb_pclk`` and ``ts_clk``
+  domains. Each reset passes a two-stage synchronizer in its own domain, and
+  the ``clk`` reset then a registered tree with one replica for each of the 14
+  units. ``test_mode`` holds the internal resets inactive.
+- After a ``clk`` reset, ``rs_arb`` and ``tc_store`` write every RS and TC
+  word invalid, eight banks in parallel (256 cycles), and the ``clk`` side
+  asks the APB domain for its configuration. ``engine_ready`` is the AND of
+  the two initializations and the configuration load, and gates every
+  ``clk``-domain ready and valid.
+- Configuration lives in the APB domain and status is mirrored there, so APB
+  accesses never wait on ``clk``. The ``clk`` domain loads configuration after
+  its own reset and after each APB write, never because of an APB reset.
+- Crossings are two-flop synchronizers and request and acknowledge handshakes
+  with held data, behind ``sync_bit`` and ``cdc_handshake``. Each crossing
+  path is bounded by ``set_max_delay -ignore_clock_latency`` of 0.833 ns with
+  ``set_false_path -hold``.
+- Clock gates are the kit's ICG behind ``clock_gate``, with the test enable
+  driven by ``scan_en | test_mode``. The sensor's gate is the exception. Its
+  test pin is tied low and its enable is the sensor enable ORed with itself
+  delayed by two ``ts_clk`` cycles, ANDed with ``!test_mode``. The sensor
+  therefore sees the edges that sample a disable and never sees the shift
+  clock.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Memories
+   * - ``cmd_intake``
+     - accepts descriptors, allocates a tag and one of 64 slots, admits data-in commands through a QP table of at most ``TRACKER_DEPTH`` QPs, passes flushes on
+     - QC write
+   * - ``sgl_fetch``
+     - AXI4 reads of each scatter list, page-rule checks
+     -
+   * - ``fast_reg``
+     - page-list allocation (2,048-bit bitmap, first-fit run), page-list build, RS write with the next key
+     - PL and RS write
+   * - ``hdr_build``
+     - BHS and iSER header, TC write, TX egress, immediate completions
+     - QC and TC
+   * - ``rs_arb``, ``pl_arb``, ``tc_store``
+     - memory arbitration, RS and TC initialization after reset
+     - RS, PL, TC
+   * - ``rx_parse``
+     - packet classification, QP window, header decode, ``pay_len`` check against the beats
+     -
+   * - ``msg_tracker``
+     - flop table of open RDMA Write messages, ``TRACKER_DEPTH`` entries keyed by QP
+     -
+   * - ``place_addr``
+     - R_Key, owner and pending-invalidate checks, offset from PSN delta times MTU, page lookup, 4 KB split, AW queue, flush and response markers
+     - RS and PL read
+   * - ``realign``
+     - byte rotation of payload to its target lanes
+     -
+   * - ``stage_buf``
+     - 32 KB payload buffer between the realigner and the W channel
+     - STG
+   * - ``axi_wr``
+     - AW, W and B channels, ``wstrb`` and ``wlast``, retirement in packet order
+     -
+   * - ``resp_ctrl``
+     - responses, invalidate loop, pending-invalidate list, flushes, completion ordering
+     - TC read, RS read and write
+   * - ``apb_regs``, ``sensor_ctrl``
+     - registers, configuration crossing, counters, sensor enable and capture
+     -
+
+Tags are allocated round-robin among free tags, and the region index is the
+tag. An STag is the region index with the region's 8-bit key in its low byte.
+The key is incremented at each registration and kept across invalidation, so a
+stale STag fails the R_Key check until the key wraps after 256 registrations
+of one tag (524,288 commands with round-robin tags).
+
+Each RS word records its owning QP index (``qpi``, 9 bits). The engine serves
+the 512 QPs from ``qp_base*512``, and the cycle-4 check compares the packet's
+QP index with the owner. A flush descriptor travels as a marker through the
+placement pipeline. When it retires it clears the QP's tracker entry,
+invalidates the regions of the QP's live tasks and completes them with
+``ST_FLUSHED``.
+
+The tracker is keyed by destination QP, because a QP carries one RDMA Write
+message at a time. A First allocates an entry after its checks and records the
+message's VA, DMA length, first PSN, region and MTU (the First's ``pay_len``
+as a 3-bit code). A First on a QP that holds an entry replaces it, and a Last
+frees it. The header is broadcast to every entry, and match and select finish
+in one cycle.
+
+Placement pipeline
+------------------
+
+Cycle 0 is the cycle in which the header beat is accepted. The header carries
+the packet's payload length (``pay_len``), so burst lengths, the First's MTU
+and the AW all come from the header and not from counting beats. The AW of a
+4 KB First therefore leaves long before its last beat arrives (cycle 128).
+``rx_parse`` compares ``pay_len`` with the beats received and pads or
+truncates the payload to it, so every burst matches its AW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - First and Only
+     - Middle and Last
+   * - 0
+     - header beat accepted
+     - header beat accepted
+   * - 1
+     - header registered, ``pay_len`` and QP window decoded
+     - same
+   * - 2
+     - RS address from R_Key, MTU code from ``pay_len``
+     - tracker match and select
+   * - 3
+     - RS read
+     - tracker result registered
+   * - 4
+     - key, valid, owner and pending-invalidate checks
+     - PSN delta, pending-invalidate check of the entry's region
+   * - 5
+     - VA from RETH, end address from ``pay_len`` and DMA length, bounds check
+     - offset = delta x MTU, VA, bounds check against the DMA length
+   * - 6
+     - page index, PL addresses, tracker allocation
+     - page index, PL addresses
+   * - 7
+     - PL read of entries e and e+1
+     - same
+   * - 8
+     - physical addresses, burst lengths to the 4 KB boundary from ``pay_len``
+     - same
+   * - 9
+     - first AW into the AW queue, ``pld_awvalid``
+     - same
+   * - 10
+     - second AW if the packet crosses a page
+     - same
+
+The worst case is ten cycles against the target of twelve. Entries e and e+1
+always lie in different banks, because the PL bank is entry[2:0]. Every packet
+that produces an AW has a header beat and at least one payload beat, so the
+next packet's first AW comes in cycle 11 or later and AWs leave in packet
+order, which is also the W order. The next packet of a message arrives at
+least nine beats after its First at the smallest MTU, after the allocation in
+cycle 6, so the tracker needs no bypass. Payload beats wait ahead of the
+realigner until the rotation (VA[4:0]) is known in cycle 5.
+
+``rx_ready`` is the AND of every downstream stall: the 16-entry AW queue, the
+staging buffer, the completion queue, the pending-invalidate list (four
+entries) and the RS arbiter. Each high-water mark leaves room for what the
+pipeline can still deliver, at most 10 AWs and 10 beats. The staging buffer
+pairs its four single-port banks into two 512-bit halves. A beat pair is
+written in even cycles and read in odd cycles, so each half sees one access a
+cycle while one beat enters and one leaves every cycle. The STG macros have no
+byte mask, so ``axi_wr`` rebuilds ``wstrb`` and ``wlast`` from each burst's
+start address and byte count.
+
+Responses and ordering
+----------------------
+
+A SCSI response travels down the placement pipeline as a marker in packet
+order. Every payload write uses one AWID, so B responses return in AW order,
+and ``axi_wr`` retires a packet once all its B responses are in. ``resp_ctrl``
+reads the tag's TC word (STag and must-invalidate flag). A Send with
+Invalidate has its STag compared with the recorded one and clears the region,
+and otherwise the engine performs a local invalidate. Both are a read, compare
+and rewrite of RS. The RS arbiter holds a second request to the same index
+until the first write lands.
+
+From acceptance until its RS write lands, a response's region index sits in
+the pending-invalidate list, which the cycle-4 check of every later packet
+compares against. Invalidating a region also clears any tracker entry that
+names it. The completion leaves only after the RS write and after every packet
+ahead of the marker has retired. RS arbitration gives placement reads first
+priority, then the invalidate loop, then registration.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Organization
+     - Users
+   * - TC, task context
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - 2,048 tags x 128 bits, bank = tag[10:8]
+     - ``hdr_build``, ``resp_ctrl``
+   * - RS, region state
+     - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42.0
+     - 2,048 regions x 64 bits, bank = index[2:0]
+     - ``fast_reg``, ``place_addr``, ``resp_ctrl``
+   * - PL, page lists
+     - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42.0
+     - 2,048 page addresses, bank = entry[2:0]
+     - ``fast_reg``, ``place_addr``
+   * - QC, queued commands
+     - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.8
+     - 64 slots, beat k of a command in bank k
+     - ``cmd_intake``, ``sgl_fetch``, ``hdr_build``
+   * - STG, staging buffer
+     - ``fakeram7_256x256``
+     - 4
+     - 33.25 x 84.0
+     - 1,024 beats in two 512-bit halves
+     - ``stage_buf``
+
+The macros cover 39,868 um2 (TC 11,236, RS and PL 11,236, QC 6,224, STG
+11,172). SRAM read data is registered before any bank select. The kit gives
+these macros a typical view only, so their timing carries a 10% derate and
+every figure that rests on them is an estimate. Every macro has its signal
+pins on its west edge on M4, so a column mirrored (MY) faces its neighbour.
+
+Floorplan
+---------
+
+The die is a bounding box W x H with its northeast 0.4W x 0.4H removed for
+the transport block, so the outline is a notched L of 0.84WH. The upper-left
+region (0.6W x 0.4H) is 0.24WH, or 29% of the outline, and it must carry about
+29% of the macros and logic. TC alone is 28% of the macro area, which is why
+it goes there.
+
+Outline
+~~~~~~~
+
+The outline is sized on the scan-flop netlist at 63% utilization of the area
+left by macros, halos, routing gaps and the sensor keep-out, and it must also
+fit the macro columns below. The first cut of 290 x 290 um fits the columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First cut
+   * - L outline, 0.84 x 290 x 290
+     - 70,644 um2
+   * - macros
+     - 39,868 um2
+   * - routing gaps, macro margins and sensor keep-out
+     - about 4,600 um2
+   * - left for cells
+     - about 26,200 um2
+   * - cell area at 63%
+     - about 16,500 um2
+
+Scan flops add about 0.07 um2 a register over plain flops, which the sizing
+includes. The final W, H and cell area are derived from the trial netlist, see
+the run record. A smaller netlist packs the columns tighter (more routing gaps,
+fewer channels) and the outline shrinks. The outline is fixed at RTL freeze.
+
+Regions and macro columns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SRAMs are placed R0 or MY only, because FinFET macros cannot be turned 90
+degrees. Facing columns share either a channel of at least 14 um with rows,
+which holds their interface registers, or a 6 um routing gap with placement
+blocked, whose pins escape over the neighbouring macros on M5 to M7. A channel
+narrower than 14 um gets no tap cells, so none is allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Macros
+     - Width of the columns at the first cut
+     - Logic
+   * - Command, upper-left, 174 x 116 um
+     - TC, one row of eight under the north edge, in four facing pairs
+     - 8 x 16.72 + one 14 um channel + three 6 um gaps = 165.8 um of 174
+     - task-context pipeline, ``resp_ctrl``, completion, ``hdr_build``, TX egress, APB and sensor crossings
+   * - Registration, lower-left
+     - QC, one facing pair of two-high columns (93.6 um tall)
+     - 2 x 33.25 + 14 = 80.5 um
+     - ``cmd_intake``, ``sgl_fetch``, ``fast_reg``
+   * - Translation, lower-middle
+     - PL and RS, four columns of four (168 um of the 174 um height)
+     - 4 x 16.72 + 14 + 6 = 86.9 um
+     - ``place_addr``, with the RS and PL arbiters in the channel
+   * - Placement, lower-right
+     - STG, one facing pair of two-high columns (168 um tall) against the east edge
+     - 2 x 33.25 + 18 = 84.5 um
+     - ``rx_parse``, ``msg_tracker``, ``realign``, ``stage_buf``, ``axi_wr``, sensor
+
+The lower columns take 251.9 um of the 290 um width, which leaves about 38 um
+of cell rows between the regions besides the area above the QC pair. The STG
+pair's 18 um channel holds ``stage_buf`` and the W path, and the ``pld_`` W
+pins sit at its south mouth.
+
+Pins
+~~~~
+
+Pins follow the data. Vertical edges take pins on M4 and M6, horizontal edges
+on M5 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Length at the first cut
+   * - west, command region
+     - ``cpl_``, APB
+     - 213
+     - 116 um
+   * - west, registration region
+     - ``cmd_``, scan, ``test_mode``, ``clk``, ``rst_n``, ``ts_clk``
+     - 296
+     - 174 um
+   * - south, under registration
+     - ``sgl_``
+     - 355
+     - about 80 um
+   * - south, under placement
+     - ``pld_`` AW, W and B
+     - 389
+     - about 85 um
+   * - notch, horizontal edge
+     - ``rx_``, from 20 um east of the inner corner
+     - 265
+     - 96 um
+   * - notch, vertical edge
+     - ``tx_``, from 20 um north of the inner corner
+     - 265
+     - 96 um
+
+The densest edge is the notch, at 265 pins over 96 um, or one pin per 0.36 um
+(5.6 tracks of M6 or 7.5 of M5). ``rx_`` pins are routed over the STG pair on
+M6, and ``tx_`` pins sit beside the command band, so the two buses never meet
+in the inner corner.
+
+Sensor
+~~~~~~
+
+The sensor is 24 x 18 um with a 5 um halo, a 34 x 28 um keep-out. Its
+keep-out abuts the pinless back of the STG pair's west column, at the height
+of the placement cells' centroid, so the halo takes the edge of the placement
+cluster and not its middle. Its pins face south onto a strip with its capture
+and control registers. Its centre must lie within 30 um of the centroid of the
+cells of ``rx_parse``, ``msg_tracker``, ``place_addr``, ``realign``,
+``stage_buf`` and ``axi_wr``. It is moved from the first global placement's
+centroid, and the distance is measured on every placement.
+
+At the first cut the centre lies 17 um west of the STG back edge, so the
+centroid may lie at most 13 um east of that edge. The cells in the STG channel
+pull the centroid east, which makes this the tightest rule of the floorplan.
+
+The sensor LEF has its signal pins on the south edge, VDDA and VSS pins on M7,
+and an obstruction on M1 to M7 over the whole macro except its supply pins,
+so no signal wire crosses it. Signals route on M1 to M7. M8 and M9 carry power
+only.
+
+Power
+-----
+
+VDD and VSS use M1 rails, M5, M6 and M7 straps, and M8 and M9 straps under
+the bumps. Every strap on M5 to M7 stops at the sensor keep-out. SRAMs join
+the grid through M5 straps over their M4 supply pins.
+
+We assume flip-chip bumps over the block on a 40 um grid for each rail, with
+VSS offset from VDD by 20 um in both directions, each a 16 x 16 um pad on M9.
+The sign-off sources are the M9 strap segments under each pad. The bump site
+nearest the sensor carries VDDA instead of VDD and moves with the sensor.
+VDDA reaches the sensor's M7 pins through its own M9 and M8 straps, and the
+sensor's VSS pins are fed from VSS M8 straps.
+
+IR estimate
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - SRAMs (4 x 2.5 + 12 x 1.5 + 16 x 1.0 mW)
+     - 44 mW
+   * - logic and clock
+     - about 80 mW
+   * - total, on the 0.071 mm2 first-cut outline
+     - about 125 mW, 1.8 W/mm2
+   * - VDD current at 0.63 V
+     - about 200 mA
+   * - VDD bumps on a 40 um grid
+     - about 44, 4.5 mA each
+   * - 3% of 0.63 V
+     - 18.9 mV, or about 4 ohm from a bump to its farthest cell
+   * - VDDA, 0.4 mA through 20 ohm of strap
+     - 8 mV, 1.1% of 0.7 V against 2%
+
+The block is one level, so the whole 3% on VDD and VSS and the 2% on VDDA
+are its own. The sign-off drop analysis gives the measured figures. Until the
+activity of the workload run is in, the figures above are estimates.
+
+Clock tree and scan
+-------------------
+
+One tree for ``clk`` is built from the west-edge pin, with the SRAM clock pins
+hung on the register tree and the skew bound set. ``apb_pclk`` and ``ts_clk``
+get small trees of their own. Skew and insertion delay are measured by our
+own script.
+
+Full scan uses the kit's SDFH flops, swapped in after the floorplan and
+stitched by location after the first global placement. There are 16 chains:
+14 on ``clk`` (``scan_in[13:0]``), one on ``apb_pclk`` (``scan_in[14]``) and
+one on ``ts_clk`` (``scan_in[15]``), so no chain mixes clocks. The 14 ``clk``
+chains are balanced, and their length is the ``clk`` register count of the
+trial netlist divided by 14. No chain ends on a synchronizer's first stage.
+``scan_en`` gets a buffer tree.
+
+Budgets
+-------
+
+Cycle
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clock period at SS
+     - 833
+   * - setup uncertainty
+     - 25
+   * - 5% OCV
+     - 42
+   * - clock-to-output and setup of the flops, about
+     - 100
+   * - logic per stage
+     - about 660, 20 to 25 simple gates
+
+The deepest stage is the tracker's match and select, a 24-bit compare in every
+entry and a ``TRACKER_DEPTH``-to-1 one-hot select of about 150 bits. SRAM
+read data arrives about 240 ps after the clock, so it is registered before
+any bank select.
+
+Ports
+~~~~~
+
+Input and output delays are set against the mean clock arrival at the port
+registers, so insertion delay does not count against them. What is left for
+the wire and buffer between pin and port register is the period less the
+budget, the uncertainty and the flop's setup or clock-to-output. Every port is
+registered because of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+     - Left inside (ps, about)
+   * - ``rx_``, ``tx_``
+     - 300
+     - 450
+   * - ``cmd_``, ``cpl_``
+     - 375
+     - 380
+   * - ``sgl_``, ``pld_``
+     - 415
+     - 340
+   * - ``apb_``
+     - 4,000
+     - 5,900
+   * - every port in shift
+     - 3,000
+     - 6,900
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Transport beat to ``pld_awvalid``: 10 cycles worst case against 12, two
+  cycles of margin.
+- Throughput: one 256-bit beat per cycle is 307.2 Gb/s, 1.54 times the
+  200 Gb/s line rate. The W channel never needs more beats than ``rx_``
+  delivered, because a packet of n payload beats spans at most n + 1 beats at
+  any alignment and its header beat makes up the difference.
+
+Area
+~~~~
+
+The plan is about 80,000 cells with ``TRACKER_DEPTH`` = 32. Each tracker entry
+costs about 600 cells, so the allowed range of 8 to 48 entries moves the size
+by about 14,400 cells down or 9,600 up. Sign-off fits this machine up to about
+110,000 cells in one level, which leaves about 30,000 cells of margin at the
+planned depth.
+
+Verification
+------------
+
+The ordering and replay rules of memory registration are a main job of the
+block, so they are model-checked in Murphi before ``msg_tracker``,
+``place_addr``, ``fast_reg`` and ``resp_ctrl`` are written. One model covers
+the messages (registration, command, data-in packets, Send and Send with
+Invalidate, flush, completion). The other covers the RS read, compare and
+rewrite pipeline cycle by cycle with its stated stalls and the
+pending-invalidate list. Each counterexample becomes a testbench test.
+
+The testbench is self-checking against a transaction-level reference model,
+with these runs: ``smoke``, ``workload``, ``latency``, ``resets``,
+``backpressure``, ``errors``, ``ordering``, ``invalidate``, ``registers``,
+``mtu_mix`` and ``flush``. The workload run prints ``FIGURE rx_gbps`` and
+gives the activity for power, and the latency run prints ``FIGURE
+rx_to_aw_cycles``. A scan shift simulation through every chain runs
+separately. Our own scripts measure what sign-off does not: utilization,
+keep-outs, pin sides, macro orientation, chains and routing layers
+(``flow/check_floorplan.py``), the sensor distance
+(``flow/sensor_centroid.py``), SLVT share, VDDA drop, skew and insertion
+delay.
