@@ -1,0 +1,147 @@
+Pheasant-ISER design review
+===========================
+
+The plan was reviewed before design work from the requirements and the plan
+alone. The reviewers worked concrete cases through it and reported only
+faults they could show. Every fix below is in the plan and the interface note.
+Bench runs are named as in the testbench, and floorplan checks by their
+script.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 26 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Completion ahead of its data
+     - A two-beat Write Only followed at once by its Send with Invalidate has its AW only in cycle 9, so a write count taken when the response arrives misses it. With several AWIDs, B responses can also return out of order.
+     - serious
+     - The response is a marker in packet order, writes use one AWID, packets retire when all their B responses are in, and the completion waits for every packet ahead of the marker.
+     - ``ordering``
+   * - Write after invalidate passes the key check
+     - A Send with Invalidate accepted in cycle 0 and a Write Only with the same R_Key in cycle 4 reads RS in about cycle 7, before the invalidate's RS write lands in about cycle 8.
+     - serious
+     - A pending-invalidate list holds each response's region until its RS write lands, and the cycle-4 check compares against it.
+     - ``invalidate``, RS pipeline model
+   * - AW and W order broken by a page crossing
+     - A 24-byte packet at page offset 0xFF0 issues its AWs in cycles 9 and 12, and the next packet's AW comes in cycle 11, so W beats pair with the wrong AW.
+     - serious
+     - PL entries e and e+1 are read together in cycle 7 from different banks, and the second AW leaves in cycle 10.
+     - ``latency``, with an AW and W order assertion
+   * - ``rx_ready`` ignores most stalls
+     - One-beat packets every two cycles with ``pld_awready`` low for 10 cycles overflow the AW skid buffer while the staging buffer is nearly empty. A full completion queue and an RS hold stall nothing either.
+     - serious
+     - ``rx_ready`` is the AND of every downstream stall, with a 16-entry AW queue and high-water marks that leave room for 10 AWs and 10 beats.
+     - ``backpressure``
+   * - One MTU for every QP
+     - QP A runs at 4,096 bytes and QP B at 1,024, so the Last of a 2 KB message on B is placed 4,096 bytes on, outside its region. An APB reset alone also reset the MTU under open messages.
+     - serious
+     - Each tracker entry keeps its message's MTU and DMA length, Middle and Last are bound-checked, and an APB reset never loads configuration.
+     - ``mtu_mix``, ``resets``
+   * - Page rule misses two-element lists
+     - {0x10000, 512 B} then {0x20000, 4 KB} gives the page list [0x10000, 0x20000], so VA 512 maps to 0x10200, outside the list.
+     - serious
+     - Every element but the first starts on a page boundary and every element but the last ends on one.
+     - ``errors``
+   * - ``clk`` reset alone in mid-burst
+     - An AW with AWLEN 7 is accepted and three W beats go out when ``rst_n`` drops ``wvalid`` with five beats owed, so the interconnect gives the next burst's beats to the old one.
+     - serious
+     - ``rst_n`` is the interface reset of every ``clk``-domain port, so the peers reset with the engine.
+     - ``resets``
+   * - Page-list ring stalls on its oldest list
+     - With 64 KB commands and one slow command, the ring's head reaches that list after 128 later commands and registration stops with at most 496 entries live. A 2,048-page list also made head equal tail.
+     - serious
+     - First-fit allocation from a 2,048-bit bitmap, so any free run can be used.
+     - ``workload``, with a long-lived command and a 2,048-page list
+   * - Sensor too far from the hot spot
+     - A sensor on the east edge sits about 33 um from the placement centroid at best and about 41 um in practice, against 30 um.
+     - serious
+     - The keep-out abuts the back of the STG pair's west column at the centroid's height, placed from the first global placement, and the VDDA bump moves with it.
+     - ``flow/sensor_centroid.py``
+   * - Regions too narrow for their columns
+     - The command region, 159 um wide, needed 133.4 um of columns and three 14 um channels (175.4 um). The translation region, 71 um wide, needed 80.9 um.
+     - serious
+     - The outline is derived from the columns as well as the area, with 6 um routing gaps allowed, TC as one row of eight and QC in the lower-left.
+     - ``flow/check_floorplan.py``, trial global route
+   * - Sensor clock gate misses the disable
+     - A gate enabled by the sensor enable alone never delivers the edge that samples the disable, and a test pin on ``scan_en`` passes the shift clock to the sensor.
+     - minor
+     - Enable ORed with a copy delayed two cycles, test pin tied low, enable ANDed with ``!test_mode``.
+     - ``registers``, ``scan_sim``
+   * - Staging row needs three channels
+     - A row of back-to-back STG pairs needs three channels, which did not fit.
+     - minor
+     - STG is one facing pair of two-high columns against the east edge with an 18 um channel.
+     - ``flow/check_floorplan.py``
+   * - Grid gaps over the sensor
+     - No M7 straps joined the M6 and M8 layers, both horizontal. VSS straps crossed the sensor's obstruction, and its supply pins lay inside it.
+     - minor
+     - M7 straps added, every M5 to M7 strap stops at the keep-out, sensor VSS from M8, obstruction open over the supply pins.
+     - sign-off grid and drop checks
+   * - Outline sized on plain flops
+     - Swapping scan flops in after sizing raises utilization by about three points.
+     - minor
+     - The outline is sized on the scan-flop netlist.
+     - ``flow/check_floorplan.py`` after the swap
+   * - Write strobes lost in the staging buffer
+     - The STG macros have no byte mask, so strobes made before the buffer are lost.
+     - minor
+     - ``axi_wr`` rebuilds ``wstrb`` and ``wlast`` from each burst's start address and byte count.
+     - ``latency``, unaligned short writes checked byte for byte
+   * - STag key wrap
+     - The 8-bit key wraps after 256 registrations of one tag, so a stale STag could pass again.
+     - minor
+     - Round-robin tags make a wrap take 524,288 commands, and the interface note states it.
+     - ``invalidate``, stale STag after re-registration
+
+Second review
+-------------
+
+A second review of the revised plan found six more faults. Each fix is a
+decision that the interface note and the RTL carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 26 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Packet length unknown at the header
+     - A 4 KB First ends 128 beats after its header, so an AW sized by counting beats leaves far past cycle 12. A packet shorter than announced leaves a burst waiting for beats that never come.
+     - serious
+     - The header beat carries ``pay_len``. Bursts and the MTU come from it, and ``rx_parse`` pads or truncates the payload to it and counts the mismatch.
+     - ``latency``, ``errors``
+   * - Regions still valid after a ``clk`` reset
+     - SRAMs keep their contents through ``rst_n``, so a stale Write with an R_Key from before the reset passes the key check and writes memory the host has taken back.
+     - serious
+     - After every ``clk`` reset all RS and TC words are written invalid (256 cycles), and no ready or valid rises before that ends.
+     - ``resets``
+   * - A failed connection leaks tracker entries and commands
+     - A QP that dies mid-message keeps its tracker entry and its tasks forever. After ``TRACKER_DEPTH`` such QPs no new message can open.
+     - serious
+     - A flush descriptor clears the QP's entry, invalidates its live regions and completes its tasks with ``ST_FLUSHED``. A new First replaces its QP's entry.
+     - ``flush``
+   * - Admission counts commands instead of QPs
+     - One QP with 32 reads outstanding holds one tracker entry but blocks every other QP, although 2,048 tags are free. A page-list table sized to ``TRACKER_DEPTH`` lists also caps live regions at 32.
+     - serious
+     - ``cmd_intake`` limits the QPs with outstanding data-in commands to ``TRACKER_DEPTH``, and the page lists use a 2,048-bit first-fit bitmap.
+     - ``workload``
+   * - A QP can write into another QP's region
+     - The target on QP B sends a Write Only with the R_Key advertised to QP A, which passes the key check and overwrites A's buffer. A Middle that arrives after A's response is not checked against the pending-invalidate list.
+     - serious
+     - RS records the owning QP index and the cycle-4 check compares it. Every Write, not only a First, is checked against the pending-invalidate list.
+     - ``errors``, ``invalidate``
+   * - Configuration lost after a ``clk`` reset alone
+     - ``rst_n`` alone clears the ``clk`` copy of the configuration, which is loaded only on an APB write, so the engine stays disabled or serves the wrong QP window until software writes again.
+     - serious
+     - After its reset the ``clk`` side asks the APB domain for the configuration, and nothing is accepted before it arrives.
+     - ``resets``
