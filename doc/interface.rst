@@ -72,8 +72,11 @@ Reset of the ``clk`` domain alone
 - The event counters return to zero.
 - After the reset ends, every region-state (RS) word and every task-context
   (TC) word is written invalid, eight banks in parallel, which takes 256
-  cycles. Regions registered before the reset are therefore never valid again,
-  and a packet that names one is dropped.
+  cycles. A packet that names a region registered before the reset is dropped
+  until that region index is registered again. Keys restart from zero, so an
+  STag from before the reset can match a later registration of its index. The
+  transport is reset with ``rst_n`` and drops the packets of its old
+  connections, which covers this.
 - The ``clk`` side then asks the APB domain for its configuration through the
   crossing and loads the values that the registers hold. The APB domain and
   the sensor keep running, and APB accesses go on meanwhile.
@@ -90,8 +93,9 @@ Reset of the APB and sensor domains alone
   APB reset. After an APB reset the registers can therefore read values that
   differ from those in use, and software rewrites ``CTRL``, ``QP_BASE`` and
   ``TASK_ATTR`` to bring both sides together.
-- A reset of one domain alone never causes a configuration transfer, a
-  counter clear or a sensor sample in the other.
+- Apart from the configuration request that follows a ``clk`` reset, a reset
+  of one domain alone never causes a transfer, a counter clear or a sensor
+  sample in another domain.
 
 Ports during and after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -99,10 +103,10 @@ Ports during and after reset
 No port accepts a transfer while the logic behind it is in reset. Every
 ``clk``-domain ready and valid output (``cmd_ready``, ``cpl_valid``,
 ``sgl_arvalid``, ``sgl_rready``, ``pld_awvalid``, ``pld_wvalid``,
-``pld_bready``, ``rx_ready``, ``tx_valid``) is low from the third cycle after
-``rst_n`` is sampled low. It stays low after the reset ends until the RS and
-TC initialization and the configuration load have all finished. Only then may
-any of them rise. An access offered in the first cycle after ``rst_n`` rises
+``pld_bready``, ``rx_ready``, ``tx_valid``) is low from the fourth rising
+edge after the first edge that samples ``rst_n`` low. It stays low after the
+reset ends until the RS and TC initialization and the configuration load have
+all finished. Only then may any of them rise. An access offered in the first cycle after ``rst_n`` rises
 is therefore held until then, and is not lost.
 
 ``apb_pready`` is low while the ``apb_pclk`` domain is in reset. An access
@@ -639,8 +643,9 @@ The list is accepted only if it keeps the page rule and fits:
   its page.
 
 The region then has these properties. The first byte offset (fbo) is the
-first element's address bits [11:0]. Page p of the region is the 4 KB page
-that holds region bytes from 4096p - fbo, taken from the elements in order.
+first element's address bits [11:0]. The page list holds the 4 KB page
+addresses that the elements cover, in order, so entry p holds region bytes
+4096p - fbo to 4096p - fbo + 4095.
 The region's advertised virtual address (read VA) is fbo, and its length is
 the expected data transfer length. A VA in the region maps to the physical
 address ``PL[pl_base + (VA >> 12)] + VA[11:0]``.
