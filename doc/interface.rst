@@ -837,7 +837,7 @@ given under error outcomes.
    * - ``pay_len`` is at most the MTU
      - Last
      - ``BOUNDS_FAIL``
-   * - ``pay_len`` is at most ``reth_dma_len``
+   * - ``pay_len`` is at most 4,096 and at most ``reth_dma_len``
      - Only
      - ``BOUNDS_FAIL``
    * - VA is at least fbo and VA + ``reth_dma_len`` is at most fbo + region length
