@@ -153,7 +153,6 @@ module pheasant_iser
   // CONFIGURATION AND COUNTERS
   cfg_t cfg;
   logic cfg_loaded;
-  logic cfg_request;
   logic event_rkey_fail;
   logic event_tracker_full;
   logic event_bounds_fail;

@@ -1,0 +1,41 @@
+# OUTLINE
+# The side is the one free number: the 63% rule on the synthesized area sets it, and the macro columns bound it from below.
+set side 290.0
+set site_w 0.054
+set row_h 0.27
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+set side_x [snap $side $site_w]
+set side_y [snap $side $row_h]
+set notch_w [snap [expr {0.4 * $side_x}] $site_w]
+set notch_h [snap [expr {0.4 * $side_y}] $row_h]
+
+# COLUMNS AND GAPS
+# Facing columns share a 6 um routing gap closed to cells, or a channel of at least 14 um with rows.
+set tc_x0 0.0
+set tc_gap 6.0
+set qc_x0 0.0
+set qc_channel 14.04
+set qc_top_gap 0.0
+set trans_x0 [expr {$qc_x0 + 2 * 33.25 + $qc_channel}]
+set trans_channel 6.0
+set stg_channel 18.036
+
+# ROUTING GAPS CLOSED TO CELLS
+set blocked_boxes {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set x [expr {$tc_x0 + 16.72 + $pair * (2 * 16.72 + $tc_gap)}]
+  lappend blocked_boxes [list $x [expr {$side_y - 84.0}] [expr {$x + $tc_gap}] $side_y]
+}
+for {set pair 0} {$pair < 2} {incr pair} {
+  set x [expr {$trans_x0 + 16.72 + $pair * (2 * 16.72 + $trans_channel)}]
+  lappend blocked_boxes [list $x 0 [expr {$x + $trans_channel}] 168.0]
+}
+
+# PIN STRETCHES
+set sgl_east [expr {$trans_x0 - 2}]
+set aw_west [expr {$trans_x0 + 4 * 16.72 + 2 * $trans_channel + 2}]
+set w_overhang 12.0

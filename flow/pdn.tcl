@@ -1,0 +1,47 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDA -inst_pattern u_thermal_sensor -pin_pattern {^VDDA$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
+
+# BUMP SITES
+# Flip-chip bumps on a 40 um grid for each rail, VSS offset from VDD by 20 um in both directions.
+set bump_pitch 40.0
+set vdd_offset 20.0
+set vss_offset 40.0
+set strap_m89 1.6
+source flow/vdda.tcl
+vdda_reserve
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width $strap_m89 -spacing [expr {$bump_pitch / 2 - $strap_m89}] -pitch $bump_pitch -offset [expr {$vdd_offset - $strap_m89 / 2}] -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $strap_m89 -spacing [expr {$bump_pitch / 2 - $strap_m89}] -pitch $bump_pitch -offset [expr {$vdd_offset - $strap_m89 / 2}] -nets {VDD VSS}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Stock via arrays between M6 and M7, and between M8 and M9, break the cut spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM GRIDS
+# SRAM supply pins run on M4; the M5 straps that cross them carry the vias.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x256} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# SENSOR KEEP-OUT
+# Straps on M5 to M7 stop at the keep-out. The sensor's VSS comes from M8, its VDDA from its own M9 and M8 straps.
+define_pdn_grid -name sensor -voltage_domains CORE -macro -instances u_thermal_sensor -halo {5.0 5.0 5.0 5.0}
+add_pdn_connect -grid sensor -layers {M7 M8}
+
+pdngen
+vdda_draw

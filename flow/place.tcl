@@ -1,0 +1,36 @@
+source flow/setup.tcl
+source flow/outline.tcl
+source flow/placement_units.tcl
+read_db $out/3_power.odb
+read_sdc constraints/pheasant_iser.func.sdc
+load_rc
+set_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# PLACED TIMING
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 20 -format end > $out/4_place.paths.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $out/4_place.worst.txt
+report_design_area
+
+set centroid [placement_centroid]
+puts "PLACE: placement datapath centroid [format {%.1f %.1f} {*}[lrange $centroid 0 1]] over [lindex $centroid 2] cells"
+
+write_db $out/4_place.odb
+write_def $out/4_place.def
+write_verilog $out/4_place.v
