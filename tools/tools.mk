@@ -1,0 +1,43 @@
+# SYNTHESIS AND EQUIVALENCE (gatesyn, eqcheck)
+
+TRACKER_DEPTH ?= 32
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SYNTH_DIR := $(BUILD)/synth
+EQUIV_DIR := $(BUILD)/equiv/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/pheasant_iser.synth.v
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS := design.json $(RTL_FILES) constraints/pheasant_iser.func.sdc \
+                views/thermal_sensor_ss.lib views/thermal_sensor.lef tools/synth.tcl
+
+.PHONY: synth equiv-synth content-check
+
+synth: $(SYNTH_NETLIST)
+
+# The stamp holds the hashes of the inputs and the settings, and is rewritten only when they
+# differ, so a touched file with the same content does not start a new run.
+$(SYNTH_DIR)/inputs.sha256: content-check
+	@mkdir -p $(@D)
+	@{ sha256sum $(SYNTH_INPUTS); echo "TRACKER_DEPTH=$(TRACKER_DEPTH)"; gatesyn --version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	gatesyn tools/synth.tcl design=design.json depth=$(TRACKER_DEPTH) threads=$(THREADS) out=$(SYNTH_DIR) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# eqcheck refuses links and inputs in its working folder, so it runs in the real folder with
+# every input one level below.
+equiv-synth: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top pheasant_iser $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/liberty.txt)) \
+	  -G TRACKER_DEPTH=$(TRACKER_DEPTH) -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings \
+	  $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd, -)|" \
+	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/synth.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -n 1 eqcheck.log; exit $$status
