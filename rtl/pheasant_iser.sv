@@ -834,6 +834,8 @@ module pheasant_iser
     .event_tracker_full(event_tracker_full),
     .event_bounds_fail(event_bounds_fail),
     .event_unknown_pkt(event_unknown_pkt),
+    .ts_clk(ts_clk),
+    .ts_rst_n(ts_rst_n),
     .sensor_en(sensor_en_cfg),
     .sensor_sel(sensor_sel_cfg),
     .sample_valid(sample_valid),
