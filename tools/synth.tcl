@@ -83,6 +83,10 @@ set_reset_inputs {rst_n apb_presetn}
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/pheasant_iser.func.sdc
 
+# Port budgets count from the mean clock arrival at the registers, as the sign-off timing measures
+# them. A zero latency keeps the estimated tree depth out of the port paths.
+set_clock_latency 0 [all_clocks]
+
 # BUILD
 synthesize -stages $out/stages
 
