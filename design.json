@@ -44,7 +44,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=smoke", "+test=workload", "+test=latency", "+test=resets", "+test=backpressure", "+test=errors", "+test=ordering", "+test=invalidate", "+test=registers", "+test=mtu_mix", "+test=flush"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/ref_model.sv",
