@@ -79,7 +79,7 @@ module rx_parse
   logic in_packet;                      // between a header and its eop
   logic padding;                        // making up beats that never arrived
   logic drop;                           // packet refused at its header
-  logic [7:0] beats_left;               // payload beats still owed to pay_len
+  logic [8:0] beats_left;               // payload beats still owed to pay_len
   logic [1:0] send_index;               // next response beat to parse
 
   logic take;
@@ -106,7 +106,7 @@ module rx_parse
   logic in_window;
   logic length_ok;
   logic accept;
-  logic [7:0] port_beats;
+  logic [8:0] port_beats;
 
   assign port_hdr = port_data;
 
@@ -127,11 +127,9 @@ module rx_parse
   assign port_is_send = port_class[2];
   assign in_window = port_hdr.dest_qp[QP_W-1:QPI_W] == cfg.qp_base;
 
-  // A response needs its first 76 bytes, and no packet may exceed one 4 KB page of payload.
-  assign length_ok = (!port_hdr.pay_len[12] | (port_hdr.pay_len[11:0] == '0))
-                   & (!port_is_send | (port_hdr.pay_len >= PLEN_W'(76)));
+  assign length_ok = !port_is_send | (port_hdr.pay_len >= PLEN_W'(76));
   assign accept = known_opcode & in_window & length_ok;
-  assign port_beats = port_hdr.pay_len[12:5] + 8'(|port_hdr.pay_len[4:0]);
+  assign port_beats = 9'(port_hdr.pay_len[12:5]) + 9'(|port_hdr.pay_len[4:0]);
 
   // LENGTH CHECK
   logic [4:0] expect_mty;
@@ -140,8 +138,8 @@ module rx_parse
   logic short_or_long;
 
   assign expect_mty = 5'(-hdr_word.pay_len[4:0]);
-  assign last_owed = beats_left == 8'd1;
-  assign more_owed = is_write ? (beats_left > 8'd1) : (send_index < 2'd2);
+  assign last_owed = beats_left == 9'd1;
+  assign more_owed = is_write ? (beats_left > 9'd1) : (send_index < 2'd2);
   assign short_or_long = !(last_owed & (port_mty == expect_mty));
 
   // PADDING AND PACKET CONTROL
@@ -178,7 +176,7 @@ module rx_parse
         beats_left <= port_beats;
         send_index <= '0;
       end else if (payload) begin
-        beats_left <= beats_left - 8'(beats_left != '0);
+        beats_left <= beats_left - 9'(beats_left != '0);
         send_index <= send_index + 2'(send_index != 2'd3);
         if (payload_end) begin
           in_packet <= 1'b0;
