@@ -246,6 +246,10 @@ module pheasant_iser
   logic [TAG_W-1:0] tc_wr_tag;
   tc_word_t tc_wr_data;
   logic tc_wr_gnt;
+  logic tc_up_req;
+  logic [TAG_W-1:0] tc_up_tag;
+  tc_word_t tc_up_data;
+  logic tc_up_gnt;
   logic tc_rd_req;
   logic [TAG_W-1:0] tc_rd_tag;
   logic tc_rd_gnt;
@@ -510,6 +514,10 @@ module pheasant_iser
     .wr_tag(tc_wr_tag),
     .wr_data(tc_wr_data),
     .wr_gnt(tc_wr_gnt),
+    .up_req(tc_up_req),
+    .up_tag(tc_up_tag),
+    .up_data(tc_up_data),
+    .up_gnt(tc_up_gnt),
     .rd_req(tc_rd_req),
     .rd_tag(tc_rd_tag),
     .rd_gnt(tc_rd_gnt),
@@ -778,6 +786,10 @@ module pheasant_iser
     .tc_rd_gnt(tc_rd_gnt),
     .tc_rd_valid(tc_rd_valid),
     .tc_rd_data(tc_rd_data),
+    .tc_up_req(tc_up_req),
+    .tc_up_tag(tc_up_tag),
+    .tc_up_data(tc_up_data),
+    .tc_up_gnt(tc_up_gnt),
     .rs_req(rs_inval_req),
     .rs_we(rs_inval_we),
     .rs_idx(rs_inval_idx),
@@ -785,6 +797,8 @@ module pheasant_iser
     .rs_gnt(rs_inval_gnt),
     .rs_rvalid(rs_inval_rvalid),
     .rs_rdata(rs_inval_rdata),
+    .resp_info_valid(resp_info_valid),
+    .resp_itt(resp_itt),
     .pend_valid(pend_valid),
     .pend_region(pend_region),
     .trk_clear_region_valid(trk_clear_region_valid),

@@ -11,6 +11,11 @@ module tc_store
   input  tc_word_t wr_data,
   output logic wr_gnt,
 
+  input  logic up_req,
+  input  logic [TAG_W-1:0] up_tag,
+  input  tc_word_t up_data,
+  output logic up_gnt,
+
   input  logic rd_req,
   input  logic [TAG_W-1:0] rd_tag,
   output logic rd_gnt,
@@ -21,10 +26,10 @@ module tc_store
   localparam int BANKS = 8;
 
   logic [2:0] rd_bank;
+  logic [2:0] up_bank;
   logic [2:0] wr_bank;
   logic [7:0] scrub_row;
   logic scrubbing;
-  logic conflict;
 
   logic [BANKS-1:0] bank_ce;
   logic [BANKS-1:0] bank_we;
@@ -38,6 +43,7 @@ module tc_store
   logic [2:0] rd_bank_2;
 
   assign rd_bank = rd_tag[10:8];
+  assign up_bank = up_tag[10:8];
   assign wr_bank = wr_tag[10:8];
 
   // SCRUB AFTER RESET
@@ -56,23 +62,36 @@ module tc_store
   end
 
   // GRANTS
-  assign conflict = rd_req && rd_bank == wr_bank;
+  // A read takes its bank first. A header write also waits for any response update, so
+  // the banks share one write word.
   assign rd_gnt = init_done && rd_req;
-  assign wr_gnt = init_done && wr_req && !conflict;
+  assign up_gnt = init_done && up_req && !(rd_req && rd_bank == up_bank);
+  assign wr_gnt = init_done && wr_req && !up_req && !(rd_req && rd_bank == wr_bank);
 
   // BANK CONTROLS
-  assign bank_wdata = scrubbing ? '0 : wr_data;
+  always_comb begin
+    if (scrubbing) begin
+      bank_wdata = '0;
+    end else if (up_req) begin
+      bank_wdata = up_data;
+    end else begin
+      bank_wdata = wr_data;
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       bank_ce[bank] = scrubbing
                       || (rd_gnt && rd_bank == 3'(bank))
+                      || (up_gnt && up_bank == 3'(bank))
                       || (wr_gnt && wr_bank == 3'(bank));
-      bank_we[bank] = scrubbing || (wr_gnt && wr_bank == 3'(bank));
+      bank_we[bank] = scrubbing || (up_gnt && up_bank == 3'(bank)) || (wr_gnt && wr_bank == 3'(bank));
       if (scrubbing) begin
         bank_addr[bank] = scrub_row;
       end else if (rd_gnt && rd_bank == 3'(bank)) begin
         bank_addr[bank] = rd_tag[7:0];
+      end else if (up_req) begin
+        bank_addr[bank] = up_tag[7:0];
       end else begin
         bank_addr[bank] = wr_tag[7:0];
       end
