@@ -179,16 +179,17 @@ model keeps the stated hold as well. The codes come from the package
      - 700
      - code returned for ``sel`` = 1
    * - ``CONVERSION_CYCLES``
-     - 4
+     - 2
      - clock edges from the start of a conversion to its strobe
 
 The model follows these rules, which the capture logic relies on:
 
 - The first rising edge with ``en`` high starts a conversion and samples
   ``sel``.
-- Every fourth edge after that drives ``valid`` high for one clock with the
+- Every second edge after that drives ``valid`` high for one clock with the
   code of the channel sampled at the start, and starts the next conversion
-  with a fresh sample of ``sel``.
+  with a fresh sample of ``sel``. A sample therefore reaches ``SENSOR_DATA``
+  within about 300 ns of a change to a code variable.
 - An edge with ``en`` low stops the conversion and drives ``valid`` low.
   The sensor clock gate gives the macro two such edges after every disable,
   so ``valid`` is never left high while the clock is stopped.
