@@ -4,15 +4,16 @@ BUILD := build
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/pheasant_iser.toml
 
-.PHONY: all help lint bench model synth floorplan place route views signoff early ci clean
+.PHONY: all help lint bench model synth floorplan place cts route finish xcheck scan-sim views signoff early ci clean
 
 all: views
 
 help:
-	@echo "targets: lint bench model synth floorplan place route views signoff early ci clean"
+	@echo "targets: lint bench model synth floorplan place cts route finish xcheck scan-sim views signoff early ci clean"
 
 # SIMULATION, SYNTHESIS AND EQUIVALENCE TOOLS
 -include tools/tools.mk
+-include tools/sim.mk
 
 # TESTBENCH
 -include tb/tb.mk
@@ -22,6 +23,7 @@ help:
 
 # LAYOUT STAGES AND OWN CHECKS
 -include flow/flow.mk
+-include flow/backend.mk
 
 clean:
 	rm -rf $(BUILD)/*
