@@ -13,6 +13,7 @@ help:
 
 # SIMULATION, SYNTHESIS AND EQUIVALENCE TOOLS
 -include tools/tools.mk
+-include tools/layout.mk
 -include tools/sim.mk
 
 # TESTBENCH

@@ -11,8 +11,8 @@ set bump_pitch 40.0
 set vdd_offset 20.0
 set vss_offset 40.0
 set strap_m89 1.6
-source flow/vdda.tcl
-vdda_reserve
+source flow/sensor_supply.tcl
+sensor_reserve
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -33,7 +33,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRIDS
 # SRAM supply pins run on M4; the M5 straps that cross them carry the vias.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x256} -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x256} -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
@@ -44,4 +44,4 @@ define_pdn_grid -name sensor -voltage_domains CORE -macro -instances u_thermal_s
 add_pdn_connect -grid sensor -layers {M7 M8}
 
 pdngen
-vdda_draw
+sensor_draw
