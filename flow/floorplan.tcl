@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/outline.tcl
+source flow/rows.tcl
 
 read_verilog $::env(NETLIST)
 link_design pheasant_iser
@@ -91,10 +92,10 @@ foreach level {0 1} {
   facing_pair [lindex $stg [expr {2 * $level}]] [lindex $stg [expr {2 * $level + 1}]] $stg_x0 [expr {$level * $stg_h}] $stg_channel $stg_w
 }
 
-# PLACEMENT BLOCKAGES
-# Slivers under 14 um get no taps, so they are closed to cells and left to routing.
+# ROUTING GAPS
+# Gaps under 14 um get no taps, so their rows are removed and they are left to routing.
 foreach box $blocked_boxes {
-  create_blockage -region $box
+  cut_rows_around $box
 }
 
 # PINS

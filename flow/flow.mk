@@ -6,7 +6,7 @@ NETLIST ?= $(BUILD)/synth/pheasant_iser.synth.v
 export PLATFORM_DIR THREADS PLACE_DENSITY NETLIST
 export FLOW_OUT
 
-FLOW_COMMON := flow/setup.tcl flow/outline.tcl views/thermal_sensor.lef constraints/pheasant_iser.func.sdc
+FLOW_COMMON := flow/setup.tcl flow/outline.tcl flow/rows.tcl views/thermal_sensor.lef constraints/pheasant_iser.func.sdc
 
 # Each stage reruns when the content of its inputs changes, not their dates.
 define stamp

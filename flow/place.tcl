@@ -14,8 +14,15 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 
 # DESIGN REPAIR
+# Every port gets its own buffer, so port nets see a known drive and load.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
