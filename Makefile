@@ -28,3 +28,27 @@ help:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# SIGN-OFF
+# The function group needs only the sources; --early judges the placed layout's constraints and taps.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+
+early: $(BUILD)/flow/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.def --out $(BUILD)/signoff/early
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, so one landing shows every miss.
+CI_STEPS := signoff-function synth place check-floorplan check-floorplan-negative early equiv-place
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "=== $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: signoff-function ci

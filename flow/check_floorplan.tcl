@@ -134,13 +134,13 @@ foreach box $blocked_boxes {
 }
 set free_area [expr {$core_area - $macro_area - $blocked_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-puts [format "UTILIZATION: cells %.0f um2, free area %.0f um2, %.1f%%" $cell_area $free_area $utilization]
-set util_low [expr {[info exists ::env(UTIL_LOW)] ? $::env(UTIL_LOW) : 0.0}]
-set util_high [expr {[info exists ::env(UTIL_HIGH)] ? $::env(UTIL_HIGH) : 100.0}]
-if {$utilization < $util_low || $utilization > $util_high} {
-  fail [format "utilization %.1f%% outside %.1f to %.1f%%" $utilization $util_low $util_high]
+puts [format "UTILIZATION: placed cells %.0f um2 over a free area of %.0f um2, %.1f%%" $cell_area $free_area $utilization]
+source $::env(START_AREA)
+set start [expr {100.0 * $start_cell_area / $free_area}]
+if {abs($start - 63.0) > 1.5} {
+  fail [format "the scan netlist fills %.1f%% of the free area at the floorplan, not 63%% (within 1.5 points)" $start]
 } else {
-  pass [format "utilization %.1f%% within %.1f to %.1f%%" $utilization $util_low $util_high]
+  pass [format "the scan netlist fills %.1f%% of the free area at the floorplan (63%% start)" $start]
 }
 
 # PIN SIDES
@@ -199,34 +199,65 @@ if {$misplaced > 0} {
 }
 
 # SCAN CHAINS
+# Chains are followed from scan_in to scan_out through any buffers or inverters that repair put in.
+proc scan_loads {net} {
+  set found_si {}
+  set found_ports {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 12 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] {
+        lappend found_ports [$bterm getName]
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          lappend found_si $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list $found_si $found_ports]
+}
+
 set chain_flops 0
 set on_chain [dict create]
 for {set index 0} {$index < 16} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
-  set clocks {}
   set last ""
+  set ports {}
   while {$net ne "NULL"} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
+    lassign [scan_loads $net] loads ports
+    if {[llength $loads] != 1} {
+      if {[llength $loads] > 1} {
+        fail "scan chain $index forks after [expr {$last eq {} ? {its input} : [$last getName]}]"
       }
+      break
     }
-    if {$next eq ""} {
+    set last [lindex $loads 0]
+    if {[dict exists $on_chain [$last getName]]} {
+      fail "scan chain $index loops at [$last getName]"
       break
     }
     incr length
-    dict set on_chain [$next getName] 1
-    set last $next
-    set net [[$next findITerm QN] getNet]
-    if {$length > 100000} {
-      fail "scan chain $index loops"
-      break
-    }
+    dict set on_chain [$last getName] 1
+    set net [[$last findITerm QN] getNet]
   }
-  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  if {$length == 0 || $last eq "" || $out_net ne [[$last findITerm QN] getNet]} {
+  if {$length == 0 || "scan_out\[$index\]" ni $ports} {
     fail "scan chain $index does not run from scan_in\[$index\] to scan_out\[$index\] ($length flops)"
   } elseif {[string match *stage1* [$last getName]]} {
     fail "scan chain $index ends on synchronizer first stage [$last getName]"

@@ -99,21 +99,41 @@ foreach box $blocked_boxes {
 }
 
 # PINS
-# Pins are spread evenly over their stretch of edge, alternating between two layers.
+# Pins are spread evenly over their stretch of edge, alternating between two layers. Pins on the
+# notch are drawn inward from its edges by hand, since snapping goes to the bounding box.
+set track_offset [dict create M4 0.012 M5 0.012 M6 0.016 M7 0.016]
+set track_pitch [dict create M4 0.048 M5 0.048 M6 0.064 M7 0.064]
+set pin_width [dict create M4 0.024 M5 0.024 M6 0.032 M7 0.032]
+
+proc on_track {value layer} {
+  set offset [dict get $::track_offset $layer]
+  set pitch [dict get $::track_pitch $layer]
+  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
 proc spread_pins {ports edge from to layers} {
   set count [llength $ports]
   set step [expr {($to - $from) / double($count)}]
+  set depth 0.1
   set index 0
   foreach port $ports {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set along [expr {$from + ($index + 0.5) * $step}]
+    set along [on_track [expr {$from + ($index + 0.5) * $step}] $layer]
+    set width [dict get $::pin_width $layer]
     switch $edge {
-      west { set location [list 0 $along] }
-      south { set location [list $along 0] }
-      notch_h { set location [list $along $::notch_y] }
-      notch_v { set location [list $::notch_x $along] }
+      west {
+        place_pin -pin_name $port -layer $layer -location [list 0 $along] -force_to_die_boundary
+      }
+      south {
+        place_pin -pin_name $port -layer $layer -location [list $along 0] -force_to_die_boundary
+      }
+      notch_h {
+        place_pin -pin_name $port -layer $layer -location [list $along [expr {$::notch_y - $depth / 2}]] -pin_size [list $width $depth]
+      }
+      notch_v {
+        place_pin -pin_name $port -layer $layer -location [list [expr {$::notch_x - $depth / 2}] $along] -pin_size [list $depth $width]
+      }
     }
-    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
     incr index
   }
 }
@@ -156,5 +176,19 @@ spread_pins $tx_pins notch_v [expr {$notch_y + 20}] [expr {$side_y - 4}] $west_h
 
 # SCAN FLOPS
 source flow/scan_swap.tcl
+
+# START AREA
+# The 63% start is judged on the scan netlist's cell area, before taps and repair buffers.
+set start_area 0.0
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set start_area [expr {$start_area + [$master getWidth] * [$master getHeight] / double($unit * $unit)}]
+  }
+}
+set handle [open $out/1_floorplan.area.tcl w]
+puts $handle [format "set start_cell_area %.1f" $start_area]
+close $handle
 
 write_db $out/1_floorplan.odb

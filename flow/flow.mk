@@ -40,3 +40,18 @@ place: $(FLOW_OUT)/4_place.odb
 
 FORCE:
 .PHONY: FORCE floorplan place
+
+# FLOORPLAN AND SCAN TARGETS
+CHECK_DEF ?= $(FLOW_OUT)/4_place.def
+check-floorplan:
+	CHECK_DEF=$(CHECK_DEF) START_AREA=$(FLOW_OUT)/1_floorplan.area.tcl openroad -no_splash -exit flow/check_floorplan.tcl \
+	  > $(FLOW_OUT)/check_floorplan.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|UTILIZATION|FLOORPLAN)|^  ' $(FLOW_OUT)/check_floorplan.log; exit $$status
+
+# The check must fail on a layout with a port moved off its edge.
+check-floorplan-negative:
+	tclsh tests/floorplan/move_pin.tcl $(CHECK_DEF) $(FLOW_OUT)/moved_pin.def cmd_valid
+	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_OUT)/moved_pin.def > $(FLOW_OUT)/check_negative.log 2>&1
+	grep -q 'cmd_valid' $(FLOW_OUT)/check_negative.log
+	@echo "FLOORPLAN CHECK NEGATIVE PASS: a port off its edge is caught"
+
+.PHONY: check-floorplan check-floorplan-negative
