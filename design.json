@@ -50,7 +50,7 @@
   "model": "tb/ref_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256", "fakeram7_256x256", "thermal_sensor"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pheasant_iser.func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/pheasant_iser.func.sdc"]},
   "goal": {"figure": "bench_rx_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
