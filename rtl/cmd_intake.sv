@@ -211,6 +211,21 @@ module cmd_intake
                        head_data_out ? ST_DATA_OUT : ST_OK;
   assign head_counted = head_scsi & head_window & !head_data_out & head_data_in & head_nonzero;
 
+  // BEAT 1 DECODE
+  // A TotalAHSLength (BHS byte 4) above 12 words fails the command here, before its token leaves,
+  // so that no scatter list is fetched and no region is registered for a command that is never sent.
+  // The flag takes effect a cycle after beat 1 to keep it off the head mux path. A four-beat
+  // descriptor cannot complete before then, and a shorter one has already failed.
+  logic ahs_long;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahs_long <= 1'b0;
+    end else begin
+      ahs_long <= take & (beat_index == 3'd1) & (head_data[39:32] > 8'd12);
+    end
+  end
+
   // DESCRIPTOR FIELDS
   logic field_gclk;
   logic [TAG_W-1:0] f_tag;
@@ -298,6 +313,9 @@ module cmd_intake
       f_status <= head_status;
       f_counted <= head_counted;
       f_flush <= head_flush;
+    end else if (ahs_long) begin
+      f_status <= ST_BAD_OPCODE;
+      f_counted <= 1'b0;
     end
 
     if (take_first) begin
@@ -443,26 +461,17 @@ module cmd_intake
   logic [255:0] bank_rdata [4];
   logic read_wait;
   logic read_gclk;
-  logic [255:0] qc_beat1;
-  logic [127:0] qc_beat2;
 
   assign qc_addr = qc_gnt ? qc_rd_slot : (first_beat ? next_slot : f_slot);
 
-  // Only beat 1 and the low half of beat 2 (the host's BHS) are ever read back.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic bank_write;
-    logic bank_read;
 
     assign bank_write = take & (beat_index == 3'(bank));
-    if (bank == 1 || bank == 2) begin : g_bhs
-      assign bank_read = qc_gnt;
-    end else begin : g_control
-      assign bank_read = 1'b0;
-    end
 
     sram_64x256 u_sram (
       .clk(clk),
-      .ce(bank_write | bank_read),
+      .ce(bank_write | qc_gnt),
       .we(bank_write),
       .addr(qc_addr),
       .wdata(head_data),
@@ -490,11 +499,9 @@ module cmd_intake
   );
 
   always_ff @(posedge read_gclk) begin
-    qc_beat1 <= bank_rdata[1];
-    qc_beat2 <= bank_rdata[2][127:0];
+    qc_rd_data <= {bank_rdata[3], bank_rdata[2], bank_rdata[1], bank_rdata[0]};
   end
 
   assign qc_rd_gnt = qc_gnt;
-  assign qc_rd_data = {384'd0, qc_beat2, qc_beat1, 256'd0};
 
 endmodule

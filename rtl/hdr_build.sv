@@ -45,8 +45,7 @@ module hdr_build
   output logic [4:0] tx_mty
 );
 
-  localparam logic [PLEN_W-1:0] SEND_BYTES = PLEN_W'(76);
-  localparam logic [4:0] LAST_EMPTY = 5'd20;
+  localparam logic [PLEN_W-1:0] SEND_BYTES = PLEN_W'(76);   // iSER header and BHS
 
   function automatic logic [31:0] swap32(input logic [31:0] value);
     swap32 = {value[7:0], value[15:8], value[23:16], value[31:24]};
@@ -73,7 +72,6 @@ module hdr_build
   logic [SLOT_W-1:0] tok_slot;
   logic [QP_W-1:0] tok_qp;
   logic [31:0] tok_handle;
-  logic [31:0] tok_len;
   logic [7:0] tok_status;
   logic tok_region;                     // data-in with a registered region
   logic [31:0] tok_stag;
@@ -95,7 +93,6 @@ module hdr_build
     tok_slot <= reg_word.task_info.slot;
     tok_qp <= reg_word.task_info.qp;
     tok_handle <= reg_word.task_info.handle;
-    tok_len <= reg_word.task_info.data_len;
     tok_status <= reg_word.task_info.status;
     tok_region <= reg_word.task_info.data_in;
     tok_stag <= reg_word.stag;
@@ -105,11 +102,11 @@ module hdr_build
   end
 
   // CONTROL
-  logic got_bhs;
   logic send_pending;                   // an eop beat has not left tx_ yet
   logic send_pending_next;
-  logic [1:0] send_beat;
+  logic [2:0] send_beat;
   logic push;
+  logic beat_eop;
   logic skid_valid;
   logic eop_leaves;
   logic imm_fire;
@@ -132,19 +129,19 @@ module hdr_build
         end
       end
       FETCH: begin
-        if (got_bhs & !tc_wr_req) begin
+        if (tc_wr_req & tc_wr_gnt) begin
           state_next = SEND;
         end
       end
       default: begin
-        if (push & (send_beat == 2'd3)) begin
+        if (push & beat_eop) begin
           state_next = IDLE;
         end
       end
     endcase
   end
 
-  assign send_pending_next = (push & (send_beat == 2'd3)) | (send_pending & !eop_leaves);
+  assign send_pending_next = (push & beat_eop) | (send_pending & !eop_leaves);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,7 +149,6 @@ module hdr_build
       reg_ready <= 1'b0;
       qc_rd_req <= 1'b0;
       tc_wr_req <= 1'b0;
-      got_bhs <= 1'b0;
       imm_valid <= 1'b0;
       send_pending <= 1'b0;
       send_beat <= '0;
@@ -161,12 +157,11 @@ module hdr_build
       state <= state_next;
       reg_ready <= state_next == IDLE;
       qc_rd_req <= (accept & (state_next == FETCH)) | (qc_rd_req & !qc_rd_gnt);
-      tc_wr_req <= (accept & (state_next == FETCH)) | (tc_wr_req & !tc_wr_gnt);
-      got_bhs <= !accept & (got_bhs | qc_rd_valid);
+      tc_wr_req <= qc_rd_valid | (tc_wr_req & !tc_wr_gnt);
       imm_valid <= (state_next == IMMEDIATE) & !send_pending_next;
       send_pending <= send_pending_next;
       if (push) begin
-        send_beat <= send_beat + 2'd1;
+        send_beat <= beat_eop ? 3'd0 : send_beat + 3'd1;
       end
       slot_free_valid <= eop_leaves | imm_fire;
     end
@@ -175,12 +170,24 @@ module hdr_build
   // The slot of a pushed Send is held here until its eop leaves, and the next Send cannot push its
   // last beat before then. An immediate completion waits for that eop, so the two releases never meet.
   always_ff @(posedge clk) begin
-    if ((push & (send_beat == 2'd3)) | imm_fire) begin
+    if ((push & beat_eop) | imm_fire) begin
       slot_free_slot <= tok_slot;
     end
   end
 
   assign qc_rd_slot = tok_slot;
+
+  // QUEUED COMMAND
+  // The slot read back from QC holds until the next read, which is not requested before the Send is pushed.
+  logic [31:0] slot_handle;
+  logic [QP_W-1:0] slot_qp;
+  logic [31:0] slot_len;
+  logic [3:0] ahs_words;                // TotalAHSLength, at most 12 after intake
+
+  assign slot_handle = qc_rd_data[63:32];
+  assign slot_qp = qc_rd_data[87:64];
+  assign slot_len = qc_rd_data[127:96];
+  assign ahs_words = qc_rd_data[8*36 +: 4];
 
   // TASK CONTEXT
   assign tc_wr_tag = tok_tag;
@@ -189,8 +196,8 @@ module hdr_build
   assign tc_wr_data.has_region = tok_region;
   assign tc_wr_data.reserved = 1'b0;
   assign tc_wr_data.status = tok_status;
-  assign tc_wr_data.qp = tok_qp;
-  assign tc_wr_data.handle = tok_handle;
+  assign tc_wr_data.qp = slot_qp;
+  assign tc_wr_data.handle = slot_handle;
   assign tc_wr_data.stag = tok_stag;
   assign tc_wr_data.page_count = tok_page_count;
   assign tc_wr_data.pl_base = tok_pl_base;
@@ -203,19 +210,32 @@ module hdr_build
   assign imm_data_in = tok_region;
 
   // SEND PAYLOAD
-  // The BHS read back from QC holds until the next read, which is not requested before the Send is pushed.
   logic [383:0] bhs;
+  logic [383:0] ahs;
   logic [223:0] iser_header;
+  logic [991:0] payload;
+  logic [2:0] last_beat;
+  logic [4:0] last_empty;
   hdr_beat_t header;
   logic [255:0] beat_data;
 
   always_comb begin
-    bhs = qc_rd_data[256 +: 384];
+    bhs = qc_rd_data[8*32 +: 384];
     if (bhs[10:8] == 3'd0) begin
       bhs[10:8] = cfg.tx_opcode_flags[2:0];
     end
     bhs[8*16 +: 32] = swap32({{(32 - TAG_W){1'b0}}, tok_tag});
-    bhs[8*20 +: 32] = swap32(tok_len);
+    bhs[8*20 +: 32] = swap32(slot_len);
+  end
+
+  // Words past the AHS are cleared, so that the empty bytes of the last beat are zero.
+  always_comb begin
+    ahs = qc_rd_data[8*80 +: 384];
+    for (int word = 0; word < 12; word++) begin
+      if (4'(word) >= ahs_words) begin
+        ahs[32*word +: 32] = '0;
+      end
+    end
   end
 
   always_comb begin
@@ -225,19 +245,27 @@ module hdr_build
     iser_header[8*20 +: 64] = swap64(tok_va);
   end
 
+  assign payload = {ahs, bhs, iser_header};
+
+  // Three payload beats hold up to five AHS words. The 3-bit difference wraps to the empty bytes,
+  // 20 - 4 * ahs_words modulo 32.
+  assign last_beat = (ahs_words > 4'd5) ? 3'd4 : 3'd3;
+  assign last_empty = {3'd5 - ahs_words[2:0], 2'b00};
+
   always_comb begin
     header = '0;
     header.opcode = OP_SEND_ONLY;
-    header.dest_qp = tok_qp;
-    header.pay_len = SEND_BYTES;
+    header.dest_qp = slot_qp;
+    header.pay_len = SEND_BYTES + PLEN_W'({ahs_words, 2'b00});
   end
 
   always_comb begin
     case (send_beat)
-      2'd0: beat_data = header;
-      2'd1: beat_data = {bhs[31:0], iser_header};
-      2'd2: beat_data = bhs[8*4 +: 256];
-      default: beat_data = {160'd0, bhs[8*36 +: 96]};
+      3'd0: beat_data = header;
+      3'd1: beat_data = payload[255:0];
+      3'd2: beat_data = payload[511:256];
+      3'd3: beat_data = payload[767:512];
+      default: beat_data = {32'd0, payload[991:768]};
     endcase
   end
 
@@ -247,11 +275,13 @@ module hdr_build
   logic [255:0] skid_data;
   logic skid_sop;
   logic skid_eop;
+  logic [4:0] skid_mty;
   logic beat_sop;
-  logic beat_eop;
+  logic [4:0] beat_mty;
 
-  assign beat_sop = send_beat == 2'd0;
-  assign beat_eop = send_beat == 2'd3;
+  assign beat_sop = send_beat == 3'd0;
+  assign beat_eop = send_beat == last_beat;
+  assign beat_mty = beat_eop ? last_empty : 5'd0;
   assign out_load = !tx_valid | tx_ready;
   assign skid_load = push & !out_load;
 
@@ -272,6 +302,7 @@ module hdr_build
       skid_data <= beat_data;
       skid_sop <= beat_sop;
       skid_eop <= beat_eop;
+      skid_mty <= beat_mty;
     end
   end
 
@@ -280,7 +311,7 @@ module hdr_build
       tx_data <= skid_valid ? skid_data : beat_data;
       tx_sop <= skid_valid ? skid_sop : beat_sop;
       tx_eop <= skid_valid ? skid_eop : beat_eop;
-      tx_mty <= (skid_valid ? skid_eop : beat_eop) ? LAST_EMPTY : 5'd0;
+      tx_mty <= skid_valid ? skid_mty : beat_mty;
     end
   end
 
