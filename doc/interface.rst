@@ -568,9 +568,26 @@ the control beat.
    * - [255:192]
      - reserved
 
-Beat 1 and bytes 0 to 15 of beat 2 hold the 48-byte iSCSI SCSI Command BHS as
-the host built it (BHS byte n is beat 1 byte n for n < 32, and beat 2 byte
-n - 32 above). Bytes 16 to 31 of beat 2 and all of beat 3 are reserved.
+Bytes 32 to 127 of the descriptor carry the iSCSI headers as the host built
+them. Descriptor byte 32m + j is byte j of beat m.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor bytes
+     - Beats
+     - Contents
+   * - 32 to 79
+     - beat 1, beat 2 bytes 0 to 15
+     - the 48-byte iSCSI SCSI Command BHS, BHS byte n at descriptor byte 32 + n
+   * - 80 to 127
+     - beat 2 bytes 16 to 31, beat 3
+     - the Additional Header Segment (AHS) for an extended CDB, up to 48 bytes
+
+The length of the AHS in 4-byte words is the BHS's TotalAHSLength (BHS byte
+4), from 0 to 12. A descriptor with a larger value completes with
+``ST_BAD_OPCODE``, without a scatter-list fetch or a region. Descriptor bytes
+beyond the AHS are reserved.
 
 The engine passes the BHS on unchanged except for three fields:
 
@@ -580,6 +597,8 @@ The engine passes the BHS on unchanged except for three fields:
   expected length.
 - ATTR (BHS byte 1 bits [2:0]) becomes ``TASK_ATTR`` bits [2:0] when the host
   left it zero.
+
+The AHS is passed on unchanged.
 
 A descriptor whose ``cmd_last`` does not fall on its fourth beat is consumed
 up to ``cmd_last`` and completes with ``ST_BAD_OPCODE``.
@@ -662,11 +681,28 @@ on ``tx_``, and the task's TC word is written before that beat too.
 Outgoing Send
 ~~~~~~~~~~~~~
 
-Every accepted SCSI command without an error goes out as one Send Only of
-four beats, in descriptor order. The header beat has opcode 0x04, ``dest_qp``
-the command's QP, ``psn`` 0 (the transport numbers packets), ``pay_len`` 76
-and every other field zero. The payload is the 28-byte iSER header followed
-by the 48-byte BHS, in three beats, with ``tx_mty`` = 20 on the last.
+Every accepted SCSI command without an error goes out as one Send Only, in
+descriptor order. The header beat has opcode 0x04, ``dest_qp`` the command's
+QP, ``psn`` 0 (the transport numbers packets), ``pay_len`` 76 + 4 x
+TotalAHSLength and every other field zero. The payload is the 28-byte iSER
+header, the 48-byte BHS and then the AHS. The empty bytes of the last beat are
+zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TotalAHSLength
+     - ``pay_len``
+     - Payload beats
+     - ``tx_mty`` on the last beat
+   * - 0 to 5
+     - 76 to 96
+     - 3
+     - 20 - 4 x TotalAHSLength
+   * - 6 to 12
+     - 100 to 124
+     - 4
+     - 52 - 4 x TotalAHSLength
 
 .. list-table::
    :header-rows: 1
@@ -687,7 +723,8 @@ by the 48-byte BHS, in three beats, with ``tx_mty`` = 20 on the last.
      - read VA (fbo), 0 without a region
 
 Payload beat 0 holds iSER bytes 0 to 27 and BHS bytes 0 to 3. Beat 1 holds BHS
-bytes 4 to 35, and beat 2 bytes 0 to 11 hold BHS bytes 36 to 47.
+bytes 4 to 35. Beat 2 holds BHS bytes 36 to 47 in bytes 0 to 11 and AHS bytes 0
+to 19 in bytes 12 to 31. Beat 3 holds AHS bytes 20 to 47 in bytes 0 to 27.
 
 Transport header beat
 ---------------------
@@ -1025,13 +1062,15 @@ Error outcomes
      - region invalidated, completion after every earlier write has retired
    * - 0x09
      - ``ST_BAD_OPCODE``
-     - unknown descriptor opcode, a QP outside the window, or a descriptor not of four beats
+     - unknown descriptor opcode, a QP outside the window, a descriptor not of four beats, or a TotalAHSLength above 12
      - immediate completion, no Send, no region
 
 An immediate completion carries the tag, the handle and the status, with
 ``response``, ``scsi_status``, ``residual`` and ``flags`` zero. Where one task
 meets several errors, the completion carries the first of ``ST_PLD_WRITE``,
-``ST_PLACE`` and ``ST_INV_STAG`` in that order of priority.
+``ST_PLACE`` and ``ST_INV_STAG`` in that order of priority. A descriptor with
+the data-out bit set that also has a cause of ``ST_BAD_OPCODE`` completes with
+``ST_BAD_OPCODE``.
 
 A dropped Write is charged to a task (``ST_PLACE``) only when the region it
 names belongs to a live task of the packet's own QP and the Write was accepted
