@@ -829,7 +829,7 @@ A QP carries one RDMA Write message at a time. A First opens a tracker entry
 for its QP that holds the message's VA, DMA length, first PSN, MTU and
 region. A First on a QP that already has an entry replaces it, whether the new
 First is placed or dropped. A Last frees its QP's entry, whether it is placed
-or dropped. The tracker has ``TRACKER_DEPTH`` entries (32 in this design). A
+or dropped. The tracker has ``TRACKER_DEPTH`` entries (26 in this design). A
 First that finds it full is dropped and counted in ``TRACKER_FULL``.
 
 The MTU of a message is the First's ``pay_len``, one of 256, 512, 1,024, 2,048
@@ -1248,7 +1248,7 @@ Sizes
    * - queued-command slots
      - 64
    * - tracker entries (``TRACKER_DEPTH``)
-     - 32
+     - 26
    * - QPs served
      - 512
    * - page-list entries

@@ -547,11 +547,12 @@ Latency and throughput
 Area
 ~~~~
 
-The plan is about 80,000 cells with ``TRACKER_DEPTH`` = 32. Each tracker entry
-costs about 600 cells, so the allowed range of 8 to 48 entries moves the size
-by about 14,400 cells down or 9,600 up. Sign-off fits this machine up to about
-110,000 cells in one level, which leaves about 30,000 cells of margin at the
-planned depth.
+The plan was about 80,000 cells with ``TRACKER_DEPTH`` = 32 and about 600 cells
+an entry. The first full synthesis gave 83,247 cells at 32 entries and about
+420 cells an entry, so we set ``TRACKER_DEPTH`` to 26 (79,688 cells), the depth
+nearest 80,000 within the allowed 8 to 48. The counts by depth are in the
+synthesis run record. Sign-off fits this machine up to about 110,000 cells in
+one level, which leaves about 30,000 cells of margin.
 
 Verification
 ------------

@@ -2,7 +2,7 @@
 module pheasant_iser
   import iser_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 26
 ) (
   input  logic clk,
   input  logic rst_n,
