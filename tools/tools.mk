@@ -1,6 +1,6 @@
 # SYNTHESIS AND EQUIVALENCE (gatesyn, eqcheck)
 
-TRACKER_DEPTH ?= 32
+TRACKER_DEPTH ?= 26
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
