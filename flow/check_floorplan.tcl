@@ -110,29 +110,21 @@ if {$sensor eq "NULL" || ![$sensor isPlaced]} {
 }
 
 # UTILIZATION
-# Free area is the core less macros, their 1 um row halos and the sensor keep-out.
-set core_area [expr {$side_x * $side_y - $notch_w * $notch_h}]
-set macro_area 0.0
+# The free area is the area of the rows left once macros, their halos, routing gaps and the sensor
+# keep-out have cut them.
+set free_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set free_area [expr {$free_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    if {[$master getName] eq "thermal_sensor"} {
-      set macro_area [expr {$macro_area + ([microns [$master getWidth]] + 10.0) * ([microns [$master getHeight]] + 10.0)}]
-    } else {
-      set macro_area [expr {$macro_area + ([microns [$master getWidth]] + 2.0) * ([microns [$master getHeight]] + 2.0)}]
-    }
-  } elseif {![string match TAPCELL* [$master getName]] && ![string match FILL* [$master getName]] && ![string match DECAP* [$master getName]]} {
-    set cell_area [expr {$cell_area + $area}]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [string match FILL* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
   }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set blocked_area 0.0
-foreach box $blocked_boxes {
-  lassign $box x0 y0 x1 y1
-  set blocked_area [expr {$blocked_area + ($x1 - $x0) * ($y1 - $y0)}]
-}
-set free_area [expr {$core_area - $macro_area - $blocked_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 puts [format "UTILIZATION: placed cells %.0f um2 over a free area of %.0f um2, %.1f%%" $cell_area $free_area $utilization]
 source $::env(START_AREA)

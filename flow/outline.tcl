@@ -1,6 +1,6 @@
 # OUTLINE
 # The side is the one free number: the 63% rule on the synthesized area sets it, and the macro columns bound it from below.
-set side 290.0
+set side 292.0
 set site_w 0.054
 set row_h 0.27
 
