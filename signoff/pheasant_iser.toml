@@ -14,6 +14,28 @@ sdc = ["constraints/pheasant_iser.func.sdc"]
 name = "shift"
 sdc = ["constraints/pheasant_iser.shift.sdc"]
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asynchronous resets from outside pins, each released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "test_mode holds every internal reset inactive in shift, and the synchronizer flops shift through their scan muxes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_loaded", "u_apb_regs.sensor_en", "u_apb_regs.sensor_sel", "u_apb_regs.u_*_cdc.src_req", "u_apb_regs.u_*_cdc.dst_ack"]
+reason = "levels and toggles into two-flop synchronizers, namely the loaded flag to apb_pclk, the sensor enable and channel to ts_clk, and the request and acknowledge toggles of the four handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_*_cdc.held"]
+reason = "handshake words are held in the source domain and loaded by the destination only when the synchronized request toggle arrives, two destination cycles after the word settled"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
