@@ -92,7 +92,9 @@ set_max_delay -ignore_clock_latency 833 -from [get_ports apb_presetn]
 # The synchronizers absorb any arrival of apb_presetn, so hold does not apply.
 set_false_path -hold -from [get_ports apb_presetn]
 
-# TS_CLK: SCAN CHAIN 15
+# TS_CLK: THERMAL SENSOR AND SCAN CHAIN 15
+# The sensor's own views time its pins against its clock pin, which ts_clk reaches through the
+# sensor clock gate, so its pins need no delays here.
 set outside [at_mean_arrival ts_clk]
 
 set_input_delay {*}$outside 0 [get_ports {scan_in[15]}]
