@@ -120,3 +120,5 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks ts_clk]
 set_max_delay -ignore_clock_latency 833 -from [get_clocks ts_clk] -to [get_clocks apb_pclk]
 # Synchronized crossing from ts_clk to apb_pclk, no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks ts_clk] -to [get_clocks apb_pclk]
+
+# No path joins clk and ts_clk, so that pair has no bound.
