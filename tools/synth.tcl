@@ -53,9 +53,7 @@ read_lef [list \
 foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
-if {[file exists views/thermal_sensor.lef]} {
-  read_lef views/thermal_sensor.lef
-}
+read_lef views/thermal_sensor.lef
 flow_source $platform/setRC.tcl
 
 # SOURCES

@@ -25,7 +25,7 @@ $(SYNTH_DIR)/inputs.sha256: content-check
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	gatesyn tools/synth.tcl design=design.json depth=$(TRACKER_DEPTH) threads=$(THREADS) out=$(SYNTH_DIR) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
+	@grep -h '\[FLOW-040\]\|\[PROOF-001\]' $(SYNTH_DIR)/synth.log
 
 # eqcheck refuses links and inputs in its working folder, so it runs in the real folder with
 # every input one level below.
