@@ -58,14 +58,16 @@ set_output_delay {*}$outside -max 415 $axi_out
 set_output_delay {*}$outside -min 0 $axi_out
 
 # CLK: SCAN CHAINS 0 TO 13
-# Scan ports are idle in functional mode and have no budget there. They are timed against their
-# chain's clock so that no path is left unclocked, and the shift mode holds them to 3 ns.
+# Scan ports are idle in functional mode. Each scan_out still carries its chain's last register,
+# so both directions get the AXI ports' 415 ps budget against the chain's clock; shift holds them to 3 ns.
 set chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
                           scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
 set chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
                            scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set_input_delay {*}$outside 0 $chains_in
-set_output_delay {*}$outside 0 $chains_out
+set_input_delay {*}$outside -max 415 $chains_in
+set_input_delay {*}$outside -min 0 $chains_in
+set_output_delay {*}$outside -max 415 $chains_out
+set_output_delay {*}$outside -min 0 $chains_out
 
 # CLK: RESET
 # rst_n is asynchronous to clk and is read only by the first stage of its synchronizer.
@@ -83,8 +85,10 @@ set_input_delay {*}$outside -min 0 $apb_in
 set_output_delay {*}$outside -max 4000 $apb_out
 set_output_delay {*}$outside -min 0 $apb_out
 
-set_input_delay {*}$outside 0 [get_ports {scan_in[14]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[14]}]
+set_input_delay {*}$outside -max 415 [get_ports {scan_in[14]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$outside -max 415 [get_ports {scan_out[14]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[14]}]
 
 # APB_PCLK AND TS_CLK: RESET
 # apb_presetn is asynchronous to both clocks and is read only by the first stages of their reset synchronizers.
@@ -97,8 +101,10 @@ set_false_path -hold -from [get_ports apb_presetn]
 # sensor clock gate, so its pins need no delays here.
 set outside [at_mean_arrival ts_clk]
 
-set_input_delay {*}$outside 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$outside -max 415 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 415 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # CROSSINGS
 # Configuration, counters and their handshakes cross between clk and apb_pclk through two-flop

@@ -36,6 +36,14 @@ scheme = "qualified"
 from = ["u_apb_regs.u_*_cdc.held"]
 reason = "handshake words are held in the source domain and loaded by the destination only when the synchronized request toggle arrives, two destination cycles after the word settled"
 
+# Scan ports have no functional budget in the specification's limits; in functional mode they take the
+# AXI ports' budget, since each scan_out carries its chain's last register.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.415]
+output_ns = [0.0, 0.415]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
