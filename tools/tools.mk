@@ -41,3 +41,26 @@ equiv-synth: $(SYNTH_NETLIST)
 	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/synth.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -n 1 eqcheck.log; exit $$status
+
+# PLACED NETLIST AGAINST THE RTL
+# Scan is compared in functional mode: scan_en and test_mode are held at 0, and the scan outputs,
+# which the RTL ties low, are taken off both sides. The placed netlist uses every threshold.
+EQUIV_PLACE_DIR := $(BUILD)/equiv/place
+PLACE_NETLIST ?= $(BUILD)/flow/4_place.v
+PLACE_LIBERTY = $(shell cat $(SYNTH_DIR)/liberty.txt) \
+  $(foreach group,AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))
+
+equiv-place: $(PLACE_NETLIST)
+	rm -rf $(EQUIV_PLACE_DIR)
+	mkdir -p $(EQUIV_PLACE_DIR)/in
+	gatesyn ref --top pheasant_iser $(addprefix --lib ,$(PLACE_LIBERTY)) --remove-port scan_out \
+	  -G TRACKER_DEPTH=$(TRACKER_DEPTH) -o $(EQUIV_PLACE_DIR)/in/ref.v --findings $(EQUIV_PLACE_DIR)/in/ref.findings \
+	  $(RTL_FILES) > $(EQUIV_PLACE_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_PLACE_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck/drop_port.py $(PLACE_NETLIST) scan_out > $(EQUIV_PLACE_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACE_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$$(for lib in $(PLACE_LIBERTY); do echo "'$$lib'"; done | paste -sd, -)|" \
+	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/place.yaml > $(EQUIV_PLACE_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_PLACE_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -n 1 eqcheck.log; exit $$status
+
+.PHONY: equiv-place
