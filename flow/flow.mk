@@ -11,7 +11,7 @@ FLOW_COMMON := flow/setup.tcl flow/outline.tcl flow/rows.tcl views/thermal_senso
 # Each stage reruns when the content of its inputs changes, not their dates.
 define stamp
 	@mkdir -p $(FLOW_OUT)
-	@cat $^ | sha256sum | cut -c1-16 > $@.new
+	@cat $(filter-out FORCE,$^) | sha256sum | cut -c1-16 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

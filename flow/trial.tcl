@@ -15,7 +15,11 @@ place_macro -macro_name u_thermal_sensor -location [list $sensor_x 80.0] -orient
 cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 
 # TRIAL GLOBAL PLACEMENT
-global_placement -density 0.7 -skip_io
+# The trial places as the real placement will, timing-driven at the same density, so that the
+# centroid it gives is the one the sensor meets at placement.
+load_rc
+set_layers
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 set centroid [placement_centroid]
 puts "TRIAL: placement datapath centroid [format {%.1f %.1f} {*}[lrange $centroid 0 1]] over [lindex $centroid 2] cells"
 
