@@ -375,7 +375,15 @@ module axi_wr
   always_ff @(posedge w_out_gclk) begin
     pld_wdata <= w_skid_valid ? w_skid_data : stage_data;
     pld_wstrb <= w_skid_valid ? w_skid_strb : w_strb;
-    pld_wlast <= w_skid_valid ? w_skid_last : w_last;
+  end
+
+  // wlast is a control output, so it is known from reset on and stays off the gated clock.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pld_wlast <= 1'b0;
+    end else if (w_out_free & (w_skid_valid | w_fire)) begin
+      pld_wlast <= w_skid_valid ? w_skid_last : w_last;
+    end
   end
 
   always_ff @(posedge w_skid_gclk) begin

@@ -309,9 +309,18 @@ module hdr_build
   always_ff @(posedge clk) begin
     if (out_load) begin
       tx_data <= skid_valid ? skid_data : beat_data;
-      tx_sop <= skid_valid ? skid_sop : beat_sop;
-      tx_eop <= skid_valid ? skid_eop : beat_eop;
       tx_mty <= skid_valid ? skid_mty : beat_mty;
+    end
+  end
+
+  // Packet markers are control outputs, so they are known from reset on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_sop <= 1'b0;
+      tx_eop <= 1'b0;
+    end else if (out_load) begin
+      tx_sop <= skid_valid ? skid_sop : push & beat_sop;
+      tx_eop <= skid_valid ? skid_eop : push & beat_eop;
     end
   end
 
