@@ -28,15 +28,14 @@ xcheck-negative:
 	@echo "XCHECK NEGATIVE PASS: the check fails without a clk reset"
 
 # SCAN SHIFT
-# The latest netlist of the flow shifts through the kit's combinational models and the own
-# models of the scan flops and the clock gate. The kit ships RVT models only, and the other
-# flavours are renamed copies.
+# The latest netlist of the flow shifts through the kit's cell models, with the macros empty.
+# The kit ships RVT models only, and the other flavours are renamed copies.
 SCAN_DIR := $(BUILD)/scan
 SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_OUT)/final.v) $(FLOW_OUT)/4_place.v)
-SCAN_GROUPS := AO INVBUF OA SIMPLE
+SCAN_GROUPS := AO INVBUF OA SIMPLE SEQ
 SCAN_MODELS := $(foreach vt,L R SL,$(foreach group,$(SCAN_GROUPS) empty,$(SCAN_DIR)/cells/$(group)_$(vt).v))
 SCAN_SIM = poppy sim --top scan_tb -nospecify +incdir+$(SCAN_DIR) \
-  $(addprefix -v ,$(SCAN_MODELS)) tests/scan/scan_cells.v tests/scan/scan_tb.sv
+  $(addprefix -v ,$(SCAN_MODELS)) tests/scan/scan_macros.v tests/scan/scan_tb.sv
 
 $(SCAN_DIR)/cells/empty_%.v: $(KIT_MODELS)/empty.v
 	@mkdir -p $(@D)
