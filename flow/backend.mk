@@ -1,0 +1,48 @@
+BACKEND_COMMON := flow/setup.tcl flow/timing_setup.tcl constraints/pheasant_iser.func.sdc
+LAYOUT_IMAGE := doc/layout.png
+export LAYOUT_IMAGE
+
+# CLOCK TREE
+$(FLOW_OUT)/5_cts.hash: $(FLOW_OUT)/4_place.hash $(BACKEND_COMMON) flow/cts.tcl FORCE
+	$(stamp)
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/5_cts.hash $(FLOW_OUT)/4_place.odb
+	$(PNR_RUN) flow/cts.tcl > $(FLOW_OUT)/5_cts.log 2>&1 || (tail -20 $(FLOW_OUT)/5_cts.log; exit 1)
+	@grep -h '^TIMING\|^CELLS' $(FLOW_OUT)/5_cts.log
+
+# ROUTING
+$(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/5_cts.hash flow/route.tcl FORCE
+	$(stamp)
+$(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash $(FLOW_OUT)/5_cts.odb
+	$(PNR_RUN) flow/route.tcl > $(FLOW_OUT)/6_route.log 2>&1 || (tail -20 $(FLOW_OUT)/6_route.log; exit 1)
+	@grep -h '^TIMING\|^ROUTE\|^CELLS' $(FLOW_OUT)/6_route.log
+
+# CLOCK REPORTS
+$(FLOW_OUT)/%.clock.txt: $(FLOW_OUT)/%.odb flow/clock_report.tcl
+	CLOCK_STAGE=$* $(PNR_RUN) flow/clock_report.tcl > $(FLOW_OUT)/$*.clock.log 2>&1 || (tail -20 $(FLOW_OUT)/$*.clock.log; exit 1)
+	@cat $@
+
+# FINISH
+$(FLOW_OUT)/7_finish.hash: $(FLOW_OUT)/6_route.hash flow/finish.tcl FORCE
+	$(stamp)
+$(FLOW_OUT)/final.def: $(FLOW_OUT)/7_finish.hash $(FLOW_OUT)/6_route.odb
+	$(PNR_RUN) flow/finish.tcl > $(FLOW_OUT)/7_finish.log 2>&1 || (tail -20 $(FLOW_OUT)/7_finish.log; exit 1)
+	@grep -h '^TIMING\|^FINISH\|^CELLS' $(FLOW_OUT)/7_finish.log
+
+# Netlists are written beside their databases.
+$(FLOW_OUT)/4_place.v: $(FLOW_OUT)/4_place.odb ;
+$(FLOW_OUT)/final.v: $(FLOW_OUT)/final.def ;
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/gds_merge.py views/thermal_sensor.lef
+	klayout -zz -rd def_file=$< -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -rd sensor_lef=views/thermal_sensor.lef \
+	  -r flow/gds_merge.py > $(FLOW_OUT)/final.gds.log 2>&1 || (tail -20 $(FLOW_OUT)/final.gds.log; exit 1)
+	@grep -h '^GDS' $(FLOW_OUT)/final.gds.log
+
+$(LAYOUT_IMAGE): $(FLOW_OUT)/final.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl > $(FLOW_OUT)/layout_image.log 2>&1 || \
+	  (tail -20 $(FLOW_OUT)/layout_image.log; exit 1)
+
+cts: $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/5_cts.clock.txt
+route: $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/6_route.clock.txt
+finish: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds $(LAYOUT_IMAGE)
+
+.PHONY: cts route finish

@@ -1,0 +1,62 @@
+# CELLS KEPT OUT
+# Sub-unit drives, latches, plain flops and clock gates stay out of repair, as in placement.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Options of the installed tree builder beyond OpenROAD's, such as its skew bound, come with the
+# tool settings.
+set tree_options {}
+if {[info exists ::env(TREE_OPTIONS)]} {
+  set tree_options $::env(TREE_OPTIONS)
+}
+
+# TIMING SUMMARY
+proc report_timing_summary {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts [format "TIMING %s, %s corner: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner $setup $tns $hold]
+  }
+}
+
+proc report_endpoints {file} {
+  report_checks -path_delay max -group_path_count 20 -format end > $file.setup.txt
+  report_checks -path_delay min -group_path_count 20 -format end > $file.hold.txt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $file.worst.txt
+}
+
+# SLVT SHARE
+# Repair swaps thresholds freely, while the specification allows SLVT on at most 28% of the cells.
+proc report_vt_share {label} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "CELLS %s: %d cells, %d SLVT (%.1f%%)" $label $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+}
+
+# ROUTING REPORTS
+# The router lists each marker, or each global routing cell over capacity, under a line that
+# starts with its type.
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set handle [open $file]
+  set count [regexp -all {violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+proc report_overflow {file} {
+  puts "ROUTE: [count_markers $file] global routing cells over capacity"
+}
