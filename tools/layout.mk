@@ -9,3 +9,8 @@ congestion: $(BUILD)/flow/4_place.odb
 	python3 flow/congestion_map.py $(BUILD)/flow/4_place.def $(BUILD)/flow/crowded.rpt $(BUILD)/flow/congestion.png
 
 .PHONY: congestion
+
+# CLOCK TREE OPTIONS
+# The tree builder spends skew on timing unless -max_skew bounds it. A bound of 0 allows no skew
+# on purpose and has repair_timing keep the tree, which holds the port registers together.
+export TREE_OPTIONS := -max_skew 0
