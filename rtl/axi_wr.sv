@@ -393,7 +393,10 @@ module axi_wr
   end
 
   // B CHANNEL
-  // Every B is taken at once, so the response is only registered at the port.
+  // Every B is taken at once, so the response is only registered at the port. bready rises only
+  // while a burst is owed its response, so the port takes nothing during reset or initialization.
+  logic [OUT_W-1:0] outstanding;
+  logic [OUT_W-1:0] outstanding_next;
   logic b_fire;
   logic [1:0] b_resp;
 
@@ -406,7 +409,7 @@ module axi_wr
       iq_full <= 1'b0;
       write_error_valid <= 1'b0;
     end else begin
-      pld_bready <= 1'b1;
+      pld_bready <= outstanding_next != '0;
       b_fire <= pld_bvalid & pld_bready;
 
       if (b_fire) begin
@@ -434,9 +437,6 @@ module axi_wr
   end
 
   // OUTSTANDING BURSTS
-  logic [OUT_W-1:0] outstanding;
-  logic [OUT_W-1:0] outstanding_next;
-
   assign outstanding_next = outstanding + in_burst - b_fire;
 
   always_ff @(posedge clk) begin

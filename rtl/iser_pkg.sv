@@ -12,7 +12,7 @@ package iser_pkg;
   localparam int PCNT_W = 12;           // page count, 0 to 2048
   localparam int RLEN_W = 23;           // region length minus one, in bytes
   localparam int PLEN_W = 13;           // packet payload length, 0 to 4096
-  localparam int PEND_DEPTH = 4;        // pending-invalidate list entries
+  localparam int PEND_DEPTH = 8;        // pending-invalidate list entries
 
   // BTH OPCODES, RELIABLE CONNECTION
   localparam logic [7:0] OP_SEND_ONLY = 8'h04;
