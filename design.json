@@ -42,9 +42,9 @@
     "files": ["sim/thermal_sensor.sv", "sim/fakeram_256x128.sv", "sim/fakeram_256x64.sv", "sim/fakeram7_64x256.sv", "sim/fakeram7_256x256.sv", "tb/tb_pkg.sv", "tb/ref_model.sv", "tb/tb_pheasant.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 15,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke", "+test=workload", "+test=latency", "+test=resets", "+test=backpressure", "+test=errors", "+test=ordering", "+test=invalidate", "+test=registers", "+test=mtu_mix", "+test=flush"]
+    "plusargs": ["+test=smoke", "+test=workload", "+test=latency", "+test=resets", "+test=backpressure", "+test=errors", "+test=ordering", "+test=invalidate", "+test=registers", "+test=mtu_mix", "+test=flush", "+test=random"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/ref_model.sv",
