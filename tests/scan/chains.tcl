@@ -57,8 +57,8 @@ foreach statement $statements {
       set si_net($instance) [dict get $pin_text SI]
       set si_statement($instance) $index
       lappend si_loads([dict get $pin_nets SI]) $instance
-    } elseif {[regexp {^(BUF|INV|HB)} $master kind] && [dict exists $pin_nets A] && [dict exists $pin_nets Y]} {
-      lappend chain_cells([dict get $pin_nets A]) [list [dict get $pin_nets Y] [expr {$kind eq "INV"}]]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master kind] && [dict exists $pin_nets A] && [dict exists $pin_nets Y]} {
+      lappend chain_cells([dict get $pin_nets A]) [list [dict get $pin_nets Y] [string match *INV $kind]]
     }
   }
   incr index
