@@ -28,12 +28,9 @@ write_def $out/final.def
 write_verilog $out/final.v
 
 # FINAL TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-read_spef -corner slow $out/final.spef
-read_spef -corner fast $out/final.spef
-report_timing_summary "final"
+file delete $out/final.spef
+load_extracted_parasitics $out/final.spef final
+report_timing_summary final
 report_endpoints $out/final
 report_design_area
 report_vt_share final

@@ -51,11 +51,8 @@ write_db $out/6_route.odb
 
 # ROUTED TIMING
 # One extraction serves both corners, since the kit has one set of rules.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_route.spef
-read_spef -corner slow $out/6_route.spef
-read_spef -corner fast $out/6_route.spef
+file delete $out/6_route.spef
+load_extracted_parasitics $out/6_route.spef "after detailed route"
 report_timing_summary "after detailed route"
 report_endpoints $out/6_route
 report_design_area

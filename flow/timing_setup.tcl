@@ -60,3 +60,21 @@ proc count_markers {file} {
 proc report_overflow {file} {
   puts "ROUTE: [count_markers $file] global routing cells over capacity"
 }
+
+# EXTRACTED PARASITICS
+# Extraction refuses a layout with a short. The stage then reports timing on estimates and
+# says so, so that its database and reports are still written.
+proc load_extracted_parasitics {spef label} {
+  define_process_corner -ext_model_index 0 X
+  if {[catch {extract_parasitics -ext_model_file $::platform/rcx_patterns.rules} message]} {
+    puts "TIMING $label: extraction refused ($message), figures below are estimates"
+    if {[catch {estimate_parasitics -global_routing}]} {
+      estimate_parasitics -placement
+    }
+    return 0
+  }
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  return 1
+}
