@@ -136,7 +136,12 @@ module cmd_intake
   logic [1:0] arrive_count;
   logic [1:0] arrive_now;
   logic maybe_start;
+  logic maybe_fourth;
   logic can_start;
+  logic hold_fourth;
+  logic f_valid;
+  logic f_counted;
+  logic qp_room;
 
   assign arrive_now = !port_arrived ? arrive_count :
                       port_last ? 2'd0 :
@@ -144,6 +149,12 @@ module cmd_intake
 
   // The next beat can open a descriptor after beat 3 or between descriptors.
   assign maybe_start = (arrive_now == 2'd0) | (cmd_ready & (arrive_now == 2'd3));
+  assign maybe_fourth = (arrive_now == 2'd3) | (cmd_ready & (arrive_now == 2'd2));
+
+  // The fourth beat of a data-in command stays out while its QP would need a free table entry
+  // and none is left. Whenever the next beat can be the fourth, beat 0 was taken in an earlier
+  // cycle, so the descriptor fields are this one's and the table counts every earlier one.
+  assign hold_fourth = maybe_fourth & f_valid & f_counted & !qp_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,7 +162,7 @@ module cmd_intake
       cmd_ready <= 1'b0;
     end else begin
       arrive_count <= arrive_now;
-      cmd_ready <= engine_ready & cfg.enable & !skid_valid_next & (!maybe_start | can_start);
+      cmd_ready <= engine_ready & cfg.enable & !skid_valid_next & (!maybe_start | can_start) & !hold_fourth;
     end
   end
 
@@ -163,16 +174,19 @@ module cmd_intake
   logic malformed_end;
   logic start_ok;
   logic qc_gnt;
+  logic task_gnt;
   logic next_tag_valid;
   logic next_slot_valid;
-  logic f_valid;
   logic release_token;
+  logic late_take;
 
   assign first_beat = beat_index == 3'd0;
-  assign start_ok = next_tag_valid & next_slot_valid & (!f_valid | release_token);
+
+  // A tag and slot taken late by a malformed flush must not meet a new descriptor's take.
+  assign start_ok = next_tag_valid & next_slot_valid & (!f_valid | release_token) & !late_take;
 
   // A QC read takes the cycle of its grant and the beat waits in the skid.
-  assign take = head_valid & !qc_gnt & (!first_beat | start_ok);
+  assign take = head_valid & !qc_gnt & !(task_gnt & first_beat) & (!first_beat | start_ok);
   assign take_first = take & first_beat;
   assign take_last = take & head_last;
   assign malformed_end = take_last & (beat_index != 3'd3);
@@ -197,7 +211,6 @@ module cmd_intake
   logic head_nonzero;
   logic head_data_in;
   logic head_data_out;
-  logic [7:0] head_status;
   logic head_counted;
 
   assign head_opcode = head_data[7:0];
@@ -207,8 +220,6 @@ module cmd_intake
   assign head_flush = head_opcode == CMD_FLUSH;
   assign head_window = head_data[87:64+QPI_W] == cfg.qp_base;
   assign head_nonzero = (head_data[127:96] != '0) & (head_data[31:16] != '0);
-  assign head_status = (!head_scsi | !head_window) ? ST_BAD_OPCODE :
-                       head_data_out ? ST_DATA_OUT : ST_OK;
   assign head_counted = head_scsi & head_window & !head_data_out & head_data_in & head_nonzero;
 
   // BEAT 1 DECODE
@@ -227,20 +238,13 @@ module cmd_intake
   end
 
   // DESCRIPTOR FIELDS
+  // The rest of beat 0 stays in QC and is read back when the task leaves.
   logic field_gclk;
-  logic [TAG_W-1:0] f_tag;
   logic [SLOT_W-1:0] f_slot;
   logic [QP_W-1:0] f_qp;
-  logic [31:0] f_handle;
-  logic [31:0] f_len;
-  logic [63:0] f_sgl_addr;
-  logic [15:0] f_sgl_count;
   logic f_window;
-  logic [TRACKER_DEPTH-1:0] f_hit;      // QP table entry already held by this QP
   logic [TAG_W-1:0] next_tag;
   logic [SLOT_W-1:0] next_slot;
-  logic [QPI_W-1:0] entry_qpi [TRACKER_DEPTH];
-  logic [TRACKER_DEPTH-1:0] entry_live;
 
   clock_gate u_field_gate (
     .clk(clk),
@@ -250,91 +254,69 @@ module cmd_intake
   );
 
   always_ff @(posedge field_gclk) begin
-    f_tag <= next_tag;
     f_slot <= next_slot;
     f_qp <= head_data[87:64];
-    f_handle <= head_data[63:32];
-    f_len <= head_data[127:96];
-    f_sgl_addr <= head_data[191:128];
-    f_sgl_count <= head_data[31:16];
     f_window <= head_window;
-    for (int i = 0; i < TRACKER_DEPTH; i++) begin
-      f_hit[i] <= entry_live[i] & (entry_qpi[i] == head_data[64+QPI_W-1:64]);
-    end
   end
 
   // DESCRIPTOR STATE
   logic f_done;
   logic f_flush;
-  logic f_counted;
   logic f_has_tag;
-  logic [7:0] f_status;
+  logic f_bad;                          // ST_BAD_OPCODE
   logic f_complete;
-  logic issue_task;
+  logic push;
   logic issue_flush;
   logic drop_flush;
-  logic late_take;
-  logic qp_room;
+  logic flush_wait;
   logic slots_all_free;
 
-  assign f_complete = f_valid & f_done & !task_valid & !flush_valid;
-  assign issue_task = f_complete & !f_flush & (!f_counted | qp_room);
-  assign issue_flush = f_complete & f_flush & f_window & slots_all_free;
+  // A complete SCSI descriptor goes to the queue at once. A flush waits here until the command
+  // path has drained.
+  assign f_complete = f_valid & f_done;
+  assign push = f_complete & !f_flush;
+  assign issue_flush = f_complete & f_flush & f_window & slots_all_free & !flush_valid;
   assign drop_flush = f_complete & f_flush & !f_window;
-  assign release_token = (task_valid & task_ready) | (flush_valid & flush_ready) | drop_flush;
+  assign flush_wait = f_complete & f_flush & f_window & !slots_all_free;
+  assign release_token = push | (flush_valid & flush_ready) | drop_flush;
 
   // A flush opcode with a bad length completes as a task, so it takes its tag and slot now.
-  assign late_take = issue_task & !f_has_tag;
+  assign late_take = push & !f_has_tag;
 
-  // Ready falls while a complete descriptor waits for QP table room or for the command path to drain.
-  assign can_start = next_tag_valid & next_slot_valid &
-                     !(f_complete & !issue_task & !issue_flush & !drop_flush);
+  // Ready falls ahead of a new descriptor while no tag or slot is free or a flush waits.
+  assign can_start = next_tag_valid & next_slot_valid & !flush_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       f_valid <= 1'b0;
       f_done <= 1'b0;
-      task_valid <= 1'b0;
       flush_valid <= 1'b0;
     end else begin
       f_valid <= take_first | (f_valid & !release_token);
       f_done <= take_first ? head_last : (f_done | take_last);
-      task_valid <= issue_task | (task_valid & !task_ready);
       flush_valid <= issue_flush | (flush_valid & !flush_ready);
     end
   end
 
   always_ff @(posedge clk) begin
     if (malformed_end) begin
-      f_status <= ST_BAD_OPCODE;
+      f_bad <= 1'b1;
       f_counted <= 1'b0;
       f_flush <= 1'b0;
     end else if (take_first) begin
-      f_status <= head_status;
+      f_bad <= !head_scsi | !head_window;
       f_counted <= head_counted;
       f_flush <= head_flush;
     end else if (ahs_long) begin
-      f_status <= ST_BAD_OPCODE;
+      f_bad <= 1'b1;
       f_counted <= 1'b0;
     end
 
     if (take_first) begin
       f_has_tag <= !head_flush;
-    end else if (late_take) begin
-      f_has_tag <= 1'b1;
     end
   end
 
-  assign task_word.tag = f_tag;
-  assign task_word.slot = f_slot;
-  assign task_word.qp = f_qp;
-  assign task_word.qpi = f_qp[QPI_W-1:0];
-  assign task_word.handle = f_handle;
-  assign task_word.data_len = f_len;
-  assign task_word.sgl_addr = f_sgl_addr;
-  assign task_word.sgl_count = f_sgl_count;
-  assign task_word.data_in = f_counted;
-  assign task_word.status = f_status;
   assign flush_qp = f_qp;
 
   // TAG ALLOCATION
@@ -426,55 +408,190 @@ module cmd_intake
 
   // QP TABLE
   logic [11:0] entry_count [TRACKER_DEPTH];
-  logic [TRACKER_DEPTH-1:0] entry_alloc;
+  logic [QPI_W-1:0] entry_qpi [TRACKER_DEPTH];
+  logic [TRACKER_DEPTH-1:0] entry_live;  // count above zero
+  logic [TRACKER_DEPTH-1:0] entry_match;
   logic [TRACKER_DEPTH-1:0] entry_inc;
   logic [TRACKER_DEPTH-1:0] entry_dec;
-  logic table_hit;
+  logic [TRACKER_DEPTH-1:0] f_hit;      // entry already held by the descriptor's QP
+  logic [TRACKER_DEPTH-1:0] f_alloc;    // free entry to take when there is no hit
 
-  assign table_hit = f_hit != '0;
-  assign entry_alloc = lowest_onehot(~entry_live);
-  assign qp_room = table_hit | (entry_live != '1);
+  assign qp_room = (entry_match != '0) | (entry_live != '1);
+
+  // The entry to count is registered. Only this descriptor's own push takes an entry, and a release
+  // between lookup and push only frees one, so the choice a cycle late is still safe to use.
+  always_ff @(posedge clk) begin
+    f_hit <= entry_match;
+    f_alloc <= (entry_match != '0) ? '0 : lowest_onehot(~entry_live);
+  end
 
   for (genvar e = 0; e < TRACKER_DEPTH; e++) begin : g_entry
-    assign entry_live[e] = entry_count[e] != '0;
-    assign entry_inc[e] = issue_task & f_counted & (table_hit ? f_hit[e] : entry_alloc[e]);
+    assign entry_match[e] = entry_live[e] & (entry_qpi[e] == f_qp[QPI_W-1:0]);
+    assign entry_inc[e] = push & f_counted & (f_hit[e] | f_alloc[e]);
     assign entry_dec[e] = tag_free_valid & tag_free_data_in & entry_live[e] &
                           (entry_qpi[e] == tag_free_qp[QPI_W-1:0]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         entry_count[e] <= '0;
+        entry_live[e] <= 1'b0;
       end else if (entry_inc[e] != entry_dec[e]) begin
         entry_count[e] <= entry_inc[e] ? entry_count[e] + 12'd1 : entry_count[e] - 12'd1;
+        entry_live[e] <= entry_inc[e] | (entry_count[e] != 12'd1);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (entry_inc[e] & !table_hit) begin
+      if (push & f_counted & f_alloc[e]) begin
         entry_qpi[e] <= f_qp[QPI_W-1:0];
       end
     end
   end
 
-  // QUEUED COMMANDS
-  logic [SLOT_W-1:0] qc_addr;
+  // TASK QUEUE
+  // Accepted commands wait here in order while the downstream is busy. Beat 0 of each stays in
+  // its QC slot with the tag, so an entry holds only what QC lacks.
+  typedef struct packed {
+    logic [SLOT_W-1:0] slot;
+    logic bad;
+    logic counted;
+  } queue_entry_t;
+
+  queue_entry_t queue [SLOTS];
+  queue_entry_t queue_in;
+  queue_entry_t issued;
+  logic [SLOT_W:0] queue_wr;
+  logic [SLOT_W:0] queue_rd;
+  logic queue_empty;
+
+  assign queue_in.slot = f_slot;
+  assign queue_in.bad = f_bad;
+  assign queue_in.counted = f_counted;
+
+  // Every entry holds a slot, so the queue never overflows.
+  assign queue_empty = queue_wr == queue_rd;
+
+  for (genvar q = 0; q < SLOTS; q++) begin : g_queue
+    logic queue_gclk;
+    queue_entry_t stored;
+
+    clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(push & (queue_wr[SLOT_W-1:0] == SLOT_W'(q))),
+      .test_enable(test_enable),
+      .gclk(queue_gclk)
+    );
+
+    always_ff @(posedge queue_gclk) begin
+      stored <= queue_in;
+    end
+
+    assign queue[q] = stored;
+  end
+
+  // TASK ISSUE
+  // The head entry is read out with the grant, bank 0 of its slot is read in the grant cycle,
+  // and the token is complete a cycle later.
+  logic task_want;
+  logic task_start;
+  logic task_fetch;
+  logic task_gclk;
+  logic hdr_wins;
+  logic [TAG_W-1:0] task_tag;
+  logic task_data_out;
+  logic [QP_W-1:0] task_qp;
+  logic [31:0] task_handle;
+  logic [31:0] task_len;
+  logic [63:4] task_sgl_addr;
+  logic [15:0] task_sgl_count;
   logic [255:0] bank_rdata [4];
+
+  assign hdr_wins = qc_rd_req & !qc_gnt;
+  assign task_want = !queue_empty & !task_gnt & !task_fetch & (!task_valid | task_ready);
+  assign task_start = task_want & !hdr_wins;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_wr <= '0;
+      queue_rd <= '0;
+      task_gnt <= 1'b0;
+      task_fetch <= 1'b0;
+      task_valid <= 1'b0;
+    end else begin
+      if (push) begin
+        queue_wr <= queue_wr + 1'b1;
+      end
+      if (task_start) begin
+        queue_rd <= queue_rd + 1'b1;
+      end
+      task_gnt <= task_start;
+      task_fetch <= task_gnt;
+      task_valid <= task_fetch | (task_valid & !task_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (task_start) begin
+      issued <= queue[queue_rd[SLOT_W-1:0]];
+    end
+  end
+
+  clock_gate u_task_gate (
+    .clk(clk),
+    .enable(task_fetch),
+    .test_enable(test_enable),
+    .gclk(task_gclk)
+  );
+
+  always_ff @(posedge task_gclk) begin
+    task_tag <= bank_rdata[0][192 +: TAG_W];
+    task_data_out <= bank_rdata[0][9];
+    task_qp <= bank_rdata[0][87:64];
+    task_handle <= bank_rdata[0][63:32];
+    task_len <= bank_rdata[0][127:96];
+    task_sgl_addr <= bank_rdata[0][191:132];
+    task_sgl_count <= bank_rdata[0][31:16];
+  end
+
+  assign task_word.tag = task_tag;
+  assign task_word.slot = issued.slot;
+  assign task_word.qp = task_qp;
+  assign task_word.qpi = task_qp[QPI_W-1:0];
+  assign task_word.handle = task_handle;
+  assign task_word.data_len = task_len;
+  assign task_word.sgl_addr = {task_sgl_addr, 4'd0};
+  assign task_word.sgl_count = task_sgl_count;
+  assign task_word.data_in = issued.counted;
+  assign task_word.status = issued.bad ? ST_BAD_OPCODE :
+                            task_data_out ? ST_DATA_OUT : ST_OK;
+
+  // QUEUED COMMANDS
+  // The Send read of hdr_build goes first, then the task read of bank 0, then beat writes.
+  // The task tag is stored in the reserved top of beat 0, which the Send does not read.
+  logic [SLOT_W-1:0] write_addr;
+  logic [255:0] beat0_data;
   logic read_wait;
   logic read_gclk;
 
-  assign qc_addr = qc_gnt ? qc_rd_slot : (first_beat ? next_slot : f_slot);
+  assign write_addr = first_beat ? next_slot : f_slot;
+  assign beat0_data = {head_data[255:192+TAG_W], next_tag, head_data[191:0]};
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic bank_write;
+    logic bank_task_read;
+    logic [SLOT_W-1:0] bank_addr;
 
     assign bank_write = take & (beat_index == 3'(bank));
+    assign bank_task_read = (bank == 0) & task_gnt;
+    assign bank_addr = qc_gnt ? qc_rd_slot :
+                       bank_task_read ? issued.slot : write_addr;
 
     sram_64x256 u_sram (
       .clk(clk),
-      .ce(bank_write | qc_gnt),
+      .ce(bank_write | qc_gnt | bank_task_read),
       .we(bank_write),
-      .addr(qc_addr),
-      .wdata(head_data),
+      .addr(bank_addr),
+      .wdata((bank == 0) ? beat0_data : head_data),
       .rdata(bank_rdata[bank])
     );
   end
@@ -485,7 +602,7 @@ module cmd_intake
       read_wait <= 1'b0;
       qc_rd_valid <= 1'b0;
     end else begin
-      qc_gnt <= qc_rd_req & !qc_gnt;
+      qc_gnt <= hdr_wins;
       read_wait <= qc_gnt;
       qc_rd_valid <= read_wait;
     end
