@@ -211,7 +211,7 @@ proc scan_loads {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI"} {
           lappend found_si $inst
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]

@@ -68,7 +68,7 @@ foreach {west east} $tc {
 set qc_w 33.25
 set qc_h 46.8
 foreach level {0 1} {
-  set y [expr {$notch_y - $qc_top_gap - (2 - $level) * $qc_h}]
+  set y [expr {$notch_y - $qc_top_gap - (2 - $level) * $qc_h - (1 - $level) * $stack_gap}]
   facing_pair [lindex $qc [expr {2 * $level}]] [lindex $qc [expr {2 * $level + 1}]] $qc_x0 $y $qc_channel $qc_w
 }
 
@@ -78,7 +78,7 @@ set ram_h 42.0
 set x $trans_x0
 foreach banks [list $rs $pl] {
   foreach level {0 1 2 3} {
-    set y [expr {$level * $ram_h}]
+    set y [expr {$level * ($ram_h + $stack_gap)}]
     facing_pair [lindex $banks $level] [lindex $banks [expr {$level + 4}]] $x $y $trans_channel $ram_w
   }
   set x [expr {$x + 2 * $ram_w + $trans_channel}]
@@ -89,7 +89,7 @@ set stg_w 33.25
 set stg_h 84.0
 set stg_x0 [expr {$side_x - 2 * $stg_w - $stg_channel}]
 foreach level {0 1} {
-  facing_pair [lindex $stg [expr {2 * $level}]] [lindex $stg [expr {2 * $level + 1}]] $stg_x0 [expr {$level * $stg_h}] $stg_channel $stg_w
+  facing_pair [lindex $stg [expr {2 * $level}]] [lindex $stg [expr {2 * $level + 1}]] $stg_x0 [expr {$level * ($stg_h + $stack_gap)}] $stg_channel $stg_w
 }
 
 # ROUTING GAPS
@@ -100,7 +100,8 @@ foreach box $blocked_boxes {
 
 # PINS
 # Pins are spread evenly over their stretch of edge, alternating between two layers. Pins on the
-# notch are drawn inward from its edges by hand, since snapping goes to the bounding box.
+# notch are drawn by hand, since snapping goes to the bounding box, and stand 0.1 um inside its
+# edges: the router treats the notch as an obstruction, and pins touching it break the spacing rules.
 set track_offset [dict create M4 0.012 M5 0.012 M6 0.016 M7 0.016]
 set track_pitch [dict create M4 0.048 M5 0.048 M6 0.064 M7 0.064]
 set pin_width [dict create M4 0.024 M5 0.024 M6 0.032 M7 0.032]
@@ -115,6 +116,7 @@ proc spread_pins {ports edge from to layers} {
   set count [llength $ports]
   set step [expr {($to - $from) / double($count)}]
   set depth 0.1
+  set setback 0.1
   set index 0
   foreach port $ports {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
@@ -128,10 +130,10 @@ proc spread_pins {ports edge from to layers} {
         place_pin -pin_name $port -layer $layer -location [list $along 0] -force_to_die_boundary
       }
       notch_h {
-        place_pin -pin_name $port -layer $layer -location [list $along [expr {$::notch_y - $depth / 2}]] -pin_size [list $width $depth]
+        place_pin -pin_name $port -layer $layer -location [list $along [expr {$::notch_y - $setback - $depth / 2}]] -pin_size [list $width $depth]
       }
       notch_v {
-        place_pin -pin_name $port -layer $layer -location [list [expr {$::notch_x - $depth / 2}] $along] -pin_size [list $depth $width]
+        place_pin -pin_name $port -layer $layer -location [list [expr {$::notch_x - $setback - $depth / 2}] $along] -pin_size [list $depth $width]
       }
     }
     incr index
@@ -156,7 +158,7 @@ spread_pins [concat $cpl_pins $apb_pins] west [expr {$notch_y + 2}] [expr {$side
 
 set cmd_pins [concat cmd_valid cmd_ready [bus cmd_data 256] cmd_last]
 set test_pins [concat scan_en test_mode [bus scan_in 16] [bus scan_out 16]]
-set qc_bottom [expr {$notch_y - $qc_top_gap - 2 * $qc_h}]
+set qc_bottom [expr {$notch_y - $qc_top_gap - 2 * $qc_h - $stack_gap}]
 spread_pins [concat clk rst_n ts_clk $test_pins $cmd_pins] west 4 [expr {$qc_bottom - 2}] $west_h
 
 set sgl_pins [concat sgl_arvalid sgl_arready [bus sgl_araddr 64] [bus sgl_arid 4] [bus sgl_arlen 8] [bus sgl_arsize 3] [bus sgl_arburst 2] [bus sgl_arcache 4] [bus sgl_arprot 3] sgl_rvalid sgl_rready [bus sgl_rdata 256] [bus sgl_rid 4] [bus sgl_rresp 2] sgl_rlast]

@@ -1,6 +1,6 @@
 # OUTLINE
 # The side is the one free number: the 63% rule on the synthesized area sets it, and the macro columns bound it from below.
-set side 292.0
+set side 294.0
 set site_w 0.054
 set row_h 0.27
 
@@ -24,6 +24,10 @@ set trans_x0 [expr {$qc_x0 + 2 * 33.25 + $qc_channel}]
 set trans_channel 6.0
 set stg_channel 18.036
 
+# Stacked macros stand apart by four rows, so that wires to a lower macro's top pins keep their
+# spacing to the obstruction of the macro above.
+set stack_gap 1.08
+
 # ROUTING GAPS CLOSED TO CELLS
 set blocked_boxes {}
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -32,7 +36,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 for {set pair 0} {$pair < 2} {incr pair} {
   set x [expr {$trans_x0 + 16.72 + $pair * (2 * 16.72 + $trans_channel)}]
-  lappend blocked_boxes [list $x 0 [expr {$x + $trans_channel}] 168.0]
+  lappend blocked_boxes [list $x 0 [expr {$x + $trans_channel}] [expr {4 * 42.0 + 3 * $stack_gap}]]
 }
 
 # PIN STRETCHES

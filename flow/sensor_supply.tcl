@@ -47,6 +47,8 @@ proc sensor_feed {} {
   lappend straps [list VDDA M9 [expr {$site_x - $half}] [expr {min($site_y - 8.0, $vdda_y - $half)}] [expr {$site_x + $half}] [expr {max($site_y + 8.0, $vdda_y + $half)}]]
   lappend straps [list VDDA M8 [expr {min($sx0, $site_x - $half)}] [expr {$vdda_y - $half}] [expr {max($sx1, $site_x + $half)}] [expr {$vdda_y + $half}]]
   lappend straps [list VSS M8 [expr {min($sx0, $vss_x - $half)}] [expr {$vss_y - $half}] [expr {max($sx1, $vss_x + $half)}] [expr {$vss_y + $half}]]
+  # The grid's VSS M9 strap stops at the keep-out, so the feed redraws it across the keep-out.
+  lappend straps [list VSS M9 [expr {$vss_x - $half}] [expr {$sy0 - 7.0}] [expr {$vss_x + $half}] [expr {$sy1 + 7.0}]]
   return [list $straps $vss_x $vdda_y $vss_y]
 }
 
@@ -58,6 +60,9 @@ proc sensor_reserve {} {
   set tech [[ord::get_db] getTech]
   foreach strap $straps {
     lassign $strap net layer x0 y0 x1 y1
+    if {$net eq "VSS" && $layer eq "M9"} {
+      continue
+    }
     lappend ::sensor_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] [um [expr {$x0 - 2.0}]] [um [expr {$y0 - 2.0}]] [um [expr {$x1 + 2.0}]] [um [expr {$y1 + 2.0}]]]
   }
 }
