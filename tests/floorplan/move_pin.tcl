@@ -4,7 +4,7 @@ set handle [open $source]
 set text [read $handle]
 close $handle
 
-set pattern "(- $port \[^;\]*?PLACED \\( )(-?\\d+) (-?\\d+)( \\))"
+set pattern "(- $port \\+ NET \[^;\]*?(?:PLACED|FIXED) \\( )(-?\\d+) (-?\\d+)( \\))"
 if {![regexp $pattern $text]} {
   puts stderr "port $port not found in $source"
   exit 1
