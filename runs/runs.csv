@@ -5,3 +5,7 @@ place-d32-s290,2026-12-22,a290847,placement,-19.6,-75.8,-6.1,,,54501,,"trial net
 place-d26-s290,2026-12-22,fbb0759,placement,33.7,0.0,-6.7,,,,,"start utilization 65.3% of the free rows"
 place-d26-s292,2026-12-22,6375d02,placement,25.5,0.0,-6.4,,,57257,,"start utilization 62.8%; floorplan check passes; hold before the clock tree"
 grt-d26-s292,2026-12-22,6375d02,global route,-49.1,-133.5,,0,,,,"converged to zero overflow after 11 rounds; tightest area 123% at the STG channel's north end, 8.7% of the die above 100%"
+place-d26-s294,2026-12-22,3d17a7e,placement,24.4,0.0,-10.3,,,,,"queued command intake; start utilization 62.7%; sensor 14.4 um from the placement datapath centroid; floorplan check passes"
+route-s292-first,2026-12-22,390c07a,detailed route,9.7,0.0,6.9,9,1109,,,"first route; extraction refused the layout over one short, so timing is the router's estimate; 1060 markers from notch pins touching the notch"
+route-s292-gaps,2026-12-22,3d17a7e,detailed route,-46.9,-639.2,-19.3,,8,,123605,"notch pins set back, stacked macros 1.08 um apart, VSS M9 across the sensor keep-out; hold at FF"
+route-s294,2026-12-22,e57b36b,detailed route,-4.3,-6.2,0.5,,8,,123509,"outline 294 um for the queued command intake; SLVT 4.6%; hold +9.5 ps at SS, +0.5 ps at FF"
