@@ -55,3 +55,10 @@ check-floorplan-negative:
 	@echo "FLOORPLAN CHECK NEGATIVE PASS: a port off its edge is caught"
 
 .PHONY: check-floorplan check-floorplan-negative
+
+# BUMP FEED POINTS
+# The sign-off configuration includes the feed points, which follow the VDDA bump that the sensor's place selects.
+bumps: $(FLOW_OUT)/final.def flow/bumps.py
+	python3 flow/bumps.py $(FLOW_OUT)/final.def signoff/bumps.toml
+
+.PHONY: bumps

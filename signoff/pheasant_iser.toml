@@ -1,4 +1,4 @@
-include = "signoff/pheasant_iser.limits.toml"
+include = ["signoff/pheasant_iser.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -19,12 +19,6 @@ scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "asynchronous resets from outside pins, each released through a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "test_mode holds every internal reset inactive in shift, and the synchronizer flops shift through their scan muxes"
 
 [[crossing]]
 scheme = "synchroniser"
