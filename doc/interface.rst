@@ -1256,7 +1256,7 @@ Sizes
    * - largest region
      - 2,048 pages less fbo
    * - pending-invalidate list
-     - 4 regions
+     - 8 regions
    * - AW queue
      - 16 bursts
    * - staging buffer
