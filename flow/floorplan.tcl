@@ -112,15 +112,50 @@ proc on_track {value layer} {
   return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
 
+# The grid's M5 and M7 straps end at the notch edge, so a notch pin on one of their tracks would
+# sit end to end with a strap. Such a pin moves along the edge, a track at a time, until it is clear.
+set strap_sets [dict create M5 {0.3 5.4 {{0.0 0.312}}} M7 {2.0 10.8 {{0.0 0.544} {5.4 5.944}}}]
+
+proc clear_of_straps {along layer} {
+  lassign [dict get $::strap_sets $layer] offset pitch spans
+  set pitch_track [dict get $::track_pitch $layer]
+  for {set tries 0} {$tries < 40} {incr tries} {
+    set phase [expr {fmod($along - $offset, $pitch)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + $pitch}]
+    }
+    set clear 1
+    foreach span $spans {
+      lassign $span low high
+      if {$phase > $low - 0.15 && $phase < $high + 0.15} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return $along
+    }
+    set along [expr {$along + $pitch_track}]
+  }
+  return $along
+}
+
 proc spread_pins {ports edge from to layers} {
   set count [llength $ports]
   set step [expr {($to - $from) / double($count)}]
   set depth 0.1
   set setback 0.1
+  set used [dict create]
   set index 0
   foreach port $ports {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set along [on_track [expr {$from + ($index + 0.5) * $step}] $layer]
+    if {$edge eq "notch_h"} {
+      set along [clear_of_straps $along $layer]
+      while {[dict exists $used $layer,[format %.3f $along]]} {
+        set along [clear_of_straps [expr {$along + [dict get $::track_pitch $layer]}] $layer]
+      }
+      dict set used $layer,[format %.3f $along] 1
+    }
     set width [dict get $::pin_width $layer]
     switch $edge {
       west {

@@ -17,6 +17,21 @@ source flow/scan_stitch.tcl
 # Every port gets its own buffer, so port nets see a known drive and load.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Later repair removed the APB reset's port buffer, since the reset reaches only synchronizer first
+# stages, so that buffer is made here if missing and kept from repair.
+proc port_buffer {port} {
+  foreach iterm [[[ord::get_db_block] findNet $port] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+if {[port_buffer apb_presetn] eq ""} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net apb_presetn -buffer_name apb_presetn_buffer -net_name apb_presetn_buffered
+}
+set_dont_touch [get_cells [port_buffer apb_presetn]]
 repair_design
 detailed_placement
 

@@ -17,7 +17,10 @@ cut_rows_around $keep_out
 # The top row under the notch would have its ground rail on the die edge, out of reach of the straps.
 set notch_x [expr {$side_x - $notch_w}]
 set notch_y [expr {$side_y - $notch_h}]
-cut_rows_around [list $notch_x [expr {$notch_y - $row_h / 2}] $side_x $notch_y]
+cut_rows_around [list [expr {$notch_x - 0.5}] [expr {$notch_y - $row_h / 2}] $side_x $notch_y]
+
+# Rails of the upper-left rows would end on the notch's vertical edge, against its end-of-line rule.
+cut_rows_around [list [expr {$notch_x - 0.5}] $notch_y $notch_x $side_y]
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 1.0 -halo_width_y 1.0

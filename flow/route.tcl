@@ -19,11 +19,15 @@ estimate_parasitics -global_routing
 report_timing_summary "after global route"
 
 # REPAIR ON ROUTED ESTIMATES
-set hold_margin 5
+# The first sign-off run found two SRAM data pins 7 ps short of hold at FF and 38 pins over the slew
+# limit behind hold buffers and on the clock gates' test enable, so hold is padded by 8 ps and the
+# design rules are repaired again after it.
+set hold_margin 8
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_design
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/6_route.congestion_eco.rpt
