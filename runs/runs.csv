@@ -9,3 +9,4 @@ place-d26-s294,2026-12-22,3d17a7e,placement,24.4,0.0,-10.3,,,,,"queued command i
 route-s292-first,2026-12-22,390c07a,detailed route,9.7,0.0,6.9,9,1109,,,"first route; extraction refused the layout over one short, so timing is the router's estimate; 1060 markers from notch pins touching the notch"
 route-s292-gaps,2026-12-22,3d17a7e,detailed route,-46.9,-639.2,-19.3,,8,,123605,"notch pins set back, stacked macros 1.08 um apart, VSS M9 across the sensor keep-out; hold at FF"
 route-s294,2026-12-22,e57b36b,detailed route,-4.3,-6.2,0.5,,8,,123509,"outline 294 um for the queued command intake; SLVT 4.6%; hold +9.5 ps at SS, +0.5 ps at FF"
+signoff-1,2026-12-22,5910006,sign-off,6.6,,-7.1,,0,19892,81359,"first whole sign-off run, both modes: 21 checks pass; fails hold at FF on 2 SRAM pins, slew on 38 pins, one port buffer, IR without feed points, unlisted constant outputs and unread inputs"

@@ -9,34 +9,37 @@ When the SCSI response arrives, the region is invalidated and a 128-bit completi
 host. The block is one flat level, `pheasant_iser`, in ASAP7 at 1.2 GHz, with 32 SRAM macros and a
 thermal sensor macro, on a notched-L outline.
 
-![Placed layout](runs/place_s292.png)
+![Routed layout](doc/layout.png)
 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in [runs/](runs/) at commit
-`d7e7b33` unless the run says otherwise. Timing is at SS (0.63 V, 100 C) with 5% derates and
-25 ps of setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
+`5910006` unless the run says otherwise. Timing is at SS (0.63 V, 100 C) and FF with 5% derates
+and 25 ps of setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells at synthesis | about 80,000 | 80,391 at `TRACKER_DEPTH` = 26 | synth-depth26 |
-| Main clock, placed, ideal clocks | 833 ps, WNS >= -42 ps at this stage | WNS +0.3 ps, TNS 0 | place-d26-s292-timed |
-| Main clock, global route | 833 ps | WNS -49.1 ps, zero overflow | grt-d26-s292 |
-| Start utilization | 63% of the free area | 62.9% | place-d26-s292-timed |
-| Sensor centre to placement datapath centroid | 30 um | 15.5 um | place-d26-s292-timed |
-| SLVT share | 28% of cells | 4.5% at placement | place-d26-s292 |
-| Throughput | 307 Gb/s | open: see the testbench | bench workload |
-| Transport beat to AXI4 write address | 12 cycles | open: see the testbench | bench latency |
-| Hold at SS and FF | 8 ps uncertainty | open: no clock tree yet | |
-| Static IR drop | 3% VDD and VSS, 2% VDDA | open: not yet analysed | |
-| DRC, LVS, antennas | kit deck, stock classes only | open: not yet routed | |
+| Cells at synthesis | about 80,000 | 81,392 at `TRACKER_DEPTH` = 26 | synth-depth26, after the queued command intake |
+| Main clock, placed, ideal clocks | 833 ps, WNS >= -42 ps at this stage | WNS +24.4 ps, TNS 0 | place-d26-s294 |
+| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS and FF | setup met in every mode and corner; hold at FF -7.1 ps on 2 SRAM data pins | signoff-1 |
+| Outline | 63% start utilization | 293.976 x 294.03 um bounding box, 117.61 x 117.72 um notch; 62.7% | place-d26-s294 |
+| Sensor centre to placement datapath centroid | 30 um | 14.4 um | place-d26-s294 |
+| SLVT share | 28% of cells | 4.6% | route-s294 |
+| Throughput | 307 Gb/s | 307.32 Gb/s | bench workload |
+| Transport beat to AXI4 write address | 12 cycles | 9 cycles (10 for a page-crossing packet's second AW) | bench latency |
+| Coverage | 90% lines and branches | 99.5% lines, 98.2% branches | bench |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | bench |
+| Router DRC markers | none | 8 | route-s294 |
+| Static IR drop | 3% VDD and VSS, 2% VDDA | open: see the sign-off record | signoff-1 |
+| DRC deck, LVS | kit deck, stock classes only | LVS passes; DRC open, see the sign-off record | signoff-1 |
 
 ## Status
 
-The RTL is complete at full size and the placed design meets setup at placement. The design is
-not signed off: clock trees, routing, the sign-off run in both modes, coverage and mutants are
-open, and the RTL is not frozen. [signoff/pending](signoff/pending) lists every open sign-off item
-with its figure.
+The RTL is complete at full size; the testbench's twelve runs pass, and the routed design meets
+setup at sign-off. The design is not signed off. The first whole sign-off run (`signoff-1`, record
+in [runs/signoff.rst](runs/signoff.rst)) lists what is still open: a 7 ps hold miss at FF, slew on
+38 pins, one unbuffered reset port, unlisted constant outputs and unread inputs, and the checks
+named there. The RTL is not frozen, and CI takes the layout through placement only.
 
 ## Building and testing
 
