@@ -317,6 +317,16 @@ includes. The final W, H and cell area are derived from the trial netlist, see
 the run record. A smaller netlist packs the columns tighter (more routing gaps,
 fewer channels) and the outline shrinks. The outline is fixed at RTL freeze.
 
+The trial netlist at 26 tracker entries holds 16,166 um2 of cells once its
+29,654 flops are scan flops. We pack the columns with 6 um routing gaps in the
+TC row and between the RS and PL columns, keep 14 um for the QC channel and
+18 um for the STG channel, and set stacked macros 1.08 um apart. At a 294 um
+side (293.976 x 294.03 um, 86,438 um2, with a 117.612 x 117.72 um notch, so
+72,593 um2 of L) the rows left by macros, their 1 um halos, the routing gaps and
+the sensor keep-out hold 25,711 um2, and the netlist fills 62.9% of them. A
+292 um side gave 65.2% with this netlist. The derivation is in the placement
+run record, and the outline is not yet frozen.
+
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
