@@ -10,3 +10,4 @@ route-s292-first,2026-12-22,390c07a,detailed route,9.7,0.0,6.9,9,1109,,,"first r
 route-s292-gaps,2026-12-22,3d17a7e,detailed route,-46.9,-639.2,-19.3,,8,,123605,"notch pins set back, stacked macros 1.08 um apart, VSS M9 across the sensor keep-out; hold at FF"
 route-s294,2026-12-22,e57b36b,detailed route,-4.3,-6.2,0.5,,8,,123509,"outline 294 um for the queued command intake; SLVT 4.6%; hold +9.5 ps at SS, +0.5 ps at FF"
 signoff-1,2026-12-22,5910006,sign-off,6.6,,-7.1,,0,19892,81359,"first whole sign-off run, both modes: 21 checks pass; fails hold at FF on 2 SRAM pins, slew on 38 pins, one port buffer, IR without feed points, unlisted constant outputs and unread inputs"
+route-s294-fixes,2026-12-22,b4027cc,detailed route,-3.3,-12.3,-0.7,,1,,124184,"trial route with the sign-off fixes (hold pad 8 ps, repair after hold, notch pins off strap tracks, rail ends cut); flow estimate, no sign-off run; picture in doc/layout.png"
