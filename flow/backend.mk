@@ -16,15 +16,24 @@ $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash $(FLOW_OUT)/5_cts.odb
 	$(PNR_RUN) flow/route.tcl > $(FLOW_OUT)/6_route.log 2>&1 || (tail -20 $(FLOW_OUT)/6_route.log; exit 1)
 	@grep -h '^TIMING\|^ROUTE\|^CELLS' $(FLOW_OUT)/6_route.log
 
+# ECO ON THE ROUTED DATABASE
+# The last hold and design-rule misses are repaired on extracted parasitics, and only the touched
+# nets are routed again.
+$(FLOW_OUT)/6_eco.hash: $(FLOW_OUT)/6_route.hash flow/eco.tcl FORCE
+	$(stamp)
+$(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_eco.hash $(FLOW_OUT)/6_route.odb
+	$(PNR_RUN) flow/eco.tcl > $(FLOW_OUT)/6_eco.log 2>&1 || (tail -20 $(FLOW_OUT)/6_eco.log; exit 1)
+	@grep -h '^TIMING\|^ROUTE\|^CELLS\|^ECO' $(FLOW_OUT)/6_eco.log
+
 # CLOCK REPORTS
 $(FLOW_OUT)/%.clock.txt: $(FLOW_OUT)/%.odb flow/clock_report.tcl
 	CLOCK_STAGE=$* $(PNR_RUN) flow/clock_report.tcl > $(FLOW_OUT)/$*.clock.log 2>&1 || (tail -20 $(FLOW_OUT)/$*.clock.log; exit 1)
 	@cat $@
 
 # FINISH
-$(FLOW_OUT)/7_finish.hash: $(FLOW_OUT)/6_route.hash flow/finish.tcl FORCE
+$(FLOW_OUT)/7_finish.hash: $(FLOW_OUT)/6_eco.hash flow/finish.tcl FORCE
 	$(stamp)
-$(FLOW_OUT)/final.def: $(FLOW_OUT)/7_finish.hash $(FLOW_OUT)/6_route.odb
+$(FLOW_OUT)/final.def: $(FLOW_OUT)/7_finish.hash $(FLOW_OUT)/6_eco.odb
 	$(PNR_RUN) flow/finish.tcl > $(FLOW_OUT)/7_finish.log 2>&1 || (tail -20 $(FLOW_OUT)/7_finish.log; exit 1)
 	@grep -h '^TIMING\|^FINISH\|^CELLS' $(FLOW_OUT)/7_finish.log
 
@@ -43,6 +52,7 @@ $(LAYOUT_IMAGE): $(FLOW_OUT)/final.def flow/layout_image.tcl
 
 cts: $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/5_cts.clock.txt
 route: $(FLOW_OUT)/6_route.odb $(FLOW_OUT)/6_route.clock.txt
+eco: $(FLOW_OUT)/6_eco.odb $(FLOW_OUT)/6_eco.clock.txt
 finish: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds $(LAYOUT_IMAGE)
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish

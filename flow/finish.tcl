@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/timing_setup.tcl
-read_db $out/6_route.odb
+read_db $out/6_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/pheasant_iser.func.sdc
 load_rc

@@ -46,10 +46,10 @@ proc report_vt_share {label} {
 
 # ROUTING REPORTS
 # The router lists each marker, or each global routing cell over capacity, under a line that
-# starts with its type.
+# starts with its type. A missing report is never read as zero.
 proc count_markers {file} {
   if {![file exists $file]} {
-    return 0
+    return "no report, so an unknown number of"
   }
   set handle [open $file]
   set count [regexp -all {violation type} [read $handle]]
