@@ -25,6 +25,7 @@ help:
 # LAYOUT STAGES AND OWN CHECKS
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/own_checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -37,6 +38,23 @@ signoff-function:
 
 early: $(BUILD)/flow/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/4_place.def --out $(BUILD)/signoff/early
+
+# The whole run: the layout to GDS, the bump feed points, the sign-off command in both modes with
+# its figures recorded, and the own checks of what the command does not measure. It runs outside
+# CI, and every step runs even after a failure.
+signoff-run: finish bumps
+	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out $(SIGNOFF_OUT)
+
+SIGNOFF_STEPS := signoff-run eco check-floorplan check-vt check-vdda xcheck scan-sim
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "=== $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows every miss.
@@ -51,4 +69,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: signoff-function ci
+.PHONY: signoff-function signoff-run ci
