@@ -26,6 +26,7 @@ help:
 -include flow/flow.mk
 -include flow/backend.mk
 -include flow/own_checks.mk
+-include flow/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
