@@ -42,25 +42,35 @@ equiv-synth: $(SYNTH_NETLIST)
 	cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -n 1 eqcheck.log; exit $$status
 
-# PLACED NETLIST AGAINST THE RTL
+# LAYOUT NETLISTS AGAINST THE RTL
 # Scan is compared in functional mode: scan_en and test_mode are held at 0, and the scan outputs,
-# which the RTL ties low, are taken off both sides. The placed netlist uses every threshold.
+# which the RTL ties low, are taken off both sides. A layout netlist uses every threshold.
+# equiv-place checks the placed netlist and equiv-final the routed one, each in its own folder.
 EQUIV_PLACE_DIR := $(BUILD)/equiv/place
+EQUIV_FINAL_DIR := $(BUILD)/equiv/final
 PLACE_NETLIST ?= $(BUILD)/flow/4_place.v
+FINAL_NETLIST ?= $(BUILD)/flow/final.v
 PLACE_LIBERTY = $(shell cat $(SYNTH_DIR)/liberty.txt) \
   $(foreach group,AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))
 
+equiv-place: LAYOUT_NETLIST = $(PLACE_NETLIST)
+equiv-place: EQUIV_LAYOUT_DIR = $(EQUIV_PLACE_DIR)
 equiv-place: $(PLACE_NETLIST)
-	rm -rf $(EQUIV_PLACE_DIR)
-	mkdir -p $(EQUIV_PLACE_DIR)/in
+equiv-final: LAYOUT_NETLIST = $(FINAL_NETLIST)
+equiv-final: EQUIV_LAYOUT_DIR = $(EQUIV_FINAL_DIR)
+equiv-final: $(FINAL_NETLIST)
+
+equiv-place equiv-final:
+	rm -rf $(EQUIV_LAYOUT_DIR)
+	mkdir -p $(EQUIV_LAYOUT_DIR)/in
 	gatesyn ref --top pheasant_iser $(addprefix --lib ,$(PLACE_LIBERTY)) --remove-port scan_out \
-	  -G TRACKER_DEPTH=$(TRACKER_DEPTH) -o $(EQUIV_PLACE_DIR)/in/ref.v --findings $(EQUIV_PLACE_DIR)/in/ref.findings \
-	  $(RTL_FILES) > $(EQUIV_PLACE_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_PLACE_DIR)/ref.log; exit 1; }
-	python3 tools/eqcheck/drop_port.py $(PLACE_NETLIST) scan_out > $(EQUIV_PLACE_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_PLACE_DIR)/in/stages
+	  -G TRACKER_DEPTH=$(TRACKER_DEPTH) -o $(EQUIV_LAYOUT_DIR)/in/ref.v --findings $(EQUIV_LAYOUT_DIR)/in/ref.findings \
+	  $(RTL_FILES) > $(EQUIV_LAYOUT_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_LAYOUT_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck/drop_port.py $(LAYOUT_NETLIST) scan_out > $(EQUIV_LAYOUT_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_LAYOUT_DIR)/in/stages
 	sed -e "s|@LIBERTY@|$$(for lib in $(PLACE_LIBERTY); do echo "'$$lib'"; done | paste -sd, -)|" \
-	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/place.yaml > $(EQUIV_PLACE_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_PLACE_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/place.yaml > $(EQUIV_LAYOUT_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_LAYOUT_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -n 1 eqcheck.log; exit $$status
 
-.PHONY: equiv-place
+.PHONY: equiv-place equiv-final
