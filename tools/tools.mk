@@ -74,3 +74,11 @@ equiv-place equiv-final:
 	  status=$$?; tail -n 1 eqcheck.log; exit $$status
 
 .PHONY: equiv-place equiv-final
+
+# INSTALLED TOOLS
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+
+.PHONY: tools-check
