@@ -32,8 +32,9 @@ clean:
 	rm -rf $(BUILD)/*
 
 # SIGN-OFF
-# The function group needs only the sources; --early judges the placed layout's constraints and taps.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# The function group needs only the sources, and coverage joins it from RTL freeze on; --early
+# judges the placed layout's constraints and taps.
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
@@ -59,7 +60,8 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows every miss.
-CI_STEPS := signoff-function synth place check-floorplan check-floorplan-negative early equiv-place
+CI_STEPS := signoff-function synth routed check-floorplan check-floorplan-negative check-route check-route-negative \
+            check-vt check-vt-negative check-vdda-negative early equiv-final
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
