@@ -11,3 +11,7 @@ route-s292-gaps,2026-12-22,3d17a7e,detailed route,-46.9,-639.2,-19.3,,8,,123605,
 route-s294,2026-12-22,e57b36b,detailed route,-4.3,-6.2,0.5,,8,,123509,"outline 294 um for the queued command intake; SLVT 4.6%; hold +9.5 ps at SS, +0.5 ps at FF"
 signoff-1,2026-12-22,5910006,sign-off,6.6,,-7.1,,0,19892,81359,"first whole sign-off run, both modes: 21 checks pass; fails hold at FF on 2 SRAM pins, slew on 38 pins, one port buffer, IR without feed points, unlisted constant outputs and unread inputs"
 route-s294-fixes,2026-12-22,b4027cc,detailed route,-3.3,-12.3,-0.7,,1,,124184,"trial route with the sign-off fixes (hold pad 8 ps, repair after hold, notch pins off strap tracks, rail ends cut); flow estimate, no sign-off run; picture in doc/layout.png"
+route-s294-b,2026-12-22,b4027cc,detailed route,25.6,0.0,1.6,12,0,,123992,"the notch fixes of route-s294-fixes rebuilt; no router marker after fill; 12 global routing cells over capacity"
+so-partial-2,2026-12-22,b4027cc,sign-off (slack and electrical only),37.8,,-5.4,,,19974,,"hold misses at FF on 3 TC write-data pins and 2 tx_ready paths; 7 clock-gate test enables over the slew limit"
+eco-s294,2026-12-22,218b3c3,ECO on the routed database,25.5,0.0,14.5,12,0,,131117,"hold repaired with 15 ps of margin (7122 buffers), design rules with the test enables free, then design rules after hold"
+so-partial-4,2026-12-22,218b3c3,sign-off (slack and electrical only),37.6,,2.6,,,,,"slack and electrical pass in both modes"
