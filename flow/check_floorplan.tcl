@@ -37,7 +37,7 @@ set die [$block getDieArea]
 if {abs([microns [$die xMax]] - $side_x) > 0.01 || abs([microns [$die yMax]] - $side_y) > 0.01} {
   fail "die is [microns [$die xMax]] x [microns [$die yMax]], outline says $side_x x $side_y"
 } else {
-  pass "die bounding box $side_x x $side_y um with a $notch_w x $notch_h um notch"
+  pass [format "die bounding box %.3f x %.3f um with a %.3f x %.3f um notch" $side_x $side_y $notch_w $notch_h]
 }
 
 # MACRO ORIENTATION
