@@ -29,7 +29,7 @@ module cmd_intake
   input  logic [SLOT_W-1:0] qc_rd_slot,
   output logic qc_rd_gnt,
   output logic qc_rd_valid,
-  output logic [1023:0] qc_rd_data,
+  output qc_read_t qc_rd_data,
 
   // RELEASES
   input  logic slot_free_valid,
@@ -615,8 +615,14 @@ module cmd_intake
     .gclk(read_gclk)
   );
 
+  // BHS bytes 16 to 23 are rebuilt by the Send, so they are not read back.
   always_ff @(posedge read_gclk) begin
-    qc_rd_data <= {bank_rdata[3], bank_rdata[2], bank_rdata[1], bank_rdata[0]};
+    qc_rd_data.ahs <= {bank_rdata[3], bank_rdata[2][255:128]};
+    qc_rd_data.bhs_tail <= {bank_rdata[2][127:0], bank_rdata[1][255:192]};
+    qc_rd_data.bhs_head <= bank_rdata[1][127:0];
+    qc_rd_data.data_len <= bank_rdata[0][127:96];
+    qc_rd_data.qp <= bank_rdata[0][87:64];
+    qc_rd_data.handle <= bank_rdata[0][63:32];
   end
 
   assign qc_rd_gnt = qc_gnt;

@@ -17,7 +17,7 @@ module hdr_build
   output logic [SLOT_W-1:0] qc_rd_slot,
   input  logic qc_rd_gnt,
   input  logic qc_rd_valid,
-  input  logic [1023:0] qc_rd_data,
+  input  qc_read_t qc_rd_data,
   output logic slot_free_valid,
   output logic [SLOT_W-1:0] slot_free_slot,
 
@@ -184,10 +184,10 @@ module hdr_build
   logic [31:0] slot_len;
   logic [3:0] ahs_words;                // TotalAHSLength, at most 12 after intake
 
-  assign slot_handle = qc_rd_data[63:32];
-  assign slot_qp = qc_rd_data[87:64];
-  assign slot_len = qc_rd_data[127:96];
-  assign ahs_words = qc_rd_data[8*36 +: 4];
+  assign slot_handle = qc_rd_data.handle;
+  assign slot_qp = qc_rd_data.qp;
+  assign slot_len = qc_rd_data.data_len;
+  assign ahs_words = qc_rd_data.bhs_head[8*4 +: 4];
 
   // TASK CONTEXT
   assign tc_wr_tag = tok_tag;
@@ -220,17 +220,15 @@ module hdr_build
   logic [255:0] beat_data;
 
   always_comb begin
-    bhs = qc_rd_data[8*32 +: 384];
+    bhs = {qc_rd_data.bhs_tail, swap32(slot_len), swap32({{(32 - TAG_W){1'b0}}, tok_tag}), qc_rd_data.bhs_head};
     if (bhs[10:8] == 3'd0) begin
       bhs[10:8] = cfg.tx_opcode_flags[2:0];
     end
-    bhs[8*16 +: 32] = swap32({{(32 - TAG_W){1'b0}}, tok_tag});
-    bhs[8*20 +: 32] = swap32(slot_len);
   end
 
   // Words past the AHS are cleared, so that the empty bytes of the last beat are zero.
   always_comb begin
-    ahs = qc_rd_data[8*80 +: 384];
+    ahs = qc_rd_data.ahs;
     for (int word = 0; word < 12; word++) begin
       if (4'(word) >= ahs_words) begin
         ahs[32*word +: 32] = '0;

@@ -77,6 +77,16 @@ package iser_pkg;
     logic reserved2;
   } tc_word_t;
 
+  // QUEUED COMMAND READ BACK, INTAKE TO SEND BUILD
+  typedef struct packed {
+    logic [383:0] ahs;                  // descriptor bytes 80 to 127
+    logic [191:0] bhs_tail;             // BHS bytes 24 to 47
+    logic [127:0] bhs_head;             // BHS bytes 0 to 15
+    logic [31:0] data_len;
+    logic [QP_W-1:0] qp;
+    logic [31:0] handle;
+  } qc_read_t;
+
   // TASK TOKEN, COMMAND PATH
   typedef struct packed {
     logic [TAG_W-1:0] tag;

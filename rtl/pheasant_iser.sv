@@ -169,7 +169,7 @@ module pheasant_iser
   logic [SLOT_W-1:0] qc_rd_slot;
   logic qc_rd_gnt;
   logic qc_rd_valid;
-  logic [1023:0] qc_rd_data;
+  qc_read_t qc_rd_data;
   logic slot_free_valid;
   logic [SLOT_W-1:0] slot_free_slot;
 
