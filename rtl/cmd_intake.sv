@@ -36,7 +36,7 @@ module cmd_intake
   input  logic [SLOT_W-1:0] slot_free_slot,
   input  logic tag_free_valid,
   input  logic [TAG_W-1:0] tag_free_tag,
-  input  logic [QP_W-1:0] tag_free_qp,
+  input  logic [QPI_W-1:0] tag_free_qpi,
   input  logic tag_free_data_in
 );
 
@@ -429,7 +429,7 @@ module cmd_intake
     assign entry_match[e] = entry_live[e] & (entry_qpi[e] == f_qp[QPI_W-1:0]);
     assign entry_inc[e] = push & f_counted & (f_hit[e] | f_alloc[e]);
     assign entry_dec[e] = tag_free_valid & tag_free_data_in & entry_live[e] &
-                          (entry_qpi[e] == tag_free_qp[QPI_W-1:0]);
+                          (entry_qpi[e] == tag_free_qpi);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -176,7 +176,7 @@ module pheasant_iser
   // TAG RELEASE
   logic tag_free_valid;
   logic [TAG_W-1:0] tag_free_tag;
-  logic [QP_W-1:0] tag_free_qp;
+  logic [QPI_W-1:0] tag_free_qpi;
   logic tag_free_data_in;
 
   // FLUSH REQUEST
@@ -375,7 +375,7 @@ module pheasant_iser
     .slot_free_slot(slot_free_slot),
     .tag_free_valid(tag_free_valid),
     .tag_free_tag(tag_free_tag),
-    .tag_free_qp(tag_free_qp),
+    .tag_free_qpi(tag_free_qpi),
     .tag_free_data_in(tag_free_data_in)
   );
 
@@ -809,7 +809,7 @@ module pheasant_iser
     .page_free_count(page_free_count),
     .tag_free_valid(tag_free_valid),
     .tag_free_tag(tag_free_tag),
-    .tag_free_qp(tag_free_qp),
+    .tag_free_qpi(tag_free_qpi),
     .tag_free_data_in(tag_free_data_in),
     .resp_stall(resp_stall),
     .cpl_valid(cpl_valid),

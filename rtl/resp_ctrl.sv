@@ -78,7 +78,7 @@ module resp_ctrl
   output logic [PCNT_W-1:0] page_free_count,
   output logic tag_free_valid,
   output logic [TAG_W-1:0] tag_free_tag,
-  output logic [QP_W-1:0] tag_free_qp,
+  output logic [QPI_W-1:0] tag_free_qpi,
   output logic tag_free_data_in,
 
   // STALL AND COMPLETIONS
@@ -136,7 +136,7 @@ module resp_ctrl
     logic [1:0] flags;
     logic [TAG_W-1:0] tag;
     logic [31:0] residual;
-    logic [QP_W-1:0] qp;
+    logic [QPI_W-1:0] qpi;
     logic data_in;
   } cpl_entry_t;
 
@@ -615,7 +615,7 @@ module resp_ctrl
   always_comb begin
     cpl_in.handle = job_tc.handle;
     cpl_in.tag = job_tag;
-    cpl_in.qp = job_tc.qp;
+    cpl_in.qpi = job_tc.qp[QPI_W-1:0];
     cpl_in.data_in = job_tc.has_region;
     if (kind == K_RESPONSE) begin
       cpl_in.scsi_status = job_scsi_status;
@@ -643,7 +643,7 @@ module resp_ctrl
     if (!engine_push) begin
       cpl_in.handle = imm_handle;
       cpl_in.tag = imm_tag;
-      cpl_in.qp = imm_qp;
+      cpl_in.qpi = imm_qp[QPI_W-1:0];
       cpl_in.data_in = imm_data_in;
       cpl_in.scsi_status = '0;
       cpl_in.response = '0;
@@ -720,7 +720,7 @@ module resp_ctrl
 
   always_ff @(posedge clk) begin
     tag_free_tag <= cpl_out.tag;
-    tag_free_qp <= cpl_out.qp;
+    tag_free_qpi <= cpl_out.qpi;
     tag_free_data_in <= cpl_out.data_in;
   end
 
