@@ -499,7 +499,7 @@ module cmd_intake
   logic hdr_wins;
   logic [TAG_W-1:0] task_tag;
   logic task_data_out;
-  logic [QP_W-1:0] task_qp;
+  logic [QPI_W-1:0] task_qpi;
   logic [31:0] task_handle;
   logic [31:0] task_len;
   logic [63:4] task_sgl_addr;
@@ -546,7 +546,7 @@ module cmd_intake
   always_ff @(posedge task_gclk) begin
     task_tag <= bank_rdata[0][192 +: TAG_W];
     task_data_out <= bank_rdata[0][9];
-    task_qp <= bank_rdata[0][87:64];
+    task_qpi <= bank_rdata[0][64 +: QPI_W];
     task_handle <= bank_rdata[0][63:32];
     task_len <= bank_rdata[0][127:96];
     task_sgl_addr <= bank_rdata[0][191:132];
@@ -555,8 +555,7 @@ module cmd_intake
 
   assign task_word.tag = task_tag;
   assign task_word.slot = issued.slot;
-  assign task_word.qp = task_qp;
-  assign task_word.qpi = task_qp[QPI_W-1:0];
+  assign task_word.qpi = task_qpi;
   assign task_word.handle = task_handle;
   assign task_word.data_len = task_len;
   assign task_word.sgl_addr = {task_sgl_addr, 4'd0};

@@ -80,7 +80,7 @@ module fast_reg
   // TASK
   logic task_gclk;
   logic task_load;
-  task_t task_q;
+  task_info_t task_q;
 
   assign task_load = accept & (state == IDLE);
 
@@ -138,9 +138,9 @@ module fast_reg
 
   always_ff @(posedge clk) begin
     if (task_load) begin
-      remaining <= elem_word.task_info.data_len;
+      remaining <= elem_word.data_len;
       fbo <= elem_word.addr[11:0];
-      need_pages <= 21'((33'(elem_word.addr[11:0]) + 33'(elem_word.task_info.data_len) + 33'd4095) >> 12);
+      need_pages <= 21'((33'(elem_word.addr[11:0]) + 33'(elem_word.data_len) + 33'd4095) >> 12);
     end else if ((state == CHECK) & !check_fail) begin
       remaining <= remaining - elem_len;
     end
@@ -438,13 +438,13 @@ module fast_reg
 
   always_ff @(posedge clk) begin
     if (task_load) begin
-      status <= elem_word.task_info.status;
+      status <= elem_word.status;
       region <= !elem_word.none;
     end else if ((state == CHECK) & check_fail) begin
       status <= align_bad ? ST_SGL_ALIGN : ST_SGL_SIZE;
       region <= 1'b0;
     end else if ((state == NEXT) & take_none) begin
-      status <= elem_word.task_info.status;
+      status <= elem_word.status;
       region <= 1'b0;
     end
   end
@@ -455,7 +455,7 @@ module fast_reg
 
   always_ff @(posedge clk) begin
     if (task_load) begin
-      len_m1 <= RLEN_W'(elem_word.task_info.data_len - 1'b1);
+      len_m1 <= RLEN_W'(elem_word.data_len - 1'b1);
     end
   end
 
@@ -495,7 +495,7 @@ module fast_reg
 
   always_comb begin
     reg_word.task_info = task_q;
-    reg_word.task_info.status = status;
+    reg_word.status = status;
     reg_word.stag = 32'(out_stag);
     reg_word.va = 64'(out_va);
     reg_word.pl_base = out_pl_base;

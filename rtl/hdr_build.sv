@@ -31,7 +31,7 @@ module hdr_build
   output logic imm_valid,
   input  logic imm_ready,
   output logic [TAG_W-1:0] imm_tag,
-  output logic [QP_W-1:0] imm_qp,
+  output logic [QPI_W-1:0] imm_qpi,
   output logic [31:0] imm_handle,
   output logic [7:0] imm_status,
   output logic imm_data_in,
@@ -70,7 +70,7 @@ module hdr_build
   logic token_gclk;
   logic [TAG_W-1:0] tok_tag;
   logic [SLOT_W-1:0] tok_slot;
-  logic [QP_W-1:0] tok_qp;
+  logic [QPI_W-1:0] tok_qpi;
   logic [31:0] tok_handle;
   logic [7:0] tok_status;
   logic tok_region;                     // data-in with a registered region
@@ -91,9 +91,9 @@ module hdr_build
   always_ff @(posedge token_gclk) begin
     tok_tag <= reg_word.task_info.tag;
     tok_slot <= reg_word.task_info.slot;
-    tok_qp <= reg_word.task_info.qp;
+    tok_qpi <= reg_word.task_info.qpi;
     tok_handle <= reg_word.task_info.handle;
-    tok_status <= reg_word.task_info.status;
+    tok_status <= reg_word.status;
     tok_region <= reg_word.task_info.data_in;
     tok_stag <= reg_word.stag;
     tok_va <= reg_word.va;
@@ -120,7 +120,7 @@ module hdr_build
     case (state)
       IDLE: begin
         if (accept) begin
-          state_next = (reg_word.task_info.status == ST_OK) ? FETCH : IMMEDIATE;
+          state_next = (reg_word.status == ST_OK) ? FETCH : IMMEDIATE;
         end
       end
       IMMEDIATE: begin
@@ -204,7 +204,7 @@ module hdr_build
   assign tc_wr_data.reserved2 = 1'b0;
 
   assign imm_tag = tok_tag;
-  assign imm_qp = tok_qp;
+  assign imm_qpi = tok_qpi;
   assign imm_handle = tok_handle;
   assign imm_status = tok_status;
   assign imm_data_in = tok_region;

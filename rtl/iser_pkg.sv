@@ -91,7 +91,6 @@ package iser_pkg;
   typedef struct packed {
     logic [TAG_W-1:0] tag;
     logic [SLOT_W-1:0] slot;
-    logic [QP_W-1:0] qp;
     logic [QPI_W-1:0] qpi;
     logic [31:0] handle;
     logic [31:0] data_len;
@@ -101,9 +100,20 @@ package iser_pkg;
     logic [7:0] status;
   } task_t;
 
+  // TASK FIELDS KEPT PAST THE SCATTER-LIST FETCH
+  typedef struct packed {
+    logic [TAG_W-1:0] tag;
+    logic [SLOT_W-1:0] slot;
+    logic [QPI_W-1:0] qpi;
+    logic [31:0] handle;
+    logic data_in;
+  } task_info_t;
+
   // SCATTER-LIST ELEMENT, SGL FETCH TO REGISTRATION
   typedef struct packed {
-    task_t task_info;
+    task_info_t task_info;
+    logic [7:0] status;
+    logic [31:0] data_len;
     logic [63:0] addr;
     logic [31:0] len;
     logic first;
@@ -113,7 +123,8 @@ package iser_pkg;
 
   // REGISTERED TASK, REGISTRATION TO HEADER BUILD
   typedef struct packed {
-    task_t task_info;
+    task_info_t task_info;
+    logic [7:0] status;
     logic [31:0] stag;
     logic [63:0] va;
     logic [PAGE_W-1:0] pl_base;

@@ -199,7 +199,7 @@ module pheasant_iser
   logic imm_valid;
   logic imm_ready;
   logic [TAG_W-1:0] imm_tag;
-  logic [QP_W-1:0] imm_qp;
+  logic [QPI_W-1:0] imm_qpi;
   logic [31:0] imm_handle;
   logic [7:0] imm_status;
   logic imm_data_in;
@@ -455,7 +455,7 @@ module pheasant_iser
     .imm_valid(imm_valid),
     .imm_ready(imm_ready),
     .imm_tag(imm_tag),
-    .imm_qp(imm_qp),
+    .imm_qpi(imm_qpi),
     .imm_handle(imm_handle),
     .imm_status(imm_status),
     .imm_data_in(imm_data_in),
@@ -766,7 +766,7 @@ module pheasant_iser
     .imm_valid(imm_valid),
     .imm_ready(imm_ready),
     .imm_tag(imm_tag),
-    .imm_qp(imm_qp),
+    .imm_qpi(imm_qpi),
     .imm_handle(imm_handle),
     .imm_status(imm_status),
     .imm_data_in(imm_data_in),

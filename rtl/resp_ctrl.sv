@@ -23,7 +23,7 @@ module resp_ctrl
   input  logic imm_valid,
   output logic imm_ready,
   input  logic [TAG_W-1:0] imm_tag,
-  input  logic [QP_W-1:0] imm_qp,
+  input  logic [QPI_W-1:0] imm_qpi,
   input  logic [31:0] imm_handle,
   input  logic [7:0] imm_status,
   input  logic imm_data_in,
@@ -643,7 +643,7 @@ module resp_ctrl
     if (!engine_push) begin
       cpl_in.handle = imm_handle;
       cpl_in.tag = imm_tag;
-      cpl_in.qpi = imm_qp[QPI_W-1:0];
+      cpl_in.qpi = imm_qpi;
       cpl_in.data_in = imm_data_in;
       cpl_in.scsi_status = '0;
       cpl_in.response = '0;

@@ -48,7 +48,8 @@ module sgl_fetch
   logic busy;
   logic finish;
   logic just_accepted;
-  task_t task_q;
+  task_info_t task_q;
+  logic [31:0] task_len;
   logic [7:0] task_status;
   logic read_error;
   logic err;
@@ -65,7 +66,12 @@ module sgl_fetch
   );
 
   always_ff @(posedge task_gclk) begin
-    task_q <= task_word;
+    task_q.tag <= task_word.tag;
+    task_q.slot <= task_word.slot;
+    task_q.qpi <= task_word.qpi;
+    task_q.handle <= task_word.handle;
+    task_q.data_in <= task_word.data_in;
+    task_len <= task_word.data_len;
   end
 
   always_ff @(posedge clk) begin
@@ -306,7 +312,8 @@ module sgl_fetch
 
   always_comb begin
     elem_word.task_info = task_q;
-    elem_word.task_info.status = task_status;
+    elem_word.status = task_status;
+    elem_word.data_len = task_len;
     elem_word.addr = out_addr;
     elem_word.len = out_len;
     elem_word.first = out_first;
