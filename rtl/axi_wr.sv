@@ -10,7 +10,6 @@ module axi_wr
   input  logic aw_valid,
   input  logic [63:0] aw_addr,
   input  logic [12:0] aw_bytes,
-  input  logic aw_pkt_last,
   input  logic aw_drop,
   input  logic [TAG_W-1:0] aw_tag,
   output logic aw_stall,

@@ -52,6 +52,17 @@ package iser_pkg;
     logic [7:0] opcode;
   } hdr_beat_t;
 
+  // RECEIVED HEADER FIELDS, PARSE TO PLACEMENT
+  typedef struct packed {
+    logic [31:0] reth_dma_len;
+    logic [63:0] reth_va;
+    logic [31:0] reth_rkey;
+    logic [QP_W-1:0] dest_qp;
+    logic [PLEN_W-1:0] pay_len;
+    logic [31:0] ieth_stag;
+    logic [PSN_W-1:0] psn;
+  } hdr_fields_t;
+
   // REGION STATE WORD
   typedef struct packed {
     logic valid;

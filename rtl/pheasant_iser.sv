@@ -234,8 +234,8 @@ module pheasant_iser
   logic pl_place_req;
   logic [PAGE_W-1:0] pl_place_idx;
   logic pl_place_rvalid;
-  logic [63:0] pl_place_rdata0;
-  logic [63:0] pl_place_rdata1;
+  logic [63:12] pl_place_rdata0;
+  logic [63:12] pl_place_rdata1;
   logic pl_reg_req;
   logic [PAGE_W-1:0] pl_reg_idx;
   logic [63:0] pl_reg_wdata;
@@ -258,7 +258,7 @@ module pheasant_iser
 
   // PLACEMENT PATH
   logic hdr_valid;
-  hdr_beat_t hdr_word;
+  hdr_fields_t hdr_word;
   logic [2:0] hdr_class;
   logic resp_info_valid;
   logic [TAG_W-1:0] resp_itt;
@@ -268,7 +268,6 @@ module pheasant_iser
   logic beat_valid;
   logic [255:0] beat_data;
   logic beat_last;
-  logic [4:0] beat_mty;
 
   logic trk_lookup_valid;
   logic [QP_W-1:0] trk_lookup_qp;
@@ -309,7 +308,6 @@ module pheasant_iser
   logic aw_valid;
   logic [63:0] aw_addr;
   logic [12:0] aw_bytes;
-  logic aw_pkt_last;
   logic aw_drop;
   logic [TAG_W-1:0] aw_tag;
   logic aw_stall;
@@ -552,7 +550,6 @@ module pheasant_iser
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_last(beat_last),
-    .beat_mty(beat_mty),
     .event_unknown_pkt(event_unknown_pkt)
   );
 
@@ -644,7 +641,6 @@ module pheasant_iser
     .aw_valid(aw_valid),
     .aw_addr(aw_addr),
     .aw_bytes(aw_bytes),
-    .aw_pkt_last(aw_pkt_last),
     .aw_drop(aw_drop),
     .aw_tag(aw_tag),
     .marker_valid(marker_valid),
@@ -671,7 +667,6 @@ module pheasant_iser
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_last(beat_last),
-    .beat_mty(beat_mty),
     .rot_valid(rot_valid),
     .rot_amount(rot_amount),
     .rot_bytes(rot_bytes),
@@ -699,7 +694,6 @@ module pheasant_iser
     .aw_valid(aw_valid),
     .aw_addr(aw_addr),
     .aw_bytes(aw_bytes),
-    .aw_pkt_last(aw_pkt_last),
     .aw_drop(aw_drop),
     .aw_tag(aw_tag),
     .aw_stall(aw_stall),

@@ -9,8 +9,8 @@ module pl_arb
   input  logic place_req,
   input  logic [PAGE_W-1:0] place_idx,
   output logic place_rvalid,
-  output logic [63:0] place_rdata0,
-  output logic [63:0] place_rdata1,
+  output logic [63:12] place_rdata0,
+  output logic [63:12] place_rdata1,
 
   // REGISTRATION WRITE
   input  logic reg_req,
@@ -41,7 +41,7 @@ module pl_arb
 
   // BANKS
   logic [63:0] bank_rdata [BANKS];
-  logic [63:0] bank_q [BANKS];
+  logic [63:12] bank_q [BANKS];       // page addresses, 4 KB aligned
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic bank_read;
@@ -67,7 +67,7 @@ module pl_arb
     );
 
     always_ff @(posedge clk) begin
-      bank_q[bank] <= bank_rdata[bank];
+      bank_q[bank] <= bank_rdata[bank][63:12];
     end
   end
 

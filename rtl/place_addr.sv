@@ -11,7 +11,7 @@ module place_addr
 
   // HEADERS, RESPONSES AND FLUSHES
   input  logic hdr_valid,
-  input  hdr_beat_t hdr_word,
+  input  hdr_fields_t hdr_word,
   input  logic [2:0] hdr_class,
   input  logic resp_info_valid,
   input  logic [TAG_W-1:0] resp_itt,
@@ -53,8 +53,8 @@ module place_addr
   output logic pl_req,
   output logic [PAGE_W-1:0] pl_idx,
   input  logic pl_rvalid,
-  input  logic [63:0] pl_rdata0,
-  input  logic [63:0] pl_rdata1,
+  input  logic [63:12] pl_rdata0,
+  input  logic [63:12] pl_rdata1,
 
   // PENDING INVALIDATES
   input  logic [PEND_DEPTH-1:0] pend_valid,
@@ -70,7 +70,6 @@ module place_addr
   output logic aw_valid,
   output logic [63:0] aw_addr,
   output logic [12:0] aw_bytes,
-  output logic aw_pkt_last,
   output logic aw_drop,
   output logic [TAG_W-1:0] aw_tag,
   output logic marker_valid,
@@ -263,7 +262,7 @@ module place_addr
   logic [KEY_W-1:0] c4_key;
   logic c4_rkey_clean;
   logic [PSN_W-1:0] c4_delta;
-  logic [24:0] c4_room;
+  logic [24:8] c4_room;                // in 256-byte units, like the offset
   logic [LIN_W-1:0] c4_base;
   logic c4_gclk;
 
@@ -289,7 +288,7 @@ module place_addr
     c4_key <= c3_key;
     c4_rkey_clean <= c3_rkey_clean;
     c4_delta <= c3_delta;
-    c4_room <= c3_room;
+    c4_room <= c3_room[24:8];
     c4_base <= trk_base_va[LIN_W-1:0];
   end
 
@@ -323,7 +322,7 @@ module place_addr
   logic [LIN_W-1:0] c4_message_lin;
 
   assign c4_offset = {4'b0, c4_delta, 8'b0} << c4_mtu_code;
-  assign c4_offset_ok = !c4_room[24] & (c4_offset[35:24] == '0) & (c4_offset[23:0] <= c4_room[23:0]);
+  assign c4_offset_ok = !c4_room[24] & (c4_offset[35:24] == '0) & (c4_offset[23:8] <= c4_room[23:8]);
   assign c4_message_lin = c4_base + c4_offset[LIN_W-1:0];
 
   // CYCLE 5 REGISTERS
@@ -511,13 +510,11 @@ module place_addr
     if (is_write(c7_kind)) begin
       aw_addr <= {pl_rdata0[63:12], c7_offset};
       aw_bytes <= c7_first_bytes;
-      aw_pkt_last <= !c7_cross;
       aw_drop <= c7_no_write;
       aw_tag <= c7_region;
     end else begin
       aw_addr <= {aw_next_page, 12'b0};
       aw_bytes <= {1'b0, aw_next_bytes};
-      aw_pkt_last <= 1'b1;
       aw_drop <= 1'b0;
     end
   end

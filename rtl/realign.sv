@@ -9,7 +9,6 @@ module realign
   input  logic beat_valid,
   input  logic [255:0] beat_data,
   input  logic beat_last,
-  input  logic [4:0] beat_mty,
 
   input  logic rot_valid,
   input  logic [4:0] rot_amount,

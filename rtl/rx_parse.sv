@@ -23,7 +23,7 @@ module rx_parse
 
   // HEADER TO PLACEMENT
   output logic hdr_valid,
-  output hdr_beat_t hdr_word,
+  output hdr_fields_t hdr_word,
   output logic [2:0] hdr_class,
 
   // RESPONSE FIELDS
@@ -37,7 +37,6 @@ module rx_parse
   output logic beat_valid,
   output logic [255:0] beat_data,
   output logic beat_last,
-  output logic [4:0] beat_mty,
 
   output logic event_unknown_pkt
 );
@@ -196,7 +195,13 @@ module rx_parse
   );
 
   always_ff @(posedge header_gclk) begin
-    hdr_word <= port_hdr;
+    hdr_word.ieth_stag <= port_hdr.ieth_stag;
+    hdr_word.reth_dma_len <= port_hdr.reth_dma_len;
+    hdr_word.reth_rkey <= port_hdr.reth_rkey;
+    hdr_word.reth_va <= port_hdr.reth_va;
+    hdr_word.pay_len <= port_hdr.pay_len;
+    hdr_word.psn <= port_hdr.psn;
+    hdr_word.dest_qp <= port_hdr.dest_qp;
     hdr_class <= port_class;
   end
 
@@ -216,7 +221,6 @@ module rx_parse
   always_ff @(posedge beat_gclk) begin
     beat_data <= payload_data;
     beat_last <= last_owed;
-    beat_mty <= last_owed ? expect_mty : '0;
   end
 
   // RESPONSE FIELDS
