@@ -193,7 +193,7 @@ module apb_regs
 
   assign cfg_word.enable = ctrl_enable;
   assign cfg_word.qp_base = qp_base;
-  assign cfg_word.tx_opcode_flags = task_attr;
+  assign cfg_word.tx_opcode_flags = task_attr[2:0];
 
   cdc_handshake #(
     .WIDTH($bits(cfg_t))

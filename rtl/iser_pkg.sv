@@ -157,9 +157,9 @@ package iser_pkg;
 
   // CONFIGURATION, APB TO CLK
   typedef struct packed {
-    logic enable;
     logic [QP_W-1:QPI_W] qp_base;       // the engine's QPs are qp_base * 512 + 0..511
-    logic [7:0] tx_opcode_flags;
+    logic [2:0] tx_opcode_flags;        // default ATTR, TASK_ATTR bits 2:0
+    logic enable;
   } cfg_t;
 
   // EVENT COUNTERS, CLK TO APB
