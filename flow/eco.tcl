@@ -18,7 +18,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+set_global_routing_layer_adjustment M2-M7 0.05
 global_route -start_incremental
+
+# SETUP FIRST
+# Setup is repaired on the extracted wires before hold, so that hold repair keeps the setup slack.
+repair_timing -setup -repair_tns 100
 
 # HOLD ON EXTRACTED PARASITICS
 # Sign-off's timer put the clock of the TC SRAMs up to 10 ps later at FF than this flow does, and
@@ -37,7 +42,6 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -repair_tns 100
 
 # LEGALIZE NEW AND RESIZED CELLS ONLY
 set locked {}

@@ -19,10 +19,11 @@ estimate_parasitics -global_routing
 report_timing_summary "after global route"
 
 # REPAIR ON ROUTED ESTIMATES
-# The first sign-off run found two SRAM data pins 7 ps short of hold at FF and 38 pins over the slew
-# limit behind hold buffers and on the clock gates' test enable, so hold is padded by 8 ps and the
-# design rules are repaired again after it.
-set hold_margin 8
+# Sign-off reads up to 12 ps less hold than this flow, and hold buffers that the ECO adds after
+# detailed routing crowded the rows under the notch's rx_ pins. Hold is therefore padded by 16 ps
+# here, where the full detailed route still places their wires, and the design rules are repaired
+# again after it.
+set hold_margin 16
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
