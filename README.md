@@ -35,18 +35,35 @@ and 25 ps of setup uncertainty. Figures that rest on the SRAMs' typical-only mod
 
 ## Status
 
-The RTL is complete at full size; the testbench's twelve runs pass, and the routed design meets
-setup at sign-off. The design is not signed off. The first whole sign-off run (`signoff-1`, record
-in [runs/signoff.rst](runs/signoff.rst)) lists what is still open: a 7 ps hold miss at FF, slew on
-38 pins, one unbuffered reset port, unlisted constant outputs and unread inputs, and the checks
-named there. The RTL is not frozen, and CI takes the layout through placement only.
+The RTL is complete at full size, the testbench's twelve runs pass, and the design is not signed
+off. The RTL is not yet declared frozen. Open items, with the runs that show them:
+
+- A whole sign-off run (`signoff-2`, not recorded) on the layout with the ECO stage, before the
+  dead-register clean-up of the RTL, passed every check it finished (lock, size, placement,
+  structure, design, equiv, crossings, grid, lvs, rtl, bench, parasitics, electrical, slack with
+  setup +37.6 ps and hold +2.6 ps, corners, power, macros, coverage, routing, gatesim). Its IR
+  check refused the bump feed points, which lay off the M9 straps. The feed points now lie on the
+  straps; the VDDA drop from that run's voltage file is 0.62% (own check, limit 2%).
+- After the clean-up (800 unread register bits down to 5, 81,380 cells) the layout changed. The
+  flow now reads setup +4.2 ps at SS and hold -3.7 ps at FF on one scan-in pin, with no router
+  marker. No sign-off run has judged this layout, and its hold miss is open.
+- The ECO stage adds several thousand hold buffers, because the flow's timer reads up to 12 ps
+  more hold than the sign-off command's on some paths (record in [runs/eco.rst](runs/eco.rst)).
+- CI still takes the layout through placement. The routed stages, the routed-layout check and its
+  negative case, the SLVT check and the routed-netlist equivalence have make targets
+  (`routed`, `check-route`, `check-route-negative`, `check-vt`, `equiv-final`) that ran by hand
+  but not yet in a clean clone, so they are not in CI.
+- `make signoff` runs the layout to GDS, the bump feed points, the sign-off command with
+  `--record`, and the own checks. It has not yet run to the end. The level is flat, so no flat
+  timing script across a hierarchy is needed.
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it lacks and runs `make ci`: the sign-off
 command's lock, design, bench and mutant checks, synthesis, the layout stages through placement,
 the floorplan check and its negative case, the early sign-off check on the placed layout, and the
-equivalence of the placed netlist with the RTL. `make model` runs the protocol models (outside CI).
+equivalence of the placed netlist with the RTL. Coverage runs with the function checks, and the
+own checks' negative cases run too. `make model` runs the protocol models (outside CI).
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator and KLayout as installed on
 the build machine, the ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and the synthesis, layout,
