@@ -31,8 +31,6 @@ proc microns {value} {
 }
 
 # OUTLINE
-set notch_x [expr {$side_x - $notch_w}]
-set notch_y [expr {$side_y - $notch_h}]
 set die [$block getDieArea]
 if {abs([microns [$die xMax]] - $side_x) > 0.01 || abs([microns [$die yMax]] - $side_y) > 0.01} {
   fail "die is [microns [$die xMax]] x [microns [$die yMax]], outline says $side_x x $side_y"
@@ -169,7 +167,7 @@ foreach bterm [$block getBTerms] {
     set good [expr {$y < 0.5}]
   } elseif {[regexp {^rx_} $name]} {
     set side "notch horizontal edge"
-    set good [expr {abs($y - $notch_y) < 0.5 && $x >= $notch_x + 19.9}]
+    set good [expr {abs($y - $notch_y) < 0.5 && $x >= $notch_x + 9.9}]
   } elseif {[regexp {^tx_} $name]} {
     set side "notch vertical edge"
     set good [expr {abs($x - $notch_x) < 0.5 && $y >= $notch_y + 19.9}]

@@ -8,8 +8,6 @@ read_sdc constraints/pheasant_iser.func.sdc
 
 # OUTLINE
 # A notched L: the northeast corner, 40% of each side, belongs to the transport block.
-set notch_x [expr {$side_x - $notch_w}]
-set notch_y [expr {$side_y - $notch_h}]
 set die [list 0 0 $side_x 0 $side_x $notch_y $notch_x $notch_y $notch_x $side_y 0 $side_y]
 initialize_floorplan -die_area $die -core_area $die -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -87,7 +85,6 @@ foreach banks [list $rs $pl] {
 # PLACEMENT REGION: STG, FACE-TO-FACE PAIR AGAINST THE EAST EDGE
 set stg_w 33.25
 set stg_h 84.0
-set stg_x0 [expr {$side_x - 2 * $stg_w - $stg_channel}]
 foreach level {0 1} {
   facing_pair [lindex $stg [expr {2 * $level}]] [lindex $stg [expr {2 * $level + 1}]] $stg_x0 [expr {$level * ($stg_h + $stack_gap)}] $stg_channel $stg_w
 }
@@ -205,8 +202,19 @@ spread_pins $aw_pins south $aw_west [expr {$stg_x0 - 2}] $south_v
 set w_pins [concat pld_wvalid pld_wready [bus pld_wdata 256] [bus pld_wstrb 32] pld_wlast]
 spread_pins $w_pins south [expr {$stg_x0 + $stg_w - $w_overhang}] [expr {$stg_x0 + $stg_w + $stg_channel + $w_overhang}] $south_v
 
+# rx_ pins are shared between the two mouths in proportion to their lengths.
 set rx_pins [concat rx_valid rx_ready [bus rx_data 256] rx_sop rx_eop [bus rx_mty 5]]
-spread_pins $rx_pins notch_h [expr {$notch_x + 20}] [expr {$side_x - 4}] $south_v
+set mouth_total 0.0
+foreach stretch $rx_stretches {
+  set mouth_total [expr {$mouth_total + [lindex $stretch 1] - [lindex $stretch 0]}]
+}
+set first 0
+foreach stretch $rx_stretches {
+  lassign $stretch from to
+  set count [expr {round([llength $rx_pins] * ($to - $from) / $mouth_total)}]
+  spread_pins [lrange $rx_pins $first [expr {$first + $count - 1}]] notch_h $from $to $south_v
+  set first [expr {$first + $count}]
+}
 
 set tx_pins [concat tx_valid tx_ready [bus tx_data 256] tx_sop tx_eop [bus tx_mty 5]]
 spread_pins $tx_pins notch_v [expr {$notch_y + 20}] [expr {$side_y - 4}] $west_h

@@ -12,6 +12,8 @@ set side_x [snap $side $site_w]
 set side_y [snap $side $row_h]
 set notch_w [snap [expr {0.4 * $side_x}] $site_w]
 set notch_h [snap [expr {0.4 * $side_y}] $row_h]
+set notch_x [expr {$side_x - $notch_w}]
+set notch_y [expr {$side_y - $notch_h}]
 
 # COLUMNS AND GAPS
 # Facing columns share a 6 um routing gap closed to cells, or a channel of at least 14 um with rows.
@@ -43,3 +45,9 @@ for {set pair 0} {$pair < 2} {incr pair} {
 set sgl_east [expr {$trans_x0 - 2}]
 set aw_west [expr {$trans_x0 + 4 * 16.72 + 2 * $trans_channel + 2}]
 set w_overhang 12.0
+
+# rx_ pins stand over the two mouths that the STG pair leaves under the notch, the strip west of it
+# and its channel, never over its macros, whose tops are 7 um from the notch edge. They start
+# 10 um east of the inner corner, where the tx_ pins are 20 um away up the vertical edge.
+set stg_x0 [expr {$side_x - 2 * 33.25 - $stg_channel}]
+set rx_stretches [list [list [expr {$notch_x + 10}] [expr {$stg_x0 - 1}]] [list [expr {$stg_x0 + 33.25 + 1}] [expr {$stg_x0 + 33.25 + $stg_channel - 1}]]]
