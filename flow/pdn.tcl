@@ -10,7 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
 set bump_pitch 40.0
 set vdd_offset 20.0
 set vss_offset 40.0
-set strap_m89 1.6
+
+# M8 and M9 carry only supplies. Each bump column and row gets a bundle of three straps at the
+# layers' largest width (2 um) and their 1 um wide-metal spacing, which has a quarter of the
+# resistance of the single 1.6 um strap of the first grid. VDD and VSS bundles stand 12 um apart.
+set strap_m89 2.0
+set m89_bundle {-3.0 0.0 3.0}
+set feed_m89 1.6
 source flow/sensor_supply.tcl
 sensor_reserve
 
@@ -21,8 +27,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width $strap_m89 -spacing [expr {$bump_pitch / 2 - $strap_m89}] -pitch $bump_pitch -offset [expr {$vdd_offset - $strap_m89 / 2}] -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width $strap_m89 -spacing [expr {$bump_pitch / 2 - $strap_m89}] -pitch $bump_pitch -offset [expr {$vdd_offset - $strap_m89 / 2}] -nets {VDD VSS}
+foreach shift $m89_bundle {
+  foreach layer {M8 M9} {
+    add_pdn_stripe -grid core -layer $layer -width $strap_m89 -spacing [expr {$bump_pitch / 2 - $strap_m89}] -pitch $bump_pitch -offset [expr {$vdd_offset + $shift}] -nets {VDD VSS}
+  }
+}
+# EDGE STRAPS
+# The bump grid leaves two bands far from a bump row of their own rail: the south edge, 40 um
+# below the first VSS row, and the rows under the notch, 36 um above the last VDD row there. Each
+# band gets its rail's M8 bundle, which the M9 straps above feed.
+foreach shift $m89_bundle {
+  add_pdn_stripe -grid core -layer M8 -width $strap_m89 -offset [expr {4.0 + $shift}] -pitch $side_y -number_of_straps 1 -nets VSS
+  add_pdn_stripe -grid core -layer M8 -width $strap_m89 -offset [expr {$notch_y - 5.0 + $shift}] -pitch $side_y -number_of_straps 1 -nets VDD
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -15,8 +15,6 @@ set keep_out [list [expr {$sensor_x - $halo}] [expr {$sensor_y - $halo}] [expr {
 cut_rows_around $keep_out
 
 # The top row under the notch would have its ground rail on the die edge, out of reach of the straps.
-set notch_x [expr {$side_x - $notch_w}]
-set notch_y [expr {$side_y - $notch_h}]
 cut_rows_around [list [expr {$notch_x - 0.5}] [expr {$notch_y - $row_h / 2}] $side_x $notch_y]
 
 # Rails of the upper-left rows would end on the notch's vertical edge, against its end-of-line rule.
