@@ -43,15 +43,31 @@ foreach port [all_outputs] {
   }
 }
 
+# Each port register is grouped by the edge of its port as well, since the pins of an edge share
+# a branch of the tree.
+proc port_edge {name} {
+  switch -regexp -- $name {
+    {^(cmd_|cpl_|apb_)} { return west }
+    {^(sgl_|pld_)} { return south }
+    {^rx_} { return "notch horizontal" }
+    {^tx_} { return "notch vertical" }
+  }
+  return other
+}
+
 set port_cells {}
-foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
-  if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
-    dict set port_cells [get_full_name $cell] 1
+foreach port $data_inputs {
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+      dict set port_cells [get_full_name $cell] [port_edge [get_name $port]]
+    }
   }
 }
-foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
-  if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
-    dict set port_cells [get_full_name $cell] 1
+foreach port $data_outputs {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+      dict set port_cells [get_full_name $cell] [port_edge [get_name $port]]
+    }
   }
 }
 
@@ -66,6 +82,7 @@ foreach pin [all_registers -clock_pins] {
   set cell [get_full_name $cell]
   if {[dict exists $port_cells $cell]} {
     dict lappend groups "$clock port registers" $pin
+    dict lappend groups "$clock port registers, [dict get $port_cells $cell]" $pin
   }
 }
 foreach inst [[ord::get_db_block] getInsts] {
@@ -95,16 +112,24 @@ proc statistics {pins property} {
   return [list $low $mean $high [expr {$high - $low}] $deviation]
 }
 
+# The port-skew limit counts from the mean of every port register of the clock, so each group
+# also gives its farthest pin from that mean.
 set report [open $out/$stage.clock.txt w]
-set header [format "%-26s %6s  %-6s %8s %8s %8s %8s %9s" Group Pins Corner "Min" "Mean" "Max" "Spread" "Deviation"]
+set header [format "%-36s %6s  %-6s %8s %8s %8s %8s %9s %9s" Group Pins Corner "Min" "Mean" "Max" "Spread" "Deviation" "From port"]
 puts $report "Clock latency at $stage (ps)"
 puts $report $header
 puts $header
 foreach group [lsort [dict keys $groups]] {
   set pins [dict get $groups $group]
+  set clock [lindex $group 0]
   foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} {
     lassign [statistics $pins $property] low mean high spread deviation
-    set line [format "%-26s %6d  %-6s %8.1f %8.1f %8.1f %8.1f %9.1f" $group [llength $pins] $corner $low $mean $high $spread $deviation]
+    set from_port ""
+    if {[dict exists $groups "$clock port registers"]} {
+      set port_mean [lindex [statistics [dict get $groups "$clock port registers"] $property] 1]
+      set from_port [format "%.1f" [expr {max($high - $port_mean, $port_mean - $low)}]]
+    }
+    set line [format "%-36s %6d  %-6s %8.1f %8.1f %8.1f %8.1f %9.1f %9s" $group [llength $pins] $corner $low $mean $high $spread $deviation $from_port]
     puts $report $line
     puts "CLOCK: $line"
   }

@@ -25,9 +25,63 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off their clock nets"
 
+# CLOCK ROOT
+# The clk pin sits low on the west edge, far from the middle of the L. A root buffer is placed at
+# the centroid of the clk sinks and a trunk joins it to the pin, so that the tree below the root
+# reaches the port registers of the west, south and notch edges over similar distances.
+set clk_net [$block findNet clk]
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+foreach iterm [$clk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+}
+foreach {inst root} $sram_clocks {
+  if {$root eq $clk_net} {
+    lassign [lrange [[$inst findITerm clk] getAvgXY] 1 2] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+}
+set root_x [expr {int($sum_x / $sinks)}]
+set root_y [expr {int($sum_y / $sinks)}]
+
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clk_root_buffer]
+$root_buffer setLocation $root_x $root_y
+$root_buffer setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$clk_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+foreach iterm [$root_buffer getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm connect $clk_net
+  } elseif {[$iterm isOutputSignal]} {
+    $iterm connect $root_net
+  }
+}
+# SRAM clock pins taken off clk rejoin the tree below the root.
+set taken {}
+foreach {inst root} $sram_clocks {
+  lappend taken $inst [expr {$root eq $clk_net ? $root_net : $root}]
+}
+set sram_clocks $taken
+detailed_placement
+lassign [$root_buffer getLocation] placed_x placed_y
+set unit [$block getDbUnitsPerMicron]
+puts [format "CTS: clk root buffer for %d sinks, centroid (%.1f, %.1f), placed at (%.1f, %.1f)" $sinks [expr {$root_x / double($unit)}] [expr {$root_y / double($unit)}] [expr {$placed_x / double($unit)}] [expr {$placed_y / double($unit)}]]
+
 # CLOCK TREES
-# clk, apb_pclk and ts_clk each get their own tree from their west-edge pin. Large buffers
-# keep the clk tree, which spans the die, at about 400 ps of insertion.
+# The clk tree is built below its root buffer, and apb_pclk and ts_clk get their own trees from
+# their west-edge pins. Large buffers keep the clk tree at about 400 ps of insertion.
 set tree_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
   -buf_list $tree_buffers \

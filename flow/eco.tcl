@@ -220,6 +220,23 @@ if {$round == 2} {
     }
   }
   set_max_transition 320 [current_design]
+
+  # Sign-off limits clock-pin slew to 60 ps at TT, which neither the tree builder nor design repair
+  # reads at that corner. A clock net whose pins read over 55 ps at TT on the extracted wires gets
+  # an SLVT driver, which keeps the footprint and the wires.
+  set_max_transition -clock_path 55 [all_clocks]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -corner typical
+  set text [utl::teeStringEnd]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    if {![get_property [get_pins $pin] is_clock]} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+      swap_threshold [$block findInst [get_full_name [get_cells -of_objects $driver]]] SL
+    }
+  }
+  set_max_transition -clock_path 320 [all_clocks]
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   write_db $out/$output.odb
