@@ -145,3 +145,50 @@ decision that the interface note and the RTL carry.
      - serious
      - After its reset the ``clk`` side asks the APB domain for the configuration, and nothing is accepted before it arrives.
      - ``resets``
+
+Review of the landing-zone floorplan
+------------------------------------
+
+The floorplan was changed after sign-off found the port registers under the
+``rx_`` pins clocked late. The changed plan put STG in one row along the south
+edge, PL on top of it and a free landing zone under the ``rx_`` pins. One
+reviewer who had no part in it worked cases through it from the requirements
+and the plan alone and found five faults. The arrangement was laid out in
+parallel, and its global route failed on the staging buffer's output select,
+so the first macro arrangement was kept with the ``rx_`` pins moved over the
+free mouths. The table gives what became of each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 26 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Landing zone and STG channels too small
+     - The zone has 5,906 um2 of rows and must hold about 5,000 um2 of ``rx_parse``, ``msg_tracker`` and ``realign`` cells, 85%. The spill needs 1,208 um2, and the two 14 um channels have about 1,033 um2 left after the staging buffer's capture and W registers. ``place_addr`` and the east PL interface are not counted at all.
+     - serious
+     - The south-row arrangement was dropped. The first arrangement keeps the 50 um strip and the 18 um channel, and the ``rx_`` pins now stand over them only.
+     - floorplan run record, placement and global route
+   * - Sensor VSS pins without a VSS M8 strap
+     - VSS M8 bundles sit only on the bump rows (y 76 to 84, 116 to 124, 156 to 164 in that plan). For sensor centres between 98 and 107 um or 133 and 147 um none crosses the sensor, and the M5 to M7 straps stop at its keep-out.
+     - serious
+     - The sensor feed draws its own VSS M8 strap across the sensor's VSS pins and joins it to the nearest VSS M9 bundle, wherever the sensor stands. The plan now says so. Rows stay south of the keep-out in the kept arrangement.
+     - sign-off grid and LVS checks, the floorplan check
+   * - Clock root inside a macro, and distances not similar
+     - The sink centroid (96, 150) lies inside the top RS bank, and the nearest free row is 22 um north. From there the port groups are 114 to 328 um away, not at similar distances.
+     - minor
+     - The root buffer is placed at the centroid and then legalized to the nearest free row, and the clock stage prints where it stands. The plan no longer claims equal distances: the tree balances the latency, and our clock report measures each edge's port registers against the mean.
+     - own clock report at every stage, sign-off clocks check
+   * - RS and PL access steps not tied to registers
+     - Read literally, "registered cycle-2 address and cycle-3 read" adds a cycle before the cycle-4 checks, so the first AW leaves in cycle 11, and the RS path is 167 to 273 um long, not 80 to 150 um.
+     - minor
+     - The distances belonged to the dropped arrangement. In the kept one the RS and PL interface registers stand in the strip beside the PL pair, as in the layout that met setup in sign-off, and the pipeline table is unchanged.
+     - bench ``latency``, sign-off slack
+   * - VDD drop estimate over the limit, unstated
+     - The plan's estimate for the new grid is 3.06% on VDD against 3%, and the estimator read the first layout 0.86 times (VDD) and 0.62 times (VSS) of the sign-off figures, so VDD may pass or fail.
+     - minor
+     - The plan states the estimate, its calibration and its uncertainty, and names the next grid step if sign-off reads over 2.7%.
+     - sign-off ir

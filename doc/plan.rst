@@ -421,18 +421,46 @@ on M5 and M7.
      - 389
      - about 85 um
    * - notch, horizontal edge
-     - ``rx_``, from 20 um east of the inner corner
+     - ``rx_``, over the strip and the STG channel, from 10 um east of the inner corner
      - 265
-     - 96 um
+     - 22 um and 16 um
    * - notch, vertical edge
      - ``tx_``, from 20 um north of the inner corner
      - 265
      - 96 um
 
-The densest edge is the notch, at 265 pins over 96 um, or one pin per 0.36 um
-(5.6 tracks of M6 or 7.5 of M5). ``rx_`` pins are routed over the STG pair on
-M6, and ``tx_`` pins sit beside the command band, so the two buses never meet
-in the inner corner.
+The densest stretch is the ``rx_`` pins, 265 over 38 um, or one pin every
+0.29 um of each of M5 and M7 (six M5 tracks, four and a half M7 tracks). The
+``tx_`` pins start 20 um up the vertical edge, so the two buses stay 20 um
+apart at the inner corner.
+
+Rows under the ``rx_`` pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The STG pair's two-high columns end 7 um below the notch. In the first layout
+the ``rx_`` pins spread over the whole notch edge east of the corner, 85 um of
+it over those columns, so the port registers and the first parse stage were
+placed in the 7 um of rows above the STG tops. Sign-off then found the port
+registers there clocked 48 ps after the mean of all port registers and one
+clock pin at 89.7 ps of slew, and ECO cells placed in those rows left shorts.
+
+We laid out a different arrangement before keeping this one: STG as one row
+of two facing pairs along the south edge, PL as two-high pairs standing on it,
+and a free landing zone of 74 x 92 um under the ``rx_`` pins. It placed with
++19 ps and built a clock tree with the port registers within 16.6 ps of their
+mean, but global routing gave -649 ps on the staging buffer's output select
+(``u_stage_buf.rd_data``), which reads all four banks. With the two halves in
+channels 80 um apart, that select crossed two STG macros. A review of that
+plan also showed its landing zone too small for the units that the header
+reaches first. The record of that arrangement is in the run record of the
+floorplan.
+
+The four STG banks therefore keep facing one channel, and the ``rx_`` pins
+now stand only over the two mouths that reach free rows: the 50 um strip west
+of the STG pair (22 um of its width lies under the notch past the corner's
+10 um) and the STG channel. The rows above the STG tops have no pin above
+them, so the port registers are placed in the strip and the channel, with
+``realign`` below them.
 
 Sensor
 ~~~~~~
@@ -469,6 +497,42 @@ nearest the sensor carries VDDA instead of VDD and moves with the sensor.
 VDDA reaches the sensor's M7 pins through its own M9 and M8 straps, and the
 sensor's VSS pins are fed from VSS M8 straps.
 
+Grid by region
+~~~~~~~~~~~~~~
+
+The first grid had one 1.6 um M8 and M9 strap under each bump column and row,
+the same pitch everywhere. Sign-off measured 3.58% on VDD and 3.41% on VSS.
+Its voltage maps put the VDD drop in the rows under the notch, which have no
+VDD bump row of their own (the last one is 36 um below the notch edge), and
+the VSS drop along the south edge, 40 um below the first VSS bump row. The
+placement datapath under the notch is also the block's densest logic. The
+grid is now drawn as follows.
+
+- M8 and M9 carry only supplies, so each bump column and row has a bundle of
+  three straps at the layers' largest width (2 um) with their 1 um wide-metal
+  spacing. That is a quarter of the old straps' resistance along the bump
+  columns and rows.
+- A VDD M8 bundle runs 5 um below the notch edge, across the whole width, and
+  a VSS M8 bundle runs 4 um above the south edge. The M9 straps above feed
+  them from the bumps.
+- The VDDA strap takes the place of the VDD bundle at its bump site only. The
+  VDD straps of that column above and below it are drawn again wherever they
+  cross a VDD M8 strap, so every VDD bump site other than the VDDA one feeds
+  VDD. In the first grid the VDD site above the VDDA site had no strap.
+- M5 to M7 keep their pitch, so the routing tracks are unchanged.
+
+- The sensor feed draws its own VSS M8 strap across the sensor's VSS pins and
+  joins it to the nearest VSS M9 bundle, so the sensor's ground never depends
+  on where the bump rows fall.
+
+Our own drop estimate after the clock tree takes a flat activity of 0.1, so
+it compares grids and is not the sign-off measure. On the routed first layout
+it read 4.16% on VDD and 5.48% on VSS, where sign-off measured 3.58% and
+3.41%, so it reads VDD about 1.16 times and VSS about 1.6 times the sign-off
+figure, and the ratio moves with the activity. If sign-off reads over 2.7% on
+VDD or VSS with this grid, the next step is M7 straps at half pitch over the
+placement strip under the notch, where the estimate puts the worst VDD drop.
+
 IR estimate
 ~~~~~~~~~~~
 
@@ -499,10 +563,22 @@ activity of the workload run is in, the figures above are estimates.
 Clock tree and scan
 -------------------
 
-One tree for ``clk`` is built from the west-edge pin, with the SRAM clock pins
-hung on the register tree and the skew bound set. ``apb_pclk`` and ``ts_clk``
-get small trees of their own. Skew and insertion delay are measured by our
-own script.
+The ``clk`` pin sits low on the west edge, while the register clock pins
+spread over the whole L. A root buffer is placed at the centroid of the
+``clk`` sinks and legalized to the nearest free row, and a trunk from the pin
+feeds it. The tree is built below the root with no skew allowed on purpose,
+and the SRAM clock pins are hung on it at the depth of the registers. The
+tree balances the latency to every register, so the port registers of the
+west, south and both notch edges are balanced by the tree and not by their
+distance to the root. ``apb_pclk`` and ``ts_clk`` get small trees of their own
+from their pins.
+
+Sign-off limits the port registers' clock to within 5% of the period
+(41.65 ps) of their mean, and the slew at every clock pin to 60 ps at TT. The
+second ECO round reads the extracted clock nets at TT and gives an SLVT
+driver to any clock net whose pins exceed 55 ps there. Our own clock report
+gives the latency of each group, including the port registers of each edge,
+and each group's farthest pin from the mean of all port registers.
 
 Full scan uses the kit's SDFH flops, swapped in after the floorplan and
 stitched by location after the first global placement. There are 16 chains:
