@@ -107,6 +107,11 @@ on which library is read first. The SRAM views use ns and pF, and the timer
 converts them. Each file carries the operating condition of the matching kit
 library.
 
+The flow's timing setup reads the sensor file of each corner that a stage
+loads, and the sign-off configuration names one file for each role (slow,
+typical, fast). The sensor pins are therefore timed at SS, TT and FF against
+that corner's own file, never against another corner's.
+
 .. list-table::
    :header-rows: 1
 
@@ -122,9 +127,13 @@ library.
      - 0.63 V
      - 0.70 V
      - 0.77 V
-   * - ``clk`` to ``code``, ``valid`` (rise and fall)
+   * - ``clk`` to ``code``, ``valid``, maximum (rise and fall)
      - 1,500 ps
-     - 1,150 ps
+     - 1,500 ps
+     - 1,500 ps
+   * - ``clk`` to ``code``, ``valid``, minimum (rise and fall)
+     - 800 ps
+     - 800 ps
      - 800 ps
    * - output transition at 1.44 to 46.08 fF
      - 17 to 331 ps
@@ -144,10 +153,18 @@ library.
 - The outputs are ``rising_edge`` arcs from ``clk``, so the timer treats the
   sensor as a register that launches ``code`` and ``valid`` and captures
   ``en`` and ``sel``.
-- The slow corner carries the stated launch time of 1.5 ns. The fast corner
-  carries the stated hold time of 0.8 ns as its delay, because that corner
-  decides hold. The typical figure lies between them and has no data behind
-  it.
+- Each output has two ``rising_edge`` arcs. The first gives the stated
+  launch time of 1.5 ns and serves setup. The second gives the stated hold
+  time of 0.8 ns, is marked ``min_delay_flag : true`` and serves hold. The
+  requirements give one figure for each, so every corner carries both.
+- OpenSTA, as the flow and the sign-off command run it, keeps only the first
+  of two timing groups with the same pins and type and drops the second
+  without a warning. The hold arc therefore carries ``sdf_cond :
+  "min_delay"``, which keeps it a separate arc and changes no timing. Both
+  timers then take 1.5 ns for the latest arrival and 0.8 ns for the earliest
+  at the capture registers. The 5% derates of the constraints apply to these
+  arcs too, so the routed layout is timed with 1,575 ps and 760 ps, which
+  errs on the safe side.
 - The output transitions are those of the kit's ``BUFx2_ASAP7_75t_R`` at
   20 ps of input slew, since the sensor's output driver is not known.
   ``max_capacitance`` is 46.08 fF, the end of the table.
@@ -202,9 +219,10 @@ this rule.
 Limits
 ------
 
-- Hold at the slow corner is timed with the 1.5 ns launch rather than the
-  0.8 ns guarantee. The capture registers need tens of picoseconds of hold, so
-  the margin is large either way.
+- The minimum arc relies on its ``sdf_cond`` to survive in OpenSTA. A tool
+  that honours ``min_delay_flag`` reads the same figures. A tool that reads
+  the condition as a real SDF condition would find no such pin expression,
+  which matters only for SDF annotation, and we do not annotate the sensor.
 - The views carry no internal switching power and no noise or supply
   sensitivity.
 - The LEF has no antenna figures, which the ASAP7 rules do not ask for.

@@ -212,6 +212,67 @@ library (thermal_sensor_ss) {
           );
         }
       }
+      /* The hold arc has an sdf_cond of its own: OpenSTA keeps only the first of two timing groups
+         with the same pins and type, and the condition keeps this one apart. */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        min_delay_flag : true;
+        sdf_cond : "min_delay";
+        timing_sense : non_unate;
+        cell_rise (sensor_output) {
+          index_1 ("5, 10, 20, 40, 80, 160, 320");
+          index_2 ("1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
+          values ( \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800" \
+          );
+        }
+        cell_fall (sensor_output) {
+          index_1 ("5, 10, 20, 40, 80, 160, 320");
+          index_2 ("1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
+          values ( \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800" \
+          );
+        }
+        rise_transition (sensor_output) {
+          index_1 ("5, 10, 20, 40, 80, 160, 320");
+          index_2 ("1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
+          values ( \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1" \
+          );
+        }
+        fall_transition (sensor_output) {
+          index_1 ("5, 10, 20, 40, 80, 160, 320");
+          index_2 ("1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
+          values ( \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1" \
+          );
+        }
+      }
     }
     pin (valid) {
       direction : output;
@@ -246,6 +307,67 @@ library (thermal_sensor_ss) {
             "1500, 1500, 1500, 1500, 1500, 1500", \
             "1500, 1500, 1500, 1500, 1500, 1500", \
             "1500, 1500, 1500, 1500, 1500, 1500" \
+          );
+        }
+        rise_transition (sensor_output) {
+          index_1 ("5, 10, 20, 40, 80, 160, 320");
+          index_2 ("1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
+          values ( \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1" \
+          );
+        }
+        fall_transition (sensor_output) {
+          index_1 ("5, 10, 20, 40, 80, 160, 320");
+          index_2 ("1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
+          values ( \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1", \
+            "16.8, 26.5, 46.3, 86.6, 167.9, 331.1" \
+          );
+        }
+      }
+      /* The hold arc has an sdf_cond of its own: OpenSTA keeps only the first of two timing groups
+         with the same pins and type, and the condition keeps this one apart. */
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        min_delay_flag : true;
+        sdf_cond : "min_delay";
+        timing_sense : non_unate;
+        cell_rise (sensor_output) {
+          index_1 ("5, 10, 20, 40, 80, 160, 320");
+          index_2 ("1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
+          values ( \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800" \
+          );
+        }
+        cell_fall (sensor_output) {
+          index_1 ("5, 10, 20, 40, 80, 160, 320");
+          index_2 ("1.44, 2.88, 5.76, 11.52, 23.04, 46.08");
+          values ( \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800", \
+            "800, 800, 800, 800, 800, 800" \
           );
         }
         rise_transition (sensor_output) {
