@@ -46,6 +46,8 @@ equiv-synth: $(SYNTH_NETLIST)
 # Scan is compared in functional mode: scan_en and test_mode are held at 0, and the scan outputs,
 # which the RTL ties low, are taken off both sides. A layout netlist uses every threshold.
 # equiv-place checks the placed netlist and equiv-final the routed one, each in its own folder.
+# Only a proof that passed leaves proved.sha256, the hash of the netlist that the job read, which
+# the hand-off check compares with the netlist of the views.
 EQUIV_PLACE_DIR := $(BUILD)/equiv/place
 EQUIV_FINAL_DIR := $(BUILD)/equiv/final
 PLACE_NETLIST ?= $(BUILD)/flow/4_place.v
@@ -72,6 +74,7 @@ equiv-place equiv-final:
 	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/place.yaml > $(EQUIV_LAYOUT_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_LAYOUT_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -n 1 eqcheck.log; exit $$status
+	sha256sum $(LAYOUT_NETLIST) > $(EQUIV_LAYOUT_DIR)/proved.sha256
 
 .PHONY: equiv-place equiv-final
 
