@@ -4,12 +4,12 @@ BUILD := build
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/pheasant_iser.toml
 
-.PHONY: all help lint bench model synth floorplan place cts route finish xcheck scan-sim views signoff early ci clean
+.PHONY: all help lint bench model synth floorplan place cts route finish xcheck scan-sim views check-views signoff early ci clean
 
 all: views
 
 help:
-	@echo "targets: lint bench model synth floorplan place cts route finish xcheck scan-sim views signoff early ci clean"
+	@echo "targets: lint bench model synth floorplan place cts route finish xcheck scan-sim views check-views signoff early ci clean"
 
 # SIMULATION, SYNTHESIS AND EQUIVALENCE TOOLS
 -include tools/tools.mk
@@ -27,6 +27,9 @@ help:
 -include flow/backend.mk
 -include flow/own_checks.mk
 -include flow/checks.mk
+
+# HAND-OFF VIEWS AND THEIR CHECKS
+-include flow/views.mk
 
 clean:
 	rm -rf $(BUILD)/*

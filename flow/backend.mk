@@ -63,20 +63,3 @@ finish: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds $(LAYOUT
 routed: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v
 
 .PHONY: cts route eco finish routed
-
-# HAND-OFF VIEWS
-# GDS, abstract, a timing model for each corner, netlist, parasitics and constraints, with the
-# sensor's own views beside them.
-VIEWS_OUT := $(BUILD)/views
-views: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
-	@mkdir -p $(VIEWS_OUT)
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEWS_OUT=$(VIEWS_OUT) $(PNR_RUN) flow/views.tcl > $(VIEWS_OUT)/$$corner.log 2>&1 || { tail -20 $(VIEWS_OUT)/$$corner.log; exit 1; }; \
-	  grep -h '^VIEWS' $(VIEWS_OUT)/$$corner.log; \
-	done
-	cp $(FLOW_OUT)/final.gds $(VIEWS_OUT)/pheasant_iser.gds
-	cp $(FLOW_OUT)/final.v $(VIEWS_OUT)/pheasant_iser.v
-	cp $(FLOW_OUT)/final.spef $(VIEWS_OUT)/pheasant_iser.spef
-	cp constraints/pheasant_iser.func.sdc constraints/pheasant_iser.shift.sdc views/thermal_sensor.lef views/thermal_sensor_*.lib $(VIEWS_OUT)/
-
-.PHONY: views

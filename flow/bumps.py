@@ -81,20 +81,26 @@ def sites(polygon, offset):
     return found
 
 
-def main():
-    def_path, out_path = sys.argv[1:3]
-    polygon, straps = read_def(def_path)
+# BUMP SITES
+# The VDD site nearest the VDDA strap carries VDDA instead.
+def assign_sites(polygon, straps):
     vdda_x, vdda_low, vdda_high = straps["VDDA"][0]
     vdd_sites = sites(polygon, VDD_OFFSET)
     nearest = min(vdd_sites, key=lambda site: (site[0] - vdda_x) ** 2 + (site[1] - (vdda_low + vdda_high) / 2) ** 2)
     vdd_sites.remove(nearest)
-    vss_sites = sites(polygon, VSS_OFFSET)
+    return {"VDD": vdd_sites, "VSS": sites(polygon, VSS_OFFSET), "VDDA": [nearest]}
+
+
+def main():
+    def_path, out_path = sys.argv[1:3]
+    polygon, straps = read_def(def_path)
+    assigned = assign_sites(polygon, straps)
 
     # A bump with no strap of its net under the pad feeds nothing and is left out, and said so.
     sources = {}
     bumps = {}
     unfed = []
-    for net, site_list in (("VDD", vdd_sites), ("VSS", vss_sites), ("VDDA", [nearest])):
+    for net, site_list in assigned.items():
         sources[net] = []
         bumps[net] = 0
         for site in site_list:
@@ -117,7 +123,7 @@ def main():
         handle.write("[power.sources]\n")
         for net in ("VDD", "VSS", "VDDA"):
             handle.write(f"{net} = [{listed(sources[net])}]\n")
-    print(f"VDDA bump at {nearest}, {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps, "
+    print(f"VDDA bump at {assigned['VDDA'][0]}, {bumps['VDD']} VDD and {bumps['VSS']} VSS bumps, "
           f"{sum(len(points) for points in sources.values())} feed points on M9 straps; unfed: {', '.join(unfed) or 'none'}")
 
 

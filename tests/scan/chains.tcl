@@ -1,7 +1,7 @@
 set chains 16
 
 proc usage {} {
-  puts stderr "usage: tclsh chains.tcl trace NETLIST LENGTHS.svh | swap NETLIST SWAPPED.v"
+  puts stderr "usage: tclsh chains.tcl trace NETLIST LENGTHS.svh | swap NETLIST SWAPPED.v | table NETLIST ORDER.tsv"
   exit 2
 }
 
@@ -98,6 +98,7 @@ proc trace_chain {index} {
   set length 0
   set inversions 0
   set visited [dict create]
+  set order {}
   while 1 {
     set next {}
     set out_inverted -1
@@ -128,10 +129,11 @@ proc trace_chain {index} {
     }
     dict set visited $flop 1
     incr length
+    lappend order [list $flop [expr {($inversions + $inverted) % 2}]]
     set inversions [expr {$inversions + $inverted + 1}]
     set net $::qn_net($flop)
   }
-  return [list $length [expr {$inversions % 2}] [dict keys $visited]]
+  return [list $length [expr {$inversions % 2}] [dict keys $visited] $order]
 }
 
 switch $command {
@@ -174,6 +176,32 @@ switch $command {
     set handle [open $output w]
     puts -nonewline $handle [join $statements ";"]
     close $handle
+  }
+  table {
+    # Chain order for the test team: one row per flop from scan_in to scan_out, with the polarity
+    # of its scan input against the chain's scan_in.
+    set clocks [list clk clk clk clk clk clk clk clk clk clk clk clk clk clk apb_pclk ts_clk]
+    set handle [open $output w]
+    puts $handle "# Scan chains of [file tail $netlist], traced by tests/scan/chains.tcl; generated, do not edit."
+    puts $handle "# Shift with scan_en = 1 and test_mode = 1. Every scan flop is SDFH, whose scan output is QN."
+    puts $handle "chain\tclock\tscan_in\tscan_out\tposition\tinstance\tinverted_at_scan_input"
+    set on_chain 0
+    for {set index 0} {$index < $chains} {incr index} {
+      lassign [trace_chain $index] length inverted members order
+      set position 0
+      foreach item $order {
+        lassign $item flop parity
+        puts $handle "$index\t[lindex $clocks $index]\tscan_in\[$index\]\tscan_out\[$index\]\t$position\t$flop\t$parity"
+        incr position
+      }
+      incr on_chain $length
+      puts "SCAN: chain $index on [lindex $clocks $index] has $length flops, [expr {$inverted ? {inverting} : {not inverting}}] at scan_out\[$index\]"
+    }
+    close $handle
+    if {$on_chain != [llength $flops]} {
+      error "chains hold $on_chain of [llength $flops] scan flops"
+    }
+    puts "SCAN: $on_chain scan flops on $chains chains"
   }
   default {
     usage

@@ -1,0 +1,86 @@
+VIEWS_OUT := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+VIEW_CHECK_CORNERS := SS FF
+VIEW_RUN = VIEWS_OUT=$(VIEWS_OUT) $(PNR_RUN)
+KIT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
+              views/thermal_sensor.lef
+VIEW_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode).$(corner)))
+CHECK_CASES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(mode).$(corner)))
+VIEW_SENSOR := $(addprefix $(VIEWS_OUT)/thermal_sensor/,thermal_sensor.lef thermal_sensor_ss.lib thermal_sensor_tt.lib \
+                 thermal_sensor_ff.lib thermal_sensor.sv)
+
+.SECONDEXPANSION:
+
+# ABSTRACT AND LAYOUT TABLE
+$(VIEWS_OUT)/layout_facts.tsv: $(FLOW_OUT)/final.def flow/views_facts.tcl
+	@mkdir -p $(@D)
+	VIEWS_FACTS=$@ $(PNR_RUN) flow/views_facts.tcl > $(VIEWS_OUT)/facts.log 2>&1 || { tail -20 $(VIEWS_OUT)/facts.log; exit 1; }
+
+$(VIEWS_OUT)/pheasant_iser.lef: $(VIEWS_OUT)/layout_facts.tsv flow/views_abstract.py flow/bumps.py
+	python3 flow/views_abstract.py --facts $< --def $(FLOW_OUT)/final.def --tech-lef $(TECH_LEF) --lef $@ \
+	  --table $(VIEWS_OUT)/layout.rst
+$(VIEWS_OUT)/layout.rst: $(VIEWS_OUT)/pheasant_iser.lef ;
+
+# GDS
+$(VIEWS_OUT)/pheasant_iser.gds: $(FLOW_OUT)/final.gds flow/views_gds.py flow/lef_shapes.py views/thermal_sensor.lef
+	@mkdir -p $(@D)
+	python3 flow/views_gds.py --gds $< --lyt $(KIT_LYT) --lef $(MACRO_LEFS) --out $@ --note $(VIEWS_OUT)/abstract_cells.txt
+
+# PARASITICS
+$(VIEWS_OUT)/pheasant_iser_SS.spef: $(FLOW_OUT)/final.def flow/views_spef.tcl
+	@mkdir -p $(@D)
+	$(VIEW_RUN) flow/views_spef.tcl > $(VIEWS_OUT)/spef.log 2>&1 || { tail -20 $(VIEWS_OUT)/spef.log; exit 1; }
+	@grep -h '^VIEWS' $(VIEWS_OUT)/spef.log
+$(VIEWS_OUT)/pheasant_iser_TT.spef $(VIEWS_OUT)/pheasant_iser_FF.spef: $(VIEWS_OUT)/pheasant_iser_SS.spef ;
+
+# STAND-ALONE CONSTRAINTS
+# One file for each mode and corner, named pheasant_iser.MODE.CORNER.sdc. The same session writes
+# the layout's own port slack, which the model check compares against.
+$(VIEWS_OUT)/pheasant_iser.%.sdc: $(VIEWS_OUT)/pheasant_iser_SS.spef flow/views_sdc.tcl flow/setup.tcl \
+                                  constraints/pheasant_iser.$$(word 1,$$(subst ., ,$$*)).sdc
+	@mkdir -p $(VIEWS_OUT)/timing
+	VIEW_MODE=$(word 1,$(subst ., ,$*)) VIEW_CORNER=$(word 2,$(subst ., ,$*)) $(VIEW_RUN) flow/views_sdc.tcl \
+	  > $(VIEWS_OUT)/timing/sdc.$*.log 2>&1 || { tail -20 $(VIEWS_OUT)/timing/sdc.$*.log; exit 1; }
+	@grep -h '^VIEWS' $(VIEWS_OUT)/timing/sdc.$*.log
+
+# TIMING MODELS
+# One file for each mode and corner, named pheasant_iser_MODE_CORNER.lib.
+$(VIEWS_OUT)/pheasant_iser_%.lib: $(VIEWS_OUT)/pheasant_iser_SS.spef flow/views.tcl flow/setup.tcl \
+                                  constraints/pheasant_iser.$$(word 1,$$(subst _, ,$$*)).sdc
+	@mkdir -p $(VIEWS_OUT)/timing
+	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) $(VIEW_RUN) flow/views.tcl \
+	  > $(VIEWS_OUT)/timing/model.$*.log 2>&1 || { tail -20 $(VIEWS_OUT)/timing/model.$*.log; exit 1; }
+	@grep -h '^VIEWS' $(VIEWS_OUT)/timing/model.$*.log
+
+# NETLIST AND SCAN CHAINS
+$(VIEWS_OUT)/pheasant_iser.v: $(FLOW_OUT)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_OUT)/pheasant_iser.scan.tsv: $(VIEWS_OUT)/pheasant_iser.v tests/scan/chains.tcl
+	tclsh tests/scan/chains.tcl table $< $@ > $(VIEWS_OUT)/scan.log || { cat $(VIEWS_OUT)/scan.log; rm -f $@; exit 1; }
+	@tail -n 1 $(VIEWS_OUT)/scan.log
+
+# SENSOR VIEWS
+$(VIEWS_OUT)/thermal_sensor/%: views/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_OUT)/thermal_sensor/thermal_sensor.sv: sim/thermal_sensor.sv
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEW_FILES := $(VIEWS_OUT)/pheasant_iser.gds $(VIEWS_OUT)/pheasant_iser.lef $(VIEWS_OUT)/layout.rst \
+              $(foreach case,$(VIEW_CASES),$(VIEWS_OUT)/pheasant_iser_$(subst .,_,$(case)).lib $(VIEWS_OUT)/pheasant_iser.$(case).sdc) \
+              $(VIEWS_OUT)/pheasant_iser.v $(VIEWS_OUT)/pheasant_iser.scan.tsv \
+              $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/pheasant_iser_$(corner).spef) $(VIEW_SENSOR)
+
+$(VIEWS_OUT)/MANIFEST: $(VIEW_FILES)
+	cd $(VIEWS_OUT) && sha256sum $(patsubst $(VIEWS_OUT)/%,%,$(VIEW_FILES)) abstract_cells.txt > MANIFEST
+	@echo "VIEWS: $(words $(VIEW_FILES)) views in $(VIEWS_OUT), listed in MANIFEST"
+
+views: $(VIEWS_OUT)/MANIFEST
+
+.PHONY: views
