@@ -83,4 +83,62 @@ $(VIEWS_OUT)/MANIFEST: $(VIEW_FILES)
 
 views: $(VIEWS_OUT)/MANIFEST
 
-.PHONY: views
+# VIEW CHECKS
+# Each prints PASS or FAIL and fails on a missing or unreadable input.
+$(VIEWS_OUT)/timing/model.%.tsv: $(VIEWS_OUT)/pheasant_iser_$$(subst .,_,$$*).lib $(VIEWS_OUT)/pheasant_iser.lef \
+                                 $(VIEWS_OUT)/pheasant_iser.%.sdc flow/check_views_timing.tcl
+	VIEW_MODE=$(word 1,$(subst ., ,$*)) VIEW_CORNER=$(word 2,$(subst ., ,$*)) VIEW_MODEL=$< \
+	  VIEW_ABSTRACT=$(VIEWS_OUT)/pheasant_iser.lef VIEW_SDC=$(VIEWS_OUT)/pheasant_iser.$*.sdc VIEW_TABLE=$@ \
+	  $(VIEW_RUN) flow/check_views_timing.tcl > $(VIEWS_OUT)/timing/check.$*.log 2>&1 || \
+	  { tail -20 $(VIEWS_OUT)/timing/check.$*.log; rm -f $@; exit 1; }
+
+# Arguments: mode, corner, model port table.
+compare_timing = python3 flow/compare_port_timing.py --mode $(1) --corner $(2) \
+  --layout $(VIEWS_OUT)/timing/layout.$(1).$(2).tsv --layout-no-crpr $(VIEWS_OUT)/timing/layout_no_crpr.$(1).$(2).tsv \
+  --model $(3) --gaps flow/model_gaps.tsv
+
+check-views-timing: $(foreach case,$(CHECK_CASES),$(VIEWS_OUT)/timing/model.$(case).tsv)
+	@failed=0; for case in $(CHECK_CASES); do \
+	  mode=$${case%.*}; corner=$${case#*.}; \
+	  $(call compare_timing,$$mode,$$corner,$(VIEWS_OUT)/timing/model.$$case.tsv) || failed=1; \
+	done; exit $$failed
+
+check-views-abstract: $(VIEWS_OUT)/pheasant_iser.lef $(VIEWS_OUT)/pheasant_iser.gds
+	python3 flow/check_abstract.py --lef $(VIEWS_OUT)/pheasant_iser.lef --gds $(VIEWS_OUT)/pheasant_iser.gds --lyt $(KIT_LYT)
+
+check-views-netlist: $(VIEWS_OUT)/pheasant_iser.v
+	python3 flow/check_netlist_proof.py $< $(BUILD)/equiv/final/proved.sha256
+
+check-views: check-views-timing check-views-abstract check-views-netlist
+
+# NEGATIVE CASES
+# A model with 50 ps more setup on cmd_valid must fail the timing comparison.
+check-views-timing-negative: $(VIEWS_OUT)/timing/model.func.SS.tsv
+	python3 tests/views/shift_arc.py $(VIEWS_OUT)/pheasant_iser_func_SS.lib $(VIEWS_OUT)/timing/shifted_func_SS.lib cmd_valid setup_rising 50
+	VIEW_MODE=func VIEW_CORNER=SS VIEW_MODEL=$(VIEWS_OUT)/timing/shifted_func_SS.lib VIEW_ABSTRACT=$(VIEWS_OUT)/pheasant_iser.lef \
+	  VIEW_SDC=$(VIEWS_OUT)/pheasant_iser.func.SS.sdc VIEW_TABLE=$(VIEWS_OUT)/timing/shifted.func.SS.tsv \
+	  $(VIEW_RUN) flow/check_views_timing.tcl > $(VIEWS_OUT)/timing/shifted.log 2>&1
+	! $(call compare_timing,func,SS,$(VIEWS_OUT)/timing/shifted.func.SS.tsv) > $(VIEWS_OUT)/timing/negative.log
+	grep -q '^  - cmd_valid setup' $(VIEWS_OUT)/timing/negative.log
+	@echo "VIEWS TIMING CHECK NEGATIVE PASS: a model with a shifted setup arc is caught"
+
+# An abstract with one pin on another layer must fail against the GDS.
+check-views-abstract-negative: $(VIEWS_OUT)/pheasant_iser.lef $(VIEWS_OUT)/pheasant_iser.gds
+	python3 tests/views/move_pin_layer.py $(VIEWS_OUT)/pheasant_iser.lef $(VIEWS_OUT)/moved_pin.lef cmd_valid
+	! python3 flow/check_abstract.py --lef $(VIEWS_OUT)/moved_pin.lef --gds $(VIEWS_OUT)/pheasant_iser.gds --lyt $(KIT_LYT) \
+	  > $(VIEWS_OUT)/abstract_negative.log
+	grep -q '^  - pin cmd_valid' $(VIEWS_OUT)/abstract_negative.log
+	@echo "VIEWS ABSTRACT CHECK NEGATIVE PASS: a pin on the wrong layer is caught"
+
+# A netlist that differs from the proved one by a single added line must fail.
+check-views-netlist-negative: $(VIEWS_OUT)/pheasant_iser.v
+	cp $< $(VIEWS_OUT)/edited.v
+	echo "// edited" >> $(VIEWS_OUT)/edited.v
+	! python3 flow/check_netlist_proof.py $(VIEWS_OUT)/edited.v $(BUILD)/equiv/final/proved.sha256 > $(VIEWS_OUT)/netlist_negative.log 2>&1
+	grep -q '^FAIL' $(VIEWS_OUT)/netlist_negative.log
+	@echo "VIEWS NETLIST CHECK NEGATIVE PASS: a netlist other than the proved one is caught"
+
+check-views-negative: check-views-timing-negative check-views-abstract-negative check-views-netlist-negative
+
+.PHONY: views check-views check-views-timing check-views-abstract check-views-netlist \
+        check-views-negative check-views-timing-negative check-views-abstract-negative check-views-netlist-negative
