@@ -7,11 +7,18 @@ set sdc $::env(VIEW_SDC)
 set table $::env(VIEW_TABLE)
 
 # THE BLOCK AS THE TOP LEVEL SEES IT
-# The kit's libraries give the drivers that the constraints name. The block is its abstract and model.
-set flow_corners [list [dict get {SS slow TT typical FF fast} $letters] $letters]
-source flow/setup.tcl
+# The kit's cell libraries give the drivers that the constraints name. The block is its abstract and
+# model, with neither its SRAMs nor its sensor loaded.
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $abstract
-read_liberty -corner [lindex $flow_corners 0] $model_lib
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${letters}_nldm_2*.lib.gz] 0]
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${letters}_nldm_220123.lib
+}
+read_liberty $model_lib
 
 # WRAPPER
 # One instance of the block, with a port of the same name for each signal pin of the abstract.

@@ -78,6 +78,14 @@ foreach line $lines {
   if {[regexp {^\s*source\s} $line] || [regexp {^\s*set\s+outside\s} $line]} {
     continue
   }
+  # The SRAM derates name the kit's SRAM libraries, which a top level timing the model need not load,
+  # and a derate on an empty list would apply to every cell.
+  if {[regexp {^\s*set\s+sram_cells\s+\[get_lib_cells\s} $line]} {
+    regsub {get_lib_cells\s} $line {get_lib_cells -quiet } line
+  }
+  if {[regexp {^\s*set_timing_derate\s.*\$sram_cells\s*$} $line]} {
+    set line "if {\[llength \$sram_cells\]} { [string trim $line] }"
+  }
   if {[string first {{*}$outside} $line] >= 0} {
     if {$at >= [llength $resolved]} {
       error "more port delay lines in $source_sdc than delays read"
