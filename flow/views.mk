@@ -55,6 +55,10 @@ $(VIEWS_OUT)/pheasant_iser_%.lib: $(VIEWS_OUT)/pheasant_iser_SS.spef flow/views.
 	  > $(VIEWS_OUT)/timing/model.$*.log 2>&1 || { tail -20 $(VIEWS_OUT)/timing/model.$*.log; exit 1; }
 	@grep -h '^VIEWS' $(VIEWS_OUT)/timing/model.$*.log
 
+# PORT TIMING TABLE
+$(VIEWS_OUT)/timing.rst: $(foreach case,$(VIEW_CASES),$(VIEWS_OUT)/pheasant_iser.$(case).sdc) flow/views_tables.py
+	python3 flow/views_tables.py --views $(VIEWS_OUT) --out $@
+
 # NETLIST AND SCAN CHAINS
 $(VIEWS_OUT)/pheasant_iser.v: $(FLOW_OUT)/final.v
 	@mkdir -p $(@D)
@@ -72,7 +76,7 @@ $(VIEWS_OUT)/thermal_sensor/thermal_sensor.sv: sim/thermal_sensor.sv
 	@mkdir -p $(@D)
 	cp $< $@
 
-VIEW_FILES := $(VIEWS_OUT)/pheasant_iser.gds $(VIEWS_OUT)/pheasant_iser.lef $(VIEWS_OUT)/layout.rst \
+VIEW_FILES := $(VIEWS_OUT)/pheasant_iser.gds $(VIEWS_OUT)/pheasant_iser.lef $(VIEWS_OUT)/layout.rst $(VIEWS_OUT)/timing.rst \
               $(foreach case,$(VIEW_CASES),$(VIEWS_OUT)/pheasant_iser_$(subst .,_,$(case)).lib $(VIEWS_OUT)/pheasant_iser.$(case).sdc) \
               $(VIEWS_OUT)/pheasant_iser.v $(VIEWS_OUT)/pheasant_iser.scan.tsv \
               $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/pheasant_iser_$(corner).spef) $(VIEW_SENSOR)
