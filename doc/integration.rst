@@ -1,0 +1,386 @@
+Pheasant-ISER integration
+=========================
+
+Pheasant-ISER is one flat block, ``pheasant_iser``, placed once for each port
+of the adapter. It is a notched L in ASAP7 with 32 kit SRAMs and the thermal
+sensor inside it, and it is timed at 1.2 GHz. This note states what the
+adapter's top level must provide and keep around the block, and how the
+hand-off views are built. The ports and their behaviour are specified in the
+interface note, and the floorplan is derived in the plan.
+
+The floorplan will change, so this note gives no coordinates. Figures that
+depend on the layout come from two tables that ``make views`` writes beside
+the views, *Pheasant-ISER layout figures* (``layout.rst``) and *Pheasant-ISER
+port timing* (``timing.rst``). Figures below that are marked *current layout*
+are copied from them and must be read there again after every new layout.
+
+Views
+-----
+
+``make views`` builds every view from the routed layout into ``build/views``
+and lists them with their hashes in ``MANIFEST``. Nothing there is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Built by
+   * - GDS
+     - ``pheasant_iser.gds``
+     - ``flow/views_gds.py`` from the routed layout's GDS with the kit's cells
+   * - abstract
+     - ``pheasant_iser.lef``
+     - ``flow/views_facts.tcl`` and ``flow/views_abstract.py``
+   * - timing models
+     - ``pheasant_iser_MODE_CORNER.lib``
+     - ``flow/views.tcl``, one session for each mode and corner
+   * - constraints
+     - ``pheasant_iser.MODE.CORNER.sdc``
+     - ``flow/views_sdc.tcl``, one session for each mode and corner
+   * - parasitics
+     - ``pheasant_iser_SS.spef``, ``_TT``, ``_FF``
+     - ``flow/views_spef.tcl``
+   * - netlist with scan
+     - ``pheasant_iser.v``
+     - the routed netlist as proved equal to the RTL
+   * - scan chain order
+     - ``pheasant_iser.scan.tsv``
+     - ``tests/scan/chains.tcl table``, traced from the netlist
+   * - sensor views
+     - ``thermal_sensor/``
+     - copies of ``views/`` and ``sim/thermal_sensor.sv``
+
+MODE is ``func`` or ``shift`` and CORNER is ``SS``, ``TT`` or ``FF``.
+
+- The kit ships no layout for its SRAM macros, and the sensor's layout comes
+  from the analog team. In the GDS these five cells hold their outline and
+  named pins only, drawn from their LEF, and ``abstract_cells.txt`` lists
+  them. The owners' layouts replace them by cell name before DRC and LVS at
+  the top level.
+- The kit has one set of extraction rules, so the three parasitics files are
+  one extraction written once for each corner that sign-off times. Cut
+  layers carry the kit's via resistance.
+- ``make check-views`` checks the views and ``make check-views-negative``
+  shows that each check fails on a bad input (see Checks of the views).
+
+Outline and pins
+----------------
+
+The block is its bounding box less the northeast corner, which is left for
+the transport block. The two notch edges face the transport. ``rx_`` pins sit
+on the horizontal notch edge and ``tx_`` pins on the vertical one, so the two
+buses do not meet in the inner corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Interfaces
+   * - west
+     - M4, M6
+     - ``cmd_``, ``cpl_``, APB, scan, ``test_mode``, clocks, resets
+   * - south
+     - M5, M7
+     - ``sgl_``, ``pld_``
+   * - notch, horizontal (faces north)
+     - M5, M7
+     - ``rx_``
+   * - notch, vertical (faces east)
+     - M4, M6
+     - ``tx_``
+   * - north, east outside the notch
+     -
+     - none
+
+The pin counts by edge and layer, the outline corners and the notch lengths
+are in the layout table. In the current layout the bounding box is
+293.976 x 294.03 um and the notch 117.612 x 117.72 um.
+
+The abstract obstructs M1 to M7 over the whole L, with each pin and a track
+around it left open to the block's edge. The notch carries no obstruction,
+so the transport block may use it on every layer. M8 and M9 hold the
+block's supply straps as pins (see Power) and are free elsewhere for the top
+level's own supply, except over the sensor (see Sensor).
+
+Clocks
+------
+
+The three clocks are asynchronous to each other, and each is a plain input
+with its own tree inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Functional
+     - Shift
+     - Contents
+   * - ``clk``
+     - 0.833 ns
+     - 10 ns
+     - engine logic, SRAMs, every port but APB
+   * - ``apb_pclk``
+     - 10 ns
+     - 10 ns
+     - APB registers, scan chain 14
+   * - ``ts_clk``
+     - 50 ns
+     - 10 ns
+     - sensor control and capture, scan chain 15
+
+The stand-alone constraints drive every input, the clocks included, with a
+``BUFx2_ASAP7_75t_R`` and load every output with 5 fF, as the
+specification's limits state, and the model check uses them. The insertion
+delay inside the block is part of the models. In the current layout the
+``clk`` port register nearest the mean arrival is clocked 347 ps (earliest)
+to 407 ps (latest) after the pin at SS, and 217 to 252 ps after it at FF.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Resets
+     - Synchronized to
+   * - ``rst_n``
+     - the ``clk`` domain and every ``clk``-domain interface
+     - ``clk``, two stages and a registered tree
+   * - ``apb_presetn``
+     - the APB registers and the sensor control
+     - ``apb_pclk`` and ``ts_clk``, two stages each
+
+Both are active low and may be asserted at any time. The top level must
+reset the host queue engine, the transport and both AXI4 interconnect ports
+with ``rst_n``. At power-up it must release ``apb_presetn`` first, with
+``apb_pclk`` running, and ``rst_n`` after it, which is the order the
+testbench uses. The ``clk`` side loads its configuration from the APB domain
+after each release of ``rst_n``, and every ``clk``-domain ready and valid
+stays low until that load and the 256-cycle memory initialization are done.
+
+Port budgets
+------------
+
+Input and output delays are budgets against the mean clock arrival at the
+port registers, so the block's insertion delay does not count against the
+top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget, functional
+     - Budget, shift
+   * - ``rx_``, ``tx_``
+     - 300 ps
+     - 3 ns
+   * - ``cmd_``, ``cpl_``
+     - 375 ps
+     - 3 ns
+   * - ``sgl_``, ``pld_``, ``scan_in``, ``scan_out``
+     - 415 ps
+     - 3 ns
+   * - ``apb_``
+     - 4 ns
+     - 3 ns
+
+Every input has a hold budget of 0 ps, and every output a minimum of 0 ps.
+The stand-alone constraints state the same budgets counted from the clock
+pins, with the mean arrival of each corner added in, so they source nothing
+and hold plain numbers. The port timing table lists those numbers. As an
+example from the current layout, the ``rx_`` inputs may arrive 706.9 ps
+after the ``clk`` edge at the pin at SS and 551.7 ps at FF.
+
+Timing with the model
+~~~~~~~~~~~~~~~~~~~~~
+
+The top level times the block with its model of the matching mode and
+corner, the abstract, and the kit's cell libraries. The model's delay arcs
+carry no derate, so the top level applies its 5% early and late derates to
+them as to any cell. ``make check-views`` times the model so at SS and FF in
+both modes and compares the slack at every port with the routed layout's own
+timing. At the current layout:
+
+- Every port agrees within 1 ps, once the layout's credit for clock paths
+  shared between a launching register and the reference register is taken
+  out.
+- The model cannot carry that credit, so it reads outputs up to 27 ps worse
+  than the layout at SS and 17 ps at FF (``scan_out[12]``). This errs on the
+  safe side.
+- The three ports in ``flow/model_gaps.tsv`` differ by more, and the check
+  holds each to a limit of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Model less layout, setup (SS, FF)
+     - Cause
+   * - ``rst_n``
+     - +340 ps, +211 ps
+     - bound by ``set_max_delay -ignore_clock_latency``, which the model
+       turns into a setup arc that credits the insertion delay
+   * - ``apb_presetn``
+     - +132 ps, +87 ps
+     - as ``rst_n``
+   * - ``cpl_ready``
+     - +7.5 ps, -0.4 ps
+     - feeds logic before its first register, and the model gives its
+       driver and port net 7 ps less at SS
+
+The model is optimistic at the two reset pins. The layout meets their 833 ps
+bound with more than 780 ps to spare at SS, so the top level loses nothing,
+but it must not read the model's slack there as the block's.
+
+Exceptions
+~~~~~~~~~~
+
+The model is written with the exceptions of the block's constraints
+applied, and it leaves out those with ``-through`` or ``-to``. Each
+exception of the block is listed below with whether it reaches a port. The
+port timing table repeats this list from the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reaches a port
+     - Carried by
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode`` (0 in func, 1 in shift)
+     - yes, they are ports
+     - the stand-alone constraints; the pins have no arcs, because they are static
+   * - ``set_max_delay -ignore_clock_latency 833 -from`` ``rst_n``, ``apb_presetn``
+     - yes
+     - the stand-alone constraints; the model's setup arc is optimistic (see above)
+   * - ``set_false_path -hold -from`` ``rst_n``, ``apb_presetn``
+     - yes
+     - the stand-alone constraints, which cut the model's hold arc on these pins
+   * - ``set_max_delay -ignore_clock_latency 833`` between ``clk`` and
+       ``apb_pclk``, and between ``apb_pclk`` and ``ts_clk``, both ways
+     - no, no path joins a port timed on one clock to a register of the other
+     - the model's internal paths only, which are not in it
+   * - ``set_false_path -hold`` on the same clock pairs
+     - no
+     - as above
+
+So no exception that the model leaves out reaches a port.
+
+Scan
+----
+
+Full scan has 16 chains of SDFH flops, stitched by location. Each chain
+stays on one clock, and none ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops, current layout
+   * - 0 to 12
+     - ``clk``
+     - 2,101 each
+   * - 13
+     - ``clk``
+     - 2,089
+   * - 14
+     - ``apb_pclk``
+     - 195
+   * - 15
+     - ``ts_clk``
+     - 39
+
+- In shift, ``test_mode`` and ``scan_en`` are held at 1 and all three clocks
+  run at 100 MHz from the tester. ``test_mode`` holds the internal resets
+  inactive and opens every clock gate except the sensor's, which stays shut.
+- In functional operation the top level must tie ``test_mode`` and
+  ``scan_en`` to 0. Both are static, and the models time neither.
+- Every SDFH flop shifts out its inverted value (QN). The chain order file
+  gives, for each flop from ``scan_in`` to ``scan_out``, its instance and the
+  polarity of its scan input against the chain's ``scan_in``.
+
+Power
+-----
+
+The block has three supplies: VDD and VSS for the logic and SRAMs, and VDDA
+(0.7 V) for the sensor, which shares VSS. They enter from flip-chip bumps
+over the block. Each bump is a 16 x 16 um pad on M9 over an M9 strap of its
+net, on a 40 um grid for each rail, with VSS offset from VDD by 20 um in both
+directions. The VDD site nearest the sensor carries VDDA instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bump sites, current layout
+     - Abstract pins
+   * - VDD
+     - 39, of which one (180, 140) has no VDD strap under it and feeds nothing
+     - M8 and M9 straps, and one ``CLASS BUMP`` port for each fed site
+   * - VSS
+     - 40
+     - as VDD
+   * - VDDA
+     - 1, at (180, 100)
+     - its own M9 and M8 straps and one ``CLASS BUMP`` port
+
+The layout table lists the sites, and ``signoff/bumps.toml`` the feed points
+that sign-off uses, both generated from the layout.
+
+The block is flat, so the specification's whole static drop limit is its
+own: 3% on VDD and VSS and 2% on VDDA, measured from the bump feed points.
+The top level may add no drop of its own between a bump and the block's M9
+straps, and must deliver the nominal supply at every site. The block drew
+202 mW in the sign-off run's workload, and that run measured 3.58% on VDD
+and 3.41% on VSS, which is open (see Open items), and 0.59% on VDDA by our
+own check.
+
+Sensor
+------
+
+The sensor macro lies inside the block with a 5 um halo. No wire of the top
+level may cross the sensor or its halo on any layer. The abstract obstructs
+M1 to M7 everywhere and M8 and M9 over this area, except the block's own
+supply straps there. The position of the area is in the layout table. The
+sensor's own views are described in the sensor views note and are delivered
+beside the block's, with its GDS to come from its owners.
+
+Checks of the views
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Negative case
+   * - ``check-views-timing``
+     - model and stand-alone constraints against the layout's port slack,
+       func and shift at SS and FF, 3 ps or the listed limit
+     - a model with 50 ps more setup on ``cmd_valid``
+   * - ``check-views-abstract``
+     - abstract and GDS together: outline and notch, every signal pin on the
+       same layer and place with its name, supply pins on drawn metal
+     - an abstract with ``cmd_valid`` one layer up
+   * - ``check-views-netlist``
+     - the netlist's hash equals the one that the passing equivalence proof
+       of the routed netlist recorded
+     - the netlist with one line added
+
+Open items
+----------
+
+- Static drop on VDD and VSS is over the limit (3.58% and 3.41% against 3%),
+  and one VDD bump site feeds nothing. Bump sites and straps may move with the
+  new floorplan.
+- The sign-off run failed the port-register skew on the ``rx_parse``
+  registers (48 ps at SS against 41.65 ps) and one clock pin's slew at TT.
+- The model reads the reset pins optimistically and loses the shared clock
+  path credit on outputs (see Timing with the model).
+- The SRAM and sensor layouts are abstracts in the GDS.
+- The views' parasitics come from the layout tool's extraction. Sign-off
+  extracts afresh with its own tool, and the two have not been compared net
+  by net.

@@ -78,7 +78,12 @@ Weaknesses that the runs and the work found:
   that reason, and three pins there read 0.328 to 0.333 ns of slew in the flow (sign-off reads
   them under its 0.32 ns limit).
 - One VDD bump site, (180, 140), has no VDD strap under it and feeds nothing.
-- The timing model of the views leaves out exceptions with `-through` or `-to`.
+- The timing model reads the reset pins `rst_n` and `apb_presetn` up to 340 ps more optimistically than the
+  layout at SS, because it turns their `set_max_delay -ignore_clock_latency` bound into a setup arc that
+  credits the insertion delay. It also lacks the layout's credit for shared clock paths, so it reads
+  outputs up to 27 ps worse. The exceptions it leaves out (`-to` between clocks) reach no port.
+- The SRAMs and the sensor are outline-and-pin abstracts in the hand-off GDS, since the kit ships no
+  SRAM layout and the sensor's comes from its owners.
 - Mutant survivor 26 (slot 2 of the place_addr marker queue) is equivalent at the ports, since
   that queue never holds more than two markers. Survivor 106 (pending-invalidate entries held one
   cycle longer) moves only the end of a window that the specification does not define.
@@ -93,7 +98,8 @@ Weaknesses that the runs and the work found:
 - resp_ctrl was committed before the two protocol models that it follows.
 - The workload runs at full rate (307.32 Gb/s), so any stall in its window would miss the 307 Gb/s
   goal.
-- The sensor Liberty uses one table for minimum and maximum output delay.
+- The sensor's hold arc carries an `sdf_cond` only so that OpenSTA keeps it beside the launch arc
+  (record in [doc/sensor_views.rst](doc/sensor_views.rst)).
 - The testbench cannot tell which outcome the specification wants for a response that arrives
   before its task's Send has left.
 
@@ -106,6 +112,11 @@ layout, the equivalence of the placed netlist with the RTL, then routing and the
 routed-layout check and its negative case, the SLVT check and the equivalence of the routed
 netlist with the RTL. The own checks' negative cases run too. `make model` runs the protocol models
 (outside CI).
+
+`make views` builds the hand-off views of the routed layout into `build/views` (GDS, abstract, timing
+models and stand-alone constraints for both modes at SS, TT and FF, parasitics, netlist with its scan
+chain order, sensor views), and `make check-views` and `make check-views-negative` check them. The top
+level's side is in [doc/integration.rst](doc/integration.rst).
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator and KLayout as installed on
 the build machine, the ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and the synthesis, layout,
@@ -121,6 +132,6 @@ result and is never committed.
 | `flow/` | floorplan, power grid, placement, clock tree and routing scripts, own checks |
 | `views/`, `sim/` | thermal sensor LEF, Liberty and model; SRAM models |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, plan, review, protocol models, sensor views |
+| `doc/` | specification, plan, review, protocol models, sensor views, integration |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
