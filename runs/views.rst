@@ -1,0 +1,79 @@
+Hand-off views of the routed layout
+===================================
+
+``make views`` on the routed layout of ``eco2-swap`` (its copy in the views
+build folder, rebuilt unchanged through the stage hashes) wrote every view
+from scratch, two sessions at a time, and the three checks and their
+negative cases passed. The views, checks and negative cases together took
+5.5 minutes of processor time.
+
+Sensor hold arc
+---------------
+
+The sensor views had one table for clock to ``code`` and ``valid``, so the
+slow corner timed capture hold with the 1.5 ns launch and the fast corner
+timed setup with 0.8 ns. A second timing group with ``min_delay_flag`` was
+dropped without a word by OpenROAD and by OpenSTA, which keep only the first
+group of a pin, related pin and type. laypnr kept both. With an
+``sdf_cond`` of its own on the hold group, all three timers read the two
+arcs. Synthesis with the new slow file gave a netlist identical byte for
+byte, so the layout did not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sensor clock to ``valid`` as timed, with the 5% derate
+     - Before
+     - After
+   * - earliest, SS
+     - 1,425 ps (from the 1,500 ps table)
+     - 760 ps
+   * - latest, FF
+     - 840 ps (from the 800 ps table)
+     - 1,575 ps
+
+Model against layout
+--------------------
+
+The first comparison took the 5% derate off the model cell, on the view that
+the model already carried it. Outputs then read up to 22 ps better than the
+layout, while inputs agreed within 1 ps::
+
+    tx_data[235]  setup: layout 112.0 ps, model 133.8 ps
+    cpl_ready     setup: layout   0.8 ps, model   8.3 ps
+
+The model's delay arcs carry no derate, while its setup and hold arcs do.
+With the constraints' derate left on the model, as on any cell, every port
+agreed within 1 ps of the layout timed without its credit for shared clock
+paths. That credit is the rest of the difference on outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model less layout, worst port
+     - Derate off the model
+     - Derate on the model
+   * - outputs, setup at SS
+     - +21.8 ps
+     - -26.6 ps (0 to -1 ps without the credit)
+   * - outputs, hold at SS
+     - +20.8 ps
+     - -27.1 ps (within 1 ps without the credit)
+   * - outputs, setup and hold at FF
+     -
+     - -16.7 ps (within 1 ps without the credit)
+   * - inputs but ``cpl_ready`` and the resets
+     - within 1 ps
+     - within 1 ps
+
+``rst_n`` (+340 ps at SS), ``apb_presetn`` (+132 ps) and ``cpl_ready``
+(+7.5 ps) stand in ``flow/model_gaps.tsv`` with their causes, and the
+integration note explains them.
+
+Not checked
+-----------
+
+- The TT models are built but not compared with the layout.
+- The views' parasitics are the layout tool's extraction, not the sign-off
+  command's, and the two were not compared.
+- The views targets are not part of CI yet.
