@@ -200,16 +200,16 @@ Timing with the model
 The top level times the block with its model of the matching mode and
 corner, the abstract, and the kit's cell libraries. The model's delay arcs
 carry no derate, so the top level applies its 5% early and late derates to
-them as to any cell. ``make check-views`` times the model so at SS and FF in
-both modes and compares the slack at every port with the routed layout's own
+them as to any cell. ``make check-views`` times the model so at SS, TT and
+FF in both modes and compares the slack at every port with the routed layout's own
 timing. At the current layout:
 
 - Every port agrees within 1 ps, once the layout's credit for clock paths
   shared between a launching register and the reference register is taken
   out.
 - The model cannot carry that credit, so it reads outputs up to 27 ps worse
-  than the layout at SS and 17 ps at FF (``scan_out[12]``). This errs on the
-  safe side.
+  than the layout at SS, 26 ps at TT and 17 ps at FF. This errs on the safe
+  side.
 - The three ports in ``flow/model_gaps.tsv`` differ by more, and the check
   holds each to a limit of its own.
 
@@ -359,7 +359,7 @@ Checks of the views
      - Negative case
    * - ``check-views-timing``
      - model and stand-alone constraints against the layout's port slack,
-       func and shift at SS and FF, 3 ps or the listed limit
+       func and shift at SS, TT and FF, 3 ps or the listed limit
      - a model with 50 ps more setup on ``cmd_valid``
    * - ``check-views-abstract``
      - abstract and GDS together: outline and notch, every signal pin on the

@@ -59,6 +59,9 @@ paths. That credit is the rest of the difference on outputs.
    * - outputs, hold at SS
      - +20.8 ps
      - -27.1 ps (within 1 ps without the credit)
+   * - outputs, setup and hold at TT
+     -
+     - -25.8 ps (within 1 ps without the credit)
    * - outputs, setup and hold at FF
      -
      - -16.7 ps (within 1 ps without the credit)
@@ -73,7 +76,6 @@ integration note explains them.
 Not checked
 -----------
 
-- The TT models are built but not compared with the layout.
 - The views' parasitics are the layout tool's extraction, not the sign-off
   command's, and the two were not compared.
 - The views targets are not part of CI yet.
