@@ -217,17 +217,17 @@ timing. At the current layout:
    :header-rows: 1
 
    * - Port
-     - Model less layout, setup (SS, FF)
+     - Model less layout, setup (SS, TT, FF)
      - Cause
    * - ``rst_n``
-     - +340 ps, +211 ps
+     - +340, +257, +211 ps
      - bound by ``set_max_delay -ignore_clock_latency``, which the model
        turns into a setup arc that credits the insertion delay
    * - ``apb_presetn``
-     - +132 ps, +87 ps
+     - +132, +105, +87 ps
      - as ``rst_n``
    * - ``cpl_ready``
-     - +7.5 ps, -0.4 ps
+     - +7.5, +0.4, -0.4 ps
      - feeds logic before its first register, and the model gives its
        driver and port net 7 ps less at SS
 
