@@ -382,5 +382,8 @@ Open items
   path credit on outputs (see Timing with the model).
 - The SRAM and sensor layouts are abstracts in the GDS.
 - The views' parasitics come from the layout tool's extraction. Sign-off
-  extracts afresh with its own tool, and the two have not been compared net
-  by net.
+  extracts afresh with its own tool. Against the slow-corner parasitics of
+  the sign-off run signoff-3, which hold 91 nets fewer and so may come from a
+  slightly different database, the views' total net capacitance is 7% higher
+  and the median net's 14% higher. The models are therefore on the
+  pessimistic side of sign-off, by an amount not yet measured.

@@ -76,6 +76,8 @@ integration note explains them.
 Not checked
 -----------
 
-- The views' parasitics are the layout tool's extraction, not the sign-off
-  command's, and the two were not compared.
+- The views' parasitics are the layout tool's extraction. Against the
+  sign-off run's slow-corner file (142,501 nets against our 142,592, so
+  perhaps another database) their total capacitance is 7% higher and the
+  median net's 14% higher. The cause was not looked for.
 - The views targets are not part of CI yet.

@@ -82,6 +82,9 @@ Weaknesses that the runs and the work found:
   layout at SS, because it turns their `set_max_delay -ignore_clock_latency` bound into a setup arc that
   credits the insertion delay. It also lacks the layout's credit for shared clock paths, so it reads
   outputs up to 27 ps worse. The exceptions it leaves out (`-to` between clocks) reach no port.
+- The views' parasitics (the layout tool's extraction) hold 7% more net capacitance in total than the
+  sign-off run's own extraction, which has 91 nets fewer and may come from a slightly different
+  database. This may account for part of the flow's extra hold, but it was not checked on one database.
 - The SRAMs and the sensor are outline-and-pin abstracts in the hand-off GDS, since the kit ships no
   SRAM layout and the sensor's comes from its owners.
 - Mutant survivor 26 (slot 2 of the place_addr marker queue) is equivalent at the ports, since
