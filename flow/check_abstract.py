@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Reads the hand-off abstract and GDS together: outline, signal pins and supply pins must agree.
 import argparse
 import os
 import sys

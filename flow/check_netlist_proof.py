@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Checks that the hand-off netlist is the file that the passing equivalence proof read.
 import hashlib
 import sys
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Compares the port slack of the timing model under the hand-off constraints with the routed layout's own.
 import argparse
 import sys
 

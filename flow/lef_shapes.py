@@ -1,4 +1,3 @@
-# Reads macros, pins and obstructions from a LEF file, and the layer map from the kit's KLayout technology.
 import re
 import sys
 

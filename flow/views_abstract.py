@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Writes the block abstract (LEF) and the table of its outline, pins and bump sites from the routed layout.
 import argparse
 import os
 import re

@@ -1,4 +1,3 @@
-# Writes the outline, signal pins, upper supply straps and sensor of the routed layout as a table in microns.
 set out $::env(FLOW_OUT)
 set facts $::env(VIEWS_FACTS)
 read_db $out/7_finish.odb

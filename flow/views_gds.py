@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Writes the hand-off GDS: the routed layout with the kit's cells, and each macro without a layout drawn as its abstract.
 import argparse
 import os
 import sys

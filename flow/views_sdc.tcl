@@ -11,7 +11,7 @@ read_spef $views/pheasant_iser_$letters.spef
 set ::clock_tree_built 1
 
 # PORT DELAYS AS READ
-# Each port delay of the constraints is recorded with the reference pin that the mean-arrival helper chose.
+# Each port delay of the constraints is recorded with the reference pin that the mean-arrival procedure chose.
 namespace eval views {
   variable calls {}
 }

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Writes the port timing table of the views from the stand-alone constraints and the exception lists.
 import argparse
 import re
 import sys

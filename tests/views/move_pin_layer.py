@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Copies an abstract with one pin's shapes moved to the next metal layer up.
 import re
 import sys
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Copies a timing model with every value of one pin's timing group of one type raised by a number of ps.
 import re
 import sys
 
