@@ -234,8 +234,8 @@ module pheasant_iser
   logic pl_place_req;
   logic [PAGE_W-1:0] pl_place_idx;
   logic pl_place_rvalid;
-  logic [63:12] pl_place_rdata0;
-  logic [63:12] pl_place_rdata1;
+  logic [51:0] pl_place_rdata0;
+  logic [51:0] pl_place_rdata1;
   logic pl_reg_req;
   logic [PAGE_W-1:0] pl_reg_idx;
   logic [63:0] pl_reg_wdata;

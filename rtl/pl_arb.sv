@@ -9,8 +9,8 @@ module pl_arb
   input  logic place_req,
   input  logic [PAGE_W-1:0] place_idx,
   output logic place_rvalid,
-  output logic [63:12] place_rdata0,
-  output logic [63:12] place_rdata1,
+  output logic [51:0] place_rdata0,      // page numbers
+  output logic [51:0] place_rdata1,
 
   // REGISTRATION WRITE
   input  logic reg_req,
@@ -41,7 +41,7 @@ module pl_arb
 
   // BANKS
   logic [63:0] bank_rdata [BANKS];
-  logic [63:12] bank_q [BANKS];       // page addresses, 4 KB aligned
+  logic [51:0] bank_q [BANKS];        // page numbers, address bits 63:12
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic bank_read;

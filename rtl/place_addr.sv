@@ -53,8 +53,8 @@ module place_addr
   output logic pl_req,
   output logic [PAGE_W-1:0] pl_idx,
   input  logic pl_rvalid,
-  input  logic [63:12] pl_rdata0,
-  input  logic [63:12] pl_rdata1,
+  input  logic [51:0] pl_rdata0,
+  input  logic [51:0] pl_rdata1,
 
   // PENDING INVALIDATES
   input  logic [PEND_DEPTH-1:0] pend_valid,
@@ -491,10 +491,10 @@ module place_addr
   end
 
   // CYCLE 7: PHYSICAL ADDRESSES
-  // Page-list entries hold 4 KB page addresses, so the VA's page offset completes them.
+  // Page-list reads return page numbers, and the VA's page offset completes the address.
   // The second burst of a crossing packet waits one cycle in aw_next.
   logic aw_next_valid;
-  logic [63:12] aw_next_page;
+  logic [51:0] aw_next_page;
   logic [11:0] aw_next_bytes;
   logic aw_gclk;
   logic aw_next_gclk;
@@ -508,7 +508,7 @@ module place_addr
 
   always_ff @(posedge aw_gclk) begin
     if (is_write(c7_kind)) begin
-      aw_addr <= {pl_rdata0[63:12], c7_offset};
+      aw_addr <= {pl_rdata0, c7_offset};
       aw_bytes <= c7_first_bytes;
       aw_drop <= c7_no_write;
       aw_tag <= c7_region;
@@ -527,7 +527,7 @@ module place_addr
   );
 
   always_ff @(posedge aw_next_gclk) begin
-    aw_next_page <= pl_rdata1[63:12];
+    aw_next_page <= pl_rdata1;
     aw_next_bytes <= c7_second_bytes;
   end
 
