@@ -24,3 +24,4 @@ so-se2,2026-12-22,e23b1f6,sign-off (slack and electrical only),,,-2.1,,,,,"one s
 eco2-swap,2026-12-22,f27950a,ECO round 2,4.2,0.0,3.6,29,0,,137552,"threshold swaps after round 2: one launching register to RVT, 21 drivers to SLVT; no wire changed"
 so-se3,2026-12-22,f27950a,sign-off (slack and electrical only),,,,,,,,"slack and electrical pass in both modes; figures as in signoff-3, same layout"
 signoff-3,2026-12-22,3d61b2d,sign-off (whole run both modes recorded),2.6,,2.9,,,20995,,"FAIL: rtl (tool naming of [63:12] array words; equiv-final proves the netlist equal), clocks (rx_parse port skew 48.4 ps, one clock pin 89.7 ps at TT); IR 3.58%/3.41% open; 25 checks pass"
+so-rtl,2026-12-22,8489ad3,sign-off (rtl check only),10.4,0.0,15.1,,,,133879,"rtl check alone passes on a new layout of the page-number RTL: 29637 of 29637 registers proved in 170 s; slack and cells are the flow's"

@@ -127,4 +127,34 @@ What was not run
 
 The DRC deck ran on 180 of the die's 900 windows, as the command draws them;
 141,784 markers lay in 14 rules that stock blocks break too and were not judged.
-No run followed a fix of the three misses above.
+Of the three misses above, only the rtl check has been run again since.
+
+rtl check after the page-number change
+--------------------------------------
+
+Commit ``8489ad3`` declares the page-list words of ``u_pl_arb.bank_q``, the
+placement read ports and ``aw_next_page`` as ``[51:0]`` page numbers and
+appends the 12-bit page offset where the AW address is built. The stored bits
+are unchanged, and the synthesized netlist keeps 81,380 cells and 29,636
+registers. We laid the new netlist out with ``make routed`` (setup +10.4 ps at
+SS, hold +15.1 ps at FF, flow estimates) and ran the command's rtl check alone
+on it (run ``so-rtl``, 170 s on 2 cores)::
+
+  PASS  rtl          6 of 6 items passed, 170 s
+          note: compared only with scan_en = 0, test_mode = 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff-3``
+     - ``so-rtl``
+   * - registers
+     - 400 of 29,740 differ, 96 without a partner
+     - 29,637 of 29,637 proved
+   * - outputs, clocks, resets, macros
+     - pass
+     - pass
+
+The row of the rtl check in ``signoff/pending`` is removed. No whole run has
+been made on this layout, so the other checks still stand as in ``signoff-3``.

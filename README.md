@@ -34,7 +34,7 @@ SRAMs' typical-only model are estimates.
 | Static IR drop | 3% VDD and VSS, 2% VDDA | 3.58% VDD, 3.41% VSS (open); VDDA 0.588% (own check) | signoff-3 |
 | DRC deck, LVS | kit deck, stock classes only | DRC passes (180 of 900 windows drawn); LVS passes | signoff-3 |
 | Clock tree at the port registers | skew within 5% of the period, clock-pin slew 60 ps at TT | 48.4 ps of skew on 29 rx_parse port registers; one clock pin at 89.7 ps at TT | signoff-3 |
-| RTL against the layout's netlist | equal | equiv-final EQUIVALENT; the command's rtl check fails on a naming offset (tool row) | signoff-3, CI |
+| RTL against the layout's netlist | equal | equiv-final EQUIVALENT; the command's rtl check passes alone on the layout of `8489ad3` | so-rtl, CI |
 
 ## Status
 
@@ -42,16 +42,17 @@ The RTL is frozen at commit `5a29823` (outline and derivation in [doc/plan.rst](
 section RTL freeze). The testbench's twelve runs pass.
 
 The design is not signed off. The whole recorded sign-off run `signoff-3` (record in
-[runs/signoff.rst](runs/signoff.rst)) passed 25 checks, failed rtl and clocks, and left ir open. Each of the three now stands in
-`signoff/pending` with its figure:
+[runs/signoff.rst](runs/signoff.rst)) passed 25 checks, failed rtl and clocks, and left ir open. The
+rtl miss is mended, and clocks and ir stand in `signoff/pending` with their figures:
 
 - **clocks**: the rx_parse port registers under the `rx_` pins are clocked up to 48 ps after the
   mean of the port registers (limit 41.65 ps), and one of their clock pins reads 89.7 ps of slew at
   TT (limit 60 ps). Not yet fixed.
-- **rtl** (row starts with 'tool:'): the command's reading of the RTL names the bits of an
-  unpacked array of `[63:12]` words (`u_pl_arb.bank_q`) from 0, while the netlist names them from
-  12, so 400 registers pair wrongly or not at all. The routed netlist is proved equivalent to the
-  RTL by our own `equiv-final`, which runs in CI, and the command's `equiv` check passes.
+- **rtl** (mended at `8489ad3`): the command's reading of the RTL named the bits of an unpacked
+  array of `[63:12]` words (`u_pl_arb.bank_q`) from 0, while the netlist named them from 12, so
+  400 registers paired wrongly or not at all. The page-list words are now declared as `[51:0]`
+  page numbers, and the command's rtl check alone passed on a new layout of that commit (run
+  `so-rtl`). No whole run has been made since.
 - **ir** (open): 3.58% on VDD and 3.41% on VSS against 3%, worst in the STG channel. The cause is
   not yet analysed.
 
