@@ -224,12 +224,26 @@ and otherwise the engine performs a local invalidate. Both are a read, compare
 and rewrite of RS. The RS arbiter holds a second request to the same index
 until the first write lands.
 
-From acceptance until its RS write lands, a response's region index sits in
-the pending-invalidate list, which the cycle-4 check of every later packet
-compares against. Invalidating a region also clears any tracker entry that
-names it. The completion leaves only after the RS write and after every packet
-ahead of the marker has retired. RS arbitration gives placement reads first
-priority, then the invalidate loop, then registration.
+A response is matched with the QP that owns its task's region before it
+touches the task. Its marker enters the pipeline (its cycle 2) in the cycle
+after the last field it needs is parsed, and it reads the RS word of its tag
+in that cycle, as a First reads its region. In cycle 4 the response's QP index
+is compared with the word's owner (``qpi``). A response from another QP to a
+valid region is dropped there. Its marker leaves the queue without retiring,
+so it makes no pending-invalidate entry, no RS write, no tracker clear and no
+completion. A task without a region has an
+invalid RS word, so its response goes on and ``resp_ctrl`` matches it with
+the task's QP from the TC word.
+
+An accepted response's region index enters the pending-invalidate list at the
+end of cycle 5 and stays there until its RS write lands. The cycle-4 check of
+every later packet compares against the list and also against the response in
+cycle 5, because the packet right behind a response is in cycle 4 while the
+response is in cycle 5. Invalidating a region also clears any tracker entry
+that names it. The completion leaves only after the RS write and after every
+packet ahead of the marker has retired. RS arbitration gives placement reads,
+the owner reads of responses among them, first priority, then the invalidate
+loop, then registration.
 
 Memories
 --------

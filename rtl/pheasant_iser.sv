@@ -340,6 +340,8 @@ module pheasant_iser
 
   logic [PEND_DEPTH-1:0] pend_valid;
   logic [PEND_DEPTH*TAG_W-1:0] pend_region;
+  logic resp_accept_valid;
+  logic [TAG_W-1:0] resp_accept_region;
   logic resp_stall;
   logic flush_inject_valid;
   logic flush_inject_ready;
@@ -652,6 +654,8 @@ module pheasant_iser
     .marker_residual(marker_residual),
     .marker_flush(marker_flush),
     .marker_qp(marker_qp),
+    .resp_accept_valid(resp_accept_valid),
+    .resp_accept_region(resp_accept_region),
     .task_error_valid(task_error_valid),
     .task_error_tag(task_error_tag),
     .task_error_status(task_error_status),
@@ -791,8 +795,8 @@ module pheasant_iser
     .rs_gnt(rs_inval_gnt),
     .rs_rvalid(rs_inval_rvalid),
     .rs_rdata(rs_inval_rdata),
-    .resp_info_valid(resp_info_valid),
-    .resp_itt(resp_itt),
+    .resp_accept_valid(resp_accept_valid),
+    .resp_accept_region(resp_accept_region),
     .pend_valid(pend_valid),
     .pend_region(pend_region),
     .trk_clear_region_valid(trk_clear_region_valid),

@@ -82,6 +82,10 @@ module place_addr
   output logic marker_flush,
   output logic [QP_W-1:0] marker_qp,
 
+  // RESPONSES THAT PASS THE OWNER CHECK
+  output logic resp_accept_valid,
+  output logic [TAG_W-1:0] resp_accept_region,
+
   // ERRORS AND EVENTS
   output logic task_error_valid,
   output logic [TAG_W-1:0] task_error_tag,
@@ -126,6 +130,8 @@ module place_addr
   kind_t enter;
   logic take_flush;
   logic enter_write;
+  logic enter_response;
+  logic [TAG_W-1:0] enter_region;
 
   assign take_flush = flush_inject_valid & flush_inject_ready;
   assign enter.first = hdr_valid & (hdr_class == CLASS_FIRST);
@@ -134,10 +140,13 @@ module place_addr
   assign enter.only = hdr_valid & (hdr_class == CLASS_ONLY);
   assign enter.marker = resp_info_valid | take_flush;
   assign enter_write = is_write(enter);
+  assign enter_response = resp_info_valid;
+  assign enter_region = enter_response ? resp_itt : hdr_word.reth_rkey[KEY_W +: TAG_W];
 
-  // RS read and tracker lookup start in this cycle, straight from the header register.
-  assign rs_req = enter.first | enter.only;
-  assign rs_idx = hdr_word.reth_rkey[KEY_W +: TAG_W];
+  // RS read and tracker lookup start in this cycle, straight from the header register. A
+  // response reads the RS word of its tag for the owner check.
+  assign rs_req = enter.first | enter.only | enter_response;
+  assign rs_idx = enter_region;
   assign trk_lookup_valid = enter.first | enter.middle | enter.last;
   assign trk_lookup_qp = hdr_word.dest_qp;
 
@@ -164,6 +173,8 @@ module place_addr
   kind_t c5_kind;
   kind_t c6_kind;
   kind_t c7_kind;
+  logic c3_response;
+  logic c4_response;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,12 +183,16 @@ module place_addr
       c5_kind <= '0;
       c6_kind <= '0;
       c7_kind <= '0;
+      c3_response <= 1'b0;
+      c4_response <= 1'b0;
     end else begin
       c3_kind <= enter;
       c4_kind <= c3_kind;
       c5_kind <= c4_kind;
       c6_kind <= c5_kind;
       c7_kind <= c6_kind;
+      c3_response <= enter_response;
+      c4_response <= c3_response;
     end
   end
 
@@ -188,7 +203,7 @@ module place_addr
   logic [23:0] c3_va;
   logic c3_va_small;                    // VA below 2^24
   logic [KEY_W-1:0] c3_key;
-  logic [TAG_W-1:0] c3_region;
+  logic [TAG_W-1:0] c3_region;          // R_Key region, or the tag of a response
   logic c3_rkey_clean;                  // R_Key bits [31:19] zero
   logic [23:0] c3_dma_len;
   logic c3_dma_small;                   // DMA length below 2^24
@@ -198,7 +213,7 @@ module place_addr
 
   clock_gate u_c3_gate (
     .clk(clk),
-    .enable(enter_write),
+    .enable(enter_write | enter_response),
     .test_enable(test_enable),
     .gclk(c3_gclk)
   );
@@ -210,7 +225,7 @@ module place_addr
     c3_va <= hdr_word.reth_va[23:0];
     c3_va_small <= hdr_word.reth_va[63:24] == '0;
     c3_key <= hdr_word.reth_rkey[KEY_W-1:0];
-    c3_region <= hdr_word.reth_rkey[KEY_W +: TAG_W];
+    c3_region <= enter_region;
     c3_rkey_clean <= hdr_word.reth_rkey[31:KEY_W+TAG_W] == '0;
     c3_dma_len <= hdr_word.reth_dma_len[23:0];
     c3_dma_small <= hdr_word.reth_dma_len[31:24] == '0;
@@ -268,7 +283,7 @@ module place_addr
 
   clock_gate u_c4_gate (
     .clk(clk),
-    .enable(is_write(c3_kind)),
+    .enable(is_write(c3_kind) | c3_response),
     .test_enable(test_enable),
     .gclk(c4_gclk)
   );
@@ -293,14 +308,24 @@ module place_addr
   end
 
   // CYCLE 4: PENDING-INVALIDATE CHECK OF EVERY WRITE
+  // The list takes a response only in the cycle after the response's cycle 5, and the packet
+  // right behind the response is in cycle 4 then, so the cycle-5 response is compared too.
   logic c4_pending;
 
   always_comb begin
-    c4_pending = 1'b0;
+    c4_pending = resp_accept_valid & (resp_accept_region == c4_region);
     for (int entry = 0; entry < PEND_DEPTH; entry++) begin
       c4_pending = c4_pending | (pend_valid[entry] & (pend_region[entry*TAG_W +: TAG_W] == c4_region));
     end
   end
+
+  // CYCLE 4: OWNER CHECK OF A RESPONSE
+  // A response from a QP that does not own its tag's valid region is refused here, before
+  // it enters the pending list or reaches the task. A task without a region has an invalid
+  // RS word, so its response goes on to resp_ctrl, which matches the QP with the task's.
+  logic c4_foreign;
+
+  assign c4_foreign = rs_rdata.valid & (rs_rdata.qpi != c4_qp[QPI_W-1:0]);
 
   // CYCLE 4: R_KEY, OWNER AND REGION OF A FIRST OR ONLY
   logic c4_key_ok;
@@ -345,7 +370,7 @@ module place_addr
 
   clock_gate u_c5_gate (
     .clk(clk),
-    .enable(is_write(c4_kind)),
+    .enable(is_write(c4_kind) | c4_response),
     .test_enable(test_enable),
     .gclk(c5_gclk)
   );
@@ -367,6 +392,28 @@ module place_addr
     c5_offset_ok <= c4_offset_ok;
     c5_lin <= in_message(c4_kind) ? c4_message_lin : {c4_first_page, c4_va[11:0]};
   end
+
+  // CYCLE 5: RESPONSE ACCEPTED OR REFUSED
+  // The marker of a refused response leaves the queue without going on to retirement.
+  logic c5_refused;
+  logic c6_refused;
+  logic c7_refused;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resp_accept_valid <= 1'b0;
+      c5_refused <= 1'b0;
+      c6_refused <= 1'b0;
+      c7_refused <= 1'b0;
+    end else begin
+      resp_accept_valid <= c4_response & !c4_foreign;
+      c5_refused <= c4_response & c4_foreign;
+      c6_refused <= c5_refused;
+      c7_refused <= c6_refused;
+    end
+  end
+
+  assign resp_accept_region = c5_region;
 
   // CYCLE 5: PAGE-LIST READ OF ENTRIES E AND E+1
   assign pl_req = is_write(c5_kind);
@@ -531,15 +578,19 @@ module place_addr
     aw_next_bytes <= c7_second_bytes;
   end
 
+  logic marker_leave;                   // the head slot leaves the queue
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_valid <= 1'b0;
       aw_next_valid <= 1'b0;
+      marker_leave <= 1'b0;
       marker_valid <= 1'b0;
     end else begin
       aw_valid <= is_write(c7_kind) | aw_next_valid;
       aw_next_valid <= is_write(c7_kind) & c7_cross;
-      marker_valid <= c7_kind.marker;
+      marker_leave <= c7_kind.marker;
+      marker_valid <= c7_kind.marker & !c7_refused;
     end
   end
 
@@ -572,14 +623,14 @@ module place_addr
   assign marker_in.flush = take_flush;
   assign marker_in.qp = take_flush ? flush_inject_qp : hdr_word.dest_qp;
 
-  assign marker_place = marker_count - 2'(marker_valid);
+  assign marker_place = marker_count - 2'(marker_leave);
 
   for (genvar slot = 0; slot < MARKER_DEPTH; slot++) begin : g_marker
     logic load;
     logic slot_gclk;
     marker_t stored;
 
-    assign load = (enter.marker & (marker_place == 2'(slot))) | marker_valid;
+    assign load = (enter.marker & (marker_place == 2'(slot))) | marker_leave;
 
     clock_gate u_gate (
       .clk(clk),
@@ -609,7 +660,7 @@ module place_addr
     if (!rst_n) begin
       marker_count <= '0;
     end else begin
-      marker_count <= marker_count + 2'(enter.marker) - 2'(marker_valid);
+      marker_count <= marker_count + 2'(enter.marker) - 2'(marker_leave);
     end
   end
 
@@ -628,10 +679,10 @@ module place_addr
 
   // PIPELINE ASSUMPTIONS
   assert property (@(posedge clk) disable iff (!rst_n) !(hdr_valid & resp_info_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) rs_rvalid == (c4_kind.first | c4_kind.only));
+  assert property (@(posedge clk) disable iff (!rst_n) rs_rvalid == (c4_kind.first | c4_kind.only | c4_response));
   assert property (@(posedge clk) disable iff (!rst_n) pl_rvalid == is_write(c7_kind));
   assert property (@(posedge clk) disable iff (!rst_n) !(is_write(c7_kind) & aw_next_valid));
   assert property (@(posedge clk) disable iff (!rst_n)
-                   enter.marker |-> marker_count != 2'(MARKER_DEPTH) || marker_valid);
+                   enter.marker |-> marker_count != 2'(MARKER_DEPTH) || marker_leave);
 
 endmodule

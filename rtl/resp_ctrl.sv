@@ -64,8 +64,8 @@ module resp_ctrl
   input  rs_word_t rs_rdata,
 
   // PENDING INVALIDATES AND TRACKER
-  input  logic resp_info_valid,
-  input  logic [TAG_W-1:0] resp_itt,
+  input  logic resp_accept_valid,
+  input  logic [TAG_W-1:0] resp_accept_region,
   output logic [PEND_DEPTH-1:0] pend_valid,
   output logic [PEND_DEPTH*TAG_W-1:0] pend_region,
   output logic trk_clear_region_valid,
@@ -532,9 +532,10 @@ module resp_ctrl
   assign page_free_count = job_tc.page_count[PCNT_W-1:0];
 
   // PENDING-INVALIDATE LIST
-  // A response enters the list when its payload has been parsed, before any later packet
-  // reaches the cycle-4 check, and leaves PEND_HOLD cycles after its RS write is granted,
-  // when no placement read issued before that write can still return the old word.
+  // A response enters the list once it has passed its owner check in placement cycle 5, and
+  // leaves PEND_HOLD cycles after its RS write is granted, when no placement read issued
+  // before that write can still return the old word. Refused responses never get here, so
+  // a release always finds the entry that its own response made.
   assign release_request = kind == K_RESPONSE
                            && ((state == J_DECIDE && !job_live)
                                || (state == J_TC_UPDATE && tc_up_gnt && !job_tc.has_region)
@@ -544,7 +545,7 @@ module resp_ctrl
     pend_insert = '0;
     pend_release = '0;
     for (int entry = PEND_DEPTH - 1; entry >= 0; entry--) begin
-      if (resp_info_valid && !pend_valid[entry]) begin
+      if (resp_accept_valid && !pend_valid[entry]) begin
         pend_insert = '0;
         pend_insert[entry] = 1'b1;
       end
@@ -575,7 +576,7 @@ module resp_ctrl
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < PEND_DEPTH; entry++) begin
       if (pend_insert[entry]) begin
-        pend_entry[entry] <= resp_itt;
+        pend_entry[entry] <= resp_accept_region;
       end
       if (pend_release[entry]) begin
         pend_countdown[entry] <= 2'(PEND_HOLD);
@@ -702,7 +703,7 @@ module resp_ctrl
   assign cpl_data = cpl_word;
 
   // QUEUE LIMITS
-  assert property (@(posedge clk) disable iff (!rst_n) resp_info_valid |-> pend_valid != '1);
+  assert property (@(posedge clk) disable iff (!rst_n) resp_accept_valid |-> pend_valid != '1);
   assert property (@(posedge clk) disable iff (!rst_n)
                    write_error_push |-> write_error_count != (ERROR_AW + 1)'(ERROR_DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n)
