@@ -394,7 +394,8 @@ module place_addr
   end
 
   // CYCLE 5: RESPONSE ACCEPTED OR REFUSED
-  // The marker of a refused response leaves the queue without going on to retirement.
+  // A refused response is counted with the access drops and its marker leaves the queue
+  // without going on to retirement.
   logic c5_refused;
   logic c6_refused;
   logic c7_refused;
@@ -474,7 +475,7 @@ module place_addr
     end else begin
       trk_alloc_valid <= c5_kind.first & !c5_drop;
       rot_valid <= is_write(c5_kind);
-      event_rkey_fail <= is_write(c5_kind) & c5_access_fail;
+      event_rkey_fail <= (is_write(c5_kind) & c5_access_fail) | c5_refused;
       event_tracker_full <= is_write(c5_kind) & !c5_access_fail & c5_full_fail;
       event_bounds_fail <= is_write(c5_kind) & !c5_access_fail & !c5_full_fail & c5_bounds_fail;
       task_error_valid <= is_write(c5_kind) & !c5_access_fail & (c5_full_fail | c5_bounds_fail);
