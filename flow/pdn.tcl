@@ -35,9 +35,10 @@ foreach shift $m89_bundle {
 # EDGE STRAPS
 # The bump grid leaves two bands far from a bump row of their own rail: the south edge, 40 um
 # below the first VSS row, and the rows under the notch, 36 um above the last VDD row there. Each
-# band gets its rail's M8 bundle, which the M9 straps above feed.
+# band gets its rail's M8 bundle, which the M9 straps above feed. The south bundle keeps 4 um from
+# the edge, since the M7 ends of its vias broke the spacing to the M7 pins there.
 foreach shift $m89_bundle {
-  add_pdn_stripe -grid core -layer M8 -width $strap_m89 -offset [expr {4.0 + $shift}] -pitch $side_y -number_of_straps 1 -nets VSS
+  add_pdn_stripe -grid core -layer M8 -width $strap_m89 -offset [expr {8.0 + $shift}] -pitch $side_y -number_of_straps 1 -nets VSS
   add_pdn_stripe -grid core -layer M8 -width $strap_m89 -offset [expr {$notch_y - 5.0 + $shift}] -pitch $side_y -number_of_straps 1 -nets VDD
 }
 add_pdn_connect -grid core -layers {M1 M2}

@@ -148,62 +148,61 @@ proc vdd_strap_restore {site_x vdda_y0 vdda_y1} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set unit [$block getDbUnitsPerMicron]
-  set grid_half [expr {[lindex $::m89_bundle end] + $::strap_m89 / 2}]
   set top [expr {$site_x > $::notch_x ? $::notch_y : $::side_y}]
   set wanted [list [list 0.0 [expr {$vdda_y0 - 2.0}]] [list [expr {$vdda_y1 + 2.0}] $top]]
-
-  # Lengths of the wanted spans that no VDD M9 shape covers yet
-  set missing {}
-  foreach span $wanted {
-    lassign $span low high
-    foreach have [m9_spans VDD $site_x] {
-      lassign $have have_low have_high
-      if {$have_high <= $low || $have_low >= $high} {
-        continue
-      }
-      if {$have_low > $low} {
-        lappend missing [list $low $have_low]
-      }
-      set low [expr {max($low, $have_high)}]
-    }
-    if {$high - $low > 1.0} {
-      lappend missing [list $low $high]
-    }
-  }
-
-  set m8_straps {}
-  foreach swire [[$block findNet VDD] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box xMin] <= [um [expr {$site_x - $grid_half}]] && [$box xMax] >= [um [expr {$site_x + $grid_half}]]} {
-        lappend m8_straps [list [expr {[$box yMin] / double($unit)}] [expr {[$box yMax] / double($unit)}]]
-      }
-    }
-  }
-
   set wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
-  foreach span $missing {
-    lassign $span low high
-    set crossings 0
-    foreach strap $m8_straps {
-      if {[lindex $strap 0] >= $low && [lindex $strap 1] <= $high} {
-        incr crossings
+
+  # Each strap of the bundle is checked on its own, since the grid keeps some pieces of some straps.
+  foreach shift $::m89_bundle {
+    set strap_x [expr {$site_x + $shift}]
+    set x0 [expr {$strap_x - $::strap_m89 / 2}]
+    set x1 [expr {$strap_x + $::strap_m89 / 2}]
+
+    # Lengths of the wanted spans that no VDD M9 shape covers yet
+    set missing {}
+    foreach span $wanted {
+      lassign $span low high
+      foreach have [m9_spans VDD $strap_x] {
+        lassign $have have_low have_high
+        if {$have_high <= $low || $have_low >= $high} {
+          continue
+        }
+        if {$have_low > $low} {
+          lappend missing [list $low $have_low]
+        }
+        set low [expr {max($low, $have_high)}]
+      }
+      if {$high - $low > 1.0} {
+        lappend missing [list $low $high]
       }
     }
-    # A length that crosses no VDD M8 strap would float.
-    if {$crossings == 0} {
-      continue
-    }
-    foreach shift $::m89_bundle {
-      set x0 [expr {$site_x + $shift - $::strap_m89 / 2}]
-      set x1 [expr {$site_x + $shift + $::strap_m89 / 2}]
-      odb::dbSBox_create $wire [$tech findLayer M9] [um $x0] [um $low] [um $x1] [um $high] STRIPE
-      foreach strap $m8_straps {
-        lassign $strap strap_low strap_high
-        if {$strap_low >= $low && $strap_high <= $high} {
-          via_array $wire [$tech findVia VIA89] $x0 $strap_low $x1 $strap_high 0.4
+
+    set m8_straps {}
+    foreach swire [[$block findNet VDD] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8" && [$box xMin] <= [um $x0] && [$box xMax] >= [um $x1]} {
+          lappend m8_straps [list [expr {[$box yMin] / double($unit)}] [expr {[$box yMax] / double($unit)}]]
         }
       }
     }
-    puts [format "SENSOR SUPPLY: VDD M9 strap at x %.1f drawn again from %.1f to %.1f" $site_x $low $high]
+
+    # A length that crosses no VDD M8 strap would float, so it is left out.
+    foreach span $missing {
+      lassign $span low high
+      set crossings {}
+      foreach strap $m8_straps {
+        if {[lindex $strap 0] >= $low && [lindex $strap 1] <= $high} {
+          lappend crossings $strap
+        }
+      }
+      if {[llength $crossings] == 0} {
+        continue
+      }
+      odb::dbSBox_create $wire [$tech findLayer M9] [um $x0] [um $low] [um $x1] [um $high] STRIPE
+      foreach strap $crossings {
+        via_array $wire [$tech findVia VIA89] $x0 [lindex $strap 0] $x1 [lindex $strap 1] 0.4
+      }
+      puts [format "SENSOR SUPPLY: VDD M9 strap at x %.1f drawn again from %.1f to %.1f" $strap_x $low $high]
+    }
   }
 }
