@@ -167,7 +167,7 @@ foreach bterm [$block getBTerms] {
     set good [expr {$y < 0.5}]
   } elseif {[regexp {^rx_} $name]} {
     set side "notch horizontal edge"
-    set good [expr {abs($y - $notch_y) < 0.5 && $x >= $notch_x + 9.9}]
+    set good [expr {abs($y - $notch_y) < 0.5 && $x >= $notch_x + 3.9}]
   } elseif {[regexp {^tx_} $name]} {
     set side "notch vertical edge"
     set good [expr {abs($x - $notch_x) < 0.5 && $y >= $notch_y + 19.9}]

@@ -202,19 +202,13 @@ spread_pins $aw_pins south $aw_west [expr {$stg_x0 - 2}] $south_v
 set w_pins [concat pld_wvalid pld_wready [bus pld_wdata 256] [bus pld_wstrb 32] pld_wlast]
 spread_pins $w_pins south [expr {$stg_x0 + $stg_w - $w_overhang}] [expr {$stg_x0 + $stg_w + $stg_channel + $w_overhang}] $south_v
 
-# rx_ pins are shared between the two mouths in proportion to their lengths.
+# rx_ pins fill the strip's mouth, and the last of them the channel's.
 set rx_pins [concat rx_valid rx_ready [bus rx_data 256] rx_sop rx_eop [bus rx_mty 5]]
-set mouth_total 0.0
-foreach stretch $rx_stretches {
-  set mouth_total [expr {$mouth_total + [lindex $stretch 1] - [lindex $stretch 0]}]
-}
-set first 0
-foreach stretch $rx_stretches {
-  lassign $stretch from to
-  set count [expr {round([llength $rx_pins] * ($to - $from) / $mouth_total)}]
-  spread_pins [lrange $rx_pins $first [expr {$first + $count - 1}]] notch_h $from $to $south_v
-  set first [expr {$first + $count}]
-}
+set strip_count [expr {[llength $rx_pins] - $rx_channel_pins}]
+lassign [lindex $rx_stretches 0] from to
+spread_pins [lrange $rx_pins 0 [expr {$strip_count - 1}]] notch_h $from $to $south_v
+lassign [lindex $rx_stretches 1] from to
+spread_pins [lrange $rx_pins $strip_count end] notch_h $from $to $south_v
 
 set tx_pins [concat tx_valid tx_ready [bus tx_data 256] tx_sop tx_eop [bus tx_mty 5]]
 spread_pins $tx_pins notch_v [expr {$notch_y + 20}] [expr {$side_y - 4}] $west_h

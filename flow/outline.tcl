@@ -48,6 +48,8 @@ set w_overhang 12.0
 
 # rx_ pins stand over the two mouths that the STG pair leaves under the notch, the strip west of it
 # and its channel, never over its macros, whose tops are 7 um from the notch edge. They start
-# 10 um east of the inner corner, where the tx_ pins are 20 um away up the vertical edge.
+# 4 um east of the inner corner, where the tx_ pins are 20 um away up the vertical edge. The
+# channel, which also takes the STG pins, gets no more rx_ pins than it had in the first layout.
 set stg_x0 [expr {$side_x - 2 * 33.25 - $stg_channel}]
-set rx_stretches [list [list [expr {$notch_x + 10}] [expr {$stg_x0 - 1}]] [list [expr {$stg_x0 + 33.25 + 1}] [expr {$stg_x0 + 33.25 + $stg_channel - 1}]]]
+set rx_channel_pins 50
+set rx_stretches [list [list [expr {$notch_x + 4}] [expr {$stg_x0 - 1}]] [list [expr {$stg_x0 + 33.25 + 1}] [expr {$stg_x0 + 33.25 + $stg_channel - 1}]]]
