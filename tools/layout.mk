@@ -14,3 +14,7 @@ congestion: $(BUILD)/flow/4_place.odb
 # The tree builder spends skew on timing unless -max_skew bounds it. A bound of 0 allows no skew
 # on purpose and has repair_timing keep the tree, which holds the port registers together.
 export TREE_OPTIONS := -max_skew 0
+
+# TIMER SETTINGS
+# Settings of laypnr's timer beyond OpenROAD's, read by every layout stage.
+export TIMER_SETTINGS := tools/hooks/timer.tcl
