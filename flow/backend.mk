@@ -1,4 +1,4 @@
-BACKEND_COMMON := flow/setup.tcl flow/timing_setup.tcl constraints/pheasant_iser.func.sdc
+BACKEND_COMMON := flow/setup.tcl flow/timing_setup.tcl constraints/pheasant_iser.func.sdc $(TIMER_SETTINGS)
 LAYOUT_IMAGE := doc/layout.png
 export LAYOUT_IMAGE
 

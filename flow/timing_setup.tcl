@@ -9,6 +9,11 @@ if {[info exists ::env(TREE_OPTIONS)]} {
   set tree_options $::env(TREE_OPTIONS)
 }
 
+# So do settings of the installed timer beyond OpenROAD's.
+if {[info exists ::env(TIMER_SETTINGS)]} {
+  source $::env(TIMER_SETTINGS)
+}
+
 # TIMING SUMMARY
 proc report_timing_summary {label} {
   foreach corner [dict keys $::flow_corners] {
