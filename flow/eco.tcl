@@ -14,9 +14,7 @@ load_rc
 set_layers
 set_dont_use $dont_use
 set_wire_rc -clock -layer M5
-foreach corner [dict keys $flow_corners] {
-  read_spef -corner $corner $out/$input.spef
-}
+read_parasitics $out/$input.spef
 report_timing_summary "before ECO round $round"
 
 # ECO ROUND

@@ -67,6 +67,20 @@ proc report_overflow {file} {
 }
 
 # EXTRACTED PARASITICS
+# The port delays count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. They are read again once the extraction is in, so that the pick
+# follows the routed wires as in sign-off, and the SPEF is read once more after them because the
+# timer keeps the nets it reduced for the pick and misses the port loads of the constraints.
+proc read_parasitics {spef} {
+  foreach corner [dict keys $::flow_corners] {
+    read_spef -corner $corner $spef
+  }
+  read_sdc constraints/pheasant_iser.func.sdc
+  foreach corner [dict keys $::flow_corners] {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Extraction refuses a layout with a short. The stage then reports timing on estimates and
 # says so, so that its database and reports are still written.
 proc load_extracted_parasitics {spef label} {
@@ -79,8 +93,6 @@ proc load_extracted_parasitics {spef label} {
     return 0
   }
   write_spef $spef
-  foreach corner [dict keys $::flow_corners] {
-    read_spef -corner $corner $spef
-  }
+  read_parasitics $spef
   return 1
 }
