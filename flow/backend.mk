@@ -10,7 +10,7 @@ $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/5_cts.hash $(FLOW_OUT)/4_place.odb
 	@grep -h '^TIMING\|^CELLS' $(FLOW_OUT)/5_cts.log
 
 # ROUTING
-$(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/5_cts.hash flow/route.tcl FORCE
+$(FLOW_OUT)/6_route.hash: $(FLOW_OUT)/5_cts.hash flow/route.tcl flow/extract.tcl FORCE
 	$(stamp)
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash $(FLOW_OUT)/5_cts.odb
 	$(PNR_RUN) flow/route.tcl > $(FLOW_OUT)/6_route.log 2>&1 || (tail -20 $(FLOW_OUT)/6_route.log; exit 1)
@@ -19,7 +19,7 @@ $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash $(FLOW_OUT)/5_cts.odb
 # ECO ON THE ROUTED DATABASE
 # The last hold and design-rule misses are repaired on extracted parasitics in two rounds, each in
 # a session of its own, and only the touched nets are routed again.
-$(FLOW_OUT)/6_eco_1.hash: $(FLOW_OUT)/6_route.hash flow/eco.tcl FORCE
+$(FLOW_OUT)/6_eco_1.hash: $(FLOW_OUT)/6_route.hash flow/eco.tcl flow/extract.tcl FORCE
 	$(stamp)
 $(FLOW_OUT)/6_eco_1.odb: $(FLOW_OUT)/6_eco_1.hash $(FLOW_OUT)/6_route.odb
 	ECO_ROUND=1 $(PNR_RUN) flow/eco.tcl > $(FLOW_OUT)/6_eco_1.log 2>&1 || (tail -20 $(FLOW_OUT)/6_eco_1.log; exit 1)
@@ -37,7 +37,7 @@ $(FLOW_OUT)/%.clock.txt: $(FLOW_OUT)/%.odb flow/clock_report.tcl
 	@cat $@
 
 # FINISH
-$(FLOW_OUT)/7_finish.hash: $(FLOW_OUT)/6_eco.hash flow/finish.tcl FORCE
+$(FLOW_OUT)/7_finish.hash: $(FLOW_OUT)/6_eco.hash flow/finish.tcl flow/extract.tcl FORCE
 	$(stamp)
 $(FLOW_OUT)/final.def: $(FLOW_OUT)/7_finish.hash $(FLOW_OUT)/6_eco.odb
 	$(PNR_RUN) flow/finish.tcl > $(FLOW_OUT)/7_finish.log 2>&1 || (tail -20 $(FLOW_OUT)/7_finish.log; exit 1)

@@ -83,6 +83,10 @@ proc read_parasitics {spef} {
 
 # Extraction refuses a layout with a short. The stage then reports timing on estimates and
 # says so, so that its database and reports are still written.
+#
+# The SPEF for timing comes from OpenROAD's extractor with the platform's via resistance, which
+# is sign-off's own extraction. The layout tool's extractor gave clock arrivals 4 ps earlier on
+# average and up to 13 ps earlier on some gated branches, so it only checks the wires here.
 proc load_extracted_parasitics {spef label} {
   define_process_corner -ext_model_index 0 X
   if {[catch {extract_parasitics -ext_model_file $::platform/rcx_patterns.rules} message]} {
@@ -92,7 +96,11 @@ proc load_extracted_parasitics {spef label} {
     }
     return 0
   }
-  write_spef $spef
+  set def [file rootname $spef].extract.def
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_splash -no_init -threads $::threads \
+    -exit flow/extract.tcl >& [file rootname $spef].extract.log
+  file delete $def
   read_parasitics $spef
   return 1
 }
