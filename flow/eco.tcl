@@ -123,9 +123,10 @@ proc eco_round {round output repairs} {
 # ROUND 1 ON THE ROUTE STAGE'S EXTRACTION
 # Setup is repaired before hold, so that hold repair keeps the setup slack.
 #
-# Sign-off's timer put the clock of the TC SRAMs up to 10 ps later at FF than this flow does, and
-# found 5 ps hold misses at their data pins where the flow saw +1.6 ps. Hold is repaired here with
-# 15 ps of margin, which setup slack of about 25 ps allows.
+# With sign-off's extraction, the port budgets picked on it and gates timed input by input, this
+# flow read the worst 100 hold paths of signoff-3's layout within 0.25 ps of sign-off at FF and
+# SS. Hold is therefore repaired with 1 ps of margin. Output ports read up to 28 ps less hold here
+# than in sign-off, which times their reference clock on the early side, and keep this reading.
 #
 # The functional constraints hold scan_en and test_mode at 0, and the timer then gives their nets
 # fast-corner slews, so the test enables of the clock gates passed repair at 0.19 ns while sign-off
@@ -133,7 +134,7 @@ proc eco_round {round output repairs} {
 # hold repair, whose buffers on the TC write data broadcast reached 0.41 ns.
 set repairs(1) {
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 1 -max_buffer_percent 10
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_design
