@@ -9,6 +9,11 @@ if {[info exists ::env(TREE_OPTIONS)]} {
   set tree_options $::env(TREE_OPTIONS)
 }
 
+# So do settings of the installed timer beyond OpenROAD's.
+if {[info exists ::env(TIMER_SETTINGS)]} {
+  source $::env(TIMER_SETTINGS)
+}
+
 # TIMING SUMMARY
 proc report_timing_summary {label} {
   foreach corner [dict keys $::flow_corners] {
@@ -62,8 +67,26 @@ proc report_overflow {file} {
 }
 
 # EXTRACTED PARASITICS
+# The port delays count from the register nearest the mean clock arrival, which the constraints
+# pick when they are read. They are read again once the extraction is in, so that the pick
+# follows the routed wires as in sign-off, and the SPEF is read once more after them because the
+# timer keeps the nets it reduced for the pick and misses the port loads of the constraints.
+proc read_parasitics {spef} {
+  foreach corner [dict keys $::flow_corners] {
+    read_spef -corner $corner $spef
+  }
+  read_sdc constraints/pheasant_iser.func.sdc
+  foreach corner [dict keys $::flow_corners] {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Extraction refuses a layout with a short. The stage then reports timing on estimates and
 # says so, so that its database and reports are still written.
+#
+# The SPEF for timing comes from OpenROAD's extractor with the platform's via resistance, which
+# is sign-off's own extraction. The layout tool's extractor gave clock arrivals 4 ps earlier on
+# average and up to 13 ps earlier on some gated branches, so it only checks the wires here.
 proc load_extracted_parasitics {spef label} {
   define_process_corner -ext_model_index 0 X
   if {[catch {extract_parasitics -ext_model_file $::platform/rcx_patterns.rules} message]} {
@@ -73,9 +96,11 @@ proc load_extracted_parasitics {spef label} {
     }
     return 0
   }
-  write_spef $spef
-  foreach corner [dict keys $::flow_corners] {
-    read_spef -corner $corner $spef
-  }
+  set def [file rootname $spef].extract.def
+  write_def $def
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_splash -no_init -threads $::threads \
+    -exit flow/extract.tcl >& [file rootname $spef].extract.log
+  file delete $def
+  read_parasitics $spef
   return 1
 }
