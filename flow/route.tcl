@@ -19,11 +19,11 @@ estimate_parasitics -global_routing
 report_timing_summary "after global route"
 
 # REPAIR ON ROUTED ESTIMATES
-# Sign-off reads up to 12 ps less hold than this flow, and hold buffers that the ECO adds after
-# detailed routing crowded the rows under the notch's rx_ pins. Hold is therefore padded by 16 ps
-# here, where the full detailed route still places their wires, and the design rules are repaired
-# again after it.
-set hold_margin 16
+# The flow's timer now reads hold within a fraction of a ps of sign-off on routed wires (record of
+# the hold correlation), so hold is padded here only by what detailed routing still moves, about
+# 5 ps, where the full detailed route still places the buffers' wires. The design rules are
+# repaired again after it.
+set hold_margin 5
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
