@@ -83,13 +83,9 @@ puts [format "CTS: clk root buffer for %d sinks, centroid (%.1f, %.1f), placed a
 # The clk tree is built below its root buffer, and apb_pclk and ts_clk get their own trees from
 # their west-edge pins. Large buffers keep the clk tree at about 400 ps of insertion.
 set tree_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# Leaf clusters stay small: one leaf that spread 44 tx_ port registers over the vertical notch edge
-# put them 36 ps after the mean of all port registers, close to the 41.65 ps limit.
 clock_tree_synthesis \
   -buf_list $tree_buffers \
   -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 \
   {*}$tree_options
 
 # Port budgets follow the built tree, so the constraints are read again with it.

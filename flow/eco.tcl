@@ -236,6 +236,53 @@ if {$round == 2} {
     }
   }
   set_max_transition -clock_path 320 [all_clocks]
+
+  # Sign-off limits every port register's clock to 41.65 ps from the mean of all port registers.
+  # A leaf that reaches port registers more than 25 ps after that mean at SS gets an SLVT driver,
+  # as does the net above it, which takes about a third of the lateness off and moves no wire.
+  set port_clocks {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[regexp {^(clk|apb_pclk|ts_clk|rst_n|apb_presetn|scan_en|test_mode|scan_in.*|scan_out.*)$} [get_name $port]]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set registers [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set registers [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $registers {
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      foreach clock_pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+        if {[get_name [get_property $clock_pin clocks]] eq "clk"} {
+          dict set port_clocks [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+        }
+      }
+    }
+  }
+  set sum 0.0
+  dict for {name arrival} $port_clocks {
+    set sum [expr {$sum + $arrival}]
+  }
+  set port_mean [expr {$sum / max([dict size $port_clocks], 1)}]
+  set late_drivers {}
+  dict for {name arrival} $port_clocks {
+    if {$arrival > $port_mean + 25.0} {
+      set leaf [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+      lappend late_drivers [get_full_name [get_cells -of_objects $leaf]]
+    }
+  }
+  foreach name [lsort -unique $late_drivers] {
+    set leaf [$block findInst $name]
+    swap_threshold $leaf SL
+    set input [get_pins -of_objects [get_cells $name] -filter "direction==input"]
+    set parent [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]
+    if {$parent ne ""} {
+      swap_threshold [$block findInst [get_full_name [get_cells -of_objects $parent]]] SL
+    }
+  }
+  puts [format "ECO round 2: %d port registers, mean clock arrival %.1f ps, %d late leaves" [dict size $port_clocks] $port_mean [llength [lsort -unique $late_drivers]]]
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   write_db $out/$output.odb
