@@ -229,8 +229,8 @@ touches the task. Its marker enters the pipeline (its cycle 2) in the cycle
 after the last field it needs is parsed, and it reads the RS word of its tag
 in that cycle, as a First reads its region. In cycle 4 the response's QP index
 is compared with the word's owner (``qpi``). A response from another QP to a
-valid region is dropped there and counted in ``RKEY_FAIL``. Its marker leaves
-the queue without retiring, so it makes no pending-invalidate entry, no RS
+valid region is dropped there and counted in ``RKEY_FAIL``. Its marker is
+discarded before retirement, so it makes no pending-invalidate entry, no RS
 write, no tracker clear and no completion. A task without a region has an
 invalid RS word, so its response goes on and ``resp_ctrl`` matches it with
 the task's QP from the TC word.

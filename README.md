@@ -20,7 +20,7 @@ SRAMs' typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells at synthesis | about 80,000 | 81,380 at `TRACKER_DEPTH` = 26, 29,636 registers | RTL freeze (`5a29823`) |
+| Cells at synthesis | about 80,000 | 81,647 at `TRACKER_DEPTH` = 26, 29,643 registers (81,380 and 29,636 at the freeze) | synth-owner-qp |
 | Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +2.6 ps, hold +2.9 ps, both modes, every corner | signoff-3 |
 | Main clock, routed, flow extraction | as above | setup +4.2 ps at SS, hold +3.6 ps at FF | eco2-swap |
 | Outline | 63% start utilization | 293.976 x 294.03 um bounding box, 117.612 x 117.72 um notch; 62.9% | RTL freeze |
@@ -38,8 +38,16 @@ SRAMs' typical-only model are estimates.
 
 ## Status
 
-The RTL is frozen at commit `5a29823` (outline and derivation in [doc/plan.rst](doc/plan.rst),
-section RTL freeze). The testbench's twelve runs pass.
+The RTL was frozen at commit `5a29823` (outline and derivation in [doc/plan.rst](doc/plan.rst),
+section RTL freeze). Two changes have followed, each for a reported fault. `8489ad3` declares the
+page-list words from bit 0 for the command's rtl check. `75c7f79` and `dcdad72` match a response's
+QP with the owner of its task's region before it touches the task, and count a refused response in
+`RKEY_FAIL`. Synthesis now gives 81,647 cells, 29,643 of them registers.
+
+Eleven of the testbench's twelve runs pass. The invalidate run fails its last counter check
+(`RKEY_FAIL` 86 against 85), because its reference model still drops a response from another QP
+without a count, as the specification did before its ruling on the owner QP. The run stands in
+`signoff/pending`.
 
 The design is not signed off. The whole recorded sign-off run `signoff-3` (record in
 [runs/signoff.rst](runs/signoff.rst)) passed 25 checks, failed rtl and clocks, and left ir open. The
@@ -83,10 +91,16 @@ Weaknesses that the runs and the work found:
 - Mutant survivor 26 (slot 2 of the place_addr marker queue) is equivalent at the ports, since
   that queue never holds more than two markers. Survivor 106 (pending-invalidate entries held one
   cycle longer) moves only the end of a window that the specification does not define.
-- A Send from another QP that names a live task's tag drops that task's own Write Only when it
-  arrives within 11 idle cycles. The drop is counted in `RKEY_FAIL` and the task still completes
-  with status OK. One reading of the specification (interface, dropped Writes) wants such a Write
-  charged to its task. No check covers it yet, since the specification needs a ruling first.
+- A response from another QP that names a live task's tag is refused in cycle 4 by its region's
+  owner and counted in `RKEY_FAIL`. Before `75c7f79` it entered the pending-invalidate list, so
+  the task's own Write Only in the next 11 idle cycles was dropped while the task completed OK.
+  The owner check needs a valid RS word, so a response from another QP to a task without a
+  region, or to one whose region a flush has already invalidated, still goes on to `resp_ctrl`.
+  It makes a pending entry for that invalid region and is dropped by the TC word's QP, without a
+  count. The testbench has no case of the fault yet.
+- The protocol models predate the owner check of responses. Neither model checks it, and the RS
+  pipeline model makes the pending entry at the end of its cycle 3, where the RTL makes it at the
+  end of cycle 5 and compares the cycle-5 response in the cycle-4 check. They were not run again.
 - The routed-layout check reads router markers and flow slack from the finish stage's reports,
   not from the DEF it checks.
 - Two struct member orders in the RTL were chosen among tried orders to keep the cell count from
