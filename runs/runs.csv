@@ -26,3 +26,4 @@ so-se3,2026-12-22,f27950a,sign-off (slack and electrical only),,,,,,,,"slack and
 signoff-3,2026-12-22,3d61b2d,sign-off (whole run both modes recorded),2.6,,2.9,,,20995,,"FAIL: rtl (tool naming of [63:12] array words; equiv-final proves the netlist equal), clocks (rx_parse port skew 48.4 ps, one clock pin 89.7 ps at TT); IR 3.58%/3.41% open; 25 checks pass"
 so-rtl,2026-12-22,8489ad3,sign-off (rtl check only),10.4,0.0,15.1,,,,133879,"rtl check alone passes on a new layout of the page-number RTL: 29637 of 29637 registers proved in 170 s; slack and cells are the flow's"
 synth-owner-qp,2026-12-22,dcdad72,synthesis,,,,,,53534,81647,"owner check of responses in cycle 4 and its RKEY_FAIL count: 29643 registers (7 more); layout estimate met with 0 ps to spare on the tracker match path from c6_qp, which the change does not touch (10 ps at 75c7f79); RTL equivalence proved"
+route-owner-qp,2026-12-22,dcdad72,ECO round 1 (stopped),-238.4,-6904.9,3.5,5264,12037,,138907,"layout of the owner-check netlist with the flow unchanged: 12735 hold misses after global route took 11274 hold buffers in packed rows; setup -294.2 ps at SS after routing on a realign path (beat_rd_ptr to s0_data); ECO round 1 left 12037 router markers, extraction refused, so round 2 could not start; the 8489ad3 netlist had routed at +10.6 ps with no marker"

@@ -98,6 +98,11 @@ Weaknesses that the runs and the work found:
   region, or to one whose region a flush has already invalidated, still goes on to `resp_ctrl`.
   It makes a pending entry for that invalid region and is dropped by the TC word's QP, without a
   count. The testbench has no case of the fault yet.
+- No routed layout of the current RTL exists. The layout of the `dcdad72` netlist, with the flow
+  unchanged, took 11,274 hold buffers after global route, read -294 ps of setup at SS after
+  routing on a realign path that the change does not touch, and its first ECO round left 12,037
+  router markers (run `route-owner-qp`). The netlist of `8489ad3` had routed at +10.6 ps with no
+  marker, so the flow is tuned closely to the frozen netlist.
 - The protocol models predate the owner check of responses. Neither model checks it, and the RS
   pipeline model makes the pending entry at the end of its cycle 3, where the RTL makes it at the
   end of cycle 5 and compares the cycle-5 response in the cycle-4 check. They were not run again.
