@@ -203,7 +203,7 @@ cycle 6, so the tracker needs no bypass. Payload beats wait ahead of the
 realigner until the rotation (VA[4:0]) is known in cycle 5.
 
 ``rx_ready`` is the AND of every downstream stall: the 16-entry AW queue, the
-staging buffer, the completion queue, the pending-invalidate list (four
+staging buffer, the completion queue, the pending-invalidate list (eight
 entries) and the RS arbiter. Each high-water mark leaves room for what the
 pipeline can still deliver, at most 10 AWs and 10 beats. The staging buffer
 pairs its four single-port banks into two 512-bit halves. A beat pair is

@@ -277,8 +277,9 @@ The broken variants fixed them, and the protocol units must keep them.
 - ``rx_ready`` falls when fewer than two pending entries are free, with one
   register between the list and ``rx_ready``. Responses are at least four
   beats apart, so one more response can enter before the stall takes effect.
-  Each further register stage needs one more free entry. With the package's
-  4 entries and two register stages, the stall must come at two free entries.
+  Each further register stage needs one more free entry. With 4 entries, as
+  the model ran, and two register stages, the stall must come at two free
+  entries. The package now has 8 entries, and the rule is the same.
 - A flush completes its tasks only when its marker retires, and only one
   flush is in flight. A task whose response is already in the path completes
   by its response.

@@ -148,7 +148,8 @@ proc vdd_strap_restore {site_x vdda_y0 vdda_y1} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set unit [$block getDbUnitsPerMicron]
-  set top [expr {$site_x > $::notch_x ? $::notch_y : $::side_y}]
+  # The router sees the notch as an obstruction, so the straps stop 1 um short of its edge.
+  set top [expr {($site_x > $::notch_x ? $::notch_y : $::side_y) - 1.0}]
   set wanted [list [list 0.0 [expr {$vdda_y0 - 2.0}]] [list [expr {$vdda_y1 + 2.0}] $top]]
   set wire [odb::dbSWire_create [$block findNet VDD] ROUTED]
 
