@@ -903,12 +903,23 @@ Responses and completion
 ------------------------
 
 A SCSI response travels through the placement pipeline as a marker, in packet
-order. Its task is found by the tag in its Initiator Task Tag. The response is
-dropped without a completion or a count when the tag has no live task, when
-the task's QP differs from the response's QP, or when the task has already
-taken a response.
+order. Its task is found by the tag in its Initiator Task Tag, and the
+response is matched against that task's QP. For a task with a region, this is
+the owner QP index in the region's RS word.
 
-For a live task with a region:
+A task takes a response only when all of these hold:
+
+- the tag names a task that has neither taken a response nor been flushed,
+- the response's ``dest_qp`` is the task's QP.
+
+Any other response is dropped. A dropped response touches nothing of the
+task. It makes no pending-invalidate entry and no RS write, clears no tracker
+entry, changes no status and causes no completion, so the task's own packets
+and its own response are handled as if it had never arrived. A response that
+meets the first condition and fails the second is counted once in an event
+counter. Other dropped responses are not counted.
+
+For a task that takes a response and has a region:
 
 - A Send with Invalidate whose ``ieth_stag`` equals the region's STag
   invalidates the region (remote invalidate, flag bit 0).
@@ -919,8 +930,8 @@ For a live task with a region:
 
 Invalidating a region clears its RS valid bit and any tracker entry that
 names it, and frees its page list. A task without a region takes no
-invalidate and both flags are 0. A Send with Invalidate to such a task
-completes it with ``ST_INV_STAG``.
+invalidate and both flags are 0. A Send with Invalidate that such a task
+takes completes it with ``ST_INV_STAG``.
 
 Completion word
 ~~~~~~~~~~~~~~~
@@ -1013,6 +1024,8 @@ Requests that meet
      - The read returns the earlier contents. The new sample is stored after the read and sets bit 31, so it is not lost.
    * - A tag released and allocated in the same cycle
      - The released tag is not given out in that cycle. The round-robin order decides when it is reused.
+   * - A response from another QP and a live task named by its tag
+     - The response is dropped, counted once and touches nothing. The task's own Writes, including those that follow the response at once, are checked and placed normally, and its own response completes it. This holds for tasks with and without a region.
 
 Error outcomes
 --------------
@@ -1074,9 +1087,10 @@ the data-out bit set that also has a cause of ``ST_BAD_OPCODE`` completes with
 
 A dropped Write is charged to a task (``ST_PLACE``) only when the region it
 names belongs to a live task of the packet's own QP and the Write was accepted
-ahead of that task's response. Drops for another QP's region, for a stale key
-of a region not live, or behind the response are counted and not charged, so
-one QP cannot fail another QP's task.
+ahead of the response that the task takes. Drops for another QP's region, for
+a stale key of a region not live, or behind that response are counted and not
+charged, so one QP cannot fail another QP's task. A response that the task
+does not take never changes its status and stops none of its Writes.
 
 Registers
 ---------
