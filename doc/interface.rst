@@ -910,14 +910,21 @@ the owner QP index in the region's RS word.
 A task takes a response only when all of these hold:
 
 - the tag names a task that has neither taken a response nor been flushed,
+- the last beat of that task's Send was taken on ``tx_`` in a cycle before
+  the one in which the response's header beat is accepted,
 - the response's ``dest_qp`` is the task's QP.
 
 Any other response is dropped. A dropped response touches nothing of the
 task. It makes no pending-invalidate entry and no RS write, clears no tracker
 entry, changes no status and causes no completion, so the task's own packets
 and its own response are handled as if it had never arrived. A response that
-meets the first condition and fails the second is counted once in an event
+meets the first two conditions and fails the third is counted once in an event
 counter. Other dropped responses are not counted.
+
+A response can reach the engine before its task's Send has left, for example
+a late copy of the response to an earlier task with the same tag. The rule
+above drops it, because a task that took it would complete without its data
+and before its command reached the target.
 
 For a task that takes a response and has a region:
 
@@ -1024,6 +1031,10 @@ Requests that meet
      - The read returns the earlier contents. The new sample is stored after the read and sets bit 31, so it is not lost.
    * - A tag released and allocated in the same cycle
      - The released tag is not given out in that cycle. The round-robin order decides when it is reused.
+   * - A response and its task's Send
+     - A response whose header beat is accepted no later than the cycle in which the last beat of the Send is taken is dropped without a count and touches nothing. The task waits for a later response. This holds while the Send waits on ``tx_`` and before the region is registered.
+   * - A late response for a tag's earlier task and the registration of the tag's next task
+     - Before the next task's Send has left, the response is dropped as in the row above, and the next task keeps its key and region. After that, it is taken as the next task's own response, because the tag and the QP are all that the engine compares.
    * - A response from another QP and a live task named by its tag
      - The response is dropped, counted once and touches nothing. The task's own Writes, including those that follow the response at once, are checked and placed normally, and its own response completes it. This holds for tasks with and without a region.
 
