@@ -1000,6 +1000,40 @@ Data and completions
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
+Requests meet on a tag, a region, a page-list entry, a tracker entry, a QP of
+the admission table, a queue, the pending-invalidate list, a TC word or the
+completion queue. Where the order of two requests is not fixed, the table
+gives every outcome allowed. Packet order means the order in which header
+beats are accepted on ``rx_``.
+
+Tags and task contexts
+^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A tag released and allocated in the same cycle
+     - The released tag is not given out in that cycle. The round-robin order decides when it is reused.
+   * - A response and its task's Send
+     - A response whose header beat is accepted no later than the cycle in which the last beat of the Send is taken is dropped without a count and touches nothing. The task waits for a later response. This holds while the Send waits on ``tx_`` and before the region is registered.
+   * - A late response for a tag's earlier task and the registration of the tag's next task
+     - Before the next task's Send has left, the response is dropped as in the row above, and the next task keeps its key and region. After that, it is taken as the next task's own response, because the tag and the QP are all that the engine compares.
+   * - A response from another QP and a live task named by its tag
+     - The response is dropped, counted once and touches nothing. The task's own Writes, including those that follow the response at once, are checked and placed normally, and its own response completes it. This holds for tasks with and without a region.
+   * - Errors of a task's Writes and its response
+     - A Write accepted ahead of the response that the task takes is charged to the task if it is dropped by a check or answered with an error. A Write accepted after that response is dropped and not charged.
+   * - A write error and a flush that scans the task contexts
+     - The error still fails its task. A flush of another QP changes nothing of it.
+   * - A flush and a response of one task
+     - Packet order of the response and the flush marker decides. A response ahead of the marker completes its task normally. A response behind it finds the task flushed and is dropped without a count.
+   * - A flush and earlier commands of its QP
+     - The flush waits until every earlier descriptor has left the command path. Commands of the QP accepted after the flush descriptor are not affected by it.
+
+Regions and RS words
+^^^^^^^^^^^^^^^^^^^^
+
 .. list-table::
    :header-rows: 1
 
@@ -1011,14 +1045,87 @@ Requests that meet
      - The first takes the task. The RS arbiter holds the second's read until the first's RS write lands. The second finds the task already answered and is dropped without a completion.
    * - A flush and packets of its QP
      - Packets accepted before the flush descriptor's marker enters the pipeline retire normally. The flush then clears the QP's tracker entry, invalidates the regions of the QP's live tasks and completes each with ``ST_FLUSHED``. Later Middle and Last packets of the QP find no entry, and later Firsts find their region invalid, so both are dropped and counted in ``RKEY_FAIL``. A response that retires ahead of the flush marker completes its task normally.
-   * - A flush and earlier commands of its QP
-     - The flush waits until every earlier descriptor has left the command path. Commands of the QP accepted after the flush descriptor are not affected by it.
    * - A placement read and a registration write of RS for the same index
      - Only a stale packet can name a region being registered, because a tag is reused only after its completion. Placement reads have priority. The packet sees either the old invalid word or the new key and is dropped either way.
    * - An invalidate and a registration of the same region
      - They never meet, because the tag is free only after the invalidate's RS write and the completion.
+   * - A dropped response and the region of the task it names
+     - The RS word is not written and the region stays valid.
+
+Page lists and the page pool
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A registration that finds no free run of the pages it needs
+     - It waits until released regions leave such a run, and then registers. Later descriptors wait behind it, since Sends leave in descriptor order. A list of up to 2,048 pages always registers once enough regions are released.
+   * - A release and a registration's search in the same cycle
+     - The order is free. The search either uses the released entries or passes over them and searches again after the release.
+   * - A failed list's release and another release
+     - Both lists' entries are freed. Neither release waits for a response.
+   * - A placement read and a registration write of the same page-list entry
+     - They never meet. Entries are freed only after their region's invalidate has landed, which follows every packet that passed its checks for that region, and a new list is not read before its RS word is valid.
+
+Tracker entries
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
    * - A First on a QP that holds a tracker entry
      - The new message replaces the old entry. Later Middle and Last packets of the old message are placed as part of the new one or fail its bounds check.
+   * - An invalidate and an open message of its region
+     - The entry is cleared. Later Middle and Last packets of the message find no entry and are dropped and counted in ``RKEY_FAIL``.
+   * - An invalidate's entry clear and a First that opens a message on the same region
+     - They never meet. A First accepted after the response is dropped by the pending-invalidate list or the invalid RS word before it could allocate an entry.
+   * - A First of a further QP while every entry is open
+     - It does not occur for a First that passes the other checks. Every entry belongs to a QP with a live region, and admission holds those QPs to ``TRACKER_DEPTH``, so ``TRACKER_FULL`` stays zero.
+
+Admission and queues
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A data-in descriptor for a further QP while ``TRACKER_DEPTH`` QPs have data-in commands outstanding
+     - It waits, and the descriptors behind it wait too, until a completion of one of those QPs' last command is accepted on ``cpl_``.
+   * - A data-in descriptor and the acceptance of the completion of its QP's last outstanding data-in command, in the same cycle
+     - The QP keeps its place in the admission table and counts the new command, and the QP limit does not hold the descriptor back.
+   * - A descriptor and a queued-command slot released in the same cycle
+     - The order is free. The descriptor takes the released slot or waits a cycle for it.
+   * - A full AW queue, staging buffer, completion queue, pending-invalidate list or RS arbiter
+     - ``rx_ready`` falls early enough that no accepted beat is lost and the pending-invalidate list never holds more than its 8 regions.
+   * - A completion of a response or flush and an immediate completion in the same cycle
+     - Both are queued. Their order on ``cpl_`` is free, since completions of different tasks come in any order.
+
+Pending-invalidate list
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A Write and the entry of a response that its task takes
+     - A Write accepted after the response is dropped, whether the entry or the invalid RS word stops it. How long the entry stays after the RS write is therefore not seen at the ports.
+   * - A Write and a response that is dropped
+     - A dropped response makes no entry, so the Write is checked as if the response had not arrived.
+
+Configuration and counters
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
    * - An APB write to ``CTRL``, ``QP_BASE`` or ``TASK_ATTR`` while a configuration transfer is in flight
      - The register takes the value at once. A new transfer with the current values of all three starts when the one in flight ends, so the ``clk`` domain ends with the last values written. Values in between may never reach it.
    * - A configuration arriving while commands and packets are in flight
@@ -1029,14 +1136,6 @@ Requests that meet
      - It stays at 0xFFFF.
    * - A sensor sample and a ``SENSOR_DATA`` read in the same ``apb_pclk`` cycle
      - The read returns the earlier contents. The new sample is stored after the read and sets bit 31, so it is not lost.
-   * - A tag released and allocated in the same cycle
-     - The released tag is not given out in that cycle. The round-robin order decides when it is reused.
-   * - A response and its task's Send
-     - A response whose header beat is accepted no later than the cycle in which the last beat of the Send is taken is dropped without a count and touches nothing. The task waits for a later response. This holds while the Send waits on ``tx_`` and before the region is registered.
-   * - A late response for a tag's earlier task and the registration of the tag's next task
-     - Before the next task's Send has left, the response is dropped as in the row above, and the next task keeps its key and region. After that, it is taken as the next task's own response, because the tag and the QP are all that the engine compares.
-   * - A response from another QP and a live task named by its tag
-     - The response is dropped, counted once and touches nothing. The task's own Writes, including those that follow the response at once, are checked and placed normally, and its own response completes it. This holds for tasks with and without a region.
 
 Error outcomes
 --------------
