@@ -39,7 +39,16 @@ SRAMs' typical-only model are estimates.
 ## Status
 
 The RTL is frozen at commit `5a29823` (outline and derivation in [doc/plan.rst](doc/plan.rst),
-section RTL freeze). The testbench's twelve runs pass.
+section RTL freeze). On it, nine of the testbench's twelve runs pass. The errors, ordering and
+invalidate runs fail on cases for two rules of the specification (interface, Responses and
+completion) that the frozen RTL does not meet:
+
+- A response from another QP that names a live task's tag must touch nothing of the task. The RTL
+  enters it in the pending-invalidate list, so the task's own Write Only is dropped when it
+  arrives within 11 idle cycles, and the task still completes with status OK.
+- A response accepted before its task's Send has left must be dropped. The RTL lets the task take
+  it once the task context is written, so a task whose Send waits on `tx_` completes before the
+  Send leaves, and a late response of a tag's earlier task completes the next task.
 
 The design is not signed off. The whole recorded sign-off run `signoff-3` (record in
 [runs/signoff.rst](runs/signoff.rst)) passed 25 checks, failed rtl and clocks, and left ir open. Each of the three now stands in
@@ -82,10 +91,6 @@ Weaknesses that the runs and the work found:
 - Mutant survivor 26 (slot 2 of the place_addr marker queue) is equivalent at the ports, since
   that queue never holds more than two markers. Survivor 106 (pending-invalidate entries held one
   cycle longer) moves only the end of a window that the specification does not define.
-- A Send from another QP that names a live task's tag drops that task's own Write Only when it
-  arrives within 11 idle cycles. The drop is counted in `RKEY_FAIL` and the task still completes
-  with status OK. One reading of the specification (interface, dropped Writes) wants such a Write
-  charged to its task. No check covers it yet, since the specification needs a ruling first.
 - The routed-layout check reads router markers and flow slack from the finish stage's reports,
   not from the DEF it checks.
 - Two struct member orders in the RTL were chosen among tried orders to keep the cell count from
@@ -94,8 +99,8 @@ Weaknesses that the runs and the work found:
 - The workload runs at full rate (307.32 Gb/s), so any stall in its window would miss the 307 Gb/s
   goal.
 - The sensor Liberty uses one table for minimum and maximum output delay.
-- The testbench cannot tell which outcome the specification wants for a response that arrives
-  before its task's Send has left.
+- The counter that holds responses from another QP is not named yet. Until it is, the testbench
+  lets any one counter carry them, or none.
 
 ## Building and testing
 
