@@ -917,9 +917,14 @@ A task takes a response only when all of these hold:
 Any other response is dropped. A dropped response touches nothing of the
 task. It makes no pending-invalidate entry and no RS write, clears no tracker
 entry, changes no status and causes no completion, so the task's own packets
-and its own response are handled as if it had never arrived. A response that
-meets the first two conditions and fails the third is counted once in an event
-counter. Other dropped responses are not counted.
+and its own response are handled as if it had never arrived.
+
+A response from another QP to a task with a region is refused by the owner
+check of the region's RS word and counted once in ``RKEY_FAIL``, as a First
+from another QP is. Every other dropped response, including one from another
+QP to a task without a region, is not counted. While the region is being
+registered or its invalidate is being written, a response from another QP may
+be counted or not.
 
 A response can reach the engine before its task's Send has left, for example
 a late copy of the response to an earlier task with the same tag. The rule
@@ -1021,7 +1026,7 @@ Tags and task contexts
    * - A late response for a tag's earlier task and the registration of the tag's next task
      - Before the next task's Send has left, the response is dropped as in the row above, and the next task keeps its key and region. After that, it is taken as the next task's own response, because the tag and the QP are all that the engine compares.
    * - A response from another QP and a live task named by its tag
-     - The response is dropped, counted once and touches nothing. The task's own Writes, including those that follow the response at once, are checked and placed normally, and its own response completes it. This holds for tasks with and without a region.
+     - The response is dropped and touches nothing, and it is counted in ``RKEY_FAIL`` when the task has a region. The task's own Writes, including those that follow the response at once, are checked and placed normally, and its own response completes it.
    * - Errors of a task's Writes and its response
      - A Write accepted ahead of the response that the task takes is charged to the task if it is dropped by a check or answered with an error. A Write accepted after that response is dropped and not charged.
    * - A write error and a flush that scans the task contexts
@@ -1255,7 +1260,7 @@ answers with ``apb_pslverr`` and changes nothing. Reads never wait on the
      - RO, write clears
      - [15:0]
      - 0
-     - Writes dropped by an access check
+     - Writes dropped by an access check, and responses refused by the owner check
    * - 0x024
      - ``TRACKER_FULL``
      - RO, write clears

@@ -43,9 +43,10 @@ section RTL freeze). On it, nine of the testbench's twelve runs pass. The errors
 invalidate runs fail on cases for two rules of the specification (interface, Responses and
 completion) that the frozen RTL does not meet:
 
-- A response from another QP that names a live task's tag must touch nothing of the task. The RTL
-  enters it in the pending-invalidate list, so the task's own Write Only is dropped when it
-  arrives within 11 idle cycles, and the task still completes with status OK.
+- A response from another QP that names a live task's tag must touch nothing of the task, and is
+  counted in `RKEY_FAIL` when the task has a region. The RTL enters it in the pending-invalidate
+  list, so the task's own Write Only is dropped when it arrives within 11 idle cycles, and the
+  task still completes with status OK.
 - A response accepted before its task's Send has left must be dropped. The RTL lets the task take
   it once the task context is written, so a task whose Send waits on `tx_` completes before the
   Send leaves, and a late response of a tag's earlier task completes the next task.
@@ -99,8 +100,6 @@ Weaknesses that the runs and the work found:
 - The workload runs at full rate (307.32 Gb/s), so any stall in its window would miss the 307 Gb/s
   goal.
 - The sensor Liberty uses one table for minimum and maximum output delay.
-- The counter that holds responses from another QP is not named yet. Until it is, the testbench
-  lets any one counter carry them, or none.
 
 ## Building and testing
 
