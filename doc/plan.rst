@@ -435,18 +435,20 @@ on M5 and M7.
      - 389
      - about 85 um
    * - notch, horizontal edge
-     - ``rx_``, over the strip and the STG channel, from 10 um east of the inner corner
+     - ``rx_``, 215 over the strip from 4 um east of the inner corner, 50 over the STG channel
      - 265
-     - 22 um and 16 um
+     - 28 um and 16 um
    * - notch, vertical edge
      - ``tx_``, from 20 um north of the inner corner
      - 265
      - 96 um
 
-The densest stretch is the ``rx_`` pins, 265 over 38 um, or one pin every
-0.29 um of each of M5 and M7 (six M5 tracks, four and a half M7 tracks). The
-``tx_`` pins start 20 um up the vertical edge, so the two buses stay 20 um
-apart at the inner corner.
+The densest stretch is the ``rx_`` pins over the strip, 215 over 28 um, or
+one pin every 0.26 um of each of M5 and M7 (five M5 tracks, four M7 tracks).
+The channel keeps 50 ``rx_`` pins, about as many as stood over it in the first
+layout, because more of them (111 in one run) left 13 router markers among its
+STG pins. The ``tx_`` pins start 20 um up the vertical edge, so the two buses
+stay 20 um apart at the inner corner.
 
 Rows under the ``rx_`` pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,8 +473,8 @@ floorplan.
 
 The four STG banks therefore keep facing one channel, and the ``rx_`` pins
 now stand only over the two mouths that reach free rows: the 50 um strip west
-of the STG pair (22 um of its width lies under the notch past the corner's
-10 um) and the STG channel. The rows above the STG tops have no pin above
+of the STG pair (28 um of its width lies under the notch past the corner's
+4 um) and the STG channel. The rows above the STG tops have no pin above
 them, so the port registers are placed in the strip and the channel, with
 ``realign`` below them.
 
@@ -527,23 +529,23 @@ grid is now drawn as follows.
   spacing. That is a quarter of the old straps' resistance along the bump
   columns and rows.
 - A VDD M8 bundle runs 5 um below the notch edge, across the whole width, and
-  a VSS M8 bundle runs 4 um above the south edge. The M9 straps above feed
-  them from the bumps.
+  a VSS M8 bundle runs 8 um above the south edge, which keeps its vias clear
+  of the south pins. The M9 straps above feed them from the bumps.
 - The VDDA strap takes the place of the VDD bundle at its bump site only. The
   VDD straps of that column above and below it are drawn again wherever they
   cross a VDD M8 strap, so every VDD bump site other than the VDDA one feeds
   VDD. In the first grid the VDD site above the VDDA site had no strap.
 - M5 to M7 keep their pitch, so the routing tracks are unchanged.
-
 - The sensor feed draws its own VSS M8 strap across the sensor's VSS pins and
   joins it to the nearest VSS M9 bundle, so the sensor's ground never depends
   on where the bump rows fall.
 
-Our own drop estimate after the clock tree takes a flat activity of 0.1, so
-it compares grids and is not the sign-off measure. On the routed first layout
-it read 4.16% on VDD and 5.48% on VSS, where sign-off measured 3.58% and
-3.41%, so it reads VDD about 1.16 times and VSS about 1.6 times the sign-off
-figure, and the ratio moves with the activity. If sign-off reads over 2.7% on
+Our own drop estimate (``flow/ir_estimate.tcl``) takes a flat activity of
+0.1, so it compares grids and is not the sign-off measure. On the routed first
+layout it read 4.16% on VDD and 5.48% on VSS, where sign-off measured 3.58%
+and 3.41%, so it reads VDD about 1.16 times and VSS about 1.6 times the
+sign-off figure, and the ratio moves with the activity. On the routed layout
+of run ``eco-root`` it reads 2.78% on VDD and 2.41% on VSS. If sign-off reads over 2.7% on
 VDD or VSS with this grid, the next step is M7 straps at half pitch over the
 placement strip under the notch, where the estimate puts the worst VDD drop.
 
@@ -590,9 +592,30 @@ from their pins.
 Sign-off limits the port registers' clock to within 5% of the period
 (41.65 ps) of their mean, and the slew at every clock pin to 60 ps at TT. The
 second ECO round reads the extracted clock nets at TT and gives an SLVT
-driver to any clock net whose pins exceed 55 ps there. Our own clock report
-gives the latency of each group, including the port registers of each edge,
-and each group's farthest pin from the mean of all port registers.
+driver to any clock net whose pins exceed 55 ps there. It also gives SLVT
+drivers to a leaf, and the net above it, that reaches port registers more
+than 25 ps after their mean at SS. Our own clock report gives the latency of
+each group, including the port registers of each edge, and each group's
+farthest pin from the mean of all port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed layout, flow extraction, slow corner
+     - First tree (layout of signoff-3)
+     - Root at the sink centroid (run ``eco-root``)
+   * - ``clk`` insertion delay, mean of the registers
+     - 407 ps
+     - 412 ps
+   * - port registers, farthest pin from their mean
+     - 49.0 ps (sign-off read 48.4 ps)
+     - 16.4 ps
+   * - ``rx_`` port registers, farthest pin from the port mean
+     - about 48 ps
+     - 16.4 ps
+   * - ``tx_`` port registers, farthest pin from the port mean
+     - not grouped
+     - 14.5 ps
 
 Full scan uses the kit's SDFH flops, swapped in after the floorplan and
 stitched by location after the first global placement. There are 16 chains:

@@ -28,3 +28,11 @@ views-1,2026-12-22,fd53f07,views,,,,,,,,"every view rebuilt from the routed layo
 so-rtl,2026-12-22,8489ad3,sign-off (rtl check only),10.4,0.0,15.1,,,,133879,"rtl check alone passes on a new layout of the page-number RTL: 29637 of 29637 registers proved in 170 s; slack and cells are the flow's"
 synth-owner-qp,2026-12-22,dcdad72,synthesis,,,,,,53534,81647,"owner check of responses in cycle 4 and its RKEY_FAIL count: 29643 registers (7 more); layout estimate met with 0 ps to spare on the tracker match path from c6_qp, which the change does not touch (10 ps at 75c7f79); RTL equivalence proved"
 route-owner-qp,2026-12-22,dcdad72,ECO round 1 (stopped),-238.4,-6904.9,3.5,5264,12037,,138907,"layout of the owner-check netlist with the flow unchanged: 12735 hold misses after global route took 11274 hold buffers in packed rows; setup -294.2 ps at SS after routing on a realign path (beat_rd_ptr to s0_data); ECO round 1 left 12037 router markers, extraction refused, so round 2 could not start; the 8489ad3 netlist had routed at +10.6 ps with no marker"
+fp-south-1,2026-12-22,49f6ca3,placement,13.6,0.0,,,,,,"south-row STG with PL on top and a landing zone under rx_; sensor 29.9 um from the centroid; start utilization 67.0%, outside the 63% band; dropped (record floorplan_landing)"
+fp-south-2,2026-12-22,49f6ca3,placement,-15.2,,,,,,,"14.04 um channel between RS and the STG row: start 64.3%; centroid moved 20 um west, sensor 36.6 um away"
+fp-south-3,2026-12-22,49f6ca3,clock tree,-57.4,-99.0,3.4,,,,119334,"east PL pair at the east edge, sensor 20.9 um; W skid clock-gate enable from pld_wready 57 ps short; drop estimate 3.94% VDD 4.68% VSS"
+fp-south-4,2026-12-22,49f6ca3,global route (stopped),-649.3,-16724.9,-60.7,131,,,,"AW and W pins at the two STG channels, M8 edge straps: placed +19.0, clock tree +7.1, drop estimate 3.06%/2.70%; staging-buffer output select across two STG macros at -649 ps; arrangement dropped"
+route-rx-split,2026-12-22,4fe8be5,detailed route (stopped),-254.4,-8875.6,8.0,15,850,,,"first arrangement with rx_ pins over the strip and 111 over the STG channel: 784 duplicate M8-M9 vias of the redrawn VDD straps and 13 markers among the channel's STG pins"
+eco-owner-qp,2026-12-22,97f5379,ECO round 2,18.7,0.0,9.8,,0,,134536,"owner-check RTL (81647 cells), rx_ pins 215 over the strip and 50 over the channel, clk root buffer: port registers within 35.8 ps of their mean; drop estimate 2.94% VDD 2.44% VSS"
+eco-clusters,2026-12-22,5c50c95,global route (stopped),-503.2,-16590.2,-8.1,100,,,121756,"leaf clusters bounded to 24 sinks and 40 um: 786 more clock buffers and hold chains into the STG write pins; bounds dropped"
+eco-root,2026-12-22,5c50c95,ECO round 2,1.2,0.0,5.5,3,0,,127342,"hold correlated with sign-off (ECO round 1 margin 1 ps, route margin 5 ps): 7194 fewer cells; port registers within 16.4 ps (SS) and 17.6 ps (FF) of their mean; drop estimate 2.78% VDD 2.41% VSS; one short of a redrawn VDD strap with the notch edge, fixed in 4248ddd"
