@@ -58,7 +58,7 @@ The design is not signed off. The whole recorded sign-off run `signoff-3` (recor
 Other notes:
 
 - The ECO on the routed database runs in two rounds (record in [runs/eco.rst](runs/eco.rst)).
-  Round 1 repairs setup, hold with 15 ps of margin and the design rules on global-route wires.
+  Round 1 repairs setup, hold with 1 ps of margin and the design rules on global-route wires.
   Round 2 reads round 1's extraction with the typical corner loaded, repairs the design rules,
   puts one delay cell in front of each hold miss, and mends the last hold and slew misses by
   threshold swaps, which move no wire.
@@ -70,8 +70,15 @@ Other notes:
 
 Weaknesses that the runs and the work found:
 
-- Round 1 of the ECO adds about 5,000 hold buffers, since the flow's timer reads up to 12 ps more
-  hold than the sign-off command's on SRAM and port paths. We did not find the cause.
+- The flow's timer read up to 12 ps less hold than sign-off, from its own extraction, from gates
+  with tied inputs timed as switching together, and from port budgets picked before the wires
+  were read (run record "Hold correlation between the flow and sign-off"). With these
+  removed, round 1 of the ECO added 1,124 hold buffers on the recorded route instead of 4,967.
+  The route and clock tree stages have not run since, and round 2, the finish stage and sign-off
+  were not run on that ECO's layout.
+- Sign-off times the reference clock of output-port checks on the optimistic side, about 24 ps
+  of hold at FF and 40 ps of setup at SS. The flow keeps the pessimistic reading, so it can repair
+  output paths that sign-off passes.
 - The 7 um of rows between the stage-buffer SRAMs and the notch, under the `rx_` pins, are the
   most crowded of the die. Any ECO cell placed there left shorts that the router could not clear,
   and cutting those rows overflowed the STG channel. The ECO's second round is kept small for
