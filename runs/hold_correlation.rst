@@ -179,6 +179,36 @@ reading with default activity.
      - -3.7 ps
      - -4.7 ps
 
+We then ran round 2 and the finish stage on the rerun's layout and the sign-off command's slack
+check on it (``so-slack-1``). Round 2 put one delay cell in front of one scan input and swapped
+thresholds, and the finish stage left no router marker. The flow and sign-off then read the same
+hold at every corner, and sign-off passed slack in both modes::
+
+    PASS  slack        36 of 36 items passed, 1066 s
+    figures: period_ns=0.833 setup_slack_ns=0.00167 hold_slack_ns=0.003611
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-3 (recorded layout)
+     - so-slack-1 (rerun)
+   * - Cells
+     - 137,552
+     - 133,689
+   * - Sign-off hold WNS at FF, TT and SS
+     - +2.9 ps at FF
+     - +3.6, +9.7 and +12.8 ps
+   * - Flow hold WNS at FF, TT and SS
+     - +3.6 ps at FF
+     - +3.6, +9.6 and +12.8 ps
+   * - Sign-off setup WNS
+     - +2.6 ps
+     - +1.7 ps
+   * - Flow setup WNS at SS
+     - +4.2 ps
+     - -14.3 ps (output port)
+
 The recorded figures after the round are the old extraction's and the rerun's are sign-off's,
 so they differ in kind. Hold repair ended at +8.1 ps although the margin was 1 ps. The setup
 miss is on an output port, which the flow reads 32 to 45 ps lower than sign-off at SS for the
@@ -217,7 +247,7 @@ Unchecked
 - One endpoint (``u_fast_reg.need_pages[3]/D``, +52.3 ps in sign-off) reads 5.9 ps higher in
   the flow. Its path was not traced.
 - The typical corner was not compared.
-- Round 2, the finish stage and a sign-off slack run were not run on the rerun's layout, so its
-  sign-off hold and setup are unknown.
+- Only the slack check of sign-off ran on the rerun's layout. Its slew, clocks and the other
+  layout checks were not run, and its GDS was not written.
 - Setup on register paths at SS reads 2.1 ps lower on average in the flow than in sign-off (up
   to 3.5 ps) with the same SPEF. We did not trace it.

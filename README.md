@@ -73,9 +73,9 @@ Weaknesses that the runs and the work found:
 - The flow's timer read up to 12 ps less hold than sign-off, from its own extraction, from gates
   with tied inputs timed as switching together, and from port budgets picked before the wires
   were read (run record "Hold correlation between the flow and sign-off"). With these
-  removed, round 1 of the ECO added 1,124 hold buffers on the recorded route instead of 4,967.
-  The route and clock tree stages have not run since, and round 2, the finish stage and sign-off
-  were not run on that ECO's layout.
+  removed, round 1 of the ECO added 1,124 hold buffers on the recorded route instead of 4,967,
+  and sign-off's slack check passed on that layout (`so-slack-1`: hold +3.6 ps, setup +1.7 ps,
+  3,863 fewer cells than `signoff-3`). The route and clock tree stages have not run since.
 - Sign-off times the reference clock of output-port checks on the optimistic side, about 24 ps
   of hold at FF and 40 ps of setup at SS. The flow keeps the pessimistic reading, so it can repair
   output paths that sign-off passes.
