@@ -30,14 +30,14 @@ OpenROAD and sets the cut layers' resistance before it (17.2 ohm on V1 to V3). T
 extractor leaves that resistance out even when the database carries it, and its older engine
 versions differ as much, so no option of it closes the gap::
 
-    sign-off   sink  clk  u_place_addr.c4_key[3]$_DFF_P_/CLK  0.2518 ns (mid of early and late)
+    sign-off   sink  clk  u_place_addr.c4_key[3]$_DFF_P_/CLK  0.2582 ns (mid of early and late)
     flow       same pin, own SPEF: 13.1 ps earlier; sign-off's SPEF: within 0.1 ps
 
 **Gates with tied inputs.** Synthesis ties spare inputs together (``AO32x1 _116081_`` has A2 and
 A3 on ``_057946_``). The flow's timer times such inputs as switching together, which is faster
 than the Liberty arc of one input, so paths through AO32, OA331, AO33 and AND3 cells read up to
 16.3 ps less hold than in sign-off, which reads each arc on its own. This is most of the gap on
-``/D`` and SRAM data pins::
+``/D`` and SRAM data pins. With sign-off's SPEF loaded in the flow at FF::
 
     flow, tied inputs together   u_realign.prev_rotated[104]/D   45.8 ps   (sign-off 58.4 ps)
     flow, input by input         same endpoint                   58.4 ps
