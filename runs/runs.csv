@@ -36,3 +36,6 @@ route-rx-split,2026-12-22,4fe8be5,detailed route (stopped),-254.4,-8875.6,8.0,15
 eco-owner-qp,2026-12-22,97f5379,ECO round 2,18.7,0.0,9.8,,0,,134536,"owner-check RTL (81647 cells), rx_ pins 215 over the strip and 50 over the channel, clk root buffer: port registers within 35.8 ps of their mean; drop estimate 2.94% VDD 2.44% VSS"
 eco-clusters,2026-12-22,5c50c95,global route (stopped),-503.2,-16590.2,-8.1,100,,,121756,"leaf clusters bounded to 24 sinks and 40 um: 786 more clock buffers and hold chains into the STG write pins; bounds dropped"
 eco-root,2026-12-22,5c50c95,ECO round 2,1.2,0.0,5.5,3,0,,127342,"hold correlated with sign-off (ECO round 1 margin 1 ps, route margin 5 ps): 7194 fewer cells; port registers within 16.4 ps (SS) and 17.6 ps (FF) of their mean; drop estimate 2.78% VDD 2.41% VSS; one short of a redrawn VDD strap with the notch edge, fixed in 4248ddd"
+hold-corr,2026-12-22,806df60,timer correlation on the signoff-3 layout,,,,,,,,"flow minus sign-off hold on the flow's worst 100 endpoints: FF -0.06 to +0.10 ps on registers (was -12.05 to +4.97), SS -0.15 to +0.24 (was -8.72 to +2.26); output ports read up to 28 ps lower, kept"
+eco1-rerun,2026-12-22,608fca5,ECO round 1 on the recorded route,-14.3,-17.5,-4.7,2,0,61161,133677,"1 ps hold margin on sign-off's extraction: 1124 hold buffers instead of 4967; setup miss on output pld_wdata[34], which sign-off reads about 40 ps better; round 2 and finish not run"
+so-slack-1,2026-12-22,608fca5,sign-off (slack only),1.67,,3.61,,,61162,133689,"ECO rounds 1 and 2 and finish rerun on the recorded route with 1 ps hold margin; slack passes in both modes; flow hold equal at FF (3.6), TT (9.6/9.7) and SS (12.8)"
