@@ -318,7 +318,7 @@ directions. The VDD site nearest the sensor carries VDDA instead.
      - Bump sites, current layout
      - Abstract pins
    * - VDD
-     - 39, of which one (180, 140) has no VDD strap under it and feeds nothing
+     - 39, each over a bundle of three 2 um M9 straps of VDD
      - M8 and M9 straps, and one ``CLASS BUMP`` port for each fed site
    * - VSS
      - 40
@@ -333,10 +333,9 @@ that sign-off uses, both generated from the layout.
 The block is flat, so the specification's whole static drop limit is its
 own: 3% on VDD and VSS and 2% on VDDA, measured from the bump feed points.
 The top level may add no drop of its own between a bump and the block's M9
-straps, and must deliver the nominal supply at every site. The block drew
-202 mW in the sign-off run's workload, and that run measured 3.58% on VDD
-and 3.41% on VSS, which is open (see Open items), and 0.59% on VDDA by our
-own check.
+straps, and must deliver the nominal supply at every site. In the recorded
+sign-off run ``signoff-4`` the block drew 199.5 mW on the workload, and the
+static drop was 2.33% on VDD, 2.52% on VSS and 0.58% on VDDA.
 
 Sensor
 ------
@@ -373,17 +372,16 @@ Checks of the views
 Open items
 ----------
 
-- Static drop on VDD and VSS is over the limit (3.58% and 3.41% against 3%),
-  and one VDD bump site feeds nothing. Bump sites and straps may move with the
-  new floorplan.
-- The sign-off run failed the port-register skew on the ``rx_parse``
-  registers (48 ps at SS against 41.65 ps) and one clock pin's slew at TT.
+- The block is not signed off. Two testbench runs (errors and ordering) fail
+  on the RTL, which lets a task take a response that arrives before the
+  task's Send has left. The same runs fail on the synthesized and routed
+  netlists, and coverage and mutants are not measured while they fail. The
+  fix is RTL work that changes the netlist, so the views of this layout will
+  be built again after it.
 - The model reads the reset pins optimistically and loses the shared clock
   path credit on outputs (see Timing with the model).
 - The SRAM and sensor layouts are abstracts in the GDS.
-- The views' parasitics come from the layout tool's extraction. Sign-off
-  extracts afresh with its own tool. Against the slow-corner parasitics of
-  the sign-off run signoff-3, which hold 91 nets fewer and so may come from a
-  slightly different database, the views' total net capacitance is 7% higher
-  and the median net's 14% higher. The models are therefore on the
-  pessimistic side of sign-off, by an amount not yet measured.
+- The views' parasitics come from the layout tool's extraction, which the
+  flow now runs with the platform's via resistance, as sign-off's own
+  extraction does. The comparison of the views' parasitics with sign-off's
+  was made on the earlier layout and has not been repeated.

@@ -70,3 +70,31 @@ What carried over
   and ``fp-south-4``, which added the edge straps. The same estimate gave
   4.16% and 5.48% on the routed first layout, whose sign-off figures were
   3.58% and 3.41%.
+
+Result on the first arrangement
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``route-rx-split``
+     - ``rx_`` pins over the strip from 10 um and 111 of them over the STG channel
+     - 850 router markers: 784 duplicate M8 to M9 vias of the VDD straps drawn again around the VDDA site, and 13 among the channel's STG pins
+   * - ``eco-owner-qp``
+     - 215 ``rx_`` pins over the strip from 4 um and 50 over the channel; the owner-check RTL
+     - no marker; setup +18.7 ps, hold +9.8 ps; port registers within 35.8 ps of their mean, the late ones 44 ``tx_`` registers on one leaf
+   * - ``eco-clusters``
+     - leaf clusters bounded to 24 sinks and 40 um
+     - global route -503 ps through chains of hold buffers into the STG write pins; bounds dropped
+   * - ``eco-root``
+     - hold correlated with sign-off; SLVT drivers for leaves late at port registers
+     - no marker; setup +1.2 ps, hold +5.5 ps; port registers within 16.4 ps of their mean
+
+Sign-off run ``signoff-4`` on the layout of ``eco-root`` read the port skew at
+16.1 ps (SS), 18.3 ps (TT) and 19.6 ps (FF) against 41.65 ps, and the worst
+clock-pin slew at TT at 49.5 ps against 60 ps. Its one router marker of the
+finish stage, a redrawn VDD strap touching the notch edge, was mended by
+stopping those straps 1 um short of it.

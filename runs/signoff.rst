@@ -158,3 +158,97 @@ on it (run ``so-rtl``, 170 s on 2 cores)::
 
 The row of the rtl check in ``signoff/pending`` is removed. No whole run has
 been made on this layout, so the other checks still stand as in ``signoff-3``.
+
+Whole run signoff-4
+-------------------
+
+Run ``signoff-4`` is ``make signoff`` from a clean checkout of ``c3642d1``: the
+flow from synthesis to GDS (81,647 cells at synthesis, 127,342 after the ECO),
+the bump feed points, the sign-off command in both modes with ``--record``,
+and the own checks. It took 64 minutes on 8 threads. The layout is the one of
+flow run ``eco-root``, rebuilt to the same figures. The verdict was FAIL, with
+21 checks passed::
+
+  PASS  slack        36 of 36 items passed, 726 s
+  PASS  electrical   13 of 13 items passed, 718 s
+  PASS  rtl          6 of 6 items passed, 478 s
+  PASS  drc          3 of 3 items passed, 2618 s
+  FAIL  clocks       22 of 24 items passed, 3060 s
+          fail pending/port_skew/*/*/clk: nothing fails under the pending row pheasant_iser:clocks:port_skew/*/*/clk: remove the row
+          fail pending/slew/*/TT: nothing fails under the pending row pheasant_iser:clocks:slew/*/TT: remove the row
+  FAIL  ir           3 of 4 items passed, 2053 s
+          fail pending/*: nothing fails under the pending row pheasant_iser:ir: remove the row
+  OPEN  bench        15 of 17 items passed, 484 s
+  FAIL  gatesim      20 of 24 items passed, 1752 s
+  ERROR mutants      0 of 1 items passed, 1315 s
+  SIGNOFF FAIL pheasant_iser (not signed off): 21 passed; failed: mutants, gatesim, ir, clocks; open: bench, coverage
+
+The clock and drop checks failed only because their pending rows had no miss
+under them any more. Their items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff-3``
+     - ``signoff-4``
+     - Limit
+   * - port skew, ``clk``, SS / TT / FF
+     - 48.4 / 44.1 / under the limit ps
+     - 16.1 / 18.3 / 19.6 ps (``u_hdr_build.tx_data[114]``)
+     - 41.65 ps
+   * - clock-pin slew at TT
+     - 89.7 ps (``u_rx_parse.beat_data[228]``)
+     - 49.5 ps (``u_realign.g_beat_entry[3].data[228]``)
+     - 60 ps
+   * - static drop, VDD
+     - 3.58%
+     - 2.33%, at (159.3, 293.0) under the north edge
+     - 3%
+   * - static drop, VSS
+     - 3.41%
+     - 2.52%, at (243.9, 0) at the south mouth of the STG channel
+     - 3%
+   * - static drop, VDDA
+     - 0.59%
+     - 0.58%
+     - 2%
+   * - setup, hold (worst of every mode and corner)
+     - +2.6 ps, +2.9 ps
+     - +1.2 ps, +5.5 ps
+     - 0
+   * - power on the workload, TT
+     - 201.8 mW
+     - 199.5 mW
+     -
+   * - cells after the ECO
+     - 137,552
+     - 127,342
+     -
+
+The rest of the misses have one cause, a fault of the RTL that the
+specification's new ruling exposed: a task takes a response that arrives
+before its task's Send has left. The errors and ordering runs fail on it, on
+the RTL (bench) and on both netlists (gatesim, every seed), and the command
+measures neither coverage nor mutants while the RTL itself fails a run. The
+mutant check was not yet in ``signoff/pending`` at ``c3642d1``; it is now, with
+the gatesim runs. No other check failed.
+
+Where the power goes, from the command's per-instance table (the command's
+total also carries the specification's SRAM figures on top of their
+Liberty power)::
+
+  Group                                               Cells       mW   Share
+  SRAM macros                                            32    108.1   69.7%
+  registers                                           29643     26.2   16.9%
+  clock network (tree buffers and clock gates)         2015     10.7    6.9%
+  other logic and repair buffers                      63206      6.2    4.0%
+  hold buffers                                        32478      3.6    2.3%
+  sensor                                                  1      0.3    0.2%
+
+In ``signoff-3`` the same split gave 11.6 mW of clock network, 3.5 mW in
+41,572 hold buffers and 7.9 mW of other logic. The own checks of
+``make signoff`` all passed: floorplan (62.9% start, sensor 13.3 um from the
+centroid), SLVT 3.5%, VDDA 0.584%, the X check and the scan shift simulation.
+The DRC deck ran on 180 of the 900 windows, as the command draws them, and
+149,816 markers in 15 rules that stock blocks break too were not judged.

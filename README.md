@@ -13,125 +13,114 @@ thermal sensor macro, on a notched-L outline.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in [runs/](runs/). The layout
-figures are from commit `3d61b2d`, whose flow CI rebuilt to the same figures. Timing is at SS
-(0.63 V, 100 C) and FF with 5% derates and 25 ps of setup uncertainty. Figures that rest on the
-SRAMs' typical-only model are estimates.
+Layout figures come from commit `c3642d1`, rebuilt from a clean checkout by `make signoff` in the
+recorded whole sign-off run `signoff-4` (record in [runs/signoff.rst](runs/signoff.rst)); flow
+figures name their run in [runs/runs.csv](runs/runs.csv). Timing is at SS (0.63 V, 100 C) and FF
+with 5% derates and 25 ps of setup uncertainty. Figures that rest on the SRAMs' typical-only model
+are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells at synthesis | about 80,000 | 81,647 at `TRACKER_DEPTH` = 26, 29,643 registers (81,380 and 29,636 at the freeze) | synth-owner-qp |
-| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +2.6 ps, hold +2.9 ps, both modes, every corner | signoff-3 |
-| Main clock, routed, flow extraction | as above | setup +4.2 ps at SS, hold +3.6 ps at FF | eco2-swap |
-| Outline | 63% start utilization | 293.976 x 294.03 um bounding box, 117.612 x 117.72 um notch; 62.9% | RTL freeze |
-| Sensor centre to placement datapath centroid | 30 um | 13.0 um | check-floorplan in make signoff |
-| SLVT share | 28% of cells | 4.8% | eco2-swap |
+| Cells at synthesis | about 80,000 | 81,647 at `TRACKER_DEPTH` = 26, 29,643 registers | synth-owner-qp |
+| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +1.2 ps, hold +5.5 ps, both modes, every corner | signoff-4 |
+| Main clock, routed, flow extraction | as above | setup +1.2 ps at SS, hold +5.5 ps at FF | eco-root |
+| Outline | 63% start utilization, frozen | 293.976 x 294.03 um bounding box, 117.612 x 117.72 um notch; 62.9% | check-floorplan |
+| Sensor centre to placement datapath centroid | 30 um | 13.3 um | check-floorplan |
+| SLVT share | 28% of cells | 3.5% | check-vt in signoff-4 |
 | Throughput | 307 Gb/s | 307.32 Gb/s | bench workload |
 | Transport beat to AXI4 write address | 12 cycles | 9 cycles (10 for a page-crossing packet's second AW) | bench latency |
-| Coverage | 90% lines and branches | 99.47% lines, 98.37% branches | signoff-3 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff-3 |
-| Router DRC markers | none | 0 | eco2-swap |
-| Static IR drop | 3% VDD and VSS, 2% VDDA | 3.58% VDD, 3.41% VSS (open); VDDA 0.588% (own check) | signoff-3 |
-| DRC deck, LVS | kit deck, stock classes only | DRC passes (180 of 900 windows drawn); LVS passes | signoff-3 |
-| Clock tree at the port registers | skew within 5% of the period, clock-pin slew 60 ps at TT | 48.4 ps of skew on 29 rx_parse port registers; one clock pin at 89.7 ps at TT | signoff-3 |
-| RTL against the layout's netlist | equal | equiv-final EQUIVALENT; the command's rtl check passes alone on the layout of `8489ad3` | so-rtl, CI |
+| Bench runs | all pass | 10 of 12; errors and ordering fail on the RTL (open) | signoff-4 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | not measured while two bench runs fail (open); 99.47%/98.37% and 29 of 30, 19 of 20 in signoff-3 | signoff-4 |
+| Router DRC markers | none | 0 | eco-root, signoff-4 |
+| Static IR drop | 3% VDD and VSS, 2% VDDA | 2.33% VDD, 2.52% VSS, 0.58% VDDA | signoff-4 |
+| DRC deck, LVS | kit deck, stock classes only | DRC passes (180 of 900 windows drawn); LVS passes | signoff-4 |
+| Port-register clock | within 5% of the period of the port registers' mean | 16.1 ps at SS, 18.3 ps at TT, 19.6 ps at FF (limit 41.65 ps) | signoff-4 |
+| Clock-pin slew | 60 ps at TT | 49.5 ps | signoff-4 |
+| Power | reported | 199.5 mW at TT on the workload | signoff-4 |
+| RTL against the layout's netlist | equal | the command's rtl and equiv checks pass; equiv-final EQUIVALENT | signoff-4, CI |
 
 ## Status
 
-The RTL was frozen at commit `5a29823` (outline and derivation in [doc/plan.rst](doc/plan.rst),
-section RTL freeze). Two changes have followed, each for a reported fault. `8489ad3` declares the
-page-list words from bit 0 for the command's rtl check. `75c7f79` and `dcdad72` match a response's
-QP with the owner of its task's region before it touches the task, and count a refused response in
-`RKEY_FAIL`. Synthesis now gives 81,647 cells, 29,643 of them registers.
+The design is **not signed off**. The whole recorded run `signoff-4` (record in
+[runs/signoff.rst](runs/signoff.rst)) passed 21 checks, among them slack, electrical, rtl,
+equiv, drc, lvs, routing, grid and power, and measured the clock tree and the static drop within
+their limits. What is left has one cause in the RTL:
 
-Eleven of the testbench's twelve runs pass. The invalidate run fails its last counter check
-(`RKEY_FAIL` 86 against 85), because its reference model still drops a response from another QP
-without a count, as the specification did before its ruling on the owner QP. The run stands in
-`signoff/pending`.
+- **A response that arrives before its task's Send has left is taken by the task.** The
+  specification (interface, Responses and completion) drops such a response. The RTL keeps no
+  record of whether a task's Send has left, so a task whose Send waits on `tx_` completes before
+  it leaves, and a late response of a tag's earlier task completes the next task. The errors and
+  ordering runs fail on it on the RTL and on both netlists, and the command measures neither
+  coverage nor mutants while they fail. These rows stand in `signoff/pending`.
 
-The design is not signed off. The whole recorded sign-off run `signoff-3` (record in
-[runs/signoff.rst](runs/signoff.rst)) passed 25 checks, failed rtl and clocks, and left ir open. The
-rtl miss is mended, and clocks and ir stand in `signoff/pending` with their figures:
+What changed since `signoff-3`:
 
-- **clocks**: the rx_parse port registers under the `rx_` pins are clocked up to 48 ps after the
-  mean of the port registers (limit 41.65 ps), and one of their clock pins reads 89.7 ps of slew at
-  TT (limit 60 ps). Not yet fixed.
-- **rtl** (mended at `8489ad3`): the command's reading of the RTL named the bits of an unpacked
-  array of `[63:12]` words (`u_pl_arb.bank_q`) from 0, while the netlist named them from 12, so
-  400 registers paired wrongly or not at all. The page-list words are now declared as `[51:0]`
-  page numbers, and the command's rtl check alone passed on a new layout of that commit (run
-  `so-rtl`). No whole run has been made since.
-- **ir** (open): 3.58% on VDD and 3.41% on VSS against 3%, worst in the STG channel. The cause is
-  not yet analysed.
+- **Clocks**: the `rx_` pins now stand only over the strip west of the STG pair and over its
+  channel, so their port registers are placed in free rows and not in the 7 um above the STG
+  tops. The clock tree starts from a root buffer at the centroid of its sinks, and the second ECO
+  round gives SLVT drivers to clock nets over 55 ps at TT and to leaves late at port registers.
+  Port skew went from 48.4 ps to 16.1 ps at SS, and the worst clock-pin slew at TT from 89.7 ps
+  to 49.5 ps. A south-row arrangement of the stage buffer was laid out first and dropped (record
+  in [runs/floorplan_landing.rst](runs/floorplan_landing.rst), review in
+  [doc/design_review.rst](doc/design_review.rst)).
+- **Power grid**: M8 and M9 carry bundles of three 2 um straps, VDD and VSS M8 bundles run under
+  the notch and along the south edge, and every bump site feeds its rail. The drop went from
+  3.58% to 2.33% on VDD and from 3.41% to 2.52% on VSS.
+- **Hold correlation**: the flow's timer now agrees with sign-off within 0.25 ps on the worst 100
+  hold paths (record in [runs/hold_correlation.rst](runs/hold_correlation.rst)), so the ECO pads
+  hold by 1 ps and the route stage by 5 ps. The routed layout has 127,342 cells instead of 137,552.
+- **rtl check**: mended by declaring the page-list words from bit 0 (`8489ad3`).
+- **Responses from another QP**: a response whose QP is not its region's owner is refused in cycle
+  4 and counted in `RKEY_FAIL` (`75c7f79`, `dcdad72`), so it no longer drops the task's own Write.
+- **Sensor views**: the Liberty has a 0.8 ns hold arc beside the 1.5 ns launch at every corner.
+- **Hand-off views**: `make views` builds them, and three view checks with negative cases stand
+  (record in [runs/views.rst](runs/views.rst), notes in [doc/integration.rst](doc/integration.rst)).
+  Release 1.0 waits for the RTL fix and a signed-off run.
+
+The RTL was frozen at `5a29823`. The changes since then each name their reason in their commit
+(the rtl check's report, and the faults that the testbench's new cases showed).
 
 Other notes:
 
 - The ECO on the routed database runs in two rounds (record in [runs/eco.rst](runs/eco.rst)).
   Round 1 repairs setup, hold with 1 ps of margin and the design rules on global-route wires.
   Round 2 reads round 1's extraction with the typical corner loaded, repairs the design rules,
-  puts one delay cell in front of each hold miss, and mends the last hold and slew misses by
-  threshold swaps, which move no wire.
+  puts one delay cell in front of each hold miss, and mends the last misses by threshold swaps,
+  which move no wire.
 - CI takes the flow through detailed routing and the ECO, checks the routed layout and a layout
-  with one net stripped, the SLVT share, and the routed netlist's equivalence with the RTL. Its
-  clean-clone run of commit `91d6564` passed 14 of 14 steps in 25.1 minutes, with the machine to
-  itself (34.5 minutes for `3d61b2d` beside a sign-off run).
+  with one net stripped, the SLVT share, and the routed netlist's equivalence with the RTL.
 - The level is flat, so no flat timing script across a hierarchy is needed.
 
 Weaknesses that the runs and the work found:
 
-- The flow's timer read up to 12 ps less hold than sign-off, from its own extraction, from gates
-  with tied inputs timed as switching together, and from port budgets picked before the wires
-  were read (run record "Hold correlation between the flow and sign-off"). With these
-  removed, round 1 of the ECO added 1,124 hold buffers on the recorded route instead of 4,967,
-  and sign-off's slack check passed on that layout (`so-slack-1`: hold +3.6 ps, setup +1.7 ps,
-  3,863 fewer cells than `signoff-3`). The route and clock tree stages have not run since.
+- Setup closes with 1.2 ps to spare at SS in sign-off (`u_stage_buf.phase` to an STG address
+  pin). The threshold swaps that pull the late port-register leaves in took 7 ps of it.
+- The layout still holds 32,478 hold buffers, most of them from the clock-tree stage, where the
+  SRAM clock pins arrive about 24 ps after the registers' mean.
 - Sign-off times the reference clock of output-port checks on the optimistic side, about 24 ps
-  of hold at FF and 40 ps of setup at SS. The flow keeps the pessimistic reading, so it can repair
-  output paths that sign-off passes.
-- The 7 um of rows between the stage-buffer SRAMs and the notch, under the `rx_` pins, are the
-  most crowded of the die. Any ECO cell placed there left shorts that the router could not clear,
-  and cutting those rows overflowed the STG channel. The ECO's second round is kept small for
-  that reason, and three pins there read 0.328 to 0.333 ns of slew in the flow (sign-off reads
-  them under its 0.32 ns limit).
-- One VDD bump site, (180, 140), has no VDD strap under it and feeds nothing.
-- The timing model reads the reset pins `rst_n` and `apb_presetn` up to 340 ps more optimistically than the
-  layout at SS, because it turns their `set_max_delay -ignore_clock_latency` bound into a setup arc that
-  credits the insertion delay. It also lacks the layout's credit for shared clock paths, so it reads
-  outputs up to 27 ps worse. The exceptions it leaves out (`-to` between clocks) reach no port.
-- The views' parasitics (the layout tool's extraction) hold 7% more net capacitance in total than the
-  sign-off run's own extraction, which has 91 nets fewer and may come from a slightly different
-  database. This may account for part of the flow's extra hold, but it was not checked on one database.
-- The SRAMs and the sensor are outline-and-pin abstracts in the hand-off GDS, since the kit ships no
-  SRAM layout and the sensor's comes from its owners.
-- Mutant survivor 26 (slot 2 of the place_addr marker queue) is equivalent at the ports, since
-  that queue never holds more than two markers. Survivor 106 (pending-invalidate entries held one
-  cycle longer) moves only the end of a window that the specification does not define.
-- A response from another QP that names a live task's tag is refused in cycle 4 by its region's
-  owner and counted in `RKEY_FAIL`. Before `75c7f79` it entered the pending-invalidate list, so
-  the task's own Write Only in the next 11 idle cycles was dropped while the task completed OK.
-  The owner check needs a valid RS word, so a response from another QP to a task without a
-  region, or to one whose region a flush has already invalidated, still goes on to `resp_ctrl`.
-  It makes a pending entry for that invalid region and is dropped by the TC word's QP, without a
-  count. The testbench has no case of the fault yet.
-- No routed layout of the current RTL exists. The layout of the `dcdad72` netlist, with the flow
-  unchanged, took 11,274 hold buffers after global route, read -294 ps of setup at SS after
-  routing on a realign path that the change does not touch, and its first ECO round left 12,037
-  router markers (run `route-owner-qp`). The netlist of `8489ad3` had routed at +10.6 ps with no
-  marker, so the flow is tuned closely to the frozen netlist.
-- The protocol models predate the owner check of responses. Neither model checks it, and the RS
-  pipeline model makes the pending entry at the end of its cycle 3, where the RTL makes it at the
-  end of cycle 5 and compares the cycle-5 response in the cycle-4 check. They were not run again.
+  of hold at FF and 40 ps of setup at SS. The flow keeps the pessimistic reading.
+- The owner check of responses needs a valid RS word, so a response from another QP to a task
+  without a region, or to one whose region a flush has already invalidated, is dropped by the TC
+  word's QP without a count, as the specification allows.
+- The protocol models predate the owner check and the response-before-Send rule, and were not
+  run again.
+- The timing model reads the reset pins `rst_n` and `apb_presetn` up to 340 ps more
+  optimistically than the layout at SS, and lacks the layout's credit for shared clock paths, so
+  it reads outputs up to 27 ps worse. The exceptions it leaves out reach no port.
+- The SRAMs and the sensor are outline-and-pin abstracts in the hand-off GDS, since the kit ships
+  no SRAM layout and the sensor's comes from its owners.
+- Our own drop estimate (a flat activity) reads VDD about 1.2 times and VSS about 1.6 times the
+  sign-off figure, so it only compares grids.
+- Mutant survivor 26 is equivalent at the ports, and survivor 106 moves only the end of a window
+  that the specification does not define (both from `signoff-3`).
 - The routed-layout check reads router markers and flow slack from the finish stage's reports,
   not from the DEF it checks.
 - Two struct member orders in the RTL were chosen among tried orders to keep the cell count from
-  growing.
-- resp_ctrl was committed before the two protocol models that it follows.
+  growing, and resp_ctrl was committed before the two protocol models that it follows.
 - The workload runs at full rate (307.32 Gb/s), so any stall in its window would miss the 307 Gb/s
   goal.
-- The sensor's hold arc carries an `sdf_cond` only so that OpenSTA keeps it beside the launch arc
-  (record in [doc/sensor_views.rst](doc/sensor_views.rst)).
-- The testbench cannot tell which outcome the specification wants for a response that arrives
-  before its task's Send has left.
+- `TRACKER_FULL` cannot fire for a First that passes its other checks, because admission keeps
+  the QPs with tracker entries to `TRACKER_DEPTH`.
 
 ## Building and testing
 
