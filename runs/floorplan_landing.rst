@@ -95,6 +95,7 @@ Result on the first arrangement
 
 Sign-off run ``signoff-4`` on the layout of ``eco-root`` read the port skew at
 16.1 ps (SS), 18.3 ps (TT) and 19.6 ps (FF) against 41.65 ps, and the worst
-clock-pin slew at TT at 49.5 ps against 60 ps. Its one router marker of the
-finish stage, a redrawn VDD strap touching the notch edge, was mended by
-stopping those straps 1 um short of it.
+clock-pin slew at TT at 49.5 ps against 60 ps. The finish stage of
+``eco-root`` had found one marker, a redrawn VDD strap touching the notch
+edge. Those straps stop 1 um short of it since ``4248ddd``, and the layout of
+``signoff-4`` has no marker.
