@@ -39,3 +39,4 @@ eco-root,2026-12-22,5c50c95,ECO round 2,1.2,0.0,5.5,3,0,,127342,"hold correlated
 hold-corr,2026-12-22,806df60,timer correlation on the signoff-3 layout,,,,,,,,"flow minus sign-off hold on the flow's worst 100 endpoints: FF -0.06 to +0.10 ps on registers (was -12.05 to +4.97), SS -0.15 to +0.24 (was -8.72 to +2.26); output ports read up to 28 ps lower, kept"
 eco1-rerun,2026-12-22,608fca5,ECO round 1 on the recorded route,-14.3,-17.5,-4.7,2,0,61161,133677,"1 ps hold margin on sign-off's extraction: 1124 hold buffers instead of 4967; setup miss on output pld_wdata[34], which sign-off reads about 40 ps better; round 2 and finish not run"
 so-slack-1,2026-12-22,608fca5,sign-off (slack only),1.67,,3.61,,,61162,133689,"ECO rounds 1 and 2 and finish rerun on the recorded route with 1 ps hold margin; slack passes in both modes; flow hold equal at FF (3.6), TT (9.6/9.7) and SS (12.8)"
+views-2,2026-12-23,c3642d1,views,,,,,,,127342,"make views from the clean checkout of signoff-4, then equiv-final (EQUIVALENT), check-views (model within 3 ps or the listed gaps at 1780 ports in func and shift at SS, TT and FF; abstract and GDS agree; netlist is the proved one) and check-views-negative (all three caught): pass"
