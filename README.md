@@ -88,7 +88,10 @@ Other notes:
   puts one delay cell in front of each hold miss, and mends the last misses by threshold swaps,
   which move no wire.
 - CI takes the flow through detailed routing and the ECO, checks the routed layout and a layout
-  with one net stripped, the SLVT share, and the routed netlist's equivalence with the RTL.
+  with one net stripped, the SLVT share, and the routed netlist's equivalence with the RTL. Its
+  clean-clone run of `69aee3c`, with an empty home and environment, passed 14 of 14 steps in 29.5
+  minutes. The function group reads PARTIAL there, with bench, coverage and mutants open under
+  their pending rows.
 - The level is flat, so no flat timing script across a hierarchy is needed.
 
 Weaknesses that the runs and the work found:
