@@ -911,8 +911,18 @@ A task takes a response only when all of these hold:
 
 - the tag names a task that has neither taken a response nor been flushed,
 - the last beat of that task's Send was taken on ``tx_`` in a cycle before
-  the one in which the response's header beat is accepted,
+  the response's tag cycle,
 - the response's ``dest_qp`` is the task's QP.
+
+The tag cycle of a response is the cycle in which its second payload beat is
+accepted on ``rx_``. That beat is the third beat of the packet and carries the
+Initiator Task Tag at payload bytes 44 to 47. The engine knows which task a
+response names only once this beat is in, so the Send is judged against it
+and not against the header beat. A response that ends before this beat is
+padded with zero beats, one per cycle after its last beat. Its tag cycle is
+then the cycle of its last beat plus 1 when ``eop`` is on the first payload
+beat, or plus 2 when ``eop`` is on the header beat, and its padded tag names
+task tag 0.
 
 Any other response is dropped. A dropped response touches nothing of the
 task. It makes no pending-invalidate entry and no RS write, clears no tracker
@@ -1022,9 +1032,9 @@ Tags and task contexts
    * - A tag released and allocated in the same cycle
      - The released tag is not given out in that cycle. The round-robin order decides when it is reused.
    * - A response and its task's Send
-     - A response whose header beat is accepted no later than the cycle in which the last beat of the Send is taken is dropped without a count and touches nothing. The task waits for a later response. This holds while the Send waits on ``tx_`` and before the region is registered.
+     - A response whose tag cycle is no later than the cycle in which the last beat of the Send is taken is dropped without a count and touches nothing. The task waits for a later response. This holds while the Send waits on ``tx_`` and before the region is registered.
    * - A late response for a tag's earlier task and the registration of the tag's next task
-     - Before the next task's Send has left, the response is dropped as in the row above, and the next task keeps its key and region. After that, it is taken as the next task's own response, because the tag and the QP are all that the engine compares.
+     - When the next task's Send has not left before the response's tag cycle, the response is dropped as in the row above, even if it reaches the task context after that Send, and the next task keeps its key, its region and the Writes that follow its Send. Otherwise it is taken as the next task's own response, because the tag and the QP are all that the engine compares.
    * - A response from another QP and a live task named by its tag
      - The response is dropped and touches nothing, and it is counted in ``RKEY_FAIL`` when the task has a region. The task's own Writes, including those that follow the response at once, are checked and placed normally, and its own response completes it.
    * - Errors of a task's Writes and its response
