@@ -15,6 +15,7 @@
     "rtl/sgl_fetch.sv",
     "rtl/fast_reg.sv",
     "rtl/hdr_build.sv",
+    "rtl/send_watch.sv",
     "rtl/rs_arb.sv",
     "rtl/pl_arb.sv",
     "rtl/tc_store.sv",

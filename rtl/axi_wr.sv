@@ -24,6 +24,10 @@ module axi_wr
   input  logic [31:0] marker_residual,
   input  logic marker_flush,
   input  logic [QP_W-1:0] marker_qp,
+  input  logic marker_early,
+  input  logic marker_pend,
+  input  logic start_valid,
+  input  logic [TAG_W-1:0] start_tag,
 
   // STAGED BEATS
   input  logic stage_valid,
@@ -61,6 +65,8 @@ module axi_wr
   output logic [31:0] retire_residual,
   output logic retire_flush,
   output logic [QP_W-1:0] retire_qp,
+  output logic retire_early,
+  output logic retire_pend,
   output logic write_error_valid,
   output logic [TAG_W-1:0] write_error_tag
 );
@@ -451,6 +457,8 @@ module axi_wr
   // AW order, so every B completes the oldest burst and counts down every
   // marker that is still waiting. A burst in the same cycle is ahead of it.
   marker_t mq_mem [MQ_DEPTH];
+  logic [MQ_DEPTH-1:0] mq_early;        // a new task of the tag has started
+  logic [MQ_DEPTH-1:0] mq_pend;         // the response holds a pending-invalidate entry
   logic [OUT_W-1:0] mq_ahead [MQ_DEPTH];
   logic [MQ_DEPTH-1:0] mq_clear;        // nothing left ahead
   logic [MQ_AW-1:0] mq_wr_ptr;
@@ -491,6 +499,15 @@ module axi_wr
     end
 
     assign mq_mem[entry] = stored;
+
+    always_ff @(posedge clk) begin
+      if (write) begin
+        mq_early[entry] <= marker_early | (start_valid & (start_tag == marker_itt));
+        mq_pend[entry] <= marker_pend;
+      end else begin
+        mq_early[entry] <= mq_early[entry] | (start_valid & (start_tag == stored.itt));
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (write) begin
@@ -545,6 +562,16 @@ module axi_wr
   always_ff @(posedge retire_gclk) begin
     {retire_itt, retire_remote_inval, retire_stag, retire_scsi_status, retire_response,
      retire_residual, retire_flush, retire_qp} <= mq_mem[mq_rd_ptr];
+    retire_pend <= mq_pend[mq_rd_ptr];
+  end
+
+  // A response waiting at the retirement port still watches for a new task of its tag.
+  always_ff @(posedge clk) begin
+    if (mq_pop) begin
+      retire_early <= mq_early[mq_rd_ptr] | (start_valid & (start_tag == mq_mem[mq_rd_ptr].itt));
+    end else begin
+      retire_early <= retire_early | (start_valid & (start_tag == retire_itt));
+    end
   end
 
   // HIGH-WATER MARK

@@ -35,7 +35,13 @@ module fast_reg
   // REGISTERED TASKS
   output logic reg_valid,
   input  logic reg_ready,
-  output reg_done_t reg_word
+  output reg_done_t reg_word,
+
+  // TASK IN REGISTRATION
+  output logic task_busy,
+  output logic [TAG_W-1:0] task_tag,
+  output logic task_start,
+  output logic [TAG_W-1:0] task_start_tag
 );
 
   localparam int POOL = 1 << PAGE_W;
@@ -94,6 +100,11 @@ module fast_reg
   always_ff @(posedge task_gclk) begin
     task_q <= elem_word.task_info;
   end
+
+  assign task_busy = state != IDLE;
+  assign task_tag = task_q.tag;
+  assign task_start = task_load;
+  assign task_start_tag = elem_word.task_info.tag;
 
   // CURRENT ELEMENT
   logic elem_gclk;

@@ -42,7 +42,13 @@ module hdr_build
   output logic [255:0] tx_data,
   output logic tx_sop,
   output logic tx_eop,
-  output logic [4:0] tx_mty
+  output logic [4:0] tx_mty,
+
+  // TASKS AHEAD OF THEIR SEND
+  output logic task_busy,
+  output logic [TAG_W-1:0] task_tag,
+  output logic send_waiting,
+  output logic [TAG_W-1:0] send_waiting_tag
 );
 
   localparam logic [PLEN_W-1:0] SEND_BYTES = PLEN_W'(76);   // iSER header and BHS
@@ -176,6 +182,17 @@ module hdr_build
   end
 
   assign qc_rd_slot = tok_slot;
+
+  // TAG OF THE SEND ON TX_
+  always_ff @(posedge clk) begin
+    if (push & beat_eop) begin
+      send_waiting_tag <= tok_tag;
+    end
+  end
+
+  assign task_busy = state != IDLE;
+  assign task_tag = tok_tag;
+  assign send_waiting = send_pending;
 
   // QUEUED COMMAND
   // The slot read back from QC holds until the next read, which is not requested before the Send is pushed.

@@ -262,6 +262,22 @@ module pheasant_iser
   logic [2:0] hdr_class;
   logic resp_info_valid;
   logic [TAG_W-1:0] resp_itt;
+  logic resp_itt_load;
+  logic resp_early;
+  logic reg_task_busy;
+  logic [TAG_W-1:0] reg_task_tag;
+  logic reg_task_start;
+  logic [TAG_W-1:0] reg_task_start_tag;
+  logic build_task_busy;
+  logic [TAG_W-1:0] build_task_tag;
+  logic build_send_waiting;
+  logic [TAG_W-1:0] build_send_waiting_tag;
+  logic start_valid;
+  logic [TAG_W-1:0] start_tag;
+  logic marker_early;
+  logic marker_pend;
+  logic retire_early;
+  logic retire_pend;
   logic [7:0] resp_scsi_status;
   logic [7:0] resp_response;
   logic [31:0] resp_residual;
@@ -430,7 +446,11 @@ module pheasant_iser
     .page_free_count(page_free_count),
     .reg_valid(reg_valid),
     .reg_ready(reg_ready),
-    .reg_word(reg_word)
+    .reg_word(reg_word),
+    .task_busy(reg_task_busy),
+    .task_tag(reg_task_tag),
+    .task_start(reg_task_start),
+    .task_start_tag(reg_task_start_tag)
   );
 
   hdr_build u_hdr_build (
@@ -464,7 +484,30 @@ module pheasant_iser
     .tx_data(tx_data),
     .tx_sop(tx_sop),
     .tx_eop(tx_eop),
-    .tx_mty(tx_mty)
+    .tx_mty(tx_mty),
+    .task_busy(build_task_busy),
+    .task_tag(build_task_tag),
+    .send_waiting(build_send_waiting),
+    .send_waiting_tag(build_send_waiting_tag)
+  );
+
+  // RESPONSES AHEAD OF THEIR SEND
+  send_watch u_send_watch (
+    .clk(clk),
+    .rst_n(unit_rst_n[R_RXP]),
+    .reg_busy(reg_task_busy),
+    .reg_tag(reg_task_tag),
+    .reg_start(reg_task_start),
+    .reg_start_tag(reg_task_start_tag),
+    .build_busy(build_task_busy),
+    .build_tag(build_task_tag),
+    .build_pending(build_send_waiting),
+    .build_pending_tag(build_send_waiting_tag),
+    .resp_itt_load(resp_itt_load),
+    .resp_itt(resp_itt),
+    .resp_early(resp_early),
+    .start_valid(start_valid),
+    .start_tag(start_tag)
   );
 
   // SHARED MEMORIES
@@ -546,6 +589,7 @@ module pheasant_iser
     .hdr_class(hdr_class),
     .resp_info_valid(resp_info_valid),
     .resp_itt(resp_itt),
+    .resp_itt_load(resp_itt_load),
     .resp_scsi_status(resp_scsi_status),
     .resp_response(resp_response),
     .resp_residual(resp_residual),
@@ -601,6 +645,9 @@ module pheasant_iser
     .resp_scsi_status(resp_scsi_status),
     .resp_response(resp_response),
     .resp_residual(resp_residual),
+    .resp_early(resp_early),
+    .start_valid(start_valid),
+    .start_tag(start_tag),
     .flush_inject_valid(flush_inject_valid),
     .flush_inject_ready(flush_inject_ready),
     .flush_inject_qp(flush_inject_qp),
@@ -654,6 +701,8 @@ module pheasant_iser
     .marker_residual(marker_residual),
     .marker_flush(marker_flush),
     .marker_qp(marker_qp),
+    .marker_early(marker_early),
+    .marker_pend(marker_pend),
     .resp_accept_valid(resp_accept_valid),
     .resp_accept_region(resp_accept_region),
     .task_error_valid(task_error_valid),
@@ -710,6 +759,10 @@ module pheasant_iser
     .marker_residual(marker_residual),
     .marker_flush(marker_flush),
     .marker_qp(marker_qp),
+    .marker_early(marker_early),
+    .marker_pend(marker_pend),
+    .start_valid(start_valid),
+    .start_tag(start_tag),
     .stage_valid(stage_rd_valid),
     .stage_ready(stage_rd_ready),
     .stage_data(stage_rd_data),
@@ -741,6 +794,8 @@ module pheasant_iser
     .retire_residual(retire_residual),
     .retire_flush(retire_flush),
     .retire_qp(retire_qp),
+    .retire_early(retire_early),
+    .retire_pend(retire_pend),
     .write_error_valid(write_error_valid),
     .write_error_tag(write_error_tag)
   );
@@ -761,6 +816,10 @@ module pheasant_iser
     .retire_residual(retire_residual),
     .retire_flush(retire_flush),
     .retire_qp(retire_qp),
+    .retire_early(retire_early),
+    .retire_pend(retire_pend),
+    .start_valid(start_valid),
+    .start_tag(start_tag),
     .imm_valid(imm_valid),
     .imm_ready(imm_ready),
     .imm_tag(imm_tag),

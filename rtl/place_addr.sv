@@ -18,6 +18,9 @@ module place_addr
   input  logic [7:0] resp_scsi_status,
   input  logic [7:0] resp_response,
   input  logic [31:0] resp_residual,
+  input  logic resp_early,
+  input  logic start_valid,
+  input  logic [TAG_W-1:0] start_tag,
   input  logic flush_inject_valid,
   output logic flush_inject_ready,
   input  logic [QP_W-1:0] flush_inject_qp,
@@ -81,6 +84,8 @@ module place_addr
   output logic [31:0] marker_residual,
   output logic marker_flush,
   output logic [QP_W-1:0] marker_qp,
+  output logic marker_early,
+  output logic marker_pend,
 
   // RESPONSES THAT PASS THE OWNER CHECK
   output logic resp_accept_valid,
@@ -175,6 +180,8 @@ module place_addr
   kind_t c7_kind;
   logic c3_response;
   logic c4_response;
+  logic c5_response;
+  logic c6_response;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,6 +192,8 @@ module place_addr
       c7_kind <= '0;
       c3_response <= 1'b0;
       c4_response <= 1'b0;
+      c5_response <= 1'b0;
+      c6_response <= 1'b0;
     end else begin
       c3_kind <= enter;
       c4_kind <= c3_kind;
@@ -193,6 +202,8 @@ module place_addr
       c7_kind <= c6_kind;
       c3_response <= enter_response;
       c4_response <= c3_response;
+      c5_response <= c4_response;
+      c6_response <= c5_response;
     end
   end
 
@@ -327,6 +338,43 @@ module place_addr
 
   assign c4_foreign = rs_rdata.valid & (rs_rdata.qpi != c4_qp[QPI_W-1:0]);
 
+  // RESPONSE AHEAD OF ITS SEND
+  // A response whose tag was still ahead of its Send when the tag's beat came in, or whose tag
+  // has started a new task since, is dropped uncounted, unless the owner check refuses it. Only
+  // a response of a valid region enters the pending list, and its marker says so, because
+  // the list's release must find the entry of its own response.
+  logic c3_early;
+  logic c4_early;
+  logic c5_early;
+  logic c6_early;
+  logic c7_early;
+  logic c4_early_now;
+  logic c5_pend;
+  logic c6_pend;
+  logic c7_pend;
+
+  assign c4_early_now = c4_early | (start_valid & (start_tag == c4_region));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c3_early <= 1'b0;
+      c4_early <= 1'b0;
+      c5_early <= 1'b0;
+      c6_early <= 1'b0;
+      c7_early <= 1'b0;
+      c6_pend <= 1'b0;
+      c7_pend <= 1'b0;
+    end else begin
+      c3_early <= resp_early;
+      c4_early <= c3_early | (start_valid & (start_tag == c3_region));
+      c5_early <= c4_early_now;
+      c6_early <= c5_early | (start_valid & (start_tag == c5_region));
+      c7_early <= c6_early | (start_valid & (start_tag == c6_region));
+      c6_pend <= c5_pend;
+      c7_pend <= c6_pend;
+    end
+  end
+
   // CYCLE 4: R_KEY, OWNER AND REGION OF A FIRST OR ONLY
   logic c4_key_ok;
   logic [23:0] c4_region_end;
@@ -394,9 +442,10 @@ module place_addr
   end
 
   // CYCLE 5: RESPONSE ACCEPTED OR REFUSED
-  // A refused response is counted with the access drops and its marker leaves the queue
-  // without going on to retirement.
+  // A refused or early response leaves the marker queue without going on to retirement, and
+  // only a refusal by the owner check is counted with the access drops.
   logic c5_refused;
+  logic c5_foreign;
   logic c6_refused;
   logic c7_refused;
 
@@ -404,17 +453,20 @@ module place_addr
     if (!rst_n) begin
       resp_accept_valid <= 1'b0;
       c5_refused <= 1'b0;
+      c5_foreign <= 1'b0;
       c6_refused <= 1'b0;
       c7_refused <= 1'b0;
     end else begin
-      resp_accept_valid <= c4_response & !c4_foreign;
-      c5_refused <= c4_response & c4_foreign;
+      resp_accept_valid <= c4_response & rs_rdata.valid & !c4_foreign & !c4_early_now;
+      c5_refused <= c4_response & (c4_foreign | c4_early_now);
+      c5_foreign <= c4_response & c4_foreign;
       c6_refused <= c5_refused;
       c7_refused <= c6_refused;
     end
   end
 
   assign resp_accept_region = c5_region;
+  assign c5_pend = resp_accept_valid;
 
   // CYCLE 5: PAGE-LIST READ OF ENTRIES E AND E+1
   assign pl_req = is_write(c5_kind);
@@ -448,7 +500,7 @@ module place_addr
 
   clock_gate u_c6_gate (
     .clk(clk),
-    .enable(is_write(c5_kind)),
+    .enable(is_write(c5_kind) | c5_response),
     .test_enable(test_enable),
     .gclk(c6_gclk)
   );
@@ -475,7 +527,7 @@ module place_addr
     end else begin
       trk_alloc_valid <= c5_kind.first & !c5_drop;
       rot_valid <= is_write(c5_kind);
-      event_rkey_fail <= (is_write(c5_kind) & c5_access_fail) | c5_refused;
+      event_rkey_fail <= (is_write(c5_kind) & c5_access_fail) | c5_foreign;
       event_tracker_full <= is_write(c5_kind) & !c5_access_fail & c5_full_fail;
       event_bounds_fail <= is_write(c5_kind) & !c5_access_fail & !c5_full_fail & c5_bounds_fail;
       task_error_valid <= is_write(c5_kind) & !c5_access_fail & (c5_full_fail | c5_bounds_fail);
@@ -524,7 +576,7 @@ module place_addr
 
   clock_gate u_c7_gate (
     .clk(clk),
-    .enable(is_write(c6_kind)),
+    .enable(is_write(c6_kind) | c6_response),
     .test_enable(test_enable),
     .gclk(c7_gclk)
   );
@@ -587,11 +639,15 @@ module place_addr
       aw_next_valid <= 1'b0;
       marker_leave <= 1'b0;
       marker_valid <= 1'b0;
+      marker_early <= 1'b0;
+      marker_pend <= 1'b0;
     end else begin
       aw_valid <= is_write(c7_kind) | aw_next_valid;
       aw_next_valid <= is_write(c7_kind) & c7_cross;
       marker_leave <= c7_kind.marker;
       marker_valid <= c7_kind.marker & !c7_refused;
+      marker_early <= c7_early | (start_valid & (start_tag == c7_region));
+      marker_pend <= c7_pend;
     end
   end
 

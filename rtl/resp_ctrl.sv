@@ -18,6 +18,10 @@ module resp_ctrl
   input  logic [31:0] retire_residual,
   input  logic retire_flush,
   input  logic [QP_W-1:0] retire_qp,
+  input  logic retire_early,
+  input  logic retire_pend,
+  input  logic start_valid,
+  input  logic [TAG_W-1:0] start_tag,
 
   // IMMEDIATE COMPLETIONS
   input  logic imm_valid,
@@ -166,6 +170,8 @@ module resp_ctrl
   logic [7:0] job_response;
   logic [31:0] job_residual;
   logic [QP_W-1:0] job_qp;
+  logic job_early;                      // ahead of its Send, or its tag has started a new task
+  logic job_pend;                       // holds a pending-invalidate entry
   tc_word_t job_tc;
   rs_word_t job_rs;
   logic job_live;
@@ -378,7 +384,7 @@ module resp_ctrl
   assign flush_ready = phase == F_ACCEPT;
 
   // JOB ENGINE
-  assign job_live = job_tc.valid && job_tc.qp == job_qp;
+  assign job_live = job_tc.valid && job_tc.qp == job_qp && !job_early;
   assign job_inv_stag = job_remote_inval && (!job_tc.has_region || job_stag != job_tc.stag);
   assign error_status = (job_write_error || job_tc.status == ST_PLD_WRITE) ? ST_PLD_WRITE : ST_PLACE;
 
@@ -477,6 +483,7 @@ module resp_ctrl
         job_scsi_status <= retire_scsi_status;
         job_response <= retire_response;
         job_residual <= retire_residual;
+        job_pend <= retire_pend;
       end
     end
     if ((engine_idle && scan_hit) || (state == J_TC_WAIT && tc_rd_valid)) begin
@@ -484,6 +491,16 @@ module resp_ctrl
     end
     if (rs_rvalid && state == J_RS_WAIT) begin
       job_rs <= rs_rdata;
+    end
+  end
+
+  // The task-context word is read after a new task of the tag may have written it, so the
+  // response keeps watching for that task until its decision.
+  always_ff @(posedge clk) begin
+    if (engine_idle) begin
+      job_early <= retire_early || (start_valid && start_tag == retire_itt);
+    end else begin
+      job_early <= job_early || (start_valid && start_tag == job_tag);
     end
   end
 
@@ -534,9 +551,9 @@ module resp_ctrl
   // PENDING-INVALIDATE LIST
   // A response enters the list once it has passed its owner check in placement cycle 5, and
   // leaves PEND_HOLD cycles after its RS write is granted, when no placement read issued
-  // before that write can still return the old word. Refused responses never get here, so
-  // a release always finds the entry that its own response made.
-  assign release_request = kind == K_RESPONSE
+  // before that write can still return the old word. Only a response that made an entry
+  // releases one, so it never takes the entry of a later response to the same tag.
+  assign release_request = kind == K_RESPONSE && job_pend
                            && ((state == J_DECIDE && !job_live)
                                || (state == J_TC_UPDATE && tc_up_gnt && !job_tc.has_region)
                                || (state == J_RS_WRITE && rs_gnt));

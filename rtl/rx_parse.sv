@@ -29,6 +29,7 @@ module rx_parse
   // RESPONSE FIELDS
   output logic resp_info_valid,
   output logic [TAG_W-1:0] resp_itt,
+  output logic resp_itt_load,
   output logic [7:0] resp_scsi_status,
   output logic [7:0] resp_response,
   output logic [31:0] resp_residual,
@@ -247,11 +248,13 @@ module rx_parse
       hdr_valid <= 1'b0;
       beat_valid <= 1'b0;
       resp_info_valid <= 1'b0;
+      resp_itt_load <= 1'b0;
       event_unknown_pkt <= 1'b0;
     end else begin
       hdr_valid <= header & accept;
       beat_valid <= emit;
       resp_info_valid <= parse & (send_index == 2'd2);
+      resp_itt_load <= parse & (send_index == 2'd1);
       event_unknown_pkt <= (header & (!accept | (port_eop & (port_hdr.pay_len != '0))))
                          | (payload_end & !drop & short_or_long);
     end
