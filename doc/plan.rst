@@ -95,6 +95,9 @@ Units
    * - ``hdr_build``
      - BHS and iSER header, TC write, TX egress, immediate completions
      - QC and TC
+   * - ``send_watch``
+     - tags of tasks whose Send has not left (in registration, in the Send builder, last beat waiting on ``tx_``) and tags that start a new task, for the response check
+     -
    * - ``rs_arb``, ``pl_arb``, ``tc_store``
      - memory arbitration, RS and TC initialization after reset
      - RS, PL, TC
@@ -234,6 +237,24 @@ discarded before retirement, so it makes no pending-invalidate entry, no RS
 write, no tracker clear and no completion. A task without a region has an
 invalid RS word, so its response goes on and ``resp_ctrl`` matches it with
 the task's QP from the TC word.
+
+A response is also dropped when it is ahead of its task's Send. ``send_watch``
+keeps the tags of the task in ``fast_reg``, the task in ``hdr_build`` and the
+Send whose last beat waits on ``tx_``, delayed by two cycles, so that the tag
+parsed from a response's second payload beat meets the set as it stood when
+that beat was taken. A response whose tag is in the set is marked. Every stage
+that holds a response afterwards (the parse register, placement cycles 3 to 7,
+the retirement queue and port, and the ``resp_ctrl`` job) also marks it when a
+new task of its tag enters ``fast_reg``, because that task may write the TC
+word before the response reads it. A response marked by cycle 4 is discarded
+uncounted with its marker, unless the owner check refuses it first, and one
+marked later is dropped at the ``resp_ctrl`` decision. The cost is about 40
+flops and 30 tag comparators of 11 bits.
+
+Only a response that passes the owner check, is not marked and finds a valid
+RS word makes a pending-invalidate entry, since a response of a task without a
+region has nothing to protect. Its marker carries that fact through retirement,
+so that only the response that made an entry releases one.
 
 An accepted response's region index enters the pending-invalidate list at the
 end of cycle 5 and stays there until its RS write lands. The cycle-4 check of
