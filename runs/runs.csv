@@ -40,3 +40,6 @@ hold-corr,2026-12-22,806df60,timer correlation on the signoff-3 layout,,,,,,,,"f
 eco1-rerun,2026-12-22,608fca5,ECO round 1 on the recorded route,-14.3,-17.5,-4.7,2,0,61161,133677,"1 ps hold margin on sign-off's extraction: 1124 hold buffers instead of 4967; setup miss on output pld_wdata[34], which sign-off reads about 40 ps better; round 2 and finish not run"
 so-slack-1,2026-12-22,608fca5,sign-off (slack only),1.67,,3.61,,,61162,133689,"ECO rounds 1 and 2 and finish rerun on the recorded route with 1 ps hold margin; slack passes in both modes; flow hold equal at FF (3.6), TT (9.6/9.7) and SS (12.8)"
 views-2,2026-12-23,c3642d1,views,,,,,,,127342,"make views from the clean checkout of signoff-4, then equiv-final (EQUIVALENT), check-views (model within 3 ps or the listed gaps at 1780 ports in func and shift at SS, TT and FF; abstract and GDS agree; netlist is the proved one) and check-views-negative (all three caught): pass"
+synth-send-watch,2026-12-23,0316d92,synthesis,,,,,,53623,82528,"send_watch and the early-response marks in placement, retirement and resp_ctrl: 881 cells and 141 registers more than synth-owner-qp; layout estimate +15 ps"
+eco-send-watch,2026-12-23,0316d92,ECO round 2 and finish,24.3,0,3.3,0,0,60927,129534,"whole flow on the fixed RTL, unchanged floorplan and settings: SS setup -13.3 after detailed route, +24.3 after ECO round 1; FF hold +3.3 after the threshold swaps; 0 DRC markers after fill"
+so-phys-5,2026-12-23,0316d92,sign-off (every check but the function group),24.3,,3.3,,0,20452,,"slack, clocks, ir, drc, lvs, equiv, rtl, gatesim and the rest pass on eco-send-watch; port skew 20.3/17.7/16.5 ps at SS/TT/FF, clock-pin slew 46.7 ps at TT, drop VDD 2.09%, VSS 2.54%, VDDA 0.59%, power 201.57 mW; gatesim and goals failed only on pending rows and unmeasured bench figures"
