@@ -194,7 +194,7 @@ proc scan_loads {net} {
   set found_si {}
   set found_ports {}
   set frontier [list $net]
-  for {set depth 0} {$depth < 12 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
     set next {}
     foreach current $frontier {
       foreach bterm [$current getBTerms] {
