@@ -334,8 +334,9 @@ The block is flat, so the specification's whole static drop limit is its
 own: 3% on VDD and VSS and 2% on VDDA, measured from the bump feed points.
 The top level may add no drop of its own between a bump and the block's M9
 straps, and must deliver the nominal supply at every site. In the recorded
-sign-off run ``signoff-4`` the block drew 199.5 mW on the workload, and the
-static drop was 2.33% on VDD, 2.52% on VSS and 0.58% on VDDA.
+sign-off run ``signoff-5`` of release 1.0 the block drew 201.6 mW on the
+workload, and the static drop was 2.09% on VDD, 2.54% on VSS and 0.59% on
+VDDA.
 
 Sensor
 ------
@@ -372,12 +373,10 @@ Checks of the views
 Open items
 ----------
 
-- The block is not signed off. Two testbench runs (errors and ordering) fail
-  on the RTL, which lets a task take a response that arrives before the
-  task's Send has left. The same runs fail on the synthesized and routed
-  netlists, and coverage and mutants are not measured while they fail. The
-  fix is RTL work that changes the netlist, so the views of this layout will
-  be built again after it.
+- A response names its task by tag and QP only, so a late response of a
+  tag's earlier task that arrives after the next task's Send has left is
+  taken by the next task (see Responses and completion in the interface
+  note).
 - The model reads the reset pins optimistically and loses the shared clock
   path credit on outputs (see Timing with the model).
 - The SRAM and sensor layouts are abstracts in the GDS.

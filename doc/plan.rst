@@ -388,6 +388,18 @@ them registers, and the outline is fixed as follows.
 These figures can join the limits. Later RTL changes need a reason from a
 report, a review or a failing test.
 
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit ``da996bb``. Three RTL changes followed the freeze, each
+for a failing check or test: the page-list words declared from bit 0 for the
+rtl check, the owner check of responses in cycle 4, and ``send_watch`` for
+responses ahead of their Send. The released netlist has 82,528 cells at
+synthesis, 29,784 of them registers, and fills 63.3% of the free rows of the
+same outline. The whole recorded run ``signoff-5``, ``make signoff`` from a
+clean checkout of that commit, gave SIGNOFF PASS, and the run records give the
+verdict of ``signoff run --release`` on the same build.
+
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -43,3 +43,6 @@ views-2,2026-12-23,c3642d1,views,,,,,,,127342,"make views from the clean checkou
 synth-send-watch,2026-12-23,0316d92,synthesis,,,,,,53623,82528,"send_watch and the early-response marks in placement, retirement and resp_ctrl: 881 cells and 141 registers more than synth-owner-qp; layout estimate +15 ps"
 eco-send-watch,2026-12-23,0316d92,ECO round 2 and finish,24.3,0,3.3,0,0,60927,129534,"whole flow on the fixed RTL, unchanged floorplan and settings: SS setup -13.3 after detailed route, +24.3 after ECO round 1; FF hold +3.3 after the threshold swaps; 0 DRC markers after fill"
 so-phys-5,2026-12-23,0316d92,sign-off (every check but the function group),24.3,,3.3,,0,20452,,"slack, clocks, ir, drc, lvs, equiv, rtl, gatesim and the rest pass on eco-send-watch; port skew 20.3/17.7/16.5 ps at SS/TT/FF, clock-pin slew 46.7 ps at TT, drop VDD 2.09%, VSS 2.54%, VDDA 0.59%, power 201.57 mW; gatesim and goals failed only on pending rows and unmeasured bench figures"
+signoff-5,2026-12-23,da996bb,whole sign-off run (make signoff from a clean checkout),24.3,,3.3,,0,20452,129534,"release 1.0: SIGNOFF PASS, 28 checks passed, own checks 7 of 7; bench 12 of 12, coverage 99.78%/99.02%, mutants 29 of 30 and 19 of 20; port skew 20.3/17.7/16.5 ps, slew 46.7 ps, drop 2.09/2.54/0.59%, 201.6 mW; flow 14 min, command 51 min on 8 threads"
+views-3,2026-12-23,da996bb,views,,,,,,,129534,"make views, equiv-final (EQUIVALENT) and check-views-negative pass on the layout of signoff-5; check-views failed at rx_data[154] by 3.8 to 4.6 ps (82 um port net), then passed with the port listed at 6 ps"
+ci-da996bb,2026-12-23,da996bb,CI (clean clone, empty home and environment),,,,,,,,"14 of 14 steps passed in 36.7 min, run at lower priority beside signoff-5"

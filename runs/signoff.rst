@@ -252,3 +252,98 @@ In ``signoff-3`` the same split gave 11.6 mW of clock network, 3.5 mW in
 centroid), SLVT 3.5%, VDDA 0.584%, the X check and the scan shift simulation.
 The DRC deck ran on 180 of the 900 windows, as the command draws them, and
 149,816 markers in 15 rules that stock blocks break too were not judged.
+
+Whole run signoff-5 (release 1.0)
+---------------------------------
+
+Run ``signoff-5`` is ``make signoff`` from a clean checkout of ``da996bb``, the
+release 1.0 commit: the flow from synthesis to GDS (82,528 cells at synthesis,
+129,534 after the ECO), the bump feed points, the sign-off command in both
+modes with ``--record``, and the own checks. The checkout sat beside the
+locked limits, so the lock check compared them. The flow took 14 minutes and
+the command 51 minutes on 8 threads. The layout is the one of flow run
+``eco-send-watch``, rebuilt to the same figures. The verdict was PASS::
+
+  PASS  slack        36 of 36 items passed, 630 s
+  PASS  bench        17 of 17 items passed, 843 s
+  PASS  coverage     3 of 3 items passed, 834 s
+  PASS  gatesim      24 of 24 items passed, 2106 s
+  PASS  drc          3 of 3 items passed, 2813 s
+  PASS  mutants      2 of 2 items passed, 2942 s
+  PASS  clocks       22 of 22 items passed, 3064 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF PASS pheasant_iser: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks of ``make signoff`` all passed (7 of 7): the floorplan check
+(63.3% start, sensor 18.1 um from the placement datapath centroid), SLVT 4.4%,
+VDDA 0.589%, the X check and the scan shift of all 16 chains.
+
+What changed since ``signoff-4`` is the RTL fix for responses ahead of their
+Send (``0316d92``) with its testbench cases, and the floorplan check's chain
+search depth (``04c0046``). Floorplan, grid and flow settings are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff-4``
+     - ``signoff-5``
+     - Limit
+   * - bench runs
+     - 10 of 12 (errors, ordering fail)
+     - 12 of 12
+     - all
+   * - coverage, lines / branches
+     - not measured
+     - 99.78% / 99.02%
+     - 90%
+   * - mutants, all / control
+     - not measured
+     - 29 of 30 / 19 of 20
+     - 85% / 70%
+   * - setup, hold (worst of every mode and corner)
+     - +1.2 ps, +5.5 ps
+     - +24.3 ps (``u_place_addr.c6_qp[7]`` to ``u_msg_tracker.hit``), +3.3 ps at FF
+     - 0
+   * - port skew, ``clk``, SS / TT / FF
+     - 16.1 / 18.3 / 19.6 ps
+     - 20.3 / 17.7 / 16.5 ps (``u_hdr_build.tx_data[51]``)
+     - 41.65 ps
+   * - clock-pin slew at TT
+     - 49.5 ps
+     - 46.7 ps (``u_stage_buf.pair_data[147]``)
+     - 60 ps
+   * - static drop, VDD / VSS / VDDA
+     - 2.33% / 2.52% / 0.58%
+     - 2.09% / 2.54% / 0.59%
+     - 3% / 3% / 2%
+   * - power on the workload, TT
+     - 199.5 mW
+     - 201.6 mW
+     -
+   * - cells after the ECO
+     - 127,342
+     - 129,534
+     -
+
+The mutant survivors are 27 (a stuck bit in the third slot of placement's
+marker queue) and 106 (the pending-invalidate hold one cycle longer). For 27,
+a bench probe over all 12 runs never saw more than two markers in that queue,
+because a flush marker enters only an idle queue while responses are stalled
+and responses come at least four cycles apart. The flush run's new case with
+the mutant applied still passed, so we take 27 as equivalent at the ports. For
+106, our reading is that the extra cycle refuses only packets that the region's
+invalid RS word refuses anyway. No bench case tells either apart.
+
+Where the power goes, from the command's per-instance table::
+
+  Group                                               Cells       mW   Share
+  SRAM macros                                            32    108.2   68.8%
+  registers                                           29784     26.2   16.6%
+  clock network (tree buffers and clock gates)         2397     12.0    7.6%
+  other logic and repair buffers                      64080      7.0    4.4%
+  hold buffers                                        33273      3.7    2.4%
+  sensor                                                  1      0.3    0.2%
+
+The DRC deck ran on 180 of the 900 windows, as the command draws them, and
+154,359 markers in 15 rules that stock blocks break too were not judged.

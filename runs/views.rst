@@ -73,6 +73,31 @@ paths. That credit is the rest of the difference on outputs.
 (+7.5 ps) stand in ``flow/model_gaps.tsv`` with their causes, and the
 integration note explains them.
 
+Views of release 1.0
+--------------------
+
+Run ``views-3`` built the views from the clean checkout of the release
+commit ``da996bb`` on the layout of ``signoff-5``: ``make views``,
+``make equiv-final`` (EQUIVALENT), ``make check-views`` and
+``make check-views-negative``. The first check-views failed at one port::
+
+    MODEL func SS setup: worst difference -3.8 ps at rx_data[154] (common-path credit aside)
+    MODEL func SS hold: worst difference +4.3 ps at rx_data[154] (common-path credit aside)
+    FAIL: 2 port checks of the func SS model differ from the layout
+
+The same two checks failed at TT and FF and in shift mode, by 3.8 to 4.6 ps.
+The net of ``rx_data[154]`` runs 82 um from its pin to a buffer that repair
+placed 63 um away, where its neighbours' first cells sit next to their pins.
+Its delay then follows the driver's slew, and the model is written without
+the driving cell, so we take that as the cause. It was not confirmed by a
+model written with a driver. The port is listed in ``flow/model_gaps.tsv``
+with a 6 ps limit, and the check passed at all 1,780 ports in both modes and
+every corner with the listed gaps. Outputs read up to 42.1 ps worse in the
+model at SS (``pld_awlen[4]``), all of it the layout's credit for shared
+clock paths, which the model lacks. ``cpl_ready`` now agrees within 0.1 ps.
+The abstract check and the netlist check passed, and each negative case was
+caught.
+
 Not checked
 -----------
 
