@@ -46,3 +46,4 @@ so-phys-5,2026-12-23,0316d92,sign-off (every check but the function group),24.3,
 signoff-5,2026-12-23,da996bb,whole sign-off run (make signoff from a clean checkout),24.3,,3.3,,0,20452,129534,"release 1.0: SIGNOFF PASS, 28 checks passed, own checks 7 of 7; bench 12 of 12, coverage 99.78%/99.02%, mutants 29 of 30 and 19 of 20; port skew 20.3/17.7/16.5 ps, slew 46.7 ps, drop 2.09/2.54/0.59%, 201.6 mW; flow 14 min, command 51 min on 8 threads"
 views-3,2026-12-23,da996bb,views,,,,,,,129534,"make views, equiv-final (EQUIVALENT) and check-views-negative pass on the layout of signoff-5; check-views failed at rx_data[154] by 3.8 to 4.6 ps (82 um port net), then passed with the port listed at 6 ps"
 ci-da996bb,2026-12-23,da996bb,CI (clean clone, empty home and environment),,,,,,,,"14 of 14 steps passed in 36.7 min, run at lower priority beside signoff-5"
+release-1.0,2026-12-23,da996bb,signoff run --release on the build of signoff-5,24.3,,3.3,,0,20452,129534,"SIGNOFF PASS, 29 checks passed, record check 17 of 17 figures equal; 56 min on 8 threads"

@@ -347,3 +347,23 @@ Where the power goes, from the command's per-instance table::
 
 The DRC deck ran on 180 of the 900 windows, as the command draws them, and
 154,359 markers in 15 rules that stock blocks break too were not judged.
+
+Release run release-1.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` ran on the build of ``signoff-5`` (the clean
+checkout of ``da996bb``) with its own output folder, 8 threads and 56
+minutes. It judges the release bars, with nothing allowed open, and compares
+the recorded figures. The verdict was PASS::
+
+  PASS  bench        17 of 17 items passed, 976 s
+  PASS  gatesim      24 of 24 items passed, 1594 s
+  PASS  slack        36 of 36 items passed, 1793 s
+  PASS  drc          3 of 3 items passed, 2266 s
+  PASS  mutants      2 of 2 items passed, 2373 s
+  PASS  clocks       22 of 22 items passed, 3384 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS pheasant_iser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of ``signoff-5`` (setup +24.3 ps, hold +3.3 ps,
+201.57 mW, 307.32 Gb/s, 9 cycles).
