@@ -47,3 +47,4 @@ signoff-5,2026-12-23,da996bb,whole sign-off run (make signoff from a clean check
 views-3,2026-12-23,da996bb,views,,,,,,,129534,"make views, equiv-final (EQUIVALENT) and check-views-negative pass on the layout of signoff-5; check-views failed at rx_data[154] by 3.8 to 4.6 ps (82 um port net), then passed with the port listed at 6 ps"
 ci-da996bb,2026-12-23,da996bb,CI (clean clone, empty home and environment),,,,,,,,"14 of 14 steps passed in 36.7 min, run at lower priority beside signoff-5"
 release-1.0,2026-12-23,da996bb,signoff run --release on the build of signoff-5,24.3,,3.3,,0,20452,129534,"SIGNOFF PASS, 29 checks passed, record check 17 of 17 figures equal; 56 min on 8 threads"
+ci-56aee01,2026-12-23,56aee01,CI (clean clone, empty home and environment),,,,,,,,"14 of 14 steps passed in 28.1 min with the machine to itself; setup +24.3 ps, hold +3.3 ps at the fast corner, equiv-final EQUIVALENT"

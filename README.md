@@ -45,10 +45,12 @@ setup uncertainty. Figures that rest on the SRAMs' typical-only model are estima
 The design is **signed off** as release 1.0, commit `da996bb`. The whole recorded run `signoff-5`,
 `make signoff` from a clean checkout of that commit (record in [runs/signoff.rst](runs/signoff.rst)),
 gave **SIGNOFF PASS** with 28 checks passed and none open, and its own checks (floorplan, SLVT,
-VDDA drop, X check, scan shift) passed 7 of 7. `signoff/pending` is empty. `signoff run --release` on the same build (run `release-1.0`) gave **SIGNOFF PASS** with 29 checks passed, its record check finding all 17 recorded figures equal. The hand-off
-views of this layout were built and checked in run `views-3` (record in [runs/views.rst](runs/views.rst),
-notes in [doc/integration.rst](doc/integration.rst)). The release is marked in
-[doc/plan.rst](doc/plan.rst) too.
+VDDA drop, X check, scan shift) passed 7 of 7. `signoff/pending` is empty. `signoff run --release`
+on the same build (run `release-1.0`) gave **SIGNOFF PASS** with 29 checks passed, its record check
+finding all 17 recorded figures equal. The hand-off views of this layout were built and checked in
+run `views-3` (record in [runs/views.rst](runs/views.rst), notes in
+[doc/integration.rst](doc/integration.rst)). The release is marked in [doc/plan.rst](doc/plan.rst)
+too.
 
 What changed since `signoff-4`:
 
@@ -78,7 +80,11 @@ Other notes:
   puts one delay cell in front of each hold miss, and mends the last misses by threshold swaps,
   which move no wire.
 - CI takes the flow through detailed routing and the ECO, checks the routed layout and a layout
-  with one net stripped, the SLVT share, and the routed netlist's equivalence with the RTL. Its clean-clone run of `da996bb`, with an empty home and environment, passed 14 of 14 steps in 36.7 minutes (run `ci-da996bb`, at lower priority beside `signoff-5`).
+  with one net stripped, the SLVT share, and the routed netlist's equivalence with the RTL. Its
+  clean-clone run of `da996bb`, with an empty home and environment, passed 14 of 14 steps in 36.7
+  minutes (run `ci-da996bb`, at lower priority beside `signoff-5`), and that of `56aee01`, which
+  changes only records and documents after the release, in 28.1 minutes with the machine to itself
+  (run `ci-56aee01`).
 - The level is flat, so no flat timing script across a hierarchy is needed.
 
 Weaknesses that the runs and the work found:
