@@ -591,8 +591,8 @@ beyond the AHS are reserved.
 
 The engine passes the BHS on unchanged except for three fields:
 
-- Initiator Task Tag (BHS bytes 16 to 19) becomes the task tag, zero-extended
-  to 32 bits.
+- Initiator Task Tag (BHS bytes 16 to 19) becomes the engine's own, built
+  from the task tag and the region key (see Outgoing Send).
 - Expected Data Transfer Length (BHS bytes 20 to 23) becomes the descriptor's
   expected length.
 - ATTR (BHS byte 1 bits [2:0]) becomes ``TASK_ATTR`` bits [2:0] when the host
@@ -726,6 +726,25 @@ Payload beat 0 holds iSER bytes 0 to 27 and BHS bytes 0 to 3. Beat 1 holds BHS
 bytes 4 to 35. Beat 2 holds BHS bytes 36 to 47 in bytes 0 to 11 and AHS bytes 0
 to 19 in bytes 12 to 31. Beat 3 holds AHS bytes 20 to 47 in bytes 0 to 27.
 
+The Initiator Task Tag (ITT, BHS bytes 16 to 19, payload bytes 44 to 47)
+names the task and the generation of its region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ITT bits
+     - Field
+   * - [10:0]
+     - task tag
+   * - [18:11]
+     - region key, the low byte of the read STag, 0 without a region
+   * - [31:19]
+     - 0
+
+The target must return the whole ITT unchanged in its SCSI response, as iSCSI
+requires, because the engine checks the key against the region (see Responses
+and completion).
+
 Transport header beat
 ---------------------
 
@@ -813,11 +832,12 @@ missing bytes are written as zero, so every AXI4 burst keeps the length its AW
 announced.
 
 A SCSI response carries the 28-byte iSER header and then the SCSI Response
-BHS, with ``pay_len`` of at least 76. The engine reads the response field
-(BHS byte 2), the status (byte 3), the Initiator Task Tag (bytes 16 to 19, of
-which bits [10:0] are the tag and the rest is ignored) and the residual count
-(bytes 44 to 47). Bytes after 76 (sense data) are ignored. A response with
-``pay_len`` below 76 is dropped and counted in ``UNKNOWN_PKT``.
+BHS, with ``pay_len`` of at least 76. The engine reads the response field (BHS
+byte 2), the status (byte 3), the Initiator Task Tag (bytes 16 to 19, of which
+bits [10:0] are the tag, bits [18:11] the generation and bits [31:19] are
+ignored) and the residual count (bytes 44 to 47). Bytes after 76 (sense data)
+are ignored. A response with ``pay_len`` below 76 is dropped and counted in
+``UNKNOWN_PKT``.
 
 Placement
 ---------
@@ -903,43 +923,58 @@ Responses and completion
 ------------------------
 
 A SCSI response travels through the placement pipeline as a marker, in packet
-order. Its task is found by the tag in its Initiator Task Tag, and the
-response is matched against that task's QP. For a task with a region, this is
-the owner QP index in the region's RS word.
+order. Its task is found by the tag in its Initiator Task Tag (bits [10:0]),
+and the response is matched against that task's QP. For a task with a region,
+the owner QP index and the key come from the region's RS word, and the
+response's generation (ITT bits [18:11]) is compared with the key.
 
 A task takes a response only when all of these hold:
 
 - the tag names a task that has neither taken a response nor been flushed,
 - the last beat of that task's Send was taken on ``tx_`` in a cycle before
   the response's tag cycle,
-- the response's ``dest_qp`` is the task's QP.
+- the response's ``dest_qp`` is the task's QP,
+- for a task with a region, the response's ITT bits [18:11] equal the
+  region's key.
 
 The tag cycle of a response is the cycle in which its second payload beat is
-accepted on ``rx_``. That beat is the third beat of the packet and carries the
-Initiator Task Tag at payload bytes 44 to 47. The engine knows which task a
-response names only once this beat is in, so the Send is judged against it
-and not against the header beat. A response that ends before this beat is
-padded with zero beats, one per cycle after its last beat. Its tag cycle is
-then the cycle of its last beat plus 1 when ``eop`` is on the first payload
-beat, or plus 2 when ``eop`` is on the header beat, and its padded tag names
-task tag 0.
+accepted on ``rx_``. That beat is the third beat of the packet and carries
+payload bytes 32 to 63, with the Initiator Task Tag at payload bytes 44 to 47.
+The engine knows which task a response names only once this beat is in, so
+the Send is judged against it and not against the header beat.
 
-Any other response is dropped. A dropped response touches nothing of the
-task. It makes no pending-invalidate entry and no RS write, clears no tracker
-entry, changes no status and causes no completion, so the task's own packets
-and its own response are handled as if it had never arrived.
+Any other response is dropped. A dropped response touches nothing of the task.
+It makes no pending-invalidate entry (with one exception, given under
+Pending-invalidate list) and no RS write, clears no tracker entry, changes no
+status and causes no completion, so the task's own packets and its own response are
+handled as if it had never arrived.
 
-A response from another QP to a task with a region is refused by the owner
-check of the region's RS word and counted once in ``RKEY_FAIL``, as a First
-from another QP is. Every other dropped response, including one from another
-QP to a task without a region, is not counted. While the region is being
-registered or its invalidate is being written, a response from another QP may
-be counted or not.
+A response that ends before its tag beat (``eop`` on the header beat or the
+first payload beat) names no task. It is dropped and counted once in
+``UNKNOWN_PKT`` and never in ``RKEY_FAIL``. It touches no task, region,
+pending-invalidate entry, tracker entry or status. The engine still makes up
+the missing beats as zero beats for its length handling, but the tag that they
+would give is not used.
+
+A response to a task with a region is refused by the owner check of the
+region's RS word when it comes from another QP or when its ITT bits [18:11]
+differ from the region's key. It is counted once in ``RKEY_FAIL``, as a First
+from another QP or with a stale key is. Every other dropped response,
+including one from another QP to a task without a region, is not counted.
+While the region is being registered or its invalidate is being written, a
+response that the owner check would refuse may be counted or not.
 
 A response can reach the engine before its task's Send has left, for example
 a late copy of the response to an earlier task with the same tag. The rule
 above drops it, because a task that took it would complete without its data
 and before its command reached the target.
+
+A late response that arrives after the next task's Send has left still
+carries the earlier task's key. When the next task has a region, the key
+check refuses it. A task without a region has an invalid RS word, so no key
+is compared, and it takes a late response of its tag's earlier task from its
+own QP. The key wraps after 256 registrations of one tag, so a response that
+many registrations late passes the check.
 
 For a task that takes a response and has a region:
 
@@ -1032,11 +1067,15 @@ Tags and task contexts
    * - A tag released and allocated in the same cycle
      - The released tag is not given out in that cycle. The round-robin order decides when it is reused.
    * - A response and its task's Send
-     - A response whose tag cycle is no later than the cycle in which the last beat of the Send is taken is dropped without a count and touches nothing. The task waits for a later response. This holds while the Send waits on ``tx_`` and before the region is registered.
-   * - A late response for a tag's earlier task and the registration of the tag's next task
-     - When the next task's Send has not left before the response's tag cycle, the response is dropped as in the row above, even if it reaches the task context after that Send, and the next task keeps its key, its region and the Writes that follow its Send. Otherwise it is taken as the next task's own response, because the tag and the QP are all that the engine compares.
-   * - A response from another QP and a live task named by its tag
-     - The response is dropped and touches nothing, and it is counted in ``RKEY_FAIL`` when the task has a region. The task's own Writes, including those that follow the response at once, are checked and placed normally, and its own response completes it.
+     - A response whose tag cycle is no later than the cycle in which the last beat of the Send is taken is dropped and touches nothing. It is not counted unless the owner check refuses it for its QP or its key. The task waits for a later response. This holds while the Send waits on ``tx_`` and before the region is registered.
+   * - A late response for a tag's earlier task and the next task of the tag, which has a region
+     - The response carries the earlier key. When its tag cycle comes after the first beat of the next task's Send was offered on ``tx_``, the owner check refuses it and counts it once in ``RKEY_FAIL``. Earlier, while the next region is being registered, it is dropped and may be counted or not. Either way the next task keeps its key, its region and its Writes, and completes on its own response.
+   * - A late response for a tag's earlier task and the next task of the tag, which has no region
+     - When the next task's Send has not left before the response's tag cycle, the response is dropped as a response ahead of its task's Send is, even if it reaches the task context after that Send. Otherwise a response from the next task's QP is taken as that task's own response, because without a region only the tag and the QP are compared.
+   * - A response that ends before its tag beat and a live task of tag 0
+     - The response names no task. It is counted once in ``UNKNOWN_PKT`` and not in ``RKEY_FAIL``, and the task of tag 0 completes only on its own response, whatever QP the short response comes from.
+   * - A response from another QP, or with a key other than its region's, and a live task named by its tag
+     - The response is dropped and touches nothing, and it is counted in ``RKEY_FAIL`` when the task has a region. The task's own Writes, including those that follow the response at once, are checked and placed normally, and its own response completes it. For a task without a region only the QP is compared.
    * - Errors of a task's Writes and its response
      - A Write accepted ahead of the response that the task takes is charged to the task if it is dropped by a check or answered with an error. A Write accepted after that response is dropped and not charged.
    * - A write error and a flush that scans the task contexts
@@ -1131,7 +1170,9 @@ Pending-invalidate list
    * - A Write and the entry of a response that its task takes
      - A Write accepted after the response is dropped, whether the entry or the invalid RS word stops it. How long the entry stays after the RS write is therefore not seen at the ports.
    * - A Write and a response that is dropped
-     - A dropped response makes no entry, so the Write is checked as if the response had not arrived.
+     - A dropped response makes no entry, so the Write is checked as if the response had not arrived. The one exception is the next row.
+   * - A Write of a tag's next task and a second copy of the earlier task's own response
+     - A copy that reads the RS word while the region is still valid carries the region's own key, so it passes the owner check and makes an entry, which it keeps until it retires. If the tag's next task registers, sends its Send and receives Writes within that time, those Writes are refused by the entry and counted in ``RKEY_FAIL``. The engine does not close this case.
 
 Configuration and counters
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1270,7 +1311,7 @@ answers with ``apb_pslverr`` and changes nothing. Reads never wait on the
      - RO, write clears
      - [15:0]
      - 0
-     - Writes dropped by an access check, and responses refused by the owner check
+     - Writes dropped by an access check, and responses refused by the owner check for their QP or their key
    * - 0x024
      - ``TRACKER_FULL``
      - RO, write clears
