@@ -93,7 +93,7 @@ Units
      - page-list allocation (2,048-bit bitmap, first-fit run), page-list build, RS write with the next key
      - PL and RS write
    * - ``hdr_build``
-     - BHS and iSER header, TC write, TX egress, immediate completions
+     - BHS with the tag and region key in its ITT, iSER header, TC write, TX egress, immediate completions
      - QC and TC
    * - ``send_watch``
      - tags of tasks whose Send has not left (in registration, in the Send builder, last beat waiting on ``tx_``) and tags that start a new task, for the response check
@@ -102,7 +102,7 @@ Units
      - memory arbitration, RS and TC initialization after reset
      - RS, PL, TC
    * - ``rx_parse``
-     - packet classification, QP window, header decode, ``pay_len`` check against the beats
+     - packet classification, QP window, header decode, ``pay_len`` check against the beats, response tag and key
      -
    * - ``msg_tracker``
      - flop table of open RDMA Write messages, ``TRACKER_DEPTH`` entries keyed by QP
@@ -130,7 +130,9 @@ Tags are allocated round-robin among free tags, and the region index is the
 tag. An STag is the region index with the region's 8-bit key in its low byte.
 The key is incremented at each registration and kept across invalidation, so a
 stale STag fails the R_Key check until the key wraps after 256 registrations
-of one tag (524,288 commands with round-robin tags).
+of one tag (524,288 commands with round-robin tags). Since release 1.1 the
+Send's Initiator Task Tag (ITT) carries the same key in bits [18:11], beside
+the tag in bits [10:0], and the target echoes it in its response.
 
 Each RS word records its owning QP index (``qpi``, 9 bits). The engine serves
 the 512 QPs from ``qp_base*512``, and the cycle-4 check compares the packet's
@@ -227,16 +229,28 @@ and otherwise the engine performs a local invalidate. Both are a read, compare
 and rewrite of RS. The RS arbiter holds a second request to the same index
 until the first write lands.
 
-A response is matched with the QP that owns its task's region before it
-touches the task. Its marker enters the pipeline (its cycle 2) in the cycle
-after the last field it needs is parsed, and it reads the RS word of its tag
-in that cycle, as a First reads its region. In cycle 4 the response's QP index
-is compared with the word's owner (``qpi``). A response from another QP to a
-valid region is dropped there and counted in ``RKEY_FAIL``. Its marker is
+A response is matched with the QP that owns its task's region, and with the
+region's key, before it touches the task. Its marker enters the pipeline (its
+cycle 2) in the cycle after the last field it needs is parsed, and it reads
+the RS word of its tag in that cycle, as a First reads its region. In cycle 4
+the response's QP index is compared with the word's owner (``qpi``) and its
+ITT bits [18:11] with the word's key. A response to a valid region that fails
+either compare is dropped there and counted in ``RKEY_FAIL``. Its marker is
 discarded before retirement, so it makes no pending-invalidate entry, no RS
 write, no tracker clear and no completion. A task without a region has an
-invalid RS word, so its response goes on and ``resp_ctrl`` matches it with
-the task's QP from the TC word.
+invalid RS word, so its response goes on and ``resp_ctrl`` matches it with the
+task's QP from the TC word.
+
+``rx_parse`` takes the key from the tag beat (the response's second payload
+beat) together with the tag, and holds both until the next tag beat. That beat
+is at least three beats behind, so it never loads before the response has left
+cycle 4, and the key needs no place in the marker.
+
+A response that ends before its tag beat is still padded to its ``pay_len`` by
+``rx_parse``, which counts the mismatch in ``UNKNOWN_PKT``. In release 1.0 the
+padded zero tag then named task tag 0. ``rx_parse`` now sets a cut flag with
+the tag, and cycle 4 discards such a marker uncounted, whatever its RS word
+holds, so it reaches no task.
 
 A response is also dropped when it is ahead of its task's Send. ``send_watch``
 keeps the tags of the task in ``fast_reg``, the task in ``hdr_build`` and the
@@ -265,6 +279,26 @@ that names it. The completion leaves only after the RS write and after every
 packet ahead of the marker has retired. RS arbitration gives placement reads,
 the owner reads of responses among them, first priority, then the invalidate
 loop, then registration.
+
+Two cases stay open in release 1.1. A task without a region has an invalid RS
+word, so its response is not checked for its generation, and a late response
+of the tag's earlier task from the same QP is still taken by a next task that
+has no region. Closing it needs a generation for every task in the TC word,
+for example a round-robin pass count of the tag allocator kept in the STag
+field, which a task without a region leaves free, and the response's
+generation carried with the marker to the ``resp_ctrl`` decision. By our count
+that is about 40 registers and 100 gates (8 bits in each of the three marker
+slots, in the job register and in the pass counter, with the compare and the
+muxes), more logic than the ECO can place near its cone, so it waits for the
+next full layout.
+
+The other case is a duplicate of a task's own response. It carries the task's
+own key, so while the region is still valid it passes the owner check and
+makes a pending-invalidate entry, which it keeps until it retires. If a new
+task of the tag registers, sends its Send and receives Writes within that
+time, those Writes are refused. Closing it needs the key in the
+pending-invalidate entry and a key compare in the Write check. No bench case
+reaches it.
 
 Memories
 --------
@@ -399,6 +433,44 @@ synthesis, 29,784 of them registers, and fills 63.3% of the free rows of the
 same outline. The whole recorded run ``signoff-5``, ``make signoff`` from a
 clean checkout of that commit, gave SIGNOFF PASS, and the run records give the
 verdict of ``signoff run --release`` on the same build.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is a functional ECO on the signed-off layout of release 1.0. It
+puts the region key in the Send's ITT and checks it in the owner check of
+responses, and it drops a response that ends before its tag beat instead of
+giving it to task tag 0 (see Responses and ordering). Ports, pins, budgets,
+the outline, the floorplan and the clock tree stay as they are in 1.0.
+
+The RTL and testbench changes stand as patches in ``eco/``, and the frozen
+RTL and scripts are left as released. The build applies the patches to a
+copy, synthesizes it, and takes the logic of every register whose next state
+differs between the two netlists from the new one. The layout step adds
+those cells to the 1.0 database, which the frozen scripts rebuild. Sign-off
+uses its own configuration, ``signoff/pheasant_iser_eco.toml``, with the same
+limits and a ``[frozen]`` table that names the 1.0 layout as the start and
+lists what must stay as it was there (ports, pins and their order, the
+outline, the placement and the clock tree). The cell counts, the timing and
+the sign-off verdict of the ECO are in the release 1.1 section of the ECO run
+record.
+
+The testbench expects the key in the Send's ITT, so it no longer passes on
+the 1.0 RTL. Two cases are new in the ``errors`` and ``ordering`` runs, both
+under random stalls of ``tx_ready``, the AXI write channels, B responses and
+``cpl_ready`` and with gaps on ``rx_``:
+
+- ``case_short_responses_live_tag`` sends three short responses between the
+  Writes of a live tag-0 task, one from another QP. The task must complete on
+  its own response only, with ``UNKNOWN_PKT`` at 3 and ``RKEY_FAIL`` at 0.
+- ``case_late_responses_next_key`` sends late copies of the first responses
+  of tags 0 and 1 after one pass over the tags, once the next tasks' Sends
+  have left. Both are refused (``RKEY_FAIL`` at 2), and both next tasks
+  complete on their own responses with all their data placed.
+
+``case_short_response_tag_cycle`` now expects the drop at every offset. With
+only the Send change applied to the 1.0 RTL, the two new cases are the ones
+that must fail. The bench results on 1.1 are recorded with the ECO.
 
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
