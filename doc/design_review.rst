@@ -192,3 +192,36 @@ free mouths. The table gives what became of each finding.
      - minor
      - The plan states the estimate, its calibration and its uncertainty, and names the next grid step if sign-off reads over 2.7%.
      - sign-off ir
+
+Faults found after release 1.0
+------------------------------
+
+The bench work on release 1.0 found three faults in the response rules. They
+came from testbench cases and not from a review, and release 1.1, a
+functional ECO on the 1.0 layout, fixes what fits in it. The table follows the
+format above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 26 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Short response names task tag 0
+     - A response that ends on its header beat or its first payload beat is padded with zero beats, so its tag is 0. A live tag-0 task of the same QP whose Send has left completes on it, without its data.
+     - serious
+     - Fixed in 1.1. ``rx_parse`` flags a response cut before its tag beat, and cycle 4 drops it uncounted, since ``UNKNOWN_PKT`` has counted it. It touches no task, region, pending-invalidate entry or tracker entry.
+     - ``case_short_responses_live_tag`` in ``errors`` and ``ordering``
+   * - Late response of a reused tag taken by the next task
+     - After one pass over the tags, a late copy of the first task's response arrives on the same QP once the next task's Send has left. Tag and QP match, so the next task completes on it, ahead of its own data.
+     - serious
+     - Fixed in 1.1 for a next task with a region: the Send's ITT carries the region key in bits [18:11], and the owner check refuses a response whose key differs and counts it in ``RKEY_FAIL``. Open for a next task without a region, whose RS word is invalid. Closing it needs a generation for every task in the TC word and carried with the marker to ``resp_ctrl``, about 40 registers and 100 gates, more than the ECO places near its cone, so it waits for the next full layout.
+     - ``case_late_responses_next_key`` in ``errors`` and ``ordering``, for tasks with a region
+   * - Duplicate response keeps its pending-invalidate entry
+     - A duplicate of a task's own response carries the task's own key, so while the region is valid it passes the owner check and makes an entry that it keeps until it retires. A new task of the tag that registers, sends its Send and receives Writes in that time has those Writes refused.
+     - minor
+     - Open. The key check does not reach it. Closing it needs the key in the pending-invalidate entry and a key compare in the Write check.
+     - none, no bench case reaches it

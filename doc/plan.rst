@@ -470,7 +470,8 @@ under random stalls of ``tx_ready``, the AXI write channels, B responses and
 
 ``case_short_response_tag_cycle`` now expects the drop at every offset. With
 only the Send change applied to the 1.0 RTL, the two new cases are the ones
-that must fail. The bench results on 1.1 are recorded with the ECO.
+that must fail. The bench results on 1.1 are in the release 1.1 section of
+the ECO run record.
 
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
