@@ -198,8 +198,7 @@ Faults found after release 1.0
 
 The bench work on release 1.0 found three faults in the response rules. They
 came from testbench cases and not from a review, and release 1.1, a
-functional ECO on the 1.0 layout, fixes what fits in it. The table follows the
-format above.
+functional ECO on the 1.0 layout, fixes what fits in it.
 
 .. list-table::
    :header-rows: 1
@@ -211,12 +210,12 @@ format above.
      - Fix or reason for none
      - Covered by
    * - Short response names task tag 0
-     - A response that ends on its header beat or its first payload beat is padded with zero beats, so its tag is 0. A live tag-0 task of the same QP whose Send has left completes on it, without its data.
+     - A response that ends on its header beat or its first payload beat is padded with zero beats, so its tag is 0. A live tag-0 task of the same QP whose Send has left completes on it before the rest of its data.
      - serious
      - Fixed in 1.1. ``rx_parse`` flags a response cut before its tag beat, and cycle 4 drops it uncounted, since ``UNKNOWN_PKT`` has counted it. It touches no task, region, pending-invalidate entry or tracker entry.
      - ``case_short_responses_live_tag`` in ``errors`` and ``ordering``
    * - Late response of a reused tag taken by the next task
-     - After one pass over the tags, a late copy of the first task's response arrives on the same QP once the next task's Send has left. Tag and QP match, so the next task completes on it, ahead of its own data.
+     - After one pass over the tags, a late copy of the first task's response arrives on the same QP once the next task's Send has left. Tag and QP match, so the next task completes on it before its own data arrive.
      - serious
      - Fixed in 1.1 for a next task with a region: the Send's ITT carries the region key in bits [18:11], and the owner check refuses a response whose key differs and counts it in ``RKEY_FAIL``. Open for a next task without a region, whose RS word is invalid. Closing it needs a generation for every task in the TC word and carried with the marker to ``resp_ctrl``, about 40 registers and 100 gates, more than the ECO places near its cone, so it waits for the next full layout.
      - ``case_late_responses_next_key`` in ``errors`` and ``ordering``, for tasks with a region

@@ -375,13 +375,40 @@ Checks of the views
        of the routed netlist recorded
      - the netlist with one line added
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the layout of release 1.0. At the ports it
+changes one field of the Send and the rules by which the engine takes a SCSI
+response.
+
+- The Send's Initiator Task Tag (ITT) carries the region key in bits [18:11],
+  which were 0 in 1.0. These are ``tx_data`` bits [106:104] and [119:115] of
+  the Send's second payload beat (the third beat of the packet). Bits [10:0]
+  stay the task tag and bits [31:19] stay 0.
+- The engine reads ITT bits [18:11] of a response on its tag beat (the second
+  payload beat on ``rx_data``) and refuses a response whose key is not its
+  region's. The target must therefore echo the whole ITT in its SCSI
+  response, as iSCSI requires. A transport or target that rewrites it gets
+  every response to a task with a region refused and counted in
+  ``RKEY_FAIL``, and such a task completes only when its QP is flushed.
+- A response that ends before its tag beat is dropped and counted in
+  ``UNKNOWN_PKT``, as before, and no longer reaches task tag 0.
+
+The ports, pins, outline, floorplan, port budgets and clock tree are those of
+1.0. The ECO adds cells to the 1.0 layout and moves none of the pins. The
+views are rebuilt from the ECO's routed layout, and every figure marked
+*current layout* must be read again from its tables.
+
 Open items
 ----------
 
-- A response names its task by tag and QP only, so a late response of a
-  tag's earlier task that arrives after the next task's Send has left is
-  taken by the next task (see Responses and completion in the interface
-  note).
+- A task without a region has an invalid RS word, so its response is not
+  checked for its key, and a late response of the tag's earlier task from the
+  same QP is still taken by a next task that has no region. A duplicate of a
+  task's own response can also keep a pending-invalidate entry long enough to
+  refuse the Writes of the tag's next task (see Responses and completion and
+  Pending-invalidate list in the interface note).
 - The model reads the reset pins optimistically and loses the shared clock
   path credit on outputs (see Timing with the model).
 - The SRAM and sensor layouts are abstracts in the GDS.
