@@ -31,6 +31,10 @@ help:
 # HAND-OFF VIEWS AND THEIR CHECKS
 -include flow/views.mk
 
+# RELEASE 1.1: FUNCTIONAL ECO
+-include eco/eco.mk
+-include tools/eco.mk
+
 clean:
 	rm -rf $(BUILD)/*
 
@@ -46,11 +50,13 @@ early: $(BUILD)/flow/4_place.odb
 
 # The whole run: the layout to GDS, the bump feed points, the sign-off command in both modes with
 # its figures recorded, and the own checks of what the command does not measure. It runs outside
-# CI, and every step runs even after a failure.
+# CI, and every step runs even after a failure. Since release 1.1 it signs off the ECO layout;
+# SIGNOFF_STEPS_1_0 holds the steps of release 1.0.
 signoff-run: finish bumps
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out $(SIGNOFF_OUT)
 
-SIGNOFF_STEPS := signoff-run eco check-floorplan check-vt check-vdda xcheck scan-sim
+SIGNOFF_STEPS := signoff-eco-run check-floorplan-eco check-vt-eco check-vdda-eco xcheck-eco scan-sim-eco equiv-eco
+SIGNOFF_STEPS_1_0 := signoff-run eco check-floorplan check-vt check-vdda xcheck scan-sim
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -14,7 +14,7 @@ The sensor views had one table for clock to ``code`` and ``valid``, so the
 slow corner timed capture hold with the 1.5 ns launch and the fast corner
 timed setup with 0.8 ns. A second timing group with ``min_delay_flag`` was
 dropped without a word by OpenROAD and by OpenSTA, which keep only the first
-group of a pin, related pin and type. laypnr kept both. With an
+group of a pin, related pin and type. The router's timer kept both. With an
 ``sdf_cond`` of its own on the hold group, all three timers read the two
 arcs. Synthesis with the new slow file gave a netlist identical byte for
 byte, so the layout did not move.
