@@ -68,9 +68,10 @@ signoff:
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, so one landing shows every miss.
-CI_STEPS := signoff-function synth place check-floorplan check-floorplan-negative check-vt-negative check-vdda-negative \
-            early equiv-place routed check-route check-route-negative check-vt equiv-final
+# Every step runs even after a failure, so one landing shows every miss. The function checks run on
+# the sources of release 1.1, and the layout of release 1.0 is built as the base of its ECO.
+CI_STEPS := signoff-eco-function synth place check-floorplan check-floorplan-negative check-vt-negative check-vdda-negative \
+            early equiv-place routed check-route check-route-negative check-vt equiv-final eco-layout check-vt-eco equiv-eco
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

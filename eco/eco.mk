@@ -19,7 +19,7 @@ $(ECO_DIR)/src.hash: $(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) FORC
 	@cat $(filter-out FORCE,$^) | sha256sum | cut -c1-16 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_DIR)/design.json: $(ECO_DIR)/src.hash
+$(ECO_DIR)/design.json: $(ECO_DIR)/src.hash eco/design_copy.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -31,7 +31,10 @@ eco-src: $(ECO_DIR)/design.json
 # GATE-LEVEL PATCH
 # The registers whose next state differs between the two synthesized netlists take their logic
 # from the new one (record in runs/eco.rst).
-$(ECO_DIR)/patch.tcl: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_DIR)/diff/report.json flow/eco_patch.py
+# Each ECO stage reruns when the content of its inputs changes, not their dates.
+$(ECO_DIR)/patch.hash: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_DIR)/diff/report.json flow/eco_patch.py FORCE
+	$(stamp)
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.hash
 	python3 flow/eco_patch.py $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_DIR)/diff/report.json $@ > $(ECO_DIR)/patch.log
 	@grep -v '^ECO PATCH: register ' $(ECO_DIR)/patch.log
 
@@ -40,16 +43,22 @@ eco-patch: $(ECO_DIR)/patch.tcl
 # LAYOUT STAGES
 ECO_RUN = ECO_BASE=$(FLOW_OUT) ECO_PATCH=$(ECO_DIR)/patch.tcl FLOW_OUT=$(ECO_OUT)
 
-$(ECO_OUT)/8_patch.odb: $(ECO_DIR)/patch.tcl $(FLOW_OUT)/final.def flow/eco_function.tcl
+$(ECO_OUT)/8_patch.hash: $(ECO_DIR)/patch.hash $(FLOW_OUT)/7_finish.hash flow/eco_function.tcl flow/setup.tcl flow/timing_setup.tcl FORCE
 	@mkdir -p $(ECO_OUT)
+	$(stamp)
+$(ECO_OUT)/8_patch.odb: $(ECO_OUT)/8_patch.hash $(ECO_DIR)/patch.tcl $(FLOW_OUT)/final.def
 	$(ECO_RUN) ECO_STAGE=patch $(PNR_RUN) flow/eco_function.tcl > $(ECO_OUT)/8_patch.log 2>&1 || (tail -20 $(ECO_OUT)/8_patch.log; exit 1)
 	@grep -h '^TIMING\|^ROUTE\|^ECO' $(ECO_OUT)/8_patch.log
 
-$(ECO_OUT)/8_repair.odb: $(ECO_OUT)/8_patch.odb
+$(ECO_OUT)/8_repair.hash: $(ECO_OUT)/8_patch.hash FORCE
+	$(stamp)
+$(ECO_OUT)/8_repair.odb: $(ECO_OUT)/8_repair.hash $(ECO_OUT)/8_patch.odb
 	$(ECO_RUN) ECO_STAGE=repair $(PNR_RUN) flow/eco_function.tcl > $(ECO_OUT)/8_repair.log 2>&1 || (tail -20 $(ECO_OUT)/8_repair.log; exit 1)
 	@grep -h '^TIMING\|^ROUTE\|^ECO' $(ECO_OUT)/8_repair.log
 
-$(ECO_OUT)/final.def: $(ECO_OUT)/8_repair.odb
+$(ECO_OUT)/9_finish.hash: $(ECO_OUT)/8_repair.hash FORCE
+	$(stamp)
+$(ECO_OUT)/final.def: $(ECO_OUT)/9_finish.hash $(ECO_OUT)/8_repair.odb
 	$(ECO_RUN) ECO_STAGE=finish $(PNR_RUN) flow/eco_function.tcl > $(ECO_OUT)/9_finish.log 2>&1 || (tail -20 $(ECO_OUT)/9_finish.log; exit 1)
 	@grep -h '^TIMING\|^FINISH\|^CELLS' $(ECO_OUT)/9_finish.log
 
@@ -96,3 +105,26 @@ scan-sim-eco: $(ECO_OUT)/final.v
 equiv-eco: $(ECO_OUT)/final.v eco-synth
 	$(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(ECO_OUT)/final.v RTL_FILES="$(ECO_RTL_FILES)" \
 	  EQUIV_FINAL_DIR=$(ECO_DIR)/equiv SYNTH_DIR=$(ECO_DIR)/synth
+
+# PICTURES OF THE CHANGED PLACES
+ECO_PICTURES := doc/eco/region
+
+$(ECO_OUT)/new_cells.txt: $(ECO_OUT)/final.def $(FLOW_OUT)/final.def eco/new_cells.py
+	python3 eco/new_cells.py $(FLOW_OUT)/final.def $(ECO_OUT)/final.def > $@
+
+eco-pictures: $(ECO_OUT)/new_cells.txt flow/eco_pictures.tcl
+	@mkdir -p $(dir $(ECO_PICTURES))
+	PICTURE_DEF=$(ECO_OUT)/final.def PICTURE_SIDE=after PICTURE_NEW_CELLS=$< PICTURE_REGIONS=$(ECO_OUT)/regions.txt \
+	  PICTURE_PREFIX=$(ECO_PICTURES) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_pictures.tcl \
+	  > $(ECO_OUT)/pictures_after.log 2>&1 || (tail -20 $(ECO_OUT)/pictures_after.log; exit 1)
+	PICTURE_DEF=$(FLOW_OUT)/final.def PICTURE_SIDE=before PICTURE_REGIONS=$(ECO_OUT)/regions.txt \
+	  PICTURE_PREFIX=$(ECO_PICTURES) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_pictures.tcl \
+	  > $(ECO_OUT)/pictures_before.log 2>&1 || (tail -20 $(ECO_OUT)/pictures_before.log; exit 1)
+	@grep -h '^PICTURE' $(ECO_OUT)/pictures_after.log $(ECO_OUT)/pictures_before.log
+
+# HAND-OFF VIEWS OF THE ECO LAYOUT
+views-eco: equiv-eco
+	$(MAKE) --no-print-directory views check-views FLOW_OUT=$(ECO_OUT) VIEWS_OUT=$(ECO_DIR)/views \
+	  EQUIV_PROOF=$(ECO_DIR)/equiv/proved.sha256
+
+.PHONY: eco-pictures views-eco

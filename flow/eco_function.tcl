@@ -345,6 +345,31 @@ if {$stage eq "patch"} {
     }
   }
   puts "ECO: [llength $eco_cells] cells copied, $new_registers registers added, $removed cells removed"
+
+  # PORT BUFFER
+  # Repair had left rx_data[154] with its first buffer 80 um from the pin, at the end of 82 um of
+  # port net, where every other rx_ pin has one within 3 um, and the timing model read its arcs up
+  # to 4.6 ps apart from the layout. It gets a buffer at its pin again.
+  foreach port {rx_data[154]} {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    lassign [$bterm getFirstPinLocation] found x y
+    set name [regsub -all {[^A-Za-z0-9]+} $port _]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_port_buffer_$name]
+    $buffer setLocation $x [expr {$y - 1000}]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block eco_port_net_$name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    dict set touched [$net getName] $net
+    puts "ECO: buffer at the pin of $port"
+  }
   global_connect
 
   legalize $before
@@ -403,7 +428,7 @@ if {$stage eq "finish"} {
   check_placement -verbose
   drt::check_drc -output_file $out/final.drc.rpt
   puts "FINISH: [count_markers $out/final.drc.rpt] DRC markers after fill"
-  write_db $out/9_finish.odb
+  write_db $out/7_finish.odb
   write_def $out/final.def
   write_verilog $out/final.v
   file delete $out/final.spef

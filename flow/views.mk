@@ -1,4 +1,5 @@
 VIEWS_OUT := $(BUILD)/views
+EQUIV_PROOF := $(BUILD)/equiv/final/proved.sha256
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_CHECK_CORNERS := SS TT FF
@@ -111,7 +112,7 @@ check-views-abstract: $(VIEWS_OUT)/pheasant_iser.lef $(VIEWS_OUT)/pheasant_iser.
 	python3 flow/check_abstract.py --lef $(VIEWS_OUT)/pheasant_iser.lef --gds $(VIEWS_OUT)/pheasant_iser.gds --lyt $(KIT_LYT)
 
 check-views-netlist: $(VIEWS_OUT)/pheasant_iser.v
-	python3 flow/check_netlist_proof.py $< $(BUILD)/equiv/final/proved.sha256
+	python3 flow/check_netlist_proof.py $< $(EQUIV_PROOF)
 
 check-views: check-views-timing check-views-abstract check-views-netlist
 
@@ -138,7 +139,7 @@ check-views-abstract-negative: $(VIEWS_OUT)/pheasant_iser.lef $(VIEWS_OUT)/pheas
 check-views-netlist-negative: $(VIEWS_OUT)/pheasant_iser.v
 	cp $< $(VIEWS_OUT)/edited.v
 	echo "// edited" >> $(VIEWS_OUT)/edited.v
-	! python3 flow/check_netlist_proof.py $(VIEWS_OUT)/edited.v $(BUILD)/equiv/final/proved.sha256 > $(VIEWS_OUT)/netlist_negative.log 2>&1
+	! python3 flow/check_netlist_proof.py $(VIEWS_OUT)/edited.v $(EQUIV_PROOF) > $(VIEWS_OUT)/netlist_negative.log 2>&1
 	grep -q '^FAIL' $(VIEWS_OUT)/netlist_negative.log
 	@echo "VIEWS NETLIST CHECK NEGATIVE PASS: a netlist other than the proved one is caught"
 
