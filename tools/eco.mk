@@ -21,3 +21,11 @@ $(ECO_DIR)/diff/report.json: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST)
 	cd $$(realpath $(ECO_DIR)/diff) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -n 1 eqcheck.log; test $$status -le 2
 	python3 -c 'import json, sys; json.load(open(sys.argv[1]))["diagnosis"]["failing"]' $(ECO_DIR)/diff/report.json
+
+# EQUIVALENCE OF THE ECO LAYOUT
+# The routed ECO netlist against the patched RTL, as equiv-final does for release 1.0.
+equiv-eco: LAYOUT_NETLIST = $(ECO_OUT)/final.v
+equiv-eco: EQUIV_LAYOUT_DIR = $(ECO_DIR)/equiv
+equiv-eco: EQUIV_RTL = $(ECO_RTL_FILES)
+equiv-eco: EQUIV_STAGES = $(ECO_DIR)/synth/stages
+equiv-eco: $(ECO_OUT)/final.v $(ECO_SYNTH_NETLIST)

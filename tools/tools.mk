@@ -55,6 +55,9 @@ FINAL_NETLIST ?= $(BUILD)/flow/final.v
 PLACE_LIBERTY = $(shell cat $(SYNTH_DIR)/liberty.txt) \
   $(foreach group,AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz SEQ_SLVT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))
 
+EQUIV_RTL = $(RTL_FILES)
+EQUIV_STAGES = $(SYNTH_DIR)/stages
+
 equiv-place: LAYOUT_NETLIST = $(PLACE_NETLIST)
 equiv-place: EQUIV_LAYOUT_DIR = $(EQUIV_PLACE_DIR)
 equiv-place: $(PLACE_NETLIST)
@@ -62,21 +65,21 @@ equiv-final: LAYOUT_NETLIST = $(FINAL_NETLIST)
 equiv-final: EQUIV_LAYOUT_DIR = $(EQUIV_FINAL_DIR)
 equiv-final: $(FINAL_NETLIST)
 
-equiv-place equiv-final:
+equiv-place equiv-final equiv-eco:
 	rm -rf $(EQUIV_LAYOUT_DIR)
 	mkdir -p $(EQUIV_LAYOUT_DIR)/in
 	gatesyn ref --top pheasant_iser $(addprefix --lib ,$(PLACE_LIBERTY)) --remove-port scan_out \
 	  -G TRACKER_DEPTH=$(TRACKER_DEPTH) -o $(EQUIV_LAYOUT_DIR)/in/ref.v --findings $(EQUIV_LAYOUT_DIR)/in/ref.findings \
-	  $(RTL_FILES) > $(EQUIV_LAYOUT_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_LAYOUT_DIR)/ref.log; exit 1; }
+	  $(EQUIV_RTL) > $(EQUIV_LAYOUT_DIR)/ref.log 2>&1 || { tail -n 30 $(EQUIV_LAYOUT_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck/drop_port.py $(LAYOUT_NETLIST) scan_out > $(EQUIV_LAYOUT_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_LAYOUT_DIR)/in/stages
+	cp -r $(EQUIV_STAGES) $(EQUIV_LAYOUT_DIR)/in/stages
 	sed -e "s|@LIBERTY@|$$(for lib in $(PLACE_LIBERTY); do echo "'$$lib'"; done | paste -sd, -)|" \
 	    -e "s|@THREADS@|$(THREADS)|" tools/eqcheck/place.yaml > $(EQUIV_LAYOUT_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_LAYOUT_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -n 1 eqcheck.log; exit $$status
 	sha256sum $(LAYOUT_NETLIST) > $(EQUIV_LAYOUT_DIR)/proved.sha256
 
-.PHONY: equiv-place equiv-final
+.PHONY: equiv-place equiv-final equiv-eco
 
 # INSTALLED TOOLS
 tools-check:
