@@ -6,7 +6,10 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_OUT := $(ECO_DIR)/flow
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_BASE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ECO_BASE_SYNTH := $(BUILD)/synth/pheasant_iser.synth.v
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(ECO_BASE_RTL))
 ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/pheasant_iser.synth.v
 ECO_LAYOUT_IMAGE := doc/layout_eco.png
 
@@ -14,7 +17,7 @@ ECO_LAYOUT_IMAGE := doc/layout_eco.png
 
 # PATCHED SOURCES
 # The copy is made again whenever a patch or a frozen source changes, and design.json follows it.
-$(ECO_DIR)/src.hash: $(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES) FORCE
+$(ECO_DIR)/src.hash: $(ECO_PATCHES) design.json $(ECO_BASE_RTL) $(ECO_BASE_BENCH) FORCE
 	@mkdir -p $(@D)
 	@cat $(filter-out FORCE,$^) | sha256sum | cut -c1-16 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -32,10 +35,10 @@ eco-src: $(ECO_DIR)/design.json
 # The registers whose next state differs between the two synthesized netlists take their logic
 # from the new one (record in runs/eco.rst).
 # Each ECO stage reruns when the content of its inputs changes, not their dates.
-$(ECO_DIR)/patch.hash: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_DIR)/diff/report.json flow/eco_patch.py FORCE
+$(ECO_DIR)/patch.hash: $(ECO_SYNTH_NETLIST) $(ECO_BASE_SYNTH) $(ECO_DIR)/diff/report.json flow/eco_patch.py FORCE
 	$(stamp)
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.hash
-	python3 flow/eco_patch.py $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(ECO_DIR)/diff/report.json $@ > $(ECO_DIR)/patch.log
+	python3 flow/eco_patch.py $(ECO_SYNTH_NETLIST) $(ECO_BASE_SYNTH) $(ECO_DIR)/diff/report.json $@ > $(ECO_DIR)/patch.log
 	@grep -v '^ECO PATCH: register ' $(ECO_DIR)/patch.log
 
 eco-patch: $(ECO_DIR)/patch.tcl
@@ -102,9 +105,6 @@ xcheck-eco: eco-src
 scan-sim-eco: $(ECO_OUT)/final.v
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_OUT)/final.v SCAN_DIR=$(ECO_DIR)/scan
 
-equiv-eco: $(ECO_OUT)/final.v eco-synth
-	$(MAKE) --no-print-directory equiv-final FINAL_NETLIST=$(ECO_OUT)/final.v RTL_FILES="$(ECO_RTL_FILES)" \
-	  EQUIV_FINAL_DIR=$(ECO_DIR)/equiv SYNTH_DIR=$(ECO_DIR)/synth
 
 # PICTURES OF THE CHANGED PLACES
 ECO_PICTURES := doc/eco/region
@@ -124,7 +124,7 @@ eco-pictures: $(ECO_OUT)/new_cells.txt flow/eco_pictures.tcl
 
 # HAND-OFF VIEWS OF THE ECO LAYOUT
 views-eco: equiv-eco
-	$(MAKE) --no-print-directory views check-views FLOW_OUT=$(ECO_OUT) VIEWS_OUT=$(ECO_DIR)/views \
+	$(MAKE) --no-print-directory views check-views VIEWS_IN=$(ECO_OUT) VIEWS_OUT=$(ECO_DIR)/views \
 	  EQUIV_PROOF=$(ECO_DIR)/equiv/proved.sha256
 
 .PHONY: eco-pictures views-eco

@@ -1,9 +1,11 @@
 VIEWS_OUT := $(BUILD)/views
+# The layout that the views are written from, and the stage scripts read their database there.
+VIEWS_IN := $(FLOW_OUT)
 EQUIV_PROOF := $(BUILD)/equiv/final/proved.sha256
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_CHECK_CORNERS := SS TT FF
-VIEW_RUN = VIEWS_OUT=$(VIEWS_OUT) $(PNR_RUN)
+VIEW_RUN = FLOW_OUT=$(VIEWS_IN) VIEWS_OUT=$(VIEWS_OUT) $(PNR_RUN)
 KIT_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_256x256,$(PLATFORM_DIR)/lef/$(macro).lef) \
@@ -16,22 +18,22 @@ VIEW_SENSOR := $(addprefix $(VIEWS_OUT)/thermal_sensor/,thermal_sensor.lef therm
 .SECONDEXPANSION:
 
 # ABSTRACT AND LAYOUT TABLE
-$(VIEWS_OUT)/layout_facts.tsv: $(FLOW_OUT)/final.def flow/views_facts.tcl
+$(VIEWS_OUT)/layout_facts.tsv: $(VIEWS_IN)/final.def flow/views_facts.tcl
 	@mkdir -p $(@D)
-	VIEWS_FACTS=$@ $(PNR_RUN) flow/views_facts.tcl > $(VIEWS_OUT)/facts.log 2>&1 || { tail -20 $(VIEWS_OUT)/facts.log; exit 1; }
+	VIEWS_FACTS=$@ FLOW_OUT=$(VIEWS_IN) $(PNR_RUN) flow/views_facts.tcl > $(VIEWS_OUT)/facts.log 2>&1 || { tail -20 $(VIEWS_OUT)/facts.log; exit 1; }
 
 $(VIEWS_OUT)/pheasant_iser.lef: $(VIEWS_OUT)/layout_facts.tsv flow/views_abstract.py flow/bumps.py
-	python3 flow/views_abstract.py --facts $< --def $(FLOW_OUT)/final.def --tech-lef $(TECH_LEF) --lef $@ \
+	python3 flow/views_abstract.py --facts $< --def $(VIEWS_IN)/final.def --tech-lef $(TECH_LEF) --lef $@ \
 	  --table $(VIEWS_OUT)/layout.rst
 $(VIEWS_OUT)/layout.rst: $(VIEWS_OUT)/pheasant_iser.lef ;
 
 # GDS
-$(VIEWS_OUT)/pheasant_iser.gds: $(FLOW_OUT)/final.gds flow/views_gds.py flow/lef_shapes.py views/thermal_sensor.lef
+$(VIEWS_OUT)/pheasant_iser.gds: $(VIEWS_IN)/final.gds flow/views_gds.py flow/lef_shapes.py views/thermal_sensor.lef
 	@mkdir -p $(@D)
 	python3 flow/views_gds.py --gds $< --lyt $(KIT_LYT) --lef $(MACRO_LEFS) --out $@ --note $(VIEWS_OUT)/abstract_cells.txt
 
 # PARASITICS
-$(VIEWS_OUT)/pheasant_iser_SS.spef: $(FLOW_OUT)/final.def flow/views_spef.tcl
+$(VIEWS_OUT)/pheasant_iser_SS.spef: $(VIEWS_IN)/final.def flow/views_spef.tcl
 	@mkdir -p $(@D)
 	$(VIEW_RUN) flow/views_spef.tcl > $(VIEWS_OUT)/spef.log 2>&1 || { tail -20 $(VIEWS_OUT)/spef.log; exit 1; }
 	@grep -h '^VIEWS' $(VIEWS_OUT)/spef.log
@@ -61,7 +63,7 @@ $(VIEWS_OUT)/timing.rst: $(foreach case,$(VIEW_CASES),$(VIEWS_OUT)/pheasant_iser
 	python3 flow/views_tables.py --views $(VIEWS_OUT) --out $@
 
 # NETLIST AND SCAN CHAINS
-$(VIEWS_OUT)/pheasant_iser.v: $(FLOW_OUT)/final.v
+$(VIEWS_OUT)/pheasant_iser.v: $(VIEWS_IN)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
