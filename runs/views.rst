@@ -106,3 +106,15 @@ Not checked
   perhaps another database) their total capacitance is 7% higher and the
   median net's 14% higher. The cause was not looked for.
 - The views targets are not part of CI yet.
+
+Views of release 1.1
+--------------------
+
+``make views-eco`` (run ``views-eco-1``, on the ECO layout of run ``eco-1.1``)
+first proved the routed ECO netlist equivalent to the patched RTL
+(``equiv-eco``, EQUIVALENT), then wrote the 26 views from the ECO layout and
+checked them. The timing models of both modes at SS, TT and FF match the layout
+at all 1,780 compared ports within 3 ps or a listed gap, and the list no longer
+holds ``rx_data[154]``: the ECO put a buffer at its pin again, which ends the 82
+um port net that release 1.0 left. ``make check-views-negative`` passed on the
+same views. The other listed gaps (the two resets and ``cpl_ready``) stay.
