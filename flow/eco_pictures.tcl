@@ -53,6 +53,14 @@ if {$::env(PICTURE_SIDE) eq "after"} {
   close $handle
 }
 
+# The cells that the ECO added are highlighted in the after pictures, and signal wires are hidden
+# so that the cells show.
+if {$::env(PICTURE_SIDE) eq "after"} {
+  foreach name $names {
+    catch {select -type Inst -name $name -highlight 0}
+  }
+}
+
 set handle [open $regions_file]
 set regions [split [string trim [read $handle]] \n]
 close $handle
@@ -61,6 +69,8 @@ foreach region [lrange $regions 0 2] {
   lassign $region x0 y0 x1 y1 count
   incr index
   save_image -area [list $x0 $y0 $x1 $y1] -width 360 \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(PICTURE_PREFIX)_${index}_$::env(PICTURE_SIDE).png

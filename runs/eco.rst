@@ -152,3 +152,183 @@ The fourth variant is the stage now. The flow reads setup +4.2 ps at SS, hold
 ``hold43252/A``). Sign-off read those three below 0.32 ns on round 1's layout.
 Repair sizes buffers by estimated wires, which are shorter than the routed ones
 here, so it leaves them.
+
+Release 1.1: functional ECO on the signed-off layout
+----------------------------------------------------
+
+Release 1.1 fixes two responses that completed the wrong task (a response cut
+short before its tag beat, which named task tag 0, and a late response of a
+reused tag) as a functional ECO on the signed-off layout of release 1.0. The
+frozen RTL, testbench and scripts still rebuild the 1.0 database. The RTL and
+testbench changes stand as patches in ``eco/``, which make applies to a copy
+under ``build/eco/src``. The ECO has its own sign-off configuration,
+``signoff/pheasant_iser_eco.toml``, with the same limits, a frozen table and
+bounds on the cells that it adds, removes and moves.
+
+Tests first
+~~~~~~~~~~~
+
+The patched testbench runs on the 1.0 RTL failed as they should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - ``bench-eco-on-1.0``
+     - 1.0
+     - 12 of 12 runs fail: the Send's ITT carries 0 in bits [18:11], where the bench now expects the key
+   * - ``bench-eco-on-1.0-send``
+     - 1.0 with only the Send's new ITT
+     - 10 pass; ``errors`` and ``ordering`` fail on the new cases
+   * - ``bench-eco-on-1.1``
+     - 1.1
+     - 12 of 12 pass, 9.2 s of simulation (8.1 s for the 1.0 bench on 1.0)
+
+The lines of ``bench-eco-on-1.0-send``::
+
+    BENCH FAIL ...: the tag-0 task of handle 3450994921 completed on a response that ended before its tag beat
+    BENCH FAIL ...: after three responses that ended before their tag beat RKEY_FAIL reads 6 and UNKNOWN_PKT 3, expected 0 and 3
+    BENCH FAIL ...: the next task of tag 0 completed on the late response of the first
+    BENCH FAIL ...: the next task of tag 1 completed on the late response of the first
+
+The sign-off command's function checks on the patched sources (run
+``so-eco-function``) passed the bench (17 items), coverage and mutants. The
+survivors are the two of release 1.0 (27 and 106), and no new one.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+No tool computes the patch, so it is derived in three steps:
+
+1. The patched RTL is synthesized with the frozen script and settings: 81,864
+   cells, 29,793 registers (82,528 and 29,784 for 1.0). Synthesis restructures
+   the logic across the block, so gate and net names do not match, while
+   register names do.
+2. The equivalence tool compares the 1.0 netlist with the new one. Its verdict
+   stays open, because nothing ties the registers of the two sides at reset, but
+   it lists every data input that it found to differ with a counterexample: the
+   16 output and skid registers of the Send's ITT bits. ``flow/eco_patch.py``
+   adds the 9 new registers (``u_rx_parse.resp_itt_key[7:0]`` and
+   ``resp_cut``) and the 3 registers whose data cone reads them
+   (``u_place_addr.resp_accept_valid``, ``c5_refused``, ``c5_foreign``): 28
+   registers.
+3. Each changed register takes its whole data cone from the new netlist, down
+   to register outputs, macro outputs and ports, which the layout holds under
+   the same names: 279 gates. Shared gates are copied once.
+
+The missed difference that this method risks would show in the proofs of the
+result (``equiv-eco`` and the sign-off command's equiv and rtl checks), which
+compare the ECO layout's netlist with the patched RTL and its synthesis.
+
+ECO stage
+~~~~~~~~~
+
+``flow/eco_function.tcl`` runs in three sessions on the routed database of 1.0
+with its fill (``7_finish``):
+
+- **Patch.** Fill is removed. New flops are ``SDFHx1`` cells under their
+  register names, clocked from the leaf net of the nearest register of the same
+  unit on the same clock (``clknet_leaf_360_clk_root``), and stitched into that
+  register's scan chain just ahead of it, with its scan enable. Copied gates are
+  placed at the middle of their cone's leaves and register. A changed
+  register's old data net is released, and the logic that then drives nothing
+  is removed (55 cells, hold buffers among them). ``rx_data[154]`` gets a
+  buffer at its pin (below). Only new cells are legalized, every other cell is
+  locked, and only nets that gained or lost a pin are routed again.
+- **Repair.** Setup with 15 ps of margin, hold misses alone (a margin just under
+  zero) and the design rules, then the same legalization and reroute.
+- **Finish.** Fill, the router's DRC check, DEF, netlist and extraction.
+
+The first repair run used hold repair with 1 ps of margin, as the 1.0 ECO does.
+The repair then padded 2,583 endpoints that met hold narrowly with 435 buffers
+all over the layout, so the stage now repairs only real hold misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run ``eco-1.1``)
+     - Cells added
+     - Removed
+     - Resized or moved
+     - Nets rerouted
+     - Setup at SS
+     - Hold at FF
+     - Router markers
+   * - 1.0 layout (start)
+     -
+     -
+     -
+     -
+     - +24.3 ps
+     - +3.3 ps
+     - 0
+   * - patch
+     - 289
+     - 55
+     - 0
+     - 583
+     - -126.6 ps
+     - +3.3 ps
+     - 0
+   * - repair
+     - 26
+     - 0
+     - 47
+     - 
+     - +17.6 ps
+     - +3.3 ps
+     - 0
+   * - finish
+     -
+     -
+     -
+     -
+     - +17.6 ps
+     - +3.3 ps
+     - 0 after fill
+
+The patched paths missed by up to 127 ps before repair, because the copied
+gates are the synthesis netlist's small cells, placed without wires in view:
+the new key flops sit by their leaves in rx_parse and drive 28 fF to the owner
+check in place_addr. Repair sized and buffered them within the ECO's cells and
+their neighbours.
+
+The sign-off command's frozen check (run ``so-eco-frozen``) compares the ECO
+layout with the 1.0 layout: ports, pins, pin order, outline, placement and
+clock tree are kept, save for the 55 removed cells, 5 cells that repair resized
+and legalization then moved, and the 9 new flops on the clock tree, which the
+configuration lists. Its figures: 315 cells added, 55 removed, 16 resized, 5
+moved, 2,240 nets rerouted (its count includes the nets of the cells around the
+refilled gaps).
+
+Pictures of the three changed places, before and after, drawn by ``make eco-pictures`` with
+the added cells highlighted and signal wires hidden, are in ``doc/eco/``
+(region 1 in place_addr, 184 new cells; region 2 in rx_parse, 65; region 3 by
+hdr_build's Send register, 48).
+
+``rx_data[154]``
+~~~~~~~~~~~~~~~~
+
+The view check of release 1.0 found the timing model of ``rx_data[154]`` 3.8
+to 4.6 ps apart from the layout. The 1.0 layout confirms the reading that was
+given then: the port net runs 81.6 um to its only load, ``rebuffer3006``, whose
+place is 80 um (Manhattan) from the pin, while each neighbouring ``rx_`` pin
+reaches its input buffer within 3 um. The ECO puts a ``BUFx2`` at the pin, and
+the gap rows of that port are taken out of the list of model gaps.
+
+Weaknesses
+~~~~~~~~~~
+
+- The layout has no spare cells, so the ECO changes the base layers (cells and
+  their fill). A metal-only fix would need spare gates and flops placed at the
+  start, with inputs tied, near the response logic of rx_parse and place_addr
+  and near hdr_build's Send register: by this patch's count about 30 flops and
+  300 gates of the kinds that synthesis used here (mostly AO and OA gates and
+  inverters), and it would still need a new netlist cone routed from them.
+- The gate-level patch copies whole cones, so it duplicates logic that the
+  frozen netlist already holds (the load enable of the Send register, the tag
+  compare of the early-response check).
+- The netlist comparison that names the changed registers ends without a
+  verdict; only the proofs of the result show that nothing was missed.

@@ -48,3 +48,11 @@ views-3,2026-12-23,da996bb,views,,,,,,,129534,"make views, equiv-final (EQUIVALE
 ci-da996bb,2026-12-23,da996bb,CI (clean clone, empty home and environment),,,,,,,,"14 of 14 steps passed in 36.7 min, run at lower priority beside signoff-5"
 release-1.0,2026-12-23,da996bb,signoff run --release on the build of signoff-5,24.3,,3.3,,0,20452,129534,"SIGNOFF PASS, 29 checks passed, record check 17 of 17 figures equal; 56 min on 8 threads"
 ci-56aee01,2026-12-23,56aee01,CI (clean clone, empty home and environment),,,,,,,,"14 of 14 steps passed in 28.1 min with the machine to itself; setup +24.3 ps, hold +3.3 ps at the fast corner, equiv-final EQUIVALENT"
+bench-eco-on-1.0,2026-12-23,e911c7d,bench (1.1 testbench on the 1.0 RTL),,,,,,,,"12 of 12 runs fail: the Send's ITT bits [18:11] are 0 where the bench expects the region key"
+bench-eco-on-1.0-send,2026-12-23,e911c7d,bench (1.1 testbench on the 1.0 RTL with only the Send's new ITT),,,,,,,,"10 pass; errors and ordering fail on case_short_responses_live_tag and case_late_responses_next_key"
+bench-eco-on-1.1,2026-12-23,2418a55,bench (1.1 testbench on the 1.1 RTL),,,,,,,,"12 of 12 pass in 9.2 s of simulation"
+so-eco-function,2026-12-23,181dacd,signoff run --only lock design bench coverage mutants (1.1 sources),,,,,,,,"all five pass; bench 17 items; survivors 27 and 106 as in 1.0, no new one"
+eco-1.1-a,2026-12-23,181dacd,functional ECO without the rx_data[154] buffer,18.3,0.0,3.3,,0,,129793,"patch 288 cells added and 55 removed, setup -122.7 ps before repair; partial sign-off so-eco-partial-1 passed size placement structure crossings rtl slack electrical, frozen listed the changes"
+eco-1.1,2026-12-23,83fbc43,functional ECO on the 1.0 layout,17.6,0.0,3.3,,0,,129794,"patch 289 cells added (279 copied gates, 9 flops, 1 port buffer) and 55 removed, setup -126.6 ps before repair; repair 26 added and 47 resized or moved; 0 router markers"
+so-eco-frozen,2026-12-23,83fbc43,signoff run --only frozen goals on eco-1.1,,,,,,,,"frozen 7 of 7 with the listed exceptions: 315 cells added, 55 removed, 16 resized, 5 moved, 2240 nets rerouted"
+views-eco-1,2026-12-23,adc5ae6,make views-eco on eco-1.1,,,,,,,,"equiv-eco EQUIVALENT; 26 views; check-views and check-views-negative pass with the rx_data[154] gap rows removed"
