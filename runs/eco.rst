@@ -295,6 +295,17 @@ the new key flops sit by their leaves in rx_parse and drive 28 fF to the owner
 check in place_addr. Repair sized and buffered them within the ECO's cells and
 their neighbours.
 
+Routed timing of the changed paths, on the extraction of the finish session of
+``eco-1.1`` (worst path into each changed register's data pin)::
+
+    registers                               setup at SS       hold at FF
+    u_hdr_build tx_data, skid_data (16)     +48.3 to +94.6    +75.6 to +102.2 ps
+    u_place_addr owner check (3)            +65.5 to +104.7   +56.1 to +64.2 ps
+    u_rx_parse resp_itt_key, resp_cut (9)   +147.2 to +185.0  +47.5 to +91.3 ps
+
+The worst setup path of the layout (+17.6 ps) and the worst hold path (+3.3
+ps) are not on the changed paths.
+
 The sign-off command's frozen check (run ``so-eco-frozen``) compares the ECO
 layout with the 1.0 layout: ports, pins, pin order, outline, placement and
 clock tree are kept, save for the 55 removed cells, 5 cells that repair resized
