@@ -56,3 +56,5 @@ eco-1.1-a,2026-12-23,181dacd,functional ECO without the rx_data[154] buffer,18.3
 eco-1.1,2026-12-23,83fbc43,functional ECO on the 1.0 layout,17.6,0.0,3.3,,0,,129794,"patch 289 cells added (279 copied gates, 9 flops, 1 port buffer) and 55 removed, setup -126.6 ps before repair; repair 26 added and 47 resized or moved; 0 router markers"
 so-eco-frozen,2026-12-23,83fbc43,signoff run --only frozen goals on eco-1.1,,,,,,,,"frozen 7 of 7 with the listed exceptions: 315 cells added, 55 removed, 16 resized, 5 moved, 2240 nets rerouted"
 views-eco-1,2026-12-23,adc5ae6,make views-eco on eco-1.1,,,,,,,,"equiv-eco EQUIVALENT; 26 views; check-views and check-views-negative pass with the rx_data[154] gap rows removed"
+ci-adc5ae6,2026-12-23,adc5ae6,CI (clean clone, empty home and environment),,,,,,,,"17 of 17 steps passed in 29.1 min at lower priority beside signoff-eco-1; equiv-eco EQUIVALENT"
+signoff-eco-1,2026-12-23,adc5ae6,make signoff from a clean checkout (release 1.1),17.6,,3.3,,0,20481,129794,"SIGNOFF PASS pheasant_iser_eco, 29 passed; own checks 7 of 7; make signoff 50.3 min, the command 34 min, on 8 threads; frozen: 315 added, 55 removed, 16 resized, 5 moved"

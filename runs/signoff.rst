@@ -367,3 +367,74 @@ the recorded figures. The verdict was PASS::
 
 Its figures equal those of ``signoff-5`` (setup +24.3 ps, hold +3.3 ps,
 201.57 mW, 307.32 Gb/s, 9 cycles).
+
+Whole run signoff-eco-1 (release 1.1)
+-------------------------------------
+
+Run ``signoff-eco-1`` is ``make signoff`` from a clean checkout of
+``adc5ae6``, the release 1.1 commit, beside the locked limits: the frozen flow
+rebuilt the 1.0 layout to the figures of ``signoff-5`` (129,534 cells, setup
++24.3 ps, hold +3.3 ps in the flow), the patches were applied to a copy, the
+patched RTL was synthesized, the ECO stage ran, and the command judged
+``signoff/pheasant_iser_eco.toml`` with ``--record``. The whole target took 50
+minutes and the command 34 minutes on 8 threads. The verdict was PASS::
+
+  PASS  frozen       7 of 7 items passed, 270 s
+  PASS  equiv        6 of 6 items passed, 303 s
+  PASS  bench        17 of 17 items passed, 307 s
+  PASS  slack        36 of 36 items passed, 509 s
+  PASS  rtl          6 of 6 items passed, 830 s
+  PASS  ir           3 of 3 items passed, 1084 s
+  PASS  gatesim      24 of 24 items passed, 1193 s
+  PASS  drc          3 of 3 items passed, 1905 s
+  PASS  mutants      2 of 2 items passed, 2015 s
+  PASS  clocks       22 of 22 items passed, 2029 s
+  PASS  goals        6 of 6 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pheasant_iser_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks of ``make signoff`` passed 7 of 7 on the ECO layout and the
+patched sources: the floorplan check (sensor 18.0 um from the placement
+datapath centroid, 16 chains holding all 29,793 scan flops), SLVT 4.4%, VDDA
+0.589%, the X check, the scan shift of all 16 chains, and ``equiv-eco``
+(EQUIVALENT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff-5`` (1.0)
+     - ``signoff-eco-1`` (1.1)
+     - Limit
+   * - setup / hold, both modes, every corner
+     - +24.3 / +3.3 ps
+     - +17.6 / +3.3 ps
+     - 0
+   * - port skew, clk, SS / TT / FF
+     - 20.3 / 17.7 / 16.5 ps
+     - 20.7 / 18.0 / 16.8 ps
+     - 41.65 ps
+   * - clock-pin slew at TT
+     - 46.7 ps
+     - 46.7 ps
+     - 60 ps
+   * - static drop VDD / VSS / VDDA
+     - 2.09 / 2.54 / 0.59%
+     - 2.09 / 2.54 / 0.59%
+     - 3 / 3 / 2%
+   * - cells in the layout
+     - 129,534
+     - 129,794
+     -
+   * - power on the workload (TT)
+     - 201.6 mW
+     - 201.6 mW
+     - reported
+   * - coverage lines / branches; mutants
+     - 99.78 / 99.02%; 29 of 30, 19 of 20
+     - 99.78 / 99.02%; 29 of 30, 19 of 20 (same survivors 27 and 106)
+     - 90%; 85% / 70%
+   * - frozen: cells added / removed / resized / moved, nets rerouted
+     -
+     - 315 / 55 / 16 / 5, 2,240
+     - within the listed exceptions; goals 400 / 100 / 5
