@@ -397,8 +397,11 @@ response.
 
 The ports, pins, outline, floorplan, port budgets and clock tree are those of
 1.0. The ECO adds cells to the 1.0 layout and moves none of the pins. The
-views are rebuilt from the ECO's routed layout, and every figure marked
-*current layout* must be read again from its tables.
+views are rebuilt from the ECO's routed layout (``make views-eco``, run
+``views-eco-1``), and every figure marked *current layout* must be read again
+from its tables. In that run the timing models of both modes matched the layout
+at all 1,780 compared ports within 3 ps or a listed gap, and ``rx_data[154]``,
+which now has a buffer at its pin, is no longer a listed gap.
 
 Open items
 ----------
