@@ -437,7 +437,7 @@ verdict of ``signoff run --release`` on the same build.
 Release 1.1
 ~~~~~~~~~~~
 
-Release 1.1 is a functional ECO on the signed-off layout of release 1.0. It
+Release 1.1 is commit ``adc5ae6``, a functional ECO on the signed-off layout of release 1.0. It
 puts the region key in the Send's ITT and checks it in the owner check of
 responses, and it drops a response that ends before its tag beat instead of
 giving it to task tag 0 (see Responses and ordering). Ports, pins, budgets,
@@ -451,7 +451,9 @@ those cells to the 1.0 database, which the frozen scripts rebuild. Sign-off
 uses its own configuration, ``signoff/pheasant_iser_eco.toml``, with the same
 limits and a ``[frozen]`` table that names the 1.0 layout as the start and
 lists what must stay as it was there (ports, pins and their order, the
-outline, the placement and the clock tree). The cell counts, the timing and
+outline, the placement and the clock tree), save the cells that the ECO
+removes, those that its repair resizes and legalization moves, and the new
+flops on the clock tree, which it names. The cell counts, the timing and
 the sign-off verdict of the ECO are in the release 1.1 section of the ECO run
 record.
 
