@@ -58,3 +58,5 @@ so-eco-frozen,2026-12-23,83fbc43,signoff run --only frozen goals on eco-1.1,,,,,
 views-eco-1,2026-12-23,adc5ae6,make views-eco on eco-1.1,,,,,,,,"equiv-eco EQUIVALENT; 26 views; check-views and check-views-negative pass with the rx_data[154] gap rows removed"
 ci-adc5ae6,2026-12-23,adc5ae6,CI (clean clone, empty home and environment),,,,,,,,"17 of 17 steps passed in 29.1 min at lower priority beside signoff-eco-1; equiv-eco EQUIVALENT"
 signoff-eco-1,2026-12-23,adc5ae6,make signoff from a clean checkout (release 1.1),17.6,,3.3,,0,20481,129794,"SIGNOFF PASS pheasant_iser_eco, 29 passed; own checks 7 of 7; make signoff 50.3 min, the command 34 min, on 8 threads; frozen: 315 added, 55 removed, 16 resized, 5 moved"
+release-1.1,2026-12-23,adc5ae6,signoff run --release on the build of signoff-eco-1,17.6,,3.3,,0,20481,129794,"SIGNOFF PASS pheasant_iser_eco, 30 passed, record check 17 of 17 figures equal; 34 min on 8 threads"
+ci-236d336,2026-12-23,236d336,CI (clean clone, empty home and environment),,,,,,,,"17 of 17 steps passed in 28.7 min at lower priority beside release-1.1"

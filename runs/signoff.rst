@@ -438,3 +438,23 @@ datapath centroid, 16 chains holding all 29,793 scan flops), SLVT 4.4%, VDDA
      -
      - 315 / 55 / 16 / 5, 2,240
      - within the listed exceptions; goals 400 / 100 / 5
+
+Release run release-1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pheasant_iser_eco.toml --release`` ran on the build of
+``signoff-eco-1`` (the clean checkout of ``adc5ae6``) with its own output
+folder, 8 threads and 34 minutes. It judges the release bars, with nothing
+allowed open, and compares the recorded figures. The verdict was PASS::
+
+  PASS  frozen       7 of 7 items passed, 259 s
+  PASS  slack        36 of 36 items passed, 536 s
+  PASS  drc          3 of 3 items passed, 1818 s
+  PASS  mutants      2 of 2 items passed, 1922 s
+  PASS  clocks       22 of 22 items passed, 2051 s
+  PASS  goals        6 of 6 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS pheasant_iser_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of ``signoff-eco-1`` (setup +17.6 ps, hold +3.3 ps,
+2.54% drop on VSS, 201.6 mW).

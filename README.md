@@ -49,8 +49,8 @@ The design is **signed off** as release 1.1, commit `adc5ae6`. The whole recorde
 commit beside the locked limits (record in [runs/signoff.rst](runs/signoff.rst)), gave **SIGNOFF
 PASS** for `pheasant_iser_eco` with 29 checks passed and none open (frozen and goals among them),
 and its own checks (floorplan, SLVT, VDDA drop, X check, scan shift, `equiv-eco`) passed 7 of 7.
-`signoff/pending` is empty. `signoff run --release` on the same build (run `release-1.1`) had not
-ended when this record was written. The hand-off views of
+`signoff/pending` is empty. `signoff run --release` on the same build (run `release-1.1`) gave **SIGNOFF PASS** with 30 checks
+passed, its record check finding all 17 recorded figures equal. The hand-off views of
 the ECO layout were built and checked in run `views-eco-1` (record in
 [runs/views.rst](runs/views.rst), notes in [doc/integration.rst](doc/integration.rst)). Release
 1.0 (`da996bb`, runs `signoff-5` and `release-1.0`) stays buildable from its commit, and its
@@ -93,7 +93,9 @@ Other notes:
   stripped, the SLVT share and the routed netlist's equivalence with the frozen RTL, then builds
   the release 1.1 ECO and proves its netlist against the patched RTL. Its clean-clone run of
   `adc5ae6`, with an empty home and environment, passed 17 of 17 steps in 29.1 minutes (run
-  `ci-adc5ae6`, at lower priority beside `signoff-eco-1`).
+  `ci-adc5ae6`, at lower priority beside `signoff-eco-1`), and that of `236d336`, which changes
+  only records and documents after the release, in 28.7 minutes (run `ci-236d336`, beside
+  `release-1.1`).
 - The level is flat, so no flat timing script across a hierarchy is needed.
 
 Weaknesses that the runs and the work found:
