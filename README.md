@@ -45,16 +45,17 @@ setup uncertainty. Figures that rest on the SRAMs' typical-only model are estima
 
 ## Status
 
-The design is **signed off** as release 1.1, commit `adc5ae6`. The whole recorded run `signoff-eco-1`, `make signoff` from a clean checkout of that
-commit beside the locked limits (record in [runs/signoff.rst](runs/signoff.rst)), gave **SIGNOFF
-PASS** for `pheasant_iser_eco` with 29 checks passed and none open (frozen and goals among them),
-and its own checks (floorplan, SLVT, VDDA drop, X check, scan shift, `equiv-eco`) passed 7 of 7.
-`signoff/pending` is empty. `signoff run --release` on the same build (run `release-1.1`) gave **SIGNOFF PASS** with 30 checks
-passed, its record check finding all 17 recorded figures equal. The hand-off views of
-the ECO layout were built and checked in run `views-eco-1` (record in
-[runs/views.rst](runs/views.rst), notes in [doc/integration.rst](doc/integration.rst)). Release
-1.0 (`da996bb`, runs `signoff-5` and `release-1.0`) stays buildable from its commit, and its
-frozen RTL, testbench and scripts still rebuild its layout here, as the base of the ECO.
+The design is **signed off** as release 1.1, commit `adc5ae6`. The whole recorded run
+`signoff-eco-1`, `make signoff` from a clean checkout of that commit beside the locked limits
+(record in [runs/signoff.rst](runs/signoff.rst)), gave **SIGNOFF PASS** for `pheasant_iser_eco` with
+29 checks passed and none open (frozen and goals among them), and its own checks (floorplan, SLVT,
+VDDA drop, X check, scan shift, `equiv-eco`) passed 7 of 7. `signoff/pending` is empty. `signoff run
+--release` on the same build (run `release-1.1`) gave **SIGNOFF PASS** with 30 checks passed, its
+record check finding all 17 recorded figures equal. The hand-off views of the ECO layout were built
+and checked in run `views-eco-1` (record in [runs/views.rst](runs/views.rst), notes in
+[doc/integration.rst](doc/integration.rst)). Release 1.0 (`da996bb`, runs `signoff-5` and
+`release-1.0`) stays buildable from its commit, and its frozen RTL, testbench and scripts still
+rebuild its layout here, as the base of the ECO.
 
 What changed since release 1.0:
 
