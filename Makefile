@@ -31,10 +31,6 @@ help:
 # HAND-OFF VIEWS AND THEIR CHECKS
 -include flow/views.mk
 
-# RELEASE 1.1: FUNCTIONAL ECO
--include eco/eco.mk
--include tools/eco.mk
-
 clean:
 	rm -rf $(BUILD)/*
 
@@ -50,13 +46,11 @@ early: $(BUILD)/flow/4_place.odb
 
 # The whole run: the layout to GDS, the bump feed points, the sign-off command in both modes with
 # its figures recorded, and the own checks of what the command does not measure. It runs outside
-# CI, and every step runs even after a failure. Since release 1.1 it signs off the ECO layout;
-# SIGNOFF_STEPS_1_0 holds the steps of release 1.0.
+# CI, and every step runs even after a failure.
 signoff-run: finish bumps
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out $(SIGNOFF_OUT)
 
-SIGNOFF_STEPS := signoff-eco-run check-floorplan-eco check-vt-eco check-vdda-eco xcheck-eco scan-sim-eco equiv-eco
-SIGNOFF_STEPS_1_0 := signoff-run eco check-floorplan check-vt check-vdda xcheck scan-sim
+SIGNOFF_STEPS := signoff-run eco check-floorplan check-vt check-vdda xcheck scan-sim
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -68,10 +62,9 @@ signoff:
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, so one landing shows every miss. The function checks run on
-# the sources of release 1.1, and the layout of release 1.0 is built as the base of its ECO.
-CI_STEPS := signoff-eco-function synth place check-floorplan check-floorplan-negative check-vt-negative check-vdda-negative \
-            early equiv-place routed check-route check-route-negative check-vt equiv-final eco-layout check-vt-eco equiv-eco
+# Every step runs even after a failure, so one landing shows every miss.
+CI_STEPS := signoff-function synth place check-floorplan check-floorplan-negative check-vt-negative check-vdda-negative \
+            early equiv-place routed check-route check-route-negative check-vt equiv-final
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

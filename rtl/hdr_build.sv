@@ -237,7 +237,7 @@ module hdr_build
   logic [255:0] beat_data;
 
   always_comb begin
-    bhs = {qc_rd_data.bhs_tail, swap32(slot_len), swap32({{(32 - TAG_W){1'b0}}, tok_tag}), qc_rd_data.bhs_head};
+    bhs = {qc_rd_data.bhs_tail, swap32(slot_len), swap32({{(32 - KEY_W - TAG_W){1'b0}}, tok_stag[KEY_W-1:0], tok_tag}), qc_rd_data.bhs_head};
     if (bhs[10:8] == 3'd0) begin
       bhs[10:8] = cfg.tx_opcode_flags;
     end

@@ -262,6 +262,8 @@ module pheasant_iser
   logic [2:0] hdr_class;
   logic resp_info_valid;
   logic [TAG_W-1:0] resp_itt;
+  logic [KEY_W-1:0] resp_itt_key;
+  logic resp_cut;
   logic resp_itt_load;
   logic resp_early;
   logic reg_task_busy;
@@ -589,6 +591,8 @@ module pheasant_iser
     .hdr_class(hdr_class),
     .resp_info_valid(resp_info_valid),
     .resp_itt(resp_itt),
+    .resp_itt_key(resp_itt_key),
+    .resp_cut(resp_cut),
     .resp_itt_load(resp_itt_load),
     .resp_scsi_status(resp_scsi_status),
     .resp_response(resp_response),
@@ -642,6 +646,9 @@ module pheasant_iser
     .hdr_class(hdr_class),
     .resp_info_valid(resp_info_valid),
     .resp_itt(resp_itt),
+    .resp_itt_key(resp_itt_key),
+    .resp_cut(resp_cut),
+    .resp_itt_load(resp_itt_load),
     .resp_scsi_status(resp_scsi_status),
     .resp_response(resp_response),
     .resp_residual(resp_residual),

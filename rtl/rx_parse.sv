@@ -29,6 +29,8 @@ module rx_parse
   // RESPONSE FIELDS
   output logic resp_info_valid,
   output logic [TAG_W-1:0] resp_itt,
+  output logic [KEY_W-1:0] resp_itt_key,
+  output logic resp_cut,
   output logic resp_itt_load,
   output logic [7:0] resp_scsi_status,
   output logic [7:0] resp_response,
@@ -236,6 +238,8 @@ module rx_parse
     end
     if (parse & (send_index == 2'd1)) begin
       resp_itt <= {payload_data[114:112], payload_data[127:120]};
+      resp_itt_key <= {payload_data[106:104], payload_data[119:115]};
+      resp_cut <= pad;
     end
     if (parse & (send_index == 2'd2)) begin
       resp_residual <= {payload_data[71:64], payload_data[79:72], payload_data[87:80], payload_data[95:88]};

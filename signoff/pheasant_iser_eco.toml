@@ -1,142 +1,0 @@
-include = ["signoff/pheasant_iser.limits.toml", "signoff/bumps.toml"]
-design = "build/eco/design.json"
-
-[files]
-synth = "build/eco/synth/pheasant_iser.synth.v"
-def = "build/eco/flow/final.def"
-gds = "build/eco/flow/final.gds"
-
-# Release 1.1 is a functional ECO on the signed-off layout of release 1.0, which the frozen RTL
-# and scripts rebuild under build/flow.
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The exceptions are the 55 cells of the old data cones that the ECO removed, the five resized cells
-# that legalization moved, and the nine new flops on the clock tree, as the check printed them for
-# the ECO layout.
-except = [
-  "_109015_", "_109020_", "_112878_", "_112879_", "_112884_", "_112885_", "_112886_", "_112887_",
-  "_125276_", "_125277_", "_125278_", "_125293_", "_125294_", "_125295_", "_125322_", "_125327_",
-  "_126445_", "_126446_", "_126447_", "_126448_", "_127681_", "_127682_", "_127683_", "_127684_",
-  "_127685_", "_127686_", "_127699_", "_127700_", "_127701_", "_127702_", "_127703_", "_127704_",
-  "_127705_", "_127706_", "_127707_", "_127708_", "_127709_", "_127710_", "_135837_", "_135838_",
-  "_135843_", "_135844_", "_135845_", "_135846_", "load_slew18232", "load_slew18315",
-  "rebuffer14872", "rebuffer14873", "rebuffer14876", "rebuffer14877", "rebuffer21328",
-  "rebuffer21336", "rebuffer7897", "rebuffer8446", "rebuffer8454", "_116270_", "input16855",
-  "load_slew17965", "load_slew18186", "remap22071", "u_rx_parse.resp_cut$_DFFE_PP_",
-  "u_rx_parse.resp_itt_key[0]$_DFFE_PP_", "u_rx_parse.resp_itt_key[1]$_DFFE_PP_",
-  "u_rx_parse.resp_itt_key[2]$_DFFE_PP_", "u_rx_parse.resp_itt_key[3]$_DFFE_PP_",
-  "u_rx_parse.resp_itt_key[4]$_DFFE_PP_", "u_rx_parse.resp_itt_key[5]$_DFFE_PP_",
-  "u_rx_parse.resp_itt_key[6]$_DFFE_PP_", "u_rx_parse.resp_itt_key[7]$_DFFE_PP_"
-]
-reason = "release 1.1 changes only the logic of the response key check and the short-response drop, so the ECO removes the dead logic of the changed registers, resizes and moves a few cells in its repair and adds nine flops to the clock tree"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pheasant_iser.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pheasant_iser.shift.sdc"]
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "apb_presetn"]
-modes = ["func"]
-reason = "asynchronous resets from outside pins, each released through a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_regs.cfg_loaded", "u_apb_regs.sensor_en", "u_apb_regs.sensor_sel", "u_apb_regs.u_*_cdc.src_req", "u_apb_regs.u_*_cdc.dst_ack"]
-reason = "levels and toggles into two-flop synchronizers, namely the loaded flag to apb_pclk, the sensor enable and channel to ts_clk, and the request and acknowledge toggles of the four handshakes"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.u_*_cdc.held"]
-reason = "handshake words are held in the source domain and loaded by the destination only when the synchronized request toggle arrives, two destination cycles after the word settled"
-
-# Scan ports have no functional budget in the specification's limits; in functional mode they take the
-# AXI ports' budget, since each scan_out carries its chain's last register.
-[[timing.port]]
-name = ["scan_*"]
-modes = ["func"]
-input_ns = [0.0, 0.415]
-output_ns = [0.0, 0.415]
-
-[[allow]]
-what = "constant_output"
-names = ["cpl_data[32]", "cpl_data[33]", "cpl_data[34]", "cpl_data[35]", "cpl_data[36]", "cpl_data[37]", "cpl_data[38]", "cpl_data[39]", "cpl_data[40]", "cpl_data[41]", "cpl_data[42]", "cpl_data[43]", "cpl_data[44]", "cpl_data[45]", "cpl_data[46]", "cpl_data[47]", "cpl_data[74]", "cpl_data[75]", "cpl_data[76]", "cpl_data[77]", "cpl_data[78]", "cpl_data[79]", "cpl_data[91]", "cpl_data[92]", "cpl_data[93]", "cpl_data[94]", "cpl_data[95]"]
-reason = "reserved fields of the completion word, driven as zero"
-
-[[allow]]
-what = "constant_output"
-names = ["pld_awburst[0]", "pld_awburst[1]", "pld_awcache[0]", "pld_awcache[1]", "pld_awcache[2]", "pld_awcache[3]", "pld_awid[0]", "pld_awid[1]", "pld_awid[2]", "pld_awid[3]", "pld_awprot[0]", "pld_awprot[1]", "pld_awprot[2]", "pld_awsize[0]", "pld_awsize[1]", "pld_awsize[2]", "sgl_arburst[0]", "sgl_arburst[1]", "sgl_arcache[0]", "sgl_arcache[1]", "sgl_arcache[2]", "sgl_arcache[3]", "sgl_arid[0]", "sgl_arid[1]", "sgl_arid[2]", "sgl_arid[3]", "sgl_arprot[0]", "sgl_arprot[1]", "sgl_arprot[2]", "sgl_arsize[0]", "sgl_arsize[1]", "sgl_arsize[2]"]
-reason = "AXI4 fields that the specification fixes: ID 0, 32-byte beats, INCR bursts, cache 0011 and prot 000"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_penable"]
-reason = "the APB slave has no wait states and completes each access from its setup phase, so the enable phase carries nothing new"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "write data bits above the widths of the registers"
-
-[[allow]]
-what = "unread_input"
-names = ["pld_bid[0]", "pld_bid[1]", "pld_bid[2]", "pld_bid[3]", "sgl_rid[0]", "sgl_rid[1]", "sgl_rid[2]", "sgl_rid[3]"]
-reason = "each master uses one ID, so responses return in order and their ID is not needed"
-
-[[allow]]
-what = "unread_input"
-names = ["sgl_rdata[96]", "sgl_rdata[97]", "sgl_rdata[98]", "sgl_rdata[99]", "sgl_rdata[100]", "sgl_rdata[101]", "sgl_rdata[102]", "sgl_rdata[103]", "sgl_rdata[104]", "sgl_rdata[105]", "sgl_rdata[106]", "sgl_rdata[107]", "sgl_rdata[108]", "sgl_rdata[109]", "sgl_rdata[110]", "sgl_rdata[111]", "sgl_rdata[112]", "sgl_rdata[113]", "sgl_rdata[114]", "sgl_rdata[115]", "sgl_rdata[116]", "sgl_rdata[117]", "sgl_rdata[118]", "sgl_rdata[119]", "sgl_rdata[120]", "sgl_rdata[121]", "sgl_rdata[122]", "sgl_rdata[123]", "sgl_rdata[124]", "sgl_rdata[125]", "sgl_rdata[126]", "sgl_rdata[127]", "sgl_rdata[224]", "sgl_rdata[225]", "sgl_rdata[226]", "sgl_rdata[227]", "sgl_rdata[228]", "sgl_rdata[229]", "sgl_rdata[230]", "sgl_rdata[231]", "sgl_rdata[232]", "sgl_rdata[233]", "sgl_rdata[234]", "sgl_rdata[235]", "sgl_rdata[236]", "sgl_rdata[237]", "sgl_rdata[238]", "sgl_rdata[239]", "sgl_rdata[240]", "sgl_rdata[241]", "sgl_rdata[242]", "sgl_rdata[243]", "sgl_rdata[244]", "sgl_rdata[245]", "sgl_rdata[246]", "sgl_rdata[247]", "sgl_rdata[248]", "sgl_rdata[249]", "sgl_rdata[250]", "sgl_rdata[251]", "sgl_rdata[252]", "sgl_rdata[253]", "sgl_rdata[254]", "sgl_rdata[255]"]
-reason = "the reserved upper 32 bits of each 16-byte scatter-list element"
-
-[[allow]]
-what = "unread_input"
-names = ["sgl_rresp[0]"]
-reason = "bit 1 alone tells SLVERR and DECERR from OKAY and EXOKAY"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["sim/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram7_256x256"
-model = ["sim/fakeram7_256x256.sv"]
-
-[[macro]]
-name = "thermal_sensor"
-lef = "views/thermal_sensor.lef"
-lib = { slow = "views/thermal_sensor_ss.lib", typical = "views/thermal_sensor_tt.lib", fast = "views/thermal_sensor_ff.lib" }
-model = ["sim/thermal_sensor.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after the first global placement"
-
-# TARGETS OF THE ECO
-# The change stays local: about 300 cells added against 129,534, and no more than five start
-# cells moved by the repair's resizing.
-[[goal]]
-figure = "cells_added"
-max = 400
-
-[[goal]]
-figure = "cells_removed"
-max = 100
-
-[[goal]]
-figure = "cells_moved"
-max = 5
