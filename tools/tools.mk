@@ -65,7 +65,7 @@ equiv-final: LAYOUT_NETLIST = $(FINAL_NETLIST)
 equiv-final: EQUIV_LAYOUT_DIR = $(EQUIV_FINAL_DIR)
 equiv-final: $(FINAL_NETLIST)
 
-equiv-place equiv-final equiv-eco:
+equiv-place equiv-final:
 	rm -rf $(EQUIV_LAYOUT_DIR)
 	mkdir -p $(EQUIV_LAYOUT_DIR)/in
 	gatesyn ref --top pheasant_iser $(addprefix --lib ,$(PLACE_LIBERTY)) --remove-port scan_out \
@@ -79,7 +79,7 @@ equiv-place equiv-final equiv-eco:
 	  status=$$?; tail -n 1 eqcheck.log; exit $$status
 	sha256sum $(LAYOUT_NETLIST) > $(EQUIV_LAYOUT_DIR)/proved.sha256
 
-.PHONY: equiv-place equiv-final equiv-eco
+.PHONY: equiv-place equiv-final
 
 # INSTALLED TOOLS
 tools-check:
