@@ -587,6 +587,7 @@ module cmd_intake
 
     sram_64x256 u_sram (
       .clk(clk),
+      .test_enable(test_enable),
       .ce(bank_write | qc_gnt | bank_task_read),
       .we(bank_write),
       .addr(bank_addr),

@@ -515,6 +515,7 @@ module pheasant_iser
   // SHARED MEMORIES
   rs_arb u_rs_arb (
     .clk(clk),
+    .test_enable(test_enable),
     .rst_n(unit_rst_n[R_RSA]),
     .init_done(rs_init_done),
     .place_req(rs_place_req),
@@ -539,6 +540,7 @@ module pheasant_iser
 
   pl_arb u_pl_arb (
     .clk(clk),
+    .test_enable(test_enable),
     .rst_n(unit_rst_n[R_PLA_ARB]),
     .place_req(pl_place_req),
     .place_idx(pl_place_idx),
@@ -553,6 +555,7 @@ module pheasant_iser
 
   tc_store u_tc_store (
     .clk(clk),
+    .test_enable(test_enable),
     .rst_n(unit_rst_n[R_TCS]),
     .init_done(tc_init_done),
     .wr_req(tc_wr_req),

@@ -4,6 +4,7 @@ module pl_arb
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // PLACEMENT READ OF ENTRIES IDX AND IDX+1
   input  logic place_req,
@@ -59,6 +60,7 @@ module pl_arb
 
     sram_256x64 u_sram (
       .clk(clk),
+      .test_enable(test_enable),
       .ce(bank_read | bank_write),
       .we(bank_write),
       .addr(bank_row),

@@ -4,6 +4,7 @@ module rs_arb
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   output logic init_done,
 
   // PLACEMENT READ
@@ -114,6 +115,7 @@ module rs_arb
 
     sram_256x64 u_sram (
       .clk(clk),
+      .test_enable(test_enable),
       .ce(init_busy | bank_hit),
       .we(init_busy | access_we),
       .addr(init_busy ? init_row : access_idx[TAG_W-1:3]),

@@ -120,6 +120,7 @@ module stage_buf (
 
     sram_256x256 u_sram (
       .clk(clk),
+      .test_enable(test_enable),
       .ce(access),
       .we(!phase),
       .addr(sram_addr),

@@ -4,6 +4,7 @@ module tc_store
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   output logic init_done,
 
   input  logic wr_req,
@@ -101,6 +102,7 @@ module tc_store
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     sram_256x128 u_sram (
       .clk(clk),
+      .test_enable(test_enable),
       .ce(bank_ce[bank]),
       .we(bank_we[bank]),
       .addr(bank_addr[bank]),
