@@ -475,6 +475,218 @@ only the Send change applied to the 1.0 RTL, the two new cases are the ones
 that must fail. The bench results on 1.1 are in the release 1.1 section of
 the ECO run record.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is a new layout of the 1.1 function on the same outline, pins and
+floorplan. It keeps every limit and goal and sets itself these targets, which
+are ours and not the specification's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, whole sign-off run
+     - 1.1 (``signoff-eco-1``)
+     - 1.2 target
+   * - power on the workload at TT
+     - 201.6 mW
+     - at most 160 mW
+   * - cells in the layout, spare cells included
+     - 129,794
+     - at most 107,000
+   * - hold-repair cells
+     - 33,273
+     - at most 8,000
+   * - cell area
+     - 20,481 um2
+     - at most 19,500 um2
+   * - setup at SS
+     - +17.6 ps
+     - at least +10 ps
+   * - hold at FF
+     - +3.3 ps
+     - at least +3 ps
+
+The RTL changes only in the SRAM wrappers. The 1.1 patches are folded into
+``rtl/`` and ``tb/``, and the testbench is the locked one.
+
+Measurements before the layout
+""""""""""""""""""""""""""""""
+
+We took the access duty of each SRAM from the workload activity of
+``signoff-eco-1`` (the share of time its ``ce_in`` is high) and its power from
+that run's per-instance table. ``flow/sram_power.py`` writes the table
+(``runs/sram_power_1_1.tsv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Duty on the workload
+     - Power each, 1.1
+     - Estimate with the clock gated
+   * - TC (8)
+     - 1.0 to 1.7%, mostly the initial clear
+     - 3.36 mW
+     - 0.16 to 0.19 mW
+   * - RS (8)
+     - 1.2%
+     - 3.36 mW
+     - 0.17 mW
+   * - PL (8)
+     - 1.5 to 1.7%
+     - 3.36 mW
+     - 0.18 mW
+   * - QC (4)
+     - 0.5 to 0.7%
+     - 3.36 mW
+     - 0.15 mW
+   * - STG (4)
+     - 48%
+     - 3.49 to 3.59 mW
+     - 1.81 to 1.91 mW
+   * - all 32
+     -
+     - 108.2 mW
+     - 12.1 mW
+
+The macros' Liberty charges 1.345 pJ on every clock edge whatever ``ce_in``
+is, 3.23 mW a macro at 1.2 GHz, which is 103.3 mW of the 108.2. Gating each
+clock with its access leaves the clock-pin energy of the accessed cycles, so
+the estimate is a saving of 96 mW, from 201.6 to about 106 mW before the
+gates' own power and the hold cells that go. Much of the saving rests on that
+model. A compiled memory that gates its clock with its chip enable inside
+would save only the pin and the clock-tree share that the gate removes.
+
+SRAM clock gating
+"""""""""""""""""
+
+Each SRAM wrapper holds a ``clock_gate`` enabled by the macro's ``ce``, which
+also stays on ``ce_in``. The test enable is ``scan_en | test_mode``, as for
+the register gates, so the SRAM clocks run in shift and capture as before.
+The layout uses ICGx5 for these 32 gates, since free rows can lie up to 85 um
+from a TC macro's clock pin and an x1 gate would break the 60 ps slew limit
+over that wire.
+
+SRAM clock arrival and its budgets
+""""""""""""""""""""""""""""""""""
+
+In 1.1 the SRAM clock pins hung on copies of the nearest leaf buffers and
+arrived about 24 ps after the registers' mean, while the macros need 50 ps of
+hold on every input. In 1.2 each group of gates within 30 um is fed from a
+copy of a tree buffer, chosen so that the pins see the clock 35 ps ahead of
+the registers' mean at FF, with repeaters every 50 um where the buffer is far
+away. The root buffer is a candidate, and its input net reaches every
+register alike. The lead follows from hold at FF: a register's clock-to-output
+of about 27 ps, less the 50 ps hold, the 8 ps uncertainty and about 10 ps of
+derate on the unshared clock paths, asks for 41 ps of path or of lead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Budget with the lead
+     - 1.1 reading (``signoff-eco-1`` layout, flow timer)
+   * - SRAM input hold, FF
+     - the lead (35 ps) covers all but about 6 ps; short paths take one delay cell
+     - 4,447 hold cells on SRAM inputs
+   * - register to SRAM setup, SS
+     - loses the lead at SS (about 55 ps) plus the 24 ps of late arrival
+     - worst 17.6 ps on ``wd_in``, 28.1 ps on ``ce_in``, both through hold cells of up to 200 ps
+   * - SRAM to register setup, SS
+     - gains the same
+     - worst 202 ps
+   * - gate enable setup, SS and FF
+     - the enable must settle before the gate's clock, which is the lead plus the gate's delay (about 25 ps at FF, 45 ps at SS) ahead of the SRAM's old clock
+     - the ``ce`` paths had 28 to 117 ps, most of it in hold cells that go
+   * - clock slew, TT
+     - 60 ps at every SRAM pin
+     - 46.7 ps worst
+
+A gate enable that misses setup is moved a cycle earlier in the RTL, as the
+specification allows, and the commit names the report.
+
+Hold
+""""
+
+The 33,273 hold cells of 1.1, counted by the class of the pin that each chain
+ends on (``flow/hold_classes.py`` on the routed netlist of ``signoff-eco-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.1
+     - Cause
+     - Fix in 1.2
+   * - scan input (SI)
+     - 22,237
+     - chains stitched by location link flops of different leaf buffers, and the derates of the unshared clock paths exceed the 27 ps of clock-to-output
+     - chains stitched again after the tree, in the order of a walk down it, so that 1,519 of the 29,793 links change leaf net
+   * - register D and gate enables
+     - 4,605
+     - short paths between branches
+     - delay cells (HB1 to HB4) allowed in hold repair, one cell where two or three buffers were used
+   * - SRAM inputs
+     - 4,447
+     - SRAM clocks 24 ps late
+     - the lead above
+   * - other and mixed
+     - 1,984
+     - chains that branch to gates and to several classes
+     - as above
+
+The delay cells are let into hold repair only, since their delay at SS would
+slow setup repair. The hold margins stay as the hold correlation record set
+them: 2 ps at the tree, 5 ps at global route and 1 ps in the ECO on extracted
+wires, against a flow timer that reads hold within 0.25 ps of sign-off.
+
+Spare cells
+"""""""""""
+
+Sixteen clusters of spare cells are placed at the floorplan stage, before any
+logic, each with 20 gates (four INVx1, two NAND2x1, two NOR2x1, and one each of
+AND2x2, OR2x2, AND3x1, XOR2x2, AO32x1, OA22x2, AO221x1, AO33x2, OAI22x1,
+OAI21x1, and two OA332x1, the kinds the 1.1 patch used), two SDFHx1 flops and
+a TIELOx1 that ties every input low. That makes 320 gates and 32 flops. Their
+places come from the trial placement: one cluster at the cells of each of
+``rx_parse``, ``place_addr``, ``resp_ctrl`` and the Send beat register of
+``hdr_build``, and twelve at the centres of the fullest windows of a 5 by 5
+grid, at least 15 um apart.
+
+The cells are fixed, the gates are kept from repair, and the scan stitch and
+our floorplan check keep the spare flops off the chains. The spare flops'
+clock pins join ``clk`` before the tree is built, so the tree clocks them as
+it does any register. A metal-only ECO then needs no clock change: it
+connects D and QN, and a scan chain if the new flop must be scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Centre (um)
+     - Serves
+   * - 0
+     - 179.0, 153.0
+     - ``rx_parse``
+   * - 1
+     - 162.3, 79.4
+     - ``place_addr``
+   * - 2
+     - 77.9, 79.9
+     - ``resp_ctrl``
+   * - 3
+     - 90.4, 174.6
+     - ``hdr_build`` Send register
+   * - 4 to 15
+     - 27.8, 30.1; 152.6, 200.5; 29.6, 191.8; 87.1, 192.6; 31.6, 76.8; 195.0, 148.4;
+       192.8, 30.9; 191.0, 80.1; 167.1, 263.9; 69.5, 29.8; 253.9, 152.4; 163.2, 149.7
+     - spread
+
+The trial placement puts ``resp_ctrl`` and the Send register about 50 and 40
+um from where the real placement puts their centres, so those two clusters sit
+at their units' edges.
+
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
