@@ -3,7 +3,7 @@ LAYOUT_IMAGE := doc/layout.png
 export LAYOUT_IMAGE
 
 # CLOCK TREE
-$(FLOW_OUT)/5_cts.hash: $(FLOW_OUT)/4_place.hash $(BACKEND_COMMON) flow/cts.tcl FORCE
+$(FLOW_OUT)/5_cts.hash: $(FLOW_OUT)/4_place.hash $(BACKEND_COMMON) flow/cts.tcl flow/scan_restitch.tcl FORCE
 	$(stamp)
 $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/5_cts.hash $(FLOW_OUT)/4_place.odb
 	$(PNR_RUN) flow/cts.tcl > $(FLOW_OUT)/5_cts.log 2>&1 || (tail -20 $(FLOW_OUT)/5_cts.log; exit 1)

@@ -258,7 +258,12 @@ set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+    # Spare flops stay out of the chains, so that a metal-only change can take them.
+    if {[dict exists $on_chain [$inst getName]]} {
+      fail "spare flop [$inst getName] is on a chain"
+    }
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
     if {![dict exists $on_chain [$inst getName]]} {
       fail "scan flop [$inst getName] is on no chain"

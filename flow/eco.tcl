@@ -214,7 +214,11 @@ if {$round == 2} {
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+      set object [get_ports $pin]
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $object] -filter "direction==output"] {
       swap_threshold [$block findInst [get_full_name [get_cells -of_objects $driver]]] SL
     }
   }
@@ -228,7 +232,7 @@ if {$round == 2} {
   report_check_types -max_slew -violators -corner typical
   set text [utl::teeStringEnd]
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
-    if {![get_property [get_pins $pin] is_clock]} {
+    if {[get_pins -quiet $pin] eq "" || ![get_property [get_pins $pin] is_clock]} {
       continue
     }
     foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {

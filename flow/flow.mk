@@ -25,7 +25,7 @@ $(FLOW_OUT)/2_trial.hash: $(FLOW_OUT)/1_floorplan.hash flow/trial.tcl flow/place
 $(FLOW_OUT)/sensor_position.tcl: $(FLOW_OUT)/2_trial.hash $(FLOW_OUT)/1_floorplan.odb
 	$(PNR_RUN) flow/trial.tcl > $(FLOW_OUT)/2_trial.log 2>&1 || (tail -20 $(FLOW_OUT)/2_trial.log; exit 1)
 
-$(FLOW_OUT)/3_power.hash: $(FLOW_OUT)/2_trial.hash flow/power.tcl flow/pdn.tcl flow/sensor_supply.tcl FORCE
+$(FLOW_OUT)/3_power.hash: $(FLOW_OUT)/2_trial.hash flow/power.tcl flow/spares.tcl flow/pdn.tcl flow/sensor_supply.tcl FORCE
 	$(stamp)
 $(FLOW_OUT)/3_power.odb: $(FLOW_OUT)/3_power.hash $(FLOW_OUT)/sensor_position.tcl
 	$(PNR_RUN) flow/power.tcl > $(FLOW_OUT)/3_power.log 2>&1 || (tail -20 $(FLOW_OUT)/3_power.log; exit 1)

@@ -23,6 +23,10 @@ cut_rows_around [list [expr {$notch_x - 0.5}] $notch_y $notch_x $side_y]
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 1.0 -halo_width_y 1.0
 
+# SPARES
+# Spare clusters go in before global placement, fixed on free sites near the trial's spare sites.
+source flow/spares.tcl
+
 # POWER GRID
 source flow/pdn.tcl
 

@@ -39,6 +39,10 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  # Spare flops stay off the chains, so a metal-only ECO can wire them without breaking a chain.
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set root [clock_root $inst]
   if {![dict exists $domains $root]} {
     error "scan flop [$inst getName] has no clock port root (found '$root')"

@@ -1,6 +1,7 @@
 # CELLS KEPT OUT
 # Sub-unit drives, latches, plain flops and clock gates stay out of repair, as in placement.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Options of the installed tree builder beyond OpenROAD's, such as its skew bound, come with the
 # tool settings.

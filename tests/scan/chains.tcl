@@ -50,7 +50,7 @@ foreach statement $statements {
       dict set pin_nets $pin [net_name $net]
       dict set pin_text $pin $net
     }
-    if {[regexp {^SDFH} $master]} {
+    if {[regexp {^SDFH} $master] && ![string match spare_* $instance]} {
       set instance [net_name $instance]
       lappend flops $instance
       set qn_net($instance) [dict get $pin_nets QN]
