@@ -50,7 +50,7 @@ early: $(BUILD)/flow/4_place.odb
 signoff-run: finish bumps
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out $(SIGNOFF_OUT)
 
-SIGNOFF_STEPS := signoff-run eco check-floorplan check-vt check-vdda xcheck scan-sim
+SIGNOFF_STEPS := signoff-run eco check-floorplan-final check-vt check-vdda xcheck scan-sim
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -64,7 +64,7 @@ signoff:
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows every miss.
 CI_STEPS := signoff-function synth place check-floorplan check-floorplan-negative check-vt-negative check-vdda-negative \
-            early equiv-place routed check-route check-route-negative check-vt equiv-final
+            early equiv-place routed check-floorplan-final check-route check-route-negative check-vt equiv-final
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

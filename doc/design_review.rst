@@ -224,3 +224,57 @@ functional ECO on the 1.0 layout, fixes what fits in it.
      - minor
      - Open. The key check does not reach it. Closing it needs the key in the pending-invalidate entry and a key compare in the Write check.
      - none, no bench case reaches it
+
+Review of the release 1.2 plan
+------------------------------
+
+A fresh reviewer worked the release 1.2 section of the plan from the
+requirements and the plan, with the scripts and Liberty at hand, and ran
+nothing. Two findings had already shown in our own trial layout (run
+``trial-1.2``), and the fix of the scan port buffers was in the scripts before
+the review ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 26 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - SRAM gate too weak for a far pin
+     - Free rows lie up to 85 um from the clock pins of the TC macros. An ICGx5 gate there drives the 25 fF pin and about 16 fF of wire, which its TT table puts near 78 ps of slew against the 60 ps limit.
+     - serious
+     - The second ECO round gives the gate an SLVT twin wherever a clock pin reads over 55 ps at TT on extracted wires. Sign-off's clocks check on the trial layout decides whether a buffer after the gate is needed.
+     - sign-off clocks check (run ``trial-1.2``, then the whole run)
+   * - Scan restitch bypasses the port buffers
+     - The restitch after the tree hung each chain's first flop on the ``scan_in`` port net and moved each ``scan_out`` terminal onto the last flop's net, leaving the port buffers without loads and the ports driven by functional flops.
+     - serious
+     - Fixed in the scripts. The restitch joins the inner sides of the port buffers and removes the buffers that the old chain links left without loads (38 in the trial). The floorplan check reads the final layout in the whole sign-off run.
+     - ``make scan-sim`` and the floorplan check on ``final.def``, sign-off electrical check
+   * - Gate enable setup has no budget
+     - The gate samples its enable at its own clock edge, which comes the lead plus the gate's delay ahead of the registers' mean, so every ``ce`` path is about 130 ps tighter than its ``ce_in`` check in 1.1, where 28 to 117 ps were left after hold cells of up to 200 ps.
+     - moderate
+     - Measured instead of budgeted: with the SRAM hold cells gone the trial layout met setup at SS with every gate enable, so no enable moved a cycle. The plan now says so, and a stated RTL change with a registered enable remains the way out if a later layout misses.
+     - gating checks in sign-off slack (run ``trial-1.2``)
+   * - Spare cells too few for either known ECO
+     - The 1.1 patch needed 9 flops and 289 cells, most in ``place_addr``, and the open generation fix about 40 registers and 100 gates. The four clusters at the response logic hold 8 flops and 80 x1 or x2 gates, with no tie-high and no strong buffer.
+     - moderate
+     - Not changed in 1.2, which meets the issue's count (320 gates of the 1.1 kinds, 32 flops). The plan states that the spares serve a change of one or two registers a cluster, and that a larger change stays a base-layer ECO as in 1.1. Listed in the README.
+     - none
+   * - Hold-cell target not derived
+     - The plan gives a fix for each class but no expected count, and the SRAM inputs alone are about 4,400 pins.
+     - minor
+     - Measured on the trial layout: 7,174 hold cells (SRAM inputs 717, scan inputs 28, register D 5,261, ports 350, other 818).
+     - ``flow/hold_classes.py`` on the routed netlist of each run
+   * - Base sections of the plan contradict 1.2
+     - Clock tree and scan still hangs the SRAM pins at register depth and stitches by location only.
+     - minor
+     - Updated with the release.
+     - none
+   * - Silent on spare flops in equivalence, on activity at gated clock pins and on the lead after routing
+     - The sign-off equivalence matches registers with the synthesized netlist, which lacks the spare flops. The saving needs the workload's activity on the gated clock pins. The lead is set on placement estimates.
+     - minor
+     - Measured: sign-off equiv and our own ``equiv-final`` pass with the spare flops, the power check reads the gated pins' activity from the workload (the SRAMs draw 24 uW to 1.9 mW each), and the routed clock report gives each SRAM's arrival.
+     - sign-off equiv and power, ``equiv-final``, clock report of ``6_eco``

@@ -603,8 +603,10 @@ derate on the unshared clock paths, asks for 41 ps of path or of lead.
      - 60 ps at every SRAM pin
      - 46.7 ps worst
 
-A gate enable that misses setup is moved a cycle earlier in the RTL, as the
-specification allows, and the commit names the report.
+With the SRAM hold cells gone, every gate enable met setup at SS in the trial
+layout, so no enable moved to an earlier cycle. If a later layout misses one,
+the way out is a registered enable that covers the access a cycle ahead, as a
+stated RTL change outside the wrappers, with ``ce`` kept on ``ce_in``.
 
 Hold
 """"
@@ -658,7 +660,10 @@ The cells are fixed, the gates are kept from repair, and the scan stitch and
 our floorplan check keep the spare flops off the chains. The spare flops'
 clock pins join ``clk`` before the tree is built, so the tree clocks them as
 it does any register. A metal-only ECO then needs no clock change: it
-connects D and QN, and a scan chain if the new flop must be scanned.
+connects D and QN, and a scan chain if the new flop must be scanned. The
+clusters serve a change of one or two registers and a few gates each. A change
+the size of the 1.1 patch (9 flops and 289 cells, most of them in
+``place_addr``) stays a base-layer ECO, as in 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -903,7 +908,9 @@ The ``clk`` pin sits low on the west edge, while the register clock pins
 spread over the whole L. A root buffer is placed at the centroid of the
 ``clk`` sinks and legalized to the nearest free row, and a trunk from the pin
 feeds it. The tree is built below the root with no skew allowed on purpose,
-and the SRAM clock pins are hung on it at the depth of the registers. The
+and the SRAM clock gates are fed from it ahead of the registers (see Release
+1.2; up to release 1.1 the SRAM clock pins hung at the depth of the
+registers). The
 tree balances the latency to every register, so the port registers of the
 west, south and both notch edges are balanced by the tree and not by their
 distance to the root. ``apb_pclk`` and ``ts_clk`` get small trees of their own
@@ -938,7 +945,10 @@ farthest pin from the mean of all port registers.
      - 14.5 ps
 
 Full scan uses the kit's SDFH flops, swapped in after the floorplan and
-stitched by location after the first global placement. There are 16 chains:
+stitched by location after the first global placement. Since release 1.2 the
+chains are stitched again once the clock tree is built, in the order of a walk
+down the tree, and the SRAM clock gates are fed ahead of the registers (see
+Release 1.2). There are 16 chains:
 14 on ``clk`` (``scan_in[13:0]``), one on ``apb_pclk`` (``scan_in[14]``) and
 one on ``ts_clk`` (``scan_in[15]``), so no chain mixes clocks. The 14 ``clk``
 chains are balanced, and their length is the ``clk`` register count of the

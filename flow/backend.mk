@@ -63,3 +63,17 @@ finish: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds $(LAYOUT
 routed: $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v
 
 .PHONY: cts route eco finish routed
+
+# SPARE CELL PICTURES
+# The four clusters at the response logic, each in a 20 um window, with the spare cells in a fill
+# that stands out from the logic around them. A later ECO draws its added cells the same way.
+SPARE_PICTURES := doc/spares
+spare-pictures: $(FLOW_OUT)/final.def flow/cell_picture.py
+	@mkdir -p $(SPARE_PICTURES)
+	awk 'NR > 1 && $$6 != "spread" {print $$1, $$2, $$3, $$6}' $(FLOW_OUT)/spares.txt | \
+	  while read name x y unit; do \
+	    python3 flow/cell_picture.py $< $(PLATFORM_DIR)/lef "^$${name}_" $$(echo "$$x $$y" | awk '{print $$1 - 10, $$2 - 10, $$1 + 10, $$2 + 10}') \
+	      $(SPARE_PICTURES)/$${name}_$${unit}.png 16 || exit 1; \
+	  done
+
+.PHONY: spare-pictures

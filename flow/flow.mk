@@ -54,7 +54,11 @@ check-floorplan-negative:
 	grep -q 'cmd_valid' $(FLOW_OUT)/check_negative.log
 	@echo "FLOORPLAN CHECK NEGATIVE PASS: a port off its edge is caught"
 
-.PHONY: check-floorplan check-floorplan-negative
+# The routed layout is checked as well, since the chains are stitched again after the clock tree.
+check-floorplan-final:
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_OUT)/final.def
+
+.PHONY: check-floorplan check-floorplan-negative check-floorplan-final
 
 # BUMP FEED POINTS
 # The sign-off configuration includes the feed points, which follow the VDDA bump that the sensor's place selects.
