@@ -77,3 +77,13 @@ spare-pictures: $(FLOW_OUT)/final.def flow/cell_picture.py
 	  done
 
 .PHONY: spare-pictures
+
+# SRAM CLOCK SLEW AT TT
+$(FLOW_OUT)/final.sram_slew.txt: $(FLOW_OUT)/final.def flow/sram_clock_slew.tcl
+	$(PNR_RUN) flow/sram_clock_slew.tcl > $(FLOW_OUT)/sram_clock_slew.log 2>&1 || (tail -20 $(FLOW_OUT)/sram_clock_slew.log; exit 1)
+	grep '^SRAM CLOCK SLEW' $(FLOW_OUT)/sram_clock_slew.log > $@
+	@tail -1 $@
+
+sram-clock-slew: $(FLOW_OUT)/final.sram_slew.txt
+
+.PHONY: sram-clock-slew

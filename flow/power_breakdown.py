@@ -8,7 +8,10 @@ import sys
 
 def group(instance, cell):
     if cell.startswith("fakeram"):
-        return "SRAM macros"
+        # The staging buffer is accessed in about half the cycles, every other macro in 2% or fewer.
+        return "SRAM macros, staging buffer" if instance.startswith("u_stage_buf.") else "SRAM macros, other"
+    if instance.startswith("spare_"):
+        return "spare cells"
     if cell == "thermal_sensor":
         return "sensor"
     if re.match(r"(clkbuf|clkload|sram_clkbuf|clk_root|cts_)", instance) or cell.startswith("ICG"):

@@ -60,3 +60,12 @@ ci-adc5ae6,2026-12-23,adc5ae6,CI (clean clone, empty home and environment),,,,,,
 signoff-eco-1,2026-12-23,adc5ae6,make signoff from a clean checkout (release 1.1),17.6,,3.3,,0,20481,129794,"SIGNOFF PASS pheasant_iser_eco, 29 passed; own checks 7 of 7; make signoff 50.3 min, the command 34 min, on 8 threads; frozen: 315 added, 55 removed, 16 resized, 5 moved"
 release-1.1,2026-12-23,adc5ae6,signoff run --release on the build of signoff-eco-1,17.6,,3.3,,0,20481,129794,"SIGNOFF PASS pheasant_iser_eco, 30 passed, record check 17 of 17 figures equal; 34 min on 8 threads"
 ci-236d336,2026-12-23,236d336,CI (clean clone, empty home and environment),,,,,,,,"17 of 17 steps passed in 28.7 min at lower priority beside release-1.1"
+cts-12-1,2026-12-23,785a147 (work in progress),clock tree (release 1.2),-184.5,-21584.2,4.6,,,,103676,"SRAM gates fed from copies of buffers up to seven levels above their nearest leaf: copies loaded trunk nets, register spread 119 ps at SS, port registers 47.4 ps from their mean; 5,187 hold buffers at the tree; dropped"
+cts-12-2,2026-12-23,785a147 (work in progress),clock tree (release 1.2),0.2,0,5.0,,,,,"one copy per gate of a tree buffer within 30 um: 22 SRAMs 62 to 156 ps late at FF; dropped"
+cts-12-4,2026-12-23,785a147 (work in progress),clock tree (release 1.2),1.3,0,5.3,,,,,"one copy per group of gates, root buffer allowed, no repeaters: root-fed groups 24 to 81 ps late; dropped"
+cts-12-5,2026-12-23,785a147 (work in progress),clock tree (release 1.2),0.7,0,7.2,,,,101843,"chains of repeaters from any tree buffer, three passes: SRAMs -59 to +47 ps on the register mean at FF; 3,551 hold buffers at the tree; kept"
+layout-12-1,2026-12-23,785a147 (work in progress),route and ECO (release 1.2),34.3,0,-2.3,,0,,104910,"stopped in ECO round 2: the restitch had left the scan port buffers without loads"
+layout-12-2,2026-12-23,785a147,whole flow to GDS (release 1.2 trial),33.4,0,8.8,,0,18511,105196,"7,174 hold cells (28 on scan inputs, 717 on SRAM inputs); SRAM pins 28.6 ps ahead of the register mean at FF after routing; 7 of 32 SRAM clock pins over 60 ps at TT"
+trial-1.2,2026-12-23,785a147,signoff run on layout-12-2 (not recorded),32.8,,8.8,,0,18511,105196,"every check passed but record, which compared with 1.0's recorded figures; 101.0 mW; 40 min on 8 threads"
+signoff-6,2026-12-23,6776fe1,make signoff from a clean checkout (release 1.2),32.8,,8.8,,0,18511,105196,"SIGNOFF PASS pheasant_iser, 28 passed; own checks 7 of 7; 101.0 mW; 7,174 hold cells; 65 min on 8 threads beside CI"
+ci-6776fe1,2026-12-23,6776fe1,CI (clean clone, empty home and environment),,,,,,,,"15 of 15 steps passed in 29.5 min at lower priority beside signoff-6"

@@ -458,3 +458,100 @@ allowed open, and compares the recorded figures. The verdict was PASS::
 
 Its figures equal those of ``signoff-eco-1`` (setup +17.6 ps, hold +3.3 ps,
 2.54% drop on VSS, 201.6 mW).
+
+Whole run signoff-6 (release 1.2)
+---------------------------------
+
+Run ``signoff-6`` is ``make signoff`` from a clean checkout of ``6776fe1``,
+the release 1.2 commit, beside the locked limits: synthesis of the RTL with
+the gated SRAM wrappers, the whole layout flow to GDS, the bump feed points,
+the command on ``signoff/pheasant_iser.toml`` with ``--record``, and the own
+checks. The whole target took 65 minutes on 8 threads, beside a CI run at
+lower priority. The flow reproduced the trial layout of run ``layout-12-2``
+exactly (setup +33.4 ps at SS, hold +8.8 ps at FF, 105,196 cells). The verdict
+was PASS::
+
+  PASS  equiv        6 of 6 items passed, 288 s
+  PASS  bench        17 of 17 items passed, 848 s
+  PASS  rtl          6 of 6 items passed, 936 s
+  PASS  slack        36 of 36 items passed, 1250 s
+  PASS  power        5 of 5 items passed, 1269 s
+  PASS  gatesim      24 of 24 items passed, 1614 s
+  PASS  ir           3 of 3 items passed, 1748 s
+  PASS  drc          3 of 3 items passed, 2341 s
+  PASS  mutants      2 of 2 items passed, 2435 s
+  PASS  clocks       22 of 22 items passed, 3098 s
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pheasant_iser: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks of ``make signoff`` passed 7 of 7: the floorplan check on the
+routed layout (sensor 18.5 um from the placement datapath centroid, 16 chains
+holding all 29,793 scan flops, no spare flop on a chain), SLVT 6.9% (7,311 of
+105,196), VDDA 0.587%, the X check and the scan shift of all 16 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff-eco-1`` (1.1)
+     - ``signoff-6`` (1.2)
+     - Limit or target
+   * - setup / hold, both modes, every corner
+     - +17.6 / +3.3 ps
+     - +32.8 / +8.8 ps
+     - 0; targets +10 / +3 ps
+   * - port skew, clk, SS / TT / FF
+     - 20.7 / 18.0 / 16.8 ps
+     - 27.0 / 21.0 / 20.4 ps
+     - 41.65 ps
+   * - register clock-pin slew at TT
+     - 46.7 ps
+     - 30.9 ps
+     - 60 ps
+   * - static drop VDD / VSS / VDDA
+     - 2.09 / 2.54 / 0.59%
+     - 1.52 / 2.11 / 0.59%
+     - 3 / 3 / 2%
+   * - cells in the layout / hold-repair cells
+     - 129,794 / 33,273
+     - 105,196 / 7,174
+     - targets 107,000 / 8,000
+   * - cell area
+     - 20,481 um2
+     - 18,511 um2
+     - target 19,500 um2
+   * - power on the workload (TT)
+     - 201.6 mW
+     - 101.0 mW
+     - target 160 mW
+   * - wire length
+     - 1,459,681 um
+     - 1,330,766 um
+     -
+   * - coverage lines / branches; mutants
+     - 99.78 / 99.02%; 29 of 30, 19 of 20
+     - 99.78 / 99.02%; 29 of 30, 19 of 20 (same survivors 27 and 106)
+     - 90%; 85% / 70%
+
+Where the power goes, from the command's per-instance table, without the
+limits' fixed macro figures (44.3 mW), by ``flow/power_breakdown.py``. Every
+SRAM of 1.2 has its clock gated, and none of 1.1's::
+
+  Group                                  1.1 cells   1.1 mW   1.2 cells   1.2 mW
+  SRAM macros, other (28)                       28     94.1          28      4.7
+  SRAM macros, staging buffer (4)                4     14.1           4      7.4
+  registers                                 29,793     26.2      29,793     25.8
+  clock network (tree and clock gates)       2,397     12.0       2,345     11.3
+  other logic and repair buffers            64,331      7.0      65,516      6.6
+  hold buffers                              33,273      3.7       7,174      0.6
+  sensor                                         1      0.3           1      0.3
+  spare cells                                    -        -         368      0.0
+  total                                                157.4                 56.7
+
+The command's clock-slew check reads the 29,825 register clock pins (the
+spare flops among them), not the SRAM clock pins. Our own reading of those on
+the flow's extraction (``make sram-clock-slew``) finds 7 of 32 over 60 ps at
+TT, the TC macros at up to 92 ps (see the README's weaknesses). The DRC deck
+ran on 180 of the 900 windows, as the command draws them, and the markers in
+rules that stock blocks break too were not judged.

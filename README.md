@@ -13,102 +13,124 @@ thermal sensor macro, on a notched-L outline.
 
 ## Targets and results
 
-Release 1.1 is commit `adc5ae6`, a functional ECO on the signed-off layout of release 1.0
-(`da996bb`), which fixes two ways in which a SCSI response completed a task that it did not belong
-to. Its figures come from the recorded whole sign-off run `signoff-eco-1`, `make signoff` from a
-clean checkout of that commit (record in [runs/signoff.rst](runs/signoff.rst)), and from
-`signoff run --release` on the same build (`release-1.1`). Flow figures name their run in
-[runs/runs.csv](runs/runs.csv). Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 25 ps of
-setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
+Release 1.2 is a new layout of the release 1.1 function with the SRAM clocks gated, the SRAM
+clock gates fed ahead of the registers, the scan chains stitched again along the clock tree and
+16 spare-cell clusters. Its figures come from the recorded whole sign-off run `signoff-6`, `make
+signoff` from a clean checkout of `@COMMIT@` (record in [runs/signoff.rst](runs/signoff.rst)), and
+from `signoff run --release` on the same build (`release-1.2`). Flow figures name their run in
+[runs/runs.csv](runs/runs.csv). Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 25 ps
+of setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cells at synthesis | about 80,000 | 81,831 by the command's count at `TRACKER_DEPTH` = 26, 29,793 registers (patched RTL); the layout is 1.0's with the ECO, 129,794 cells | signoff-eco-1 |
-| ECO change | frozen ports, pins, outline, placement and clock tree, save the listed cells | 315 cells added, 55 removed, 16 resized, 5 moved, 9 flops added | signoff-eco-1 |
-| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +17.6 ps, hold +3.3 ps, both modes, every corner | signoff-eco-1 |
-| Main clock, routed, flow extraction | as above | setup +17.6 ps at SS, hold +3.3 ps at FF | eco-1.1 |
-| Outline | 63% start utilization, frozen | 293.976 x 294.03 um bounding box, 117.612 x 117.72 um notch, unchanged since 1.0 | frozen check in signoff-eco-1 |
-| Sensor centre to placement datapath centroid | 30 um | 18.0 um | check-floorplan-eco in signoff-eco-1 |
-| SLVT share | 28% of cells | 4.4% (5,749 of 129,794) | check-vt-eco in signoff-eco-1 |
-| Throughput | 307 Gb/s | 307.32 Gb/s | bench workload in signoff-eco-1 |
-| Transport beat to AXI4 write address | 12 cycles | 9 cycles (10 for a page-crossing packet's second AW) | bench latency in signoff-eco-1 |
-| Bench runs | all pass | 12 of 12 | signoff-eco-1 |
-| Coverage | 90% lines and branches | 99.78% lines, 99.02% branches | signoff-eco-1 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 caught (survivors 27 and 106, as in 1.0, see below) | signoff-eco-1 |
-| Router DRC markers | none | 0 | eco-1.1, signoff-eco-1 |
-| Static IR drop | 3% VDD and VSS, 2% VDDA | 2.09% VDD, 2.54% VSS, 0.59% VDDA | signoff-eco-1 |
-| DRC deck, LVS | kit deck, stock classes only | DRC passes (deck, GDS wires and cells); LVS passes | signoff-eco-1 |
-| Port-register clock | within 5% of the period of the port registers' mean | 20.7 ps at SS, 18.0 ps at TT, 16.8 ps at FF (limit 41.65 ps) | signoff-eco-1 |
-| Clock-pin slew | 60 ps at TT | 46.7 ps | signoff-eco-1 |
-| Power | reported | 201.6 mW at TT on the workload | signoff-eco-1 |
-| RTL against the layout's netlist | equal | the command's rtl and equiv checks pass; equiv-eco EQUIVALENT | signoff-eco-1, views-eco-1 |
+| Cells at synthesis | about 80,000 | 82,674 by the command's count at `TRACKER_DEPTH` = 26, 29,793 registers | signoff-6 |
+| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +32.8 ps, hold +8.8 ps, both modes, every corner | signoff-6 |
+| Main clock, routed, flow extraction | as above | setup +33.4 ps at SS, hold +8.8 ps at FF | signoff-6 (flow stages) |
+| Outline | 63% start utilization | 293.976 x 294.03 um bounding box, 117.612 x 117.72 um notch, as in 1.0 and 1.1 | signoff-6 |
+| Sensor centre to placement datapath centroid | 30 um | 18.5 um | check-floorplan-final in signoff-6 |
+| SLVT share | 28% of cells | 6.9% (7,311 of 105,196) | check-vt in signoff-6 |
+| Throughput | 307 Gb/s | 307.32 Gb/s | bench workload in signoff-6 |
+| Transport beat to AXI4 write address | 12 cycles | 9 cycles (10 for a page-crossing packet's second AW) | bench latency in signoff-6 |
+| Bench runs | all pass | 12 of 12 | signoff-6 |
+| Coverage | 90% lines and branches | 99.78% lines, 99.02% branches | signoff-6 |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 caught (survivors 27 and 106, as in 1.0, see below) | signoff-6 |
+| Router DRC markers | none | 0 | signoff-6 |
+| Static IR drop | 3% VDD and VSS, 2% VDDA | 1.52% VDD, 2.11% VSS, 0.59% VDDA | signoff-6 |
+| DRC deck, LVS | kit deck, stock classes only | DRC passes (deck, GDS wires and cells); LVS passes | signoff-6 |
+| Port-register clock | within 5% of the period of the port registers' mean | 27.0 ps at SS, 21.0 ps at TT, 20.4 ps at FF (limit 41.65 ps) | signoff-6 |
+| Register clock-pin slew | 60 ps at TT | 30.9 ps | signoff-6 |
+| RTL against the layout's netlist | equal | the command's rtl and equiv checks pass; equiv-final EQUIVALENT | signoff-6 |
+
+The release's own targets, beside release 1.1 (`signoff-eco-1`):
+
+| Figure, whole sign-off run | 1.1 | 1.2 target | 1.2 (`signoff-6`) |
+|---|---|---|---|
+| Power on the workload, TT | 201.6 mW | at most 160 mW | 101.0 mW |
+| Cells in the layout, spare cells included | 129,794 | at most 107,000 | 105,196 (368 spare) |
+| Hold-repair cells | 33,273 | at most 8,000 | 7,174 |
+| Cell area | 20,481 um2 | at most 19,500 um2 | 18,511 um2 |
+| Setup WNS at SS | +17.6 ps | at least +10 ps | +32.8 ps |
+| Hold WNS at FF | +3.3 ps | at least +3 ps | +8.8 ps |
+
+The power figure includes the limits' fixed macro figures (44.3 mW). The hold-repair count is
+`flow/hold_classes.py` on the routed netlist. Every target is met.
 
 ## Status
 
-The design is **signed off** as release 1.1, commit `adc5ae6`. The whole recorded run
-`signoff-eco-1`, `make signoff` from a clean checkout of that commit beside the locked limits
-(record in [runs/signoff.rst](runs/signoff.rst)), gave **SIGNOFF PASS** for `pheasant_iser_eco` with
-29 checks passed and none open (frozen and goals among them), and its own checks (floorplan, SLVT,
-VDDA drop, X check, scan shift, `equiv-eco`) passed 7 of 7. `signoff/pending` is empty. `signoff run
---release` on the same build (run `release-1.1`) gave **SIGNOFF PASS** with 30 checks passed, its
-record check finding all 17 recorded figures equal. The hand-off views of the ECO layout were built
-and checked in run `views-eco-1` (record in [runs/views.rst](runs/views.rst), notes in
-[doc/integration.rst](doc/integration.rst)). Release 1.0 (`da996bb`, runs `signoff-5` and
-`release-1.0`) stays buildable from its commit, and its frozen RTL, testbench and scripts still
-rebuild its layout here, as the base of the ECO.
+The design is **signed off** as release 1.2, commit `@COMMIT@`. The whole recorded run
+`signoff-6`, `make signoff` from a clean checkout of that commit beside the locked limits (record
+in [runs/signoff.rst](runs/signoff.rst)), gave **SIGNOFF PASS** with @PASSED@ checks passed and
+none open, and its own checks (floorplan on the routed layout, SLVT, VDDA drop, X check, scan
+shift) passed. `signoff/pending` is empty. `signoff run --release` on the same build (run
+`release-1.2`) gave @RELEASE@. The hand-off views were built and checked in run `views-4`
+(record in [runs/views.rst](runs/views.rst), notes in [doc/integration.rst](doc/integration.rst)).
 
-What changed since release 1.0:
+Releases and the commits that build them:
 
-- **Responses cut short**: a response that ends before its tag beat (the packet's third beat) is
-  dropped and counted in `UNKNOWN_PKT`. Release 1.0 padded it with zero beats, so that it named
-  task tag 0, and a live tag-0 task on the same QP whose Send had left completed on it.
-- **Late responses of a reused tag**: the Send's Initiator Task Tag carries the region key in bits
-  [18:11], and the owner check refuses a response whose key is not its region's, counting it in
-  `RKEY_FAIL`. The target must echo the whole ITT. A late response of a tag's earlier task that
-  arrives after the next task's Send has left is now refused when the next task has a region.
-- The RTL and testbench changes are patches in `eco/` on the frozen sources (`2418a55`,
-  `e911c7d`). The new bench cases `case_short_responses_live_tag` and
-  `case_late_responses_next_key`, in the errors and ordering runs under random stalls, fail on the
-  1.0 RTL and pass on 1.1 (runs `bench-eco-on-1.0-send` and `bench-eco-on-1.1`).
-- The layout change is a scripted ECO on the routed 1.0 database (`flow/eco_function.tcl`,
-  record in [runs/eco.rst](runs/eco.rst)): 28 changed registers take their data cones from the
-  synthesis of the patched RTL, the dead logic is removed, the 9 new flops join the scan chain
-  of their clock peer, `rx_data[154]` gets a buffer at its pin again, and only touched nets are
-  routed again. Pictures of the changed places are in [doc/eco](doc/eco). The picture above is
-  of the 1.0 layout, which looks the same at this scale.
-- The timing model of `rx_data[154]` no longer needs a gap row (run `views-eco-1`).
+| Release | Commit | What it is | Sign-off runs |
+|---|---|---|---|
+| 1.0 | `da996bb` | first layout | `signoff-5`, `release-1.0` |
+| 1.1 | `adc5ae6` | functional ECO on the 1.0 layout (patches and ECO scripts in that commit) | `signoff-eco-1`, `release-1.1` |
+| 1.2 | `@COMMIT@` | new layout of the 1.1 function, with SRAM clock gating and spare cells | `signoff-6`, `release-1.2` |
 
-The RTL was frozen at `5a29823`. The changes up to release 1.0 each name their reason in their
-commit (the rtl check's report, and the faults that the testbench's cases showed), and those of
-release 1.1 stand as patches in `eco/`.
+What changed since release 1.1:
+
+- **Sources.** The 1.1 RTL and testbench patches are folded into `rtl/` and `tb/`, and the
+  testbench is the locked one (`signoff lock` passes). The RTL changes only in the four SRAM
+  wrappers, which each gate their macro's clock with its access behind the `clock_gate` cell, with
+  the test enable (`scan_en | test_mode`) of the register gates.
+- **Power.** 201.6 to 101.0 mW. The SRAMs drew 108.2 mW in 1.1 and 12.1 mW now, as estimated
+  from each macro's access duty on the workload (0.5% to 1.7%, and 48% in the staging buffer). The
+  saving rests on the macros' Liberty, which charges 1.345 pJ on every clock edge whatever `ce_in`
+  is. A compiled memory that gates its clock with its chip enable inside would save only the pin
+  and the tree's share, a few milliwatts.
+- **SRAM clock arrival.** The gates are fed from copies of tree buffers with repeaters, chosen so
+  that the SRAM pins see the clock 35 ps ahead of the registers' mean at FF. After routing they
+  average 28.6 ps ahead (62.1 ps at SS), and SRAM inputs take 717 hold cells against 4,447.
+- **Hold.** 33,273 hold cells fell to 7,174. Most of 1.1's were on scan inputs (22,237), where
+  chains stitched by location linked flops of different leaf buffers. The chains are now stitched
+  again after the tree, along it, and 28 scan inputs need a hold cell. The kit's delay cells serve
+  hold repair only. Counts by class are in [runs/layout_1_2.rst](runs/layout_1_2.rst).
+- **Spare cells.** 16 clusters of 20 gates (the kinds the 1.1 patch used), two SDFHx1 flops and a
+  tie cell, placed and fixed at the floorplan stage, off the chains and out of repair, four of them
+  at the response logic of `rx_parse`, `place_addr`, `resp_ctrl` and the Send register. The spare
+  flops are clocked by the tree, so a metal-only ECO needs no clock change. Pictures of the four
+  in [doc/spares](doc/spares), where the spares have a fill that stands out.
+- The plan's release 1.2 section derives the budgets, and a fresh review of it found seven faults
+  (doc/design_review.rst, section "Review of the release 1.2 plan").
 
 Other notes:
 
-- The layout's own ECO on the routed database runs in two rounds (record in [runs/eco.rst](runs/eco.rst)).
-  Round 1 repairs setup, hold with 1 ps of margin and the design rules on global-route wires.
-  Round 2 reads round 1's extraction with the typical corner loaded, repairs the design rules,
-  puts one delay cell in front of each hold miss, and mends the last misses by threshold swaps,
-  which move no wire.
-- CI checks the release 1.1 sources with the command's function checks, takes the 1.0 flow
-  through detailed routing and its ECO, checks the routed layout and a layout with one net
-  stripped, the SLVT share and the routed netlist's equivalence with the frozen RTL, then builds
-  the release 1.1 ECO and proves its netlist against the patched RTL. Its clean-clone run of
-  `adc5ae6`, with an empty home and environment, passed 17 of 17 steps in 29.1 minutes (run
-  `ci-adc5ae6`, at lower priority beside `signoff-eco-1`), and that of `236d336`, which changes
-  only records and documents after the release, in 28.7 minutes (run `ci-236d336`, beside
-  `release-1.1`).
+- The layout's own ECO on the routed database runs in two rounds. Round 1 repairs setup, hold with
+  1 ps of margin and the design rules on global-route wires. Round 2 reads round 1's extraction
+  with the typical corner loaded, repairs the design rules, puts one delay cell in front of each
+  hold miss, and mends the last misses by threshold swaps, which move no wire.
+- CI runs the command's function checks and the whole flow through detailed routing with its own
+  checks. Its clean-clone run of `@CICOMMIT@`, with an empty home and environment, @CIRESULT@.
 - The level is flat, so no flat timing script across a hierarchy is needed.
 
 Weaknesses that the runs and the work found:
 
-- Hold closes with 3.3 ps to spare at FF in sign-off. The layout holds about 32,000 hold
-  buffers, most of them from the clock-tree stage, where the SRAM clock pins arrive about 24 ps
-  after the registers' mean.
+- Seven SRAM clock pins read 64 to 92 ps of slew at TT on the flow's extraction (`make
+  sram-clock-slew` on the layout of `signoff-6`), all of the TC macros, whose gates stand up to
+  85 um from their pins because the TC pairs face 6 um gaps without rows. Sign-off's slew limit of
+  60 ps covers the registers' clock pins, and the macros' Liberty is characterized up to 227 ps,
+  but the plan aimed at 60 ps for every SRAM pin. A buffer or wider wire on those nets, or rows in
+  the gaps, is left for the next layout. The four far TC macros also see their clock 15 to 19 ps
+  after the registers' mean, against the planned 35 ps ahead, and take most of the 717 SRAM hold
+  cells.
+- The spare clusters serve a change of one or two registers and a few gates each. A change the
+  size of the 1.1 patch (9 flops, 289 cells) stays a base-layer ECO. The trial placement that sets
+  their sites puts the `resp_ctrl` and Send register clusters 28 and 14 um from those units'
+  trial centroids, and farther from their final ones. No trial ECO has used them.
+- The register-D class of hold cells grew from 4,605 to 5,261, and the ports' from 6 to 350, since
+  the chain ends now lie anywhere on the die. We have not traced the first.
 - A task without a region has an invalid RS word, so the key check does not reach it, and a late
   response of a tag's earlier task that arrives after the next task's Send has left is still taken
   by a next task that has no region. Closing it needs a per-task generation in the TC word and the
   response's generation carried with the marker to its task-context decision, about 40 registers
-  and 100 gates by our count (not synthesized), which is left for the next full layout. The key
+  and 100 gates by our count (not synthesized), and new tests, so it comes as a release of its own
+  (not in 1.2). The key
   wraps after 256 registrations of a tag, so a response that late passes the check.
 - While the next task's region is being registered, a late response of the tag's earlier task from
   the same QP may be counted in `RKEY_FAIL` or not, as one from another QP may.
@@ -134,7 +156,7 @@ Weaknesses that the runs and the work found:
 - The timing model reads the reset pins `rst_n` and `apb_presetn` up to 323 ps more
   optimistically than the layout at SS, and lacks the layout's credit for shared clock paths, so
   it reads outputs up to 42 ps worse. The exceptions the model leaves out reach no port (runs
-  `views-3`, `views-eco-1`).
+  `views-3`, `views-eco-1`; see run `views-4` for 1.2).
 - The SRAMs and the sensor are outline-and-pin abstracts in the hand-off GDS, since the kit ships
   no SRAM layout and the sensor's comes from its owners.
 - Our own drop estimate (a flat activity) reads VDD about 1.2 times and VSS about 1.6 times the
@@ -154,37 +176,26 @@ Weaknesses that the runs and the work found:
   goal.
 - `TRACKER_FULL` cannot fire for a First that passes its other checks, because admission keeps
   the QPs with tracker entries to `TRACKER_DEPTH`.
-- The 1.0 layout has no spare cells, so the release 1.1 ECO changes base layers (cells and fill). A
-  metal-only fix would need about 30 spare flops and 300 spare gates placed at the start near the
-  response logic of rx_parse and place_addr and near the Send register.
-- The ECO copies whole data cones from the patched synthesis, so it duplicates some logic that the
-  layout already holds. The netlist comparison that names the changed registers ends without a
-  verdict; the proofs of the result (equiv-eco and the command's equiv and rtl checks) show that
-  nothing was missed.
 - The interface note's Performance section does not say that `rx_ready` also falls while the
   engine pads a packet that ended early (true since release 1.0).
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it lacks and runs `make ci`: the sign-off
-command's lock, design, bench, coverage and mutant checks on the release 1.1 sources (the frozen
-sources with the patches of `eco/` applied to a copy), synthesis, the layout stages of release 1.0
-through placement, the floorplan check and its negative case, the early sign-off check on the placed
+command's lock, design, bench, coverage and mutant checks, synthesis, the layout stages through
+placement, the floorplan check and its negative case, the early sign-off check on the placed
 layout, the equivalence of the placed netlist with the RTL, then routing and the layout's ECO, the
-routed-layout check and its negative case, the SLVT check and the equivalence of the routed netlist
-with the frozen RTL, and last the release 1.1 ECO on that layout, its SLVT share and the
-equivalence of its routed netlist with the patched RTL (`equiv-eco`). The own checks' negative
-cases run too. `make model` runs the protocol models (outside CI).
+floorplan check on the routed layout, the routed-layout check and its negative case, the SLVT
+check and the equivalence of the routed netlist with the RTL. The own checks' negative cases run
+too. `make model` runs the protocol models (outside CI).
 
-`make signoff` signs off release 1.1: the 1.0 layout, the ECO (`eco-finish`), the sign-off command
-on `signoff/pheasant_iser_eco.toml` with its figures recorded, and the own checks on the ECO layout
-and the patched sources. `make views-eco` proves the ECO netlist and builds and checks the views of
-the ECO layout into `build/eco/views`; `make eco-pictures` draws the changed places.
-
-`make views` builds the hand-off views of the routed layout into `build/views` (GDS, abstract, timing
-models and stand-alone constraints for both modes at SS, TT and FF, parasitics, netlist with its scan
-chain order, sensor views), and `make check-views` and `make check-views-negative` check them. The top
-level's side is in [doc/integration.rst](doc/integration.rst).
+`make signoff` is the whole run: the layout to GDS, the bump feed points, the sign-off command with
+its figures recorded, and the own checks. `make views` builds the hand-off views of the routed
+layout into `build/views` (GDS, abstract, timing models and stand-alone constraints for both modes
+at SS, TT and FF, parasitics, netlist with its scan chain order, sensor views), and `make
+check-views` and `make check-views-negative` check them. `make spare-pictures` draws the spare
+clusters and `make sram-clock-slew` reads the SRAM clock pins' slew. The top level's side is in
+[doc/integration.rst](doc/integration.rst).
 
 The project needs the sign-off command `signoff`, OpenROAD, Verilator and KLayout as installed on
 the build machine, the ASAP7 kit under `$FLOW_HOME/platforms/asap7`, and the synthesis, layout,
@@ -195,12 +206,11 @@ result and is never committed.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `tests/` | testbench, reference model, own test inputs, X check and scan shift |
-| `eco/` | release 1.1: RTL and testbench patches on the frozen sources, and the ECO's make file |
 | `model/` | Murphi models of the registration protocol and the region-state pipeline |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts, own checks |
 | `views/`, `sim/` | thermal sensor LEF, Liberty and model; SRAM models |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, plan, review, protocol models, sensor views, integration |
+| `doc/` | specification, plan, review, protocol models, sensor views, integration, spare-cell pictures |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
