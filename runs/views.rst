@@ -118,3 +118,17 @@ at all 1,780 compared ports within 3 ps or a listed gap, and the list no longer
 holds ``rx_data[154]``: the ECO put a buffer at its pin again, which ends the 82
 um port net that release 1.0 left. ``make check-views-negative`` passed on the
 same views. The other listed gaps (the two resets and ``cpl_ready``) stay.
+
+Views of release 1.2
+--------------------
+
+``make views check-views check-views-negative`` (run ``views-4``, on the layout
+of ``signoff-6`` in its clean checkout, 4 threads) wrote the views in under
+three minutes. The first ``check-views`` stopped at the netlist check, since
+``make signoff`` does not run ``equiv-final`` and no proof of the routed
+netlist was on record. ``make equiv-final`` then gave EQUIVALENT, and the
+checks passed: the timing models of both modes at SS, TT and FF match the
+layout at all 1,780 compared ports within 3 ps or a listed gap, the abstract
+and the GDS agree on outline, pins and layers, the views' netlist is the proved
+one, and the three negative cases are caught. The listed gaps are those of
+1.1 (the two resets and ``cpl_ready``).

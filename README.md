@@ -16,7 +16,7 @@ thermal sensor macro, on a notched-L outline.
 Release 1.2 is a new layout of the release 1.1 function with the SRAM clocks gated, the SRAM
 clock gates fed ahead of the registers, the scan chains stitched again along the clock tree and
 16 spare-cell clusters. Its figures come from the recorded whole sign-off run `signoff-6`, `make
-signoff` from a clean checkout of `@COMMIT@` (record in [runs/signoff.rst](runs/signoff.rst)), and
+signoff` from a clean checkout of `6776fe1` (record in [runs/signoff.rst](runs/signoff.rst)), and
 from `signoff run --release` on the same build (`release-1.2`). Flow figures name their run in
 [runs/runs.csv](runs/runs.csv). Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 25 ps
 of setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
@@ -57,9 +57,9 @@ The power figure includes the limits' fixed macro figures (44.3 mW). The hold-re
 
 ## Status
 
-The design is **signed off** as release 1.2, commit `@COMMIT@`. The whole recorded run
+The design is **signed off** as release 1.2, commit `6776fe1`. The whole recorded run
 `signoff-6`, `make signoff` from a clean checkout of that commit beside the locked limits (record
-in [runs/signoff.rst](runs/signoff.rst)), gave **SIGNOFF PASS** with @PASSED@ checks passed and
+in [runs/signoff.rst](runs/signoff.rst)), gave **SIGNOFF PASS** with 28 checks passed and
 none open, and its own checks (floorplan on the routed layout, SLVT, VDDA drop, X check, scan
 shift) passed. `signoff/pending` is empty. `signoff run --release` on the same build (run
 `release-1.2`) gave @RELEASE@. The hand-off views were built and checked in run `views-4`
@@ -71,7 +71,7 @@ Releases and the commits that build them:
 |---|---|---|---|
 | 1.0 | `da996bb` | first layout | `signoff-5`, `release-1.0` |
 | 1.1 | `adc5ae6` | functional ECO on the 1.0 layout (patches and ECO scripts in that commit) | `signoff-eco-1`, `release-1.1` |
-| 1.2 | `@COMMIT@` | new layout of the 1.1 function, with SRAM clock gating and spare cells | `signoff-6`, `release-1.2` |
+| 1.2 | `6776fe1` | new layout of the 1.1 function, with SRAM clock gating and spare cells | `signoff-6`, `release-1.2` |
 
 What changed since release 1.1:
 
@@ -106,7 +106,7 @@ Other notes:
   with the typical corner loaded, repairs the design rules, puts one delay cell in front of each
   hold miss, and mends the last misses by threshold swaps, which move no wire.
 - CI runs the command's function checks and the whole flow through detailed routing with its own
-  checks. Its clean-clone run of `@CICOMMIT@`, with an empty home and environment, @CIRESULT@.
+  checks. Its clean-clone run of `6776fe1`, with an empty home and environment, passed 15 of 15 steps in 29.5 minutes (run `ci-6776fe1`, at lower priority beside `signoff-6`).
 - The level is flat, so no flat timing script across a hierarchy is needed.
 
 Weaknesses that the runs and the work found:
