@@ -87,3 +87,22 @@ $(FLOW_OUT)/final.sram_slew.txt: $(FLOW_OUT)/final.def flow/sram_clock_slew.tcl
 sram-clock-slew: $(FLOW_OUT)/final.sram_slew.txt
 
 .PHONY: sram-clock-slew
+
+# HOLD AGAINST SIGN-OFF
+# The worst 200 hold endpoints of the sign-off run at FF, and the worst 100 on SRAM inputs and on
+# register D pins, read again by the flow's timer on the same layout.
+HOLD_STA := $(BUILD)/signoff/pheasant_iser/timing/func/FF/sta.tsv
+hold-compare: $(HOLD_STA) flow/hold_compare.tcl flow/compare_hold.py
+	@mkdir -p $(FLOW_OUT)/hold_compare
+	grep -P '^slack\tmin\thold' $(HOLD_STA) | sort -t"$$(printf '\t')" -k5 -g > $(FLOW_OUT)/hold_compare/all.tsv
+	head -200 $(FLOW_OUT)/hold_compare/all.tsv > $(FLOW_OUT)/hold_compare/worst.tsv
+	grep -P 'u_macro/' $(FLOW_OUT)/hold_compare/all.tsv | head -100 > $(FLOW_OUT)/hold_compare/sram.tsv
+	grep -P '/D\t' $(FLOW_OUT)/hold_compare/all.tsv | head -100 > $(FLOW_OUT)/hold_compare/d.tsv
+	cat $(FLOW_OUT)/hold_compare/worst.tsv $(FLOW_OUT)/hold_compare/sram.tsv $(FLOW_OUT)/hold_compare/d.tsv | cut -f6 > $(FLOW_OUT)/hold_compare/pins.txt
+	HOLD_PINS=$(FLOW_OUT)/hold_compare/pins.txt $(PNR_RUN) flow/hold_compare.tcl > $(FLOW_OUT)/hold_compare/flow.log 2>&1 || \
+	  (tail -20 $(FLOW_OUT)/hold_compare/flow.log; exit 1)
+	for group in worst sram d; do \
+	  echo "$$group:"; python3 flow/compare_hold.py $(FLOW_OUT)/hold_compare/$$group.tsv $(FLOW_OUT)/hold_compare/flow.log 200 || exit 1; \
+	done
+
+.PHONY: hold-compare

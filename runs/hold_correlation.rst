@@ -251,3 +251,38 @@ Unchecked
   layout checks were not run, and its GDS was not written.
 - Setup on register paths at SS reads 2.1 ps lower on average in the flow than in sign-off (up
   to 3.5 ps) with the same SPEF. We did not trace it.
+
+Release 1.2
+-----------
+
+``make hold-compare`` (run ``hold-compare-1.2``, on the layout and sign-off
+output of ``signoff-6``) reads the worst hold endpoints of the sign-off run at
+FF in the functional mode again with the flow's timer, set up as in the ECO
+stage, on the finish stage's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Sign-off worst
+     - Flow worst
+     - Flow less sign-off, mean (min, max)
+   * - worst 200, any class (mostly scan inputs)
+     - +8.8 ps
+     - +8.8 ps
+     - 0.00 ps (-0.07, +0.06)
+   * - worst 100 on SRAM inputs
+     - +15.1 ps
+     - +15.2 ps
+     - -0.03 ps (-0.20, +0.17)
+   * - worst 100 on register D pins
+     - +13.6 ps
+     - +13.6 ps
+     - +0.86 ps (-0.06, +12.06)
+
+The margins of 1.1 (2 ps at the tree, 5 ps at global route, 1 ps in the ECO)
+still hold: the flow reads the same slack as sign-off within 0.2 ps on scan
+and SRAM endpoints. The one gap is on input-port registers
+(``u_rx_parse.port_data[241]`` reads 12.1 ps more hold in the flow), which
+matches the port reference that the two timers take differently (README,
+weaknesses). No port register is near the limit at sign-off.

@@ -44,8 +44,45 @@ The groups still late after routing are the four far TC macros (+15 to +19
 ps), whose gates stand 85 um from their pins because the TC pairs face 6 um
 gaps without rows. The SRAM clock pins average 28.6 ps ahead of the
 registers at FF and 62.1 ps at SS (clock report of ``6_eco`` in run
-``layout-12-2``); the plan's lead is 35 ps. The port registers stay within
+``layout-12-2``, the same in ``signoff-6``); the plan's lead is 35 ps. The port registers stay within
 27.2 ps of their mean at SS and 20.3 ps at FF.
+
+SRAM clock pins on the routed layout of ``signoff-6`` (clock report of ``6_eco``), against the
+mean of the ``clk`` registers (408.0 ps at SS, 215.5 ps at FF)::
+
+  SRAM                          SS (ps)  FF (ps)  SS - mean  FF - mean
+  u_cmd_intake.g_bank[0]          333.2    171.9      -74.8      -43.6
+  u_cmd_intake.g_bank[1]          333.8    172.2      -74.2      -43.3
+  u_cmd_intake.g_bank[2]          349.7    182.6      -58.3      -32.9
+  u_cmd_intake.g_bank[3]          349.5    182.4      -58.5      -33.1
+  u_pl_arb.g_bank[0]              338.3    177.3      -69.7      -38.2
+  u_pl_arb.g_bank[1]              357.7    187.7      -50.3      -27.8
+  u_pl_arb.g_bank[2]              323.3    171.7      -84.7      -43.8
+  u_pl_arb.g_bank[3]              338.3    180.9      -69.7      -34.6
+  u_pl_arb.g_bank[4]              335.8    176.0      -72.2      -39.5
+  u_pl_arb.g_bank[5]              356.8    187.2      -51.2      -28.3
+  u_pl_arb.g_bank[6]              321.7    170.7      -86.3      -44.8
+  u_pl_arb.g_bank[7]              338.5    181.1      -69.5      -34.4
+  u_rs_arb.g_bank[0]              342.1    175.0      -65.9      -40.5
+  u_rs_arb.g_bank[1]              315.9    168.9      -92.1      -46.6
+  u_rs_arb.g_bank[2]              282.2    158.3     -125.8      -57.2
+  u_rs_arb.g_bank[3]              292.5    154.9     -115.5      -60.6
+  u_rs_arb.g_bank[4]              319.5    169.7      -88.5      -45.8
+  u_rs_arb.g_bank[5]              316.8    170.4      -91.2      -45.1
+  u_rs_arb.g_bank[6]              280.5    157.2     -127.5      -58.3
+  u_rs_arb.g_bank[7]              292.7    155.0     -115.3      -60.5
+  u_stage_buf.g_bank[0]           343.5    183.2      -64.5      -32.3
+  u_stage_buf.g_bank[1]           341.5    182.2      -66.5      -33.3
+  u_stage_buf.g_bank[2]           403.4    217.8       -4.6       +2.3
+  u_stage_buf.g_bank[3]           404.1    218.2       -3.9       +2.7
+  u_tc_store.g_bank[0]            352.6    202.9      -55.4      -12.6
+  u_tc_store.g_bank[1]            351.2    202.3      -56.8      -13.2
+  u_tc_store.g_bank[2]            345.6    199.2      -62.4      -16.3
+  u_tc_store.g_bank[3]            343.3    196.9      -64.7      -18.6
+  u_tc_store.g_bank[4]            409.4    234.4       +1.4      +18.9
+  u_tc_store.g_bank[5]            406.4    232.1       -1.6      +16.6
+  u_tc_store.g_bank[6]            423.2    230.6      +15.2      +15.1
+  u_tc_store.g_bank[7]            424.1    231.2      +16.1      +15.7
 
 Hold by class
 -------------

@@ -69,3 +69,5 @@ layout-12-2,2026-12-23,785a147,whole flow to GDS (release 1.2 trial),33.4,0,8.8,
 trial-1.2,2026-12-23,785a147,signoff run on layout-12-2 (not recorded),32.8,,8.8,,0,18511,105196,"every check passed but record, which compared with 1.0's recorded figures; 101.0 mW; 40 min on 8 threads"
 signoff-6,2026-12-23,6776fe1,make signoff from a clean checkout (release 1.2),32.8,,8.8,,0,18511,105196,"SIGNOFF PASS pheasant_iser, 28 passed; own checks 7 of 7; 101.0 mW; 7,174 hold cells; 65 min on 8 threads beside CI"
 ci-6776fe1,2026-12-23,6776fe1,CI (clean clone, empty home and environment),,,,,,,,"15 of 15 steps passed in 29.5 min at lower priority beside signoff-6"
+views-4,2026-12-23,6776fe1,hand-off views of the signoff-6 layout,,,,,,,,"equiv-final EQUIVALENT; 1,780 ports within 3 ps or a listed gap in both modes at SS, TT and FF; check-views and check-views-negative pass"
+hold-compare-1.2,2026-12-23,6776fe1,flow timer against sign-off on the signoff-6 layout,,,8.8,,,,,"worst 200 hold endpoints at FF within 0.07 ps, SRAM inputs within 0.2 ps, one input-port register 12.1 ps more optimistic in the flow"

@@ -111,9 +111,9 @@ Other notes:
 
 Weaknesses that the runs and the work found:
 
-- Seven SRAM clock pins read 64 to 92 ps of slew at TT on the flow's extraction (`make
-  sram-clock-slew` on the layout of `signoff-6`), all of the TC macros, whose gates stand up to
-  85 um from their pins because the TC pairs face 6 um gaps without rows. Sign-off's slew limit of
+- Seven SRAM clock pins read 60.2 to 92.0 ps of slew at TT on the flow's extraction (`make
+  sram-clock-slew` on the layout of `signoff-6`): six TC macros, whose gates stand up to 85 um
+  from their pins because the TC pairs face 6 um gaps without rows, and one RS macro. Sign-off's slew limit of
   60 ps covers the registers' clock pins, and the macros' Liberty is characterized up to 227 ps,
   but the plan aimed at 60 ps for every SRAM pin. A buffer or wider wire on those nets, or rows in
   the gaps, is left for the next layout. The four far TC macros also see their clock 15 to 19 ps
