@@ -115,8 +115,10 @@ Weaknesses that the runs and the work found:
   sram-clock-slew` on the layout of `signoff-6`): six TC macros, whose gates stand up to 85 um
   from their pins because the TC pairs face 6 um gaps without rows, and one RS macro. Sign-off's slew limit of
   60 ps covers the registers' clock pins, and the macros' Liberty is characterized up to 227 ps,
-  but the plan aimed at 60 ps for every SRAM pin. A buffer or wider wire on those nets, or rows in
-  the gaps, is left for the next layout. The four far TC macros also see their clock 15 to 19 ps
+  but the plan aimed at 60 ps for every SRAM pin. A trial with ICGx8DC gates (run `exp-icg8`)
+  still left 4 pins over 60 ps (worst 73.9 ps) and cost timing and 1,708 cells, so the wire
+  from the gate, not the gate, sets the slew. A driver near the pin (rows in the gaps) or a wider
+  wire is left for the next layout. The four far TC macros also see their clock 15 to 19 ps
   after the registers' mean, against the planned 35 ps ahead, and take most of the 717 SRAM hold
   cells.
 - The spare clusters serve a change of one or two registers and a few gates each. A change the
