@@ -478,8 +478,9 @@ the ECO run record.
 Release 1.2
 ~~~~~~~~~~~
 
-Release 1.2 is a new layout of the 1.1 function on the same outline, pins and
-floorplan. It keeps every limit and goal and sets itself these targets, which
+Release 1.2 is commit ``6776fe1``, a new layout of the 1.1 function on the
+same outline, pins and floorplan, signed off in runs ``signoff-6`` and
+``release-1.2``. It keeps every limit and goal and sets itself these targets, which
 are ours and not the specification's:
 
 .. list-table::
@@ -600,7 +601,7 @@ derate on the unshared clock paths, asks for 41 ps of path or of lead.
      - the enable must settle before the gate's clock, which is the lead plus the gate's delay (about 25 ps at FF, 45 ps at SS) ahead of the SRAM's old clock
      - the ``ce`` paths had 28 to 117 ps, most of it in hold cells that go
    * - clock slew, TT
-     - 60 ps at every SRAM pin
+     - 60 ps at every SRAM pin, missed at 7 TC and RS pins (up to 92 ps, gates up to 85 um from the pin)
      - 46.7 ps worst
 
 With the SRAM hold cells gone, every gate enable met setup at SS in the trial

@@ -555,3 +555,23 @@ the flow's extraction (``make sram-clock-slew``) finds 7 of 32 over 60 ps at
 TT, the TC macros at up to 92 ps (see the README's weaknesses). The DRC deck
 ran on 180 of the 900 windows, as the command draws them, and the markers in
 rules that stock blocks break too were not judged.
+
+Release run release-1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pheasant_iser.toml --release`` ran on the build of
+``signoff-6`` (the clean checkout of ``6776fe1``) with its own output folder
+and 8 threads, in 46 minutes beside the views run and two short timer runs. It
+judges the release bars, with nothing allowed open, and compares the recorded
+figures. The verdict was PASS::
+
+  PASS  slack        36 of 36 items passed, 719 s
+  PASS  power        5 of 5 items passed, 998 s
+  PASS  drc          3 of 3 items passed, 2354 s
+  PASS  mutants      2 of 2 items passed, 2438 s
+  PASS  clocks       22 of 22 items passed, 2738 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS pheasant_iser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of ``signoff-6``.

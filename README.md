@@ -62,7 +62,7 @@ The design is **signed off** as release 1.2, commit `6776fe1`. The whole recorde
 in [runs/signoff.rst](runs/signoff.rst)), gave **SIGNOFF PASS** with 28 checks passed and
 none open, and its own checks (floorplan on the routed layout, SLVT, VDDA drop, X check, scan
 shift) passed. `signoff/pending` is empty. `signoff run --release` on the same build (run
-`release-1.2`) gave @RELEASE@. The hand-off views were built and checked in run `views-4`
+`release-1.2`) gave **SIGNOFF PASS** with 29 checks passed, its record check finding all 17 recorded figures equal. The hand-off views were built and checked in run `views-4`
 (record in [runs/views.rst](runs/views.rst), notes in [doc/integration.rst](doc/integration.rst)).
 
 Releases and the commits that build them:
