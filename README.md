@@ -39,7 +39,7 @@ of setup uncertainty. Figures that rest on the SRAMs' typical-only model are est
 | DRC deck, LVS | kit deck, stock classes only | DRC passes (deck, GDS wires and cells); LVS passes | signoff-6 |
 | Port-register clock | within 5% of the period of the port registers' mean | 27.0 ps at SS, 21.0 ps at TT, 20.4 ps at FF (limit 41.65 ps) | signoff-6 |
 | Register clock-pin slew | 60 ps at TT | 30.9 ps | signoff-6 |
-| RTL against the layout's netlist | equal | the command's rtl and equiv checks pass; equiv-final EQUIVALENT | signoff-6 |
+| RTL against the layout's netlist | equal | the command's rtl and equiv checks pass; equiv-final EQUIVALENT | signoff-6, views-4 |
 
 The release's own targets, beside release 1.1 (`signoff-eco-1`):
 
@@ -113,8 +113,9 @@ Weaknesses that the runs and the work found:
 
 - Seven SRAM clock pins read 60.2 to 92.0 ps of slew at TT on the flow's extraction (`make
   sram-clock-slew` on the layout of `signoff-6`): six TC macros, whose gates stand up to 85 um
-  from their pins because the TC pairs face 6 um gaps without rows, and one RS macro. Sign-off's slew limit of
-  60 ps covers the registers' clock pins, and the macros' Liberty is characterized up to 227 ps,
+  from their pins because the TC pairs face 6 um gaps without rows, and one RS macro. Sign-off's
+  slew limit of 60 ps covers the registers' clock pins, and the macros' Liberty is characterized
+  up to 227 ps,
   but the plan aimed at 60 ps for every SRAM pin. A trial with ICGx8DC gates (run `exp-icg8`)
   still left 4 pins over 60 ps (worst 73.9 ps) and cost timing and 1,708 cells, so the wire
   from the gate, not the gate, sets the slew. A driver near the pin (rows in the gaps) or a wider
@@ -126,14 +127,16 @@ Weaknesses that the runs and the work found:
   their sites puts the `resp_ctrl` and Send register clusters 28 and 14 um from those units'
   trial centroids, and farther from their final ones. No trial ECO has used them.
 - The register-D class of hold cells grew from 4,605 to 5,261, and the ports' from 6 to 350, since
-  the chain ends now lie anywhere on the die. We have not traced the first.
+  the chain ends now lie anywhere on the die. We have not traced the first. The flow reads one
+  input-port register 12 ps more hold than sign-off does (`hold-compare-1.2`); elsewhere the two
+  agree within 0.2 ps.
 - A task without a region has an invalid RS word, so the key check does not reach it, and a late
   response of a tag's earlier task that arrives after the next task's Send has left is still taken
   by a next task that has no region. Closing it needs a per-task generation in the TC word and the
   response's generation carried with the marker to its task-context decision, about 40 registers
   and 100 gates by our count (not synthesized), and new tests, so it comes as a release of its own
-  (not in 1.2). The key
-  wraps after 256 registrations of a tag, so a response that late passes the check.
+  (not in 1.2). The key wraps after 256 registrations of a tag, so a response that late passes
+  the check.
 - While the next task's region is being registered, a late response of the tag's earlier task from
   the same QP may be counted in `RKEY_FAIL` or not, as one from another QP may.
 - A duplicate response keeps its pending-invalidate entry until it is retired, and the key check
@@ -157,8 +160,9 @@ Weaknesses that the runs and the work found:
   (their checker is not installed on this machine).
 - The timing model reads the reset pins `rst_n` and `apb_presetn` up to 323 ps more
   optimistically than the layout at SS, and lacks the layout's credit for shared clock paths, so
-  it reads outputs up to 42 ps worse. The exceptions the model leaves out reach no port (runs
-  `views-3`, `views-eco-1`; see run `views-4` for 1.2).
+  it reads outputs up to 42 ps worse (figures of runs `views-3` and `views-eco-1`). The
+  exceptions the model leaves out reach no port. In run `views-4` the 1.2 models matched the
+  layout with the same listed gaps.
 - The SRAMs and the sensor are outline-and-pin abstracts in the hand-off GDS, since the kit ships
   no SRAM layout and the sensor's comes from its owners.
 - Our own drop estimate (a flat activity) reads VDD about 1.2 times and VSS about 1.6 times the
