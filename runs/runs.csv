@@ -73,3 +73,4 @@ views-4,2026-12-23,6776fe1,hand-off views of the signoff-6 layout,,,,,,,,"equiv-
 hold-compare-1.2,2026-12-23,6776fe1,flow timer against sign-off on the signoff-6 layout,,,8.8,,,,,"worst 200 hold endpoints at FF within 0.07 ps, SRAM inputs within 0.2 ps, one input-port register 12.1 ps more optimistic in the flow"
 exp-icg8,2026-12-23,66a0586 with ICGx8DC gates (not committed),trial: the 32 SRAM gates as ICGx8DC,3.2,0,-0.3,,,,106904,"4 of 32 SRAM clock pins still over 60 ps at TT (worst 73.9 ps, TC macros); flow setup and hold worse and 1,708 more cells; dropped"
 release-1.2,2026-12-23,6776fe1,signoff run --release on the build of signoff-6,32.8,,8.8,,0,18511,105196,"SIGNOFF PASS pheasant_iser, 29 passed, record check 17 of 17 figures equal; 46 min on 8 threads"
+ci-4328156,2026-12-23,4328156,CI (clean clone, empty home and environment),,,,,,,,"15 of 15 steps passed in 23.7 min with the machine to itself; the later commits change only the README"

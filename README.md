@@ -106,7 +106,8 @@ Other notes:
   with the typical corner loaded, repairs the design rules, puts one delay cell in front of each
   hold miss, and mends the last misses by threshold swaps, which move no wire.
 - CI runs the command's function checks and the whole flow through detailed routing with its own
-  checks. Its clean-clone run of `6776fe1`, with an empty home and environment, passed 15 of 15 steps in 29.5 minutes (run `ci-6776fe1`, at lower priority beside `signoff-6`).
+  checks. Its clean-clone run of `6776fe1`, with an empty home and environment, passed 15 of 15 steps in 29.5 minutes (run `ci-6776fe1`, at lower priority beside `signoff-6`),
+  and that of `4328156`, which adds only records and documents, in 23.7 minutes (run `ci-4328156`).
 - The level is flat, so no flat timing script across a hierarchy is needed.
 
 Weaknesses that the runs and the work found:
