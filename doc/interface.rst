@@ -669,11 +669,13 @@ The region's advertised virtual address (read VA) is fbo, and its length is
 the expected data transfer length. A VA in the region maps to the physical
 address ``PL[pl_base + (VA >> 12)] + VA[11:0]``.
 
-Each registration increments the region's 8-bit key, which survives
-invalidation. A ``clk`` reset sets every key to zero. The STag (and R_Key) is
-``{13'b0, region index[10:0], key[7:0]}``. With round-robin tags a key repeats
-for one region only after 256 registrations of that tag, which takes 524,288
-commands.
+Each tag has an 8-bit generation, which every task of the tag advances by
+one, whether it registers a region, has no data or ends in an immediate
+completion. A ``clk`` reset sets every generation to zero, and invalidation
+leaves it as it is. A region's key is the generation of its task. The STag
+(and R_Key) is ``{13'b0, region index[10:0], key[7:0]}``. With round-robin
+tags a generation repeats for one tag only after 256 tasks of that tag, which
+takes 524,288 commands.
 
 The region's RS word is written before the first beat of its Send is offered
 on ``tx_``, and the task's TC word is written before that beat too.
@@ -727,7 +729,7 @@ bytes 4 to 35. Beat 2 holds BHS bytes 36 to 47 in bytes 0 to 11 and AHS bytes 0
 to 19 in bytes 12 to 31. Beat 3 holds AHS bytes 20 to 47 in bytes 0 to 27.
 
 The Initiator Task Tag (ITT, BHS bytes 16 to 19, payload bytes 44 to 47)
-names the task and the generation of its region.
+names the task and its generation.
 
 .. list-table::
    :header-rows: 1
@@ -737,13 +739,14 @@ names the task and the generation of its region.
    * - [10:0]
      - task tag
    * - [18:11]
-     - region key, the low byte of the read STag, 0 without a region
+     - generation of the task, which is the region key and the low byte of the read STag when the task has a region
    * - [31:19]
      - 0
 
 The target must return the whole ITT unchanged in its SCSI response, as iSCSI
-requires, because the engine checks the key against the region (see Responses
-and completion).
+requires, because the engine checks the generation against the task's (see
+Responses and completion). Without a region, the read STag and read VA are 0
+although the ITT carries the generation.
 
 Transport header beat
 ---------------------
@@ -923,10 +926,10 @@ Responses and completion
 ------------------------
 
 A SCSI response travels through the placement pipeline as a marker, in packet
-order. Its task is found by the tag in its Initiator Task Tag (bits [10:0]),
-and the response is matched against that task's QP. For a task with a region,
-the owner QP index and the key come from the region's RS word, and the
-response's generation (ITT bits [18:11]) is compared with the key.
+order. Its task is found by the tag in its Initiator Task Tag (bits [10:0]).
+Every task writes its tag's RS word with its QP index and generation, valid
+only when the task has a region, and the owner check compares the response's
+QP index and generation (ITT bits [18:11]) with that word.
 
 A task takes a response only when all of these hold:
 
@@ -934,8 +937,7 @@ A task takes a response only when all of these hold:
 - the last beat of that task's Send was taken on ``tx_`` in a cycle before
   the response's tag cycle,
 - the response's ``dest_qp`` is the task's QP,
-- for a task with a region, the response's ITT bits [18:11] equal the
-  region's key.
+- the response's ITT bits [18:11] equal the task's generation.
 
 The tag cycle of a response is the cycle in which its second payload beat is
 accepted on ``rx_``. That beat is the third beat of the packet and carries
@@ -956,13 +958,13 @@ pending-invalidate entry, tracker entry or status. The engine still makes up
 the missing beats as zero beats for its length handling, but the tag that they
 would give is not used.
 
-A response to a task with a region is refused by the owner check of the
-region's RS word when it comes from another QP or when its ITT bits [18:11]
-differ from the region's key. It is counted once in ``RKEY_FAIL``, as a First
-from another QP or with a stale key is. Every other dropped response,
-including one from another QP to a task without a region, is not counted.
-While the region is being registered or its invalidate is being written, a
-response that the owner check would refuse may be counted or not.
+A response is refused by the owner check when it comes from another QP than
+its tag's latest task or when its ITT bits [18:11] differ from that task's
+generation, whether or not the task has a region and whether or not it has
+completed. It is counted once in ``RKEY_FAIL``, as a First from another QP or
+with a stale key is. Every other dropped response is not counted. While the
+tag's next task is being registered or a region's invalidate is being
+written, a response that the owner check would refuse may be counted or not.
 
 A response can reach the engine before its task's Send has left, for example
 a late copy of the response to an earlier task with the same tag. The rule
@@ -970,11 +972,9 @@ above drops it, because a task that took it would complete without its data
 and before its command reached the target.
 
 A late response that arrives after the next task's Send has left still
-carries the earlier task's key. When the next task has a region, the key
-check refuses it. A task without a region has an invalid RS word, so no key
-is compared, and it takes a late response of its tag's earlier task from its
-own QP. The key wraps after 256 registrations of one tag, so a response that
-many registrations late passes the check.
+carries the earlier task's generation, so the owner check refuses it, with or
+without a region. The generation wraps after 256 tasks of one tag, so a
+response that many tasks late passes the check.
 
 For a task that takes a response and has a region:
 
@@ -1067,15 +1067,15 @@ Tags and task contexts
    * - A tag released and allocated in the same cycle
      - The released tag is not given out in that cycle. The round-robin order decides when it is reused.
    * - A response and its task's Send
-     - A response whose tag cycle is no later than the cycle in which the last beat of the Send is taken is dropped and touches nothing. It is not counted unless the owner check refuses it for its QP or its key. The task waits for a later response. This holds while the Send waits on ``tx_`` and before the region is registered.
+     - A response whose tag cycle is no later than the cycle in which the last beat of the Send is taken is dropped and touches nothing. It is not counted unless the owner check refuses it for its QP or its generation. The task waits for a later response. This holds while the Send waits on ``tx_`` and before the region is registered.
    * - A late response for a tag's earlier task and the next task of the tag, which has a region
-     - The response carries the earlier key. When its tag cycle comes after the first beat of the next task's Send was offered on ``tx_``, the owner check refuses it and counts it once in ``RKEY_FAIL``. Earlier, while the next region is being registered, it is dropped and may be counted or not. Either way the next task keeps its key, its region and its Writes, and completes on its own response.
+     - The response carries the earlier generation. When its tag cycle comes after the first beat of the next task's Send was offered on ``tx_``, the owner check refuses it and counts it once in ``RKEY_FAIL``. Earlier, while the next task is being registered, it is dropped and may be counted or not. Either way the next task keeps its key, its region and its Writes, and completes on its own response.
    * - A late response for a tag's earlier task and the next task of the tag, which has no region
-     - When the next task's Send has not left before the response's tag cycle, the response is dropped as a response ahead of its task's Send is, even if it reaches the task context after that Send. Otherwise a response from the next task's QP is taken as that task's own response, because without a region only the tag and the QP are compared.
+     - As with a region. After the next task's Send has left, the owner check refuses the response for its generation and counts it once in ``RKEY_FAIL``. Earlier it is dropped as a response ahead of its task's Send is, and may be counted or not. The next task completes on its own response.
    * - A response that ends before its tag beat and a live task of tag 0
      - The response names no task. It is counted once in ``UNKNOWN_PKT`` and not in ``RKEY_FAIL``, and the task of tag 0 completes only on its own response, whatever QP the short response comes from.
-   * - A response from another QP, or with a key other than its region's, and a live task named by its tag
-     - The response is dropped and touches nothing, and it is counted in ``RKEY_FAIL`` when the task has a region. The task's own Writes, including those that follow the response at once, are checked and placed normally, and its own response completes it. For a task without a region only the QP is compared.
+   * - A response from another QP, or with another generation, and a live task named by its tag
+     - The response is refused, touches nothing and is counted once in ``RKEY_FAIL``, with or without a region. The task's own Writes, including those that follow the response at once, are checked and placed normally, and its own response completes it.
    * - Errors of a task's Writes and its response
      - A Write accepted ahead of the response that the task takes is charged to the task if it is dropped by a check or answered with an error. A Write accepted after that response is dropped and not charged.
    * - A write error and a flush that scans the task contexts
@@ -1170,9 +1170,9 @@ Pending-invalidate list
    * - A Write and the entry of a response that its task takes
      - A Write accepted after the response is dropped, whether the entry or the invalid RS word stops it. How long the entry stays after the RS write is therefore not seen at the ports.
    * - A Write and a response that is dropped
-     - A dropped response makes no entry, so the Write is checked as if the response had not arrived. The one exception is the next row.
+     - A dropped response makes no entry, so the Write is checked as if the response had not arrived.
    * - A Write of a tag's next task and a second copy of the earlier task's own response
-     - A copy that reads the RS word while the region is still valid carries the region's own key, so it passes the owner check and makes an entry, which it keeps until it retires. If the tag's next task registers, sends its Send and receives Writes within that time, those Writes are refused by the entry and counted in ``RKEY_FAIL``. The engine does not close this case.
+     - A copy that reads the RS word while the region is still valid passes the owner check, but it finds the entry of the first copy and makes none of its own. It is dropped when it retires, since its task is answered. The first copy's entry leaves once the region's invalidate is written, before the task completes and so before the tag can start its next task. The next task's Writes are checked and placed normally, however long the copy waits in retirement.
 
 Configuration and counters
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1311,7 +1311,7 @@ answers with ``apb_pslverr`` and changes nothing. Reads never wait on the
      - RO, write clears
      - [15:0]
      - 0
-     - Writes dropped by an access check, and responses refused by the owner check for their QP or their key
+     - Writes dropped by an access check, and responses refused by the owner check for their QP or their generation
    * - 0x024
      - ``TRACKER_FULL``
      - RO, write clears
@@ -1410,8 +1410,9 @@ Performance
   1.2 GHz) with up to ``TRACKER_DEPTH`` messages interleaved, while
   ``pld_awready``, ``pld_wready``, ``cpl_ready`` and ``tx_ready`` are high.
   The workload run must measure at least 307.0 Gb/s over its steady window.
-- ``rx_ready`` falls only on a downstream stall (AW queue, staging buffer,
-  completion queue, pending-invalidate list or RS arbiter). A low
+- ``rx_ready`` falls on a downstream stall (AW queue, staging buffer,
+  completion queue, pending-invalidate list or RS arbiter), and while the
+  engine makes up the missing beats of a packet that ended early. A low
   ``pld_awready``, ``pld_wready`` or ``cpl_ready`` of any length stalls
   ``rx_`` and never loses a beat.
 
@@ -1443,5 +1444,5 @@ Sizes
      - 1,024 beats (32 KB)
    * - RS and TC initialization after a ``clk`` reset
      - 256 cycles
-   * - STag key period for one tag
-     - 256 registrations
+   * - generation period for one tag
+     - 256 tasks

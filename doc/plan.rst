@@ -693,6 +693,130 @@ The trial placement puts ``resp_ctrl`` and the Send register about 50 and 40
 um from where the real placement puts their centres, so those two clusters sit
 at their units' edges.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 fixes the two response faults that release 1.2 still lists, by a
+functional ECO on the signed-off 1.2 layout with the spare cells that 1.2
+placed for it. Ports, pins, budgets, the outline, the floorplan, the
+placement and the clock tree stay as they are in 1.2, and so do every limit
+and the 1.2 targets (at most 160 mW, 107,000 cells, 8,000 hold-repair cells
+and 19,500 um2 of cell area, setup at least +10 ps at SS and hold at least
++3 ps at FF in sign-off).
+
+Rules
+"""""
+
+- **Generation of every task.** Each tag keeps an 8-bit generation that every
+  task of the tag advances, with or without a region. A region's key is its
+  task's generation, and the Send's ITT carries the generation in bits
+  [18:11] for every task. A response whose QP index or generation differs
+  from its tag's latest task is refused by the owner check and counted once
+  in ``RKEY_FAIL``, whether or not the task has a region. A late response of a
+  tag's earlier task that arrives after the next task's Send has left is
+  therefore refused whatever the next task is.
+- **No entry for a copy.** A response that passes the owner check while its
+  region already has a pending-invalidate entry makes no entry of its own.
+  Only the first copy of a task's response then holds an entry, and that
+  entry leaves two cycles after the region's invalidate is written, which is
+  before the task's completion and so before its tag can start the next task.
+  No entry is left for a later task of the tag to hit, however long a copy
+  waits in retirement. We chose this over matching entries by generation,
+  which would need eight 8-bit fields and eight comparators, because a copy's
+  entry never guards anything that the first copy's entry and the invalid RS
+  word do not.
+- The generation still wraps after 256 tasks of one tag (524,288 commands
+  with round-robin tags), so a response that many tasks late passes the
+  check. The fix does not close that, and it stays listed.
+
+The target must return the whole ITT unchanged, as iSCSI requires, for tasks
+without a region too. A target that zeroes ITT bits [18:11] for a task without
+data now has its response refused and counted in ``RKEY_FAIL``.
+
+RTL change
+""""""""""
+
+The change stands in ``eco/rtl.patch`` against ``rtl/``, which stays the
+release 1.2 RTL so that the scripts rebuild the signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Registers
+   * - ``fast_reg``
+     - A task without a region (no data, or a list that failed) goes through the RS read and write as a registration does, and writes its QP and the advanced key in an invalid word. The registered task's STag carries the key in its low byte with or without a region.
+     - none
+   * - ``hdr_build``
+     - The read STag's low byte is masked by the region flag, so the iSER header keeps 0 without a region while the ITT takes the generation.
+     - none
+   * - ``place_addr``
+     - The owner check in cycle 4 compares QP index and key with the RS word whether or not the word is valid. A response whose region is already in the pending-invalidate list (or entering it from cycle 5) is not accepted into the list.
+     - none
+   * - ``resp_ctrl``, ``send_watch``, ``rx_parse``
+     - unchanged
+     - none
+
+No register is added. The marker carries nothing new, because the owner
+check already has the ITT key from ``rx_parse`` and the RS word of the tag.
+
+ECO plan
+""""""""
+
+The patch is found by simulating the 1.2 layout's netlist beside the
+synthesized 1.3 netlist on 1,024 random patterns of every register, macro
+output and input port (``flow/eco_points.py``). A register input, macro pin or
+clock-gate enable whose patterns differ is a changed point. Each is mended, in
+a greedy order, at the layout net or single load pin where the fewest gates do
+it: a move of the pin to a layout net that already carries the new function,
+one gate of two layout nets, or as a last resort the new netlist's own gates.
+The fault 2 term (``c4_pending`` into ``resp_accept_valid``) only matters when a
+response passes the owner check while its region is pending, which random
+patterns never reach. Its two layout nets were found by a biased simulation
+(``flow/eco_pending_net.py``) and the fix is given by hand in
+``eco/manual.json``. Random patterns prove nothing, so the ECO layout is proved
+against the 1.3 RTL by our ``equiv-eco`` and by the command's rtl and equiv
+checks.
+
+On the 1.2 layout the change touches 84 points: the 47 output registers of
+``fast_reg`` through their load enable, ``state[1:0]``, ``rs_req`` and
+``reg_valid``, the RS valid bit on the eight RS banks' write data, ten Send
+data and skid bits of ``hdr_build`` and three response registers of
+``place_addr``. Most of it is pin moves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Pin moves
+     - Gates
+   * - ``fast_reg``
+     - 18 (load enable of the output registers, ``reg_valid``, the STag's low byte)
+     - 6 (``state[1:0]`` and ``rs_req`` from one difference term)
+   * - ``rs_arb`` (RS write data valid bit)
+     - 2
+     - 1 inverter
+   * - ``hdr_build``
+     - 8
+     - 1 (the read STag mask)
+   * - ``place_addr``
+     - 1 net
+     - 2 (``resp_accept_valid``)
+
+No register is added, and the change fits the spare kinds: 11 gates (with
+their tie-high inverter) from clusters 8, 2 and 13.
+
+A cluster is in reach when it lies within 80 um of the centroid of the pins
+that its gates read and drive. The slack that sets it is that of the changed
+endpoints in the 1.2 layout at SS: ``resp_accept_valid`` +88 ps, ``rs_req``
++165 ps, ``state[0]`` +188 ps, ``state[1]`` +102 ps, the RS write data
++93 ps and the Send data bits +109 to +122 ps. An x1 spare gate and 80 um of
+wire cost about 60 ps at SS on our estimate, which leaves the +10 ps target.
+The place_addr cluster (1) lies 79 um from the ``resp_ctrl`` and ``place_addr``
+nets that ``c4_pending`` comes from, so ``resp_accept_valid`` takes cluster 13
+at 64 um.
+
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
