@@ -65,7 +65,7 @@ equiv-final: LAYOUT_NETLIST = $(FINAL_NETLIST)
 equiv-final: EQUIV_LAYOUT_DIR = $(EQUIV_FINAL_DIR)
 equiv-final: $(FINAL_NETLIST)
 
-equiv-place equiv-final:
+equiv-place equiv-final equiv-eco:
 	rm -rf $(EQUIV_LAYOUT_DIR)
 	mkdir -p $(EQUIV_LAYOUT_DIR)/in
 	gatesyn ref --top pheasant_iser $(addprefix --lib ,$(PLACE_LIBERTY)) --remove-port scan_out \
