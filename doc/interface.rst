@@ -946,8 +946,7 @@ The engine knows which task a response names only once this beat is in, so
 the Send is judged against it and not against the header beat.
 
 Any other response is dropped. A dropped response touches nothing of the task.
-It makes no pending-invalidate entry (with one exception, given under
-Pending-invalidate list) and no RS write, clears no tracker entry, changes no
+It makes no pending-invalidate entry and no RS write, clears no tracker entry, changes no
 status and causes no completion, so the task's own packets and its own response are
 handled as if it had never arrived.
 
@@ -963,8 +962,11 @@ its tag's latest task or when its ITT bits [18:11] differ from that task's
 generation, whether or not the task has a region and whether or not it has
 completed. It is counted once in ``RKEY_FAIL``, as a First from another QP or
 with a stale key is. Every other dropped response is not counted. While the
-tag's next task is being registered or a region's invalidate is being
-written, a response that the owner check would refuse may be counted or not.
+tag's next task is being registered, a response that the owner check would
+refuse may be counted or not. A tag that has had no task since a ``clk`` reset
+has generation 0 and QP index 0. A response whose generation the target did
+not echo is refused, so its task completes only on a later response or a
+flush.
 
 A response can reach the engine before its task's Send has left, for example
 a late copy of the response to an earlier task with the same tag. The rule
@@ -1402,6 +1404,8 @@ selected.
 Performance
 -----------
 
+- A command without a region writes its tag's RS word as a registration does,
+  which adds at least four cycles ahead of its Send or immediate completion.
 - Latency: with ``pld_awready`` high and no other traffic, ``pld_awvalid``
   for the first AW of a Write is high at most 12 cycles after the cycle in
   which its header beat is accepted. The design reaches it in 10, including

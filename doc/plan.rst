@@ -237,9 +237,9 @@ the response's QP index is compared with the word's owner (``qpi``) and its
 ITT bits [18:11] with the word's key. A response to a valid region that fails
 either compare is dropped there and counted in ``RKEY_FAIL``. Its marker is
 discarded before retirement, so it makes no pending-invalidate entry, no RS
-write, no tracker clear and no completion. A task without a region has an
-invalid RS word, so its response goes on and ``resp_ctrl`` matches it with the
-task's QP from the TC word.
+write, no tracker clear and no completion. Since release 1.3 a task without
+a region writes its tag's RS word too, invalid but with its QP and generation,
+so the same compares refuse its stale or foreign responses (see Release 1.3).
 
 ``rx_parse`` takes the key from the tag beat (the response's second payload
 beat) together with the tag, and holds both until the next tag beat. That beat
@@ -280,25 +280,10 @@ packet ahead of the marker has retired. RS arbitration gives placement reads,
 the owner reads of responses among them, first priority, then the invalidate
 loop, then registration.
 
-Two cases stay open in release 1.1. A task without a region has an invalid RS
-word, so its response is not checked for its generation, and a late response
-of the tag's earlier task from the same QP is still taken by a next task that
-has no region. Closing it needs a generation for every task in the TC word,
-for example a round-robin pass count of the tag allocator kept in the STag
-field, which a task without a region leaves free, and the response's
-generation carried with the marker to the ``resp_ctrl`` decision. By our count
-that is about 40 registers and 100 gates (8 bits in each of the three marker
-slots, in the job register and in the pass counter, with the compare and the
-muxes), more logic than the ECO can place near its cone, so it waits for the
-next full layout.
-
-The other case is a duplicate of a task's own response. It carries the task's
-own key, so while the region is still valid it passes the owner check and
-makes a pending-invalidate entry, which it keeps until it retires. If a new
-task of the tag registers, sends its Send and receives Writes within that
-time, those Writes are refused. Closing it needs the key in the
-pending-invalidate entry and a key compare in the Write check. No bench case
-reaches it.
+Release 1.1 left two cases open: a late response of a tag's earlier task was
+taken by a next task without a region, and a duplicate of a task's own
+response kept a pending-invalidate entry that could refuse the Writes of the
+tag's next task. Release 1.3 closes both (see Release 1.3).
 
 Memories
 --------
