@@ -1,6 +1,6 @@
 # SYNTHESIS AND EQUIVALENCE OF THE ECO (gatesyn, eqcheck)
 # The patched RTL is synthesized with the same script and settings as rtl/.
-ECO_SYNTH_INPUTS = $(ECO_DIR)/src.hash tools/synth.tcl constraints/pheasant_iser.func.sdc \
+ECO_SYNTH_INPUTS = $(ECO_RTL_FILES) tools/synth.tcl constraints/pheasant_iser.func.sdc \
                    views/thermal_sensor_ss.lib views/thermal_sensor.lef
 
 $(ECO_DIR)/synth/inputs.sha256: $(ECO_DIR)/design.json FORCE
