@@ -55,7 +55,7 @@ signoff-run: finish bumps
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out $(SIGNOFF_OUT)
 
 # Since release 1.3 it signs off the ECO layout; SIGNOFF_STEPS_1_2 holds the steps of release 1.2.
-SIGNOFF_STEPS := signoff-eco-run check-floorplan-eco check-vt-eco check-vdda-eco xcheck-eco scan-sim-eco equiv-eco
+SIGNOFF_STEPS := signoff-eco-run check-eco check-floorplan-eco check-vt-eco check-vdda-eco xcheck-eco scan-sim-eco equiv-eco
 SIGNOFF_STEPS_1_2 := signoff-run eco check-floorplan-final check-vt check-vdda xcheck scan-sim
 signoff:
 	@passed=0; failed=0; \
@@ -72,7 +72,7 @@ signoff:
 # the 1.3 sources, the 1.2 flow builds the ECO's base, and the ECO layout follows with its checks.
 CI_STEPS := signoff-eco-function synth place check-floorplan check-floorplan-negative check-vt-negative check-vdda-negative \
             early equiv-place routed check-floorplan-final check-route check-route-negative check-vt equiv-final \
-            eco-layout check-floorplan-eco check-vt-eco equiv-eco
+            eco-layout check-eco check-eco-negative check-floorplan-eco check-vt-eco equiv-eco
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

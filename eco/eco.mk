@@ -34,10 +34,10 @@ eco-src: $(ECO_DIR)/design.json
 # The layout's netlist and the synthesized 1.3 netlist are simulated side by side, and each point
 # whose input differs is mended at the layout net or pin where the fewest gates do it. The gates
 # are then built from spare cells within $(ECO_REACH) um (record in runs/eco.rst).
-$(ECO_DIR)/points.hash: $(ECO_SYNTH_NETLIST) $(FLOW_OUT)/final.v flow/eco_points.py FORCE
+$(ECO_DIR)/points.hash: $(ECO_SYNTH_NETLIST) $(FLOW_OUT)/final.v flow/eco_points.py eco/manual.json FORCE
 	$(stamp)
 $(ECO_DIR)/points.json: $(ECO_DIR)/points.hash
-	python3 flow/eco_points.py $(PLATFORM_DIR)/lib/NLDM $(FLOW_OUT)/final.v $(ECO_SYNTH_NETLIST) $@ > $(ECO_DIR)/points.log 2>&1 || \
+	python3 flow/eco_points.py $(PLATFORM_DIR)/lib/NLDM $(FLOW_OUT)/final.v $(ECO_SYNTH_NETLIST) $@ eco/manual.json > $(ECO_DIR)/points.log 2>&1 || \
 	  (tail -20 $(ECO_DIR)/points.log; exit 1)
 	@grep -v 'sites for' $(ECO_DIR)/points.log | grep '^ECO POINTS: [0-9]\|gate '
 
@@ -87,6 +87,19 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/final.def flow/gds_merge.py views/thermal_senso
 eco-layout: $(ECO_OUT)/final.def $(ECO_OUT)/final.v
 eco-finish: eco-layout $(ECO_OUT)/final.gds
 
+# PATCH SCREEN
+# The ECO netlist must match the 1.3 netlist on three sets of patterns that the patch search never
+# saw, and the 1.2 netlist must not.
+check-eco: $(ECO_OUT)/final.v $(ECO_SYNTH_NETLIST)
+	python3 flow/eco_check.py $(PLATFORM_DIR)/lib/NLDM $(ECO_OUT)/final.v $(ECO_SYNTH_NETLIST)
+
+check-eco-negative: $(FLOW_OUT)/final.v $(ECO_SYNTH_NETLIST)
+	! python3 flow/eco_check.py $(PLATFORM_DIR)/lib/NLDM $(FLOW_OUT)/final.v $(ECO_SYNTH_NETLIST) check1 > $(ECO_DIR)/check_negative.log
+	grep -q '^ECO CHECK FAIL' $(ECO_DIR)/check_negative.log
+	@echo "ECO CHECK NEGATIVE PASS: the 1.2 netlist is caught"
+
+.PHONY: check-eco check-eco-negative
+
 # CHECKS OF THE ECO LAYOUT
 # The own checks run on the patched sources and the ECO layout, each in a folder of its own.
 ECO_SIGNOFF_CONFIG := signoff/pheasant_iser_eco.toml
@@ -118,11 +131,17 @@ scan-sim-eco: $(ECO_OUT)/final.v
 
 # PICTURES OF THE CHANGED PLACES
 # Each cluster that the ECO used, in a 20 um window before and after, with the used spares in
-# the fill that stands out.
+# the fill that stands out, and a window around each group of cells that the repair added or
+# resized, marked the same way after the ECO.
 ECO_PICTURES := doc/eco
-eco-pictures: $(ECO_OUT)/final.def $(ECO_DIR)/spares.tcl flow/cell_picture.py
+eco-pictures: $(ECO_OUT)/final.def $(ECO_DIR)/spares.tcl flow/cell_picture.py flow/eco_regions.py
 	@mkdir -p $(ECO_PICTURES)
-	awk '/^ECO SPARES: eco_fix/ {print $$5}' $(ECO_DIR)/spares.log | sort -u | while read cluster; do \
+	python3 flow/eco_regions.py $(FLOW_OUT)/final.def $(ECO_OUT)/final.def > $(ECO_DIR)/regions.txt
+	while read name x0 y0 x1 y1 pattern; do \
+	  python3 flow/cell_picture.py $(FLOW_OUT)/final.def $(PLATFORM_DIR)/lef "$$pattern" $$x0 $$y0 $$x1 $$y1 $(ECO_PICTURES)/$${name}_before.png 16 || exit 1; \
+	  python3 flow/cell_picture.py $(ECO_OUT)/final.def $(PLATFORM_DIR)/lef "$$pattern" $$x0 $$y0 $$x1 $$y1 $(ECO_PICTURES)/$${name}_after.png 16 || exit 1; \
+	done < $(ECO_DIR)/regions.txt
+	awk '/^ECO SPARES: eco_(fix|manual)/ {sub(",", "", $$5); print $$5}' $(ECO_DIR)/spares.log | sort -u | while read cluster; do \
 	  used=$$(grep -o "$${cluster}_[a-z0-9]*_[0-9]*" $(ECO_DIR)/spares.tcl | sort -u | paste -sd'|'); \
 	  window=$$(awk -v name=$$cluster '$$1 == name {print $$2 - 10, $$3 - 10, $$2 + 10, $$3 + 10}' $(FLOW_OUT)/spares.txt); \
 	  python3 flow/cell_picture.py $(FLOW_OUT)/final.def $(PLATFORM_DIR)/lef "^($$used)$$" $$window $(ECO_PICTURES)/$${cluster}_before.png 16 || exit 1; \

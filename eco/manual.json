@@ -1,5 +1,5 @@
 {
-  "reason": "The owner check's new pending term changes resp_accept_valid only when a response passes the owner check while its region is in the pending-invalidate list, which random patterns never reach, so flow/eco_points.py cannot see it. flow/eco_pending_net.py finds the two layout nets whose OR is c4_pending, and the ECO layout is proved against the 1.3 RTL.",
+  "reason": "The layout has no single net for place_addr's c4_pending, which the 1.3 owner check adds to resp_accept_valid, so the patch search would copy the whole cone. flow/eco_pending_net.py finds the two layout nets whose OR is c4_pending on patterns that make the region compares match, the build checks that they still carry it, and the ECO layout is screened on fresh patterns and proved against the 1.3 RTL.",
   "fixes": [
     {
       "load": [

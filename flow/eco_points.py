@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Finds the gate-level patch that turns a layout netlist into a new synthesized netlist.
 
-usage: eco_points.py LIBERTY_DIR LAYOUT.v NEW.v PATCH.json
+usage: eco_points.py LIBERTY_DIR LAYOUT.v NEW.v PATCH.json [MANUAL.json]
 
 Both netlists are simulated on the same random values of their registers, macro outputs and
 input ports (1,024 patterns at once). A register, macro input, clock-gate enable or output port
@@ -20,9 +20,9 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 1024
+WIDTH = 4096
 MASK = (1 << WIDTH) - 1
-RARE = 12
+RARE = 48
 MACRO_PREFIXES = ("fakeram", "thermal_sensor")
 REGISTER_PREFIXES = ("DFF", "SDF")
 GATE_PREFIXES = ("ICG",)
@@ -98,15 +98,32 @@ def clean(net):
     return net[1:] if net.startswith("\\") else net
 
 
-def random_value(name):
-    digest = hashlib.sha256(name.encode()).digest()
-    seed = int.from_bytes(digest, "big")
+SALT = ""
+
+
+def random_bits(name):
+    digest = hashlib.sha256((SALT + name).encode()).digest()
     value = 0
-    block = seed
+    block = int.from_bytes(digest, "big")
     for index in range(WIDTH // 256 + 1):
         block = int.from_bytes(hashlib.sha256(block.to_bytes(32, "big") + index.to_bytes(4, "big")).digest(), "big")
         value = (value << 256) | block
     return value & MASK
+
+
+# PATTERNS
+# Half the patterns are uniform. Index and key compares of 8 to 11 bits almost never match on
+# those, so in a quarter every bit of a vector (a register bus, a macro pin bus or a port bus)
+# takes one value of that vector's own, and in the last quarter every bit of every vector takes
+# one value for the whole design.
+UNIFORM = (1 << (WIDTH // 2)) - 1
+GROUPED = ((1 << (3 * WIDTH // 4)) - 1) & ~UNIFORM
+SHARED = MASK & ~UNIFORM & ~GROUPED
+
+
+def random_value(name):
+    group = re.sub(r"\[\d+\](?=[^\[]*$)", "", name)
+    return (random_bits(name) & UNIFORM) | (random_bits("group:" + group) & GROUPED) | (random_bits("shared") & SHARED)
 
 
 class Netlist:
@@ -157,6 +174,7 @@ class Netlist:
     def evaluate(self):
         code = {}
         self.order = []
+        self.level = {}
         self.code = code
         pending = defaultdict(int)
         waiting = defaultdict(list)
@@ -178,9 +196,11 @@ class Netlist:
                 self.order.append(name)
                 master, pins = self.cells[name]
                 scope = {"MASK": MASK}
+                level = 0
                 for pin, net in pins.items():
                     if pin not in self.functions[master]:
                         scope[pin] = self.value.get(net, 0)
+                        level = max(level, self.level.get(net, 0))
                 for pin, function in self.functions[master].items():
                     if pin == "_inputs" or pin not in pins:
                         continue
@@ -190,6 +210,7 @@ class Netlist:
                     result = eval(code[key], {}, scope) & MASK
                     net = pins[pin]
                     self.value[net] = result
+                    self.level[net] = level + 1
                     for load in waiting.pop(net, []):
                         pending[load] -= 1
                         if pending[load] == 0:
@@ -282,6 +303,7 @@ class Layout:
                 cell, pin = point.rsplit("/", 1)
                 self.point_load[point] = (cell, pin)
         self.load_point = {load: point for point, load in self.point_load.items()}
+        self.held = {}
         self.port_points = defaultdict(list)
         for point in points:
             if point.startswith("port:"):
@@ -299,6 +321,8 @@ class Layout:
         return self.old.cells[cell][1][pin]
 
     def target(self, point):
+        if point in self.held:
+            return self.held[point]
         return self.new.value[self.points[point][1]]
 
     def loads(self, site):
@@ -443,6 +467,9 @@ class Layout:
 
 def main():
     lib_dir, layout_path, new_path, out_path = sys.argv[1:5]
+    by_hand = set()
+    if len(sys.argv) > 5:
+        by_hand = {"/".join(fix["load"]) for fix in json.load(open(sys.argv[5]))["fixes"]}
     functions = read_functions(lib_dir)
     old = Netlist(layout_path, functions)
     new = Netlist(new_path, functions)
@@ -458,16 +485,20 @@ def main():
         if point not in old_points:
             sys.exit(f"eco_points: {point} is new, and the patch takes no new register or pin")
         points[point] = (old_points[point], net)
+    # Points that eco/ mends by hand keep their layout value here, so no site may change them.
     layout = Layout(old, new, points)
+    layout.held = {point: old.value.get(points[point][0]) for point in by_hand if point in points}
     changed = sorted(layout.wrong())
     original = {name: dict(pins) for name, (master, pins) in old.cells.items()}
 
     # NETS OF THE LAYOUT BY THEIR VALUES
+    # Of the layout nets with one function, the shallowest is taken, as the earliest to arrive.
     def value_index(exclude):
         index = {}
         for net, value in old.value.items():
-            if net not in exclude and informative(value) and value not in index and (net in old.driver or net.startswith(("eco_fix", "eco_diff")) or net in old.ports["input"]):
-                index[value] = net
+            if net not in exclude and informative(value) and (net in old.driver or net.startswith(("eco_fix", "eco_diff")) or net in old.ports["input"]):
+                if value not in index or old.level.get(net, 0) < old.level.get(index[value], 0):
+                    index[value] = net
         return index
 
     by_value = value_index(set())
@@ -591,7 +622,9 @@ def main():
                     price = OPS[origin[1]][1]
                 if price and not fixed:
                     continue
-                score = (progress / (1 + price), len(fixed), -price)
+                # Among equal candidates the shallowest source wins, as the earliest to arrive.
+                depth = old.level.get(origin[-1], 0) if origin[0] in ("old", "op") else new.level.get(origin[1], 0)
+                score = (progress / (1 + price), len(fixed), -price, -depth)
                 if best is None or score > best[0]:
                     best = (score, site, value, origin)
         # DIFFERENCE NETS

@@ -43,7 +43,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_cell_moves -skip_placing_again -skip_last_gasp
 repair_timing -hold -hold_margin 1 -max_buffer_percent 2
 
 # LEGALIZE NEW AND RESIZED CELLS ONLY

@@ -3,7 +3,7 @@
 
 usage: eco_spares.py LIBERTY_DIR LAYOUT.v LAYOUT.def SPARES.txt PATCH.json MANUAL.json REACH_UM OUT.tcl
 
-MANUAL.json adds fixes that random patterns cannot find: a load pin takes a two-input gate of its
+MANUAL.json adds fixes that the patch search leaves out: a load pin takes a two-input gate of its
 own net and a helper gate of two layout nets.
 
 Each patch gate is built from the kinds that a spare cluster holds, with its unused inputs tied to
@@ -64,6 +64,7 @@ RECIPES = {
     "OR3": [[("oa332", {"A1": "A", "A2": "B", "A3": "C", "B1": "1", "B2": "0", "B3": "0", "C1": "1", "C2": "0"})],
             [("ao221", {"A1": "A", "A2": "1", "B1": "B", "B2": "1", "C": "C"})],
             [("OR2", {"A": "A", "B": "B"}), ("OR2", {"A": "@0", "B": "C"})]],
+    "AND5": [[("AND3", {"A": "A", "B": "B", "C": "C"}), ("AND3", {"A": "@0", "B": "D", "C": "E"})]],
     "OR4": [[("OR3", {"A": "A", "B": "B", "C": "C"}), ("OR2", {"A": "@0", "B": "D"})]],
     "OR5": [[("OR3", {"A": "A", "B": "B", "C": "C"}), ("OR3", {"A": "@0", "B": "D", "C": "E"})]],
     "NAND3": [[("AND3", {"A": "A", "B": "B", "C": "C"}), ("inv", {"A": "@0"})]],
@@ -96,7 +97,9 @@ RECIPES = {
     "OA31": [[("oa332", {"A1": "A1", "A2": "A2", "A3": "A3", "B1": "B1", "B2": "0", "B3": "0", "C1": "1", "C2": "0"})]],
     "OA33": [[("oa332", {"A1": "A1", "A2": "A2", "A3": "A3", "B1": "B1", "B2": "B2", "B3": "B3", "C1": "1", "C2": "0"})]],
     "OA331": [[("oa332", {"A1": "A1", "A2": "A2", "A3": "A3", "B1": "B1", "B2": "B2", "B3": "B3", "C1": "C1", "C2": "0"})]],
-    "OA332": [[("oa332", {"A1": "A1", "A2": "A2", "A3": "A3", "B1": "B1", "B2": "B2", "B3": "B3", "C1": "C1", "C2": "C2"})]],
+    "OA332": [[("oa332", {"A1": "A1", "A2": "A2", "A3": "A3", "B1": "B1", "B2": "B2", "B3": "B3", "C1": "C1", "C2": "C2"})],
+              [("OR3", {"A": "A1", "B": "A2", "C": "A3"}), ("OR3", {"A": "B1", "B": "B2", "C": "B3"}),
+               ("OR2", {"A": "C1", "B": "C2"}), ("AND3", {"A": "@0", "B": "@1", "C": "@2"})]],
     "OAI21": [[("oai21", {"A1": "A1", "A2": "A2", "B": "B"})], [("OA21", {"A1": "A1", "A2": "A2", "B": "B"}), ("inv", {"A": "@0"})]],
     "OAI22": [[("oai22", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"})],
               [("OA22", {"A1": "A1", "A2": "A2", "B1": "B1", "B2": "B2"}), ("inv", {"A": "@0"})]],
@@ -285,6 +288,7 @@ def main():
         fix_net[name] = ("op", fix["op"], [cells[cell][1][pin], f"{name}_helper"])
         loads[name].append((cell, pin))
         patch["fixes"].append({"net": name})
+
 
     # GROUPS
     # One group for each fix net that needs cells; shared gates join the first group that needs them.

@@ -12,10 +12,6 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The five cells that the repair resized and legalization then moved by 0.3 to 2.7 um, as the
-# check printed them for the ECO layout.
-except = ["_105278_", "rebuffer18087", "rebuffer18089", "rebuffer18090", "rebuffer26441"]
-reason = "cells that the repair of the changed paths resized and legalization moved"
 
 [[mode]]
 name = "func"
