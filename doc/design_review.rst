@@ -278,3 +278,103 @@ the review ended.
      - minor
      - Measured: sign-off equiv and our own ``equiv-final`` pass with the spare flops, the power check reads the gated pins' activity from the workload (the SRAMs draw 24 uW to 1.9 mW each), and the routed clock report gives each SRAM's arrival.
      - sign-off equiv and power, ``equiv-final``, clock report of ``6_eco``
+
+Review of the release 1.3 plan
+------------------------------
+
+A fresh reviewer worked the release 1.3 section of the plan from the
+requirements, the issue, the interface note's change and the RTL patch, with
+the scripts and the trial's outputs at hand, and ran nothing but reads. The
+reviewer found no fault in the RTL change, traced both rules through every
+kind of task, the RS arbitration, flushes and reset, and found sixteen faults
+in the plan, its ECO method and the notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 26 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Reach criterion unsound
+     - Reach is the distance from a cluster to the centroid of a gate's pins, which ignores how far apart the pins are (76 and 81 um for two groups), and the slack is the changed endpoint's old slack rather than the tapped nets' arrival. The trial missed setup by up to 87 ps.
+     - moderate
+     - Kept as the choice of cluster, and stated as too weak for timing. The repair stage mends the changed paths on extracted wires, and the sign-off slack decides.
+     - ECO run record, sign-off slack
+   * - Metal-only given up after one trial, split not stated
+     - No x2 spare kinds as drivers, no other sites were tried, and the plan gave no count of added and resized cells or the layers that change.
+     - moderate
+     - Not tried for lack of time. The record gives the split (spare gates, cells added and resized, base layers and fill change).
+     - ECO run record
+   * - Repair not limited to the changed paths
+     - The repair runs on the whole block, so any path under its margin or any net with a slew miss could gain cells, and resized cells can move.
+     - moderate
+     - Kept. Every other path of the 1.2 layout has more slack than the margin, and the record lists every added, resized and moved cell. The frozen check names the moved ones.
+     - sign-off frozen check, ECO run record
+   * - Frozen table and comments contradict the plan
+     - The frozen table kept ``base_layers`` and said the ECO only connects spares, and the ECO make file said no cell is added.
+     - moderate
+     - Fixed: ``base_layers`` is dropped, the moved cells are named with a reason, and both comments describe the repair.
+     - sign-off frozen check
+   * - No tests named
+     - The plan named no test for either rule and no 1.2 run in which they fail.
+     - moderate
+     - Fixed: the plan names ``case_late_responses_no_region`` and ``case_duplicate_in_retirement`` and the run ``bench-1.2-cases``.
+     - ``errors`` and ``ordering`` runs
+   * - Base sections still describe 1.2
+     - Responses and ordering and Units still listed both faults as open and the key as counted by registrations.
+     - moderate
+     - Fixed in the plan.
+     - none
+   * - Counts do not match the tool
+     - The plan's points by unit added up to 72 of 84, and the pin-move table did not match the patch.
+     - minor
+     - The counts now come from the patch and the spare log, in the ECO run record.
+     - ECO run record
+   * - Nothing proved before layout
+     - Nets are taken as equal when they agree on random patterns, so a function that differs in rare states gets through, and the plan said nothing of a failed proof.
+     - moderate
+     - Confirmed by the trial patch, which differed in rare patterns. The search now uses 4,096 patterns, half with whole buses alike, and ``make check-eco`` screens the routed netlist on three fresh sets (it fails on the trial and on 1.2) before ``equiv-eco`` and sign-off prove it.
+     - ``check-eco``, ``equiv-eco``, sign-off equiv and rtl
+   * - Hand fix rests on generated names
+     - The hand fix named the buffered copies of the two nets and the flow never checked them.
+     - minor
+     - Fixed: the fix names the nets ahead of the buffers, and the build runs ``flow/eco_pending_net.py`` and stops if they no longer carry ``c4_pending``.
+     - ECO build
+   * - Dead logic in ``fast_reg``
+     - The ``state != IDLE`` term of ``out_region`` decides nothing in 1.3.
+     - minor
+     - Fixed: the term is removed.
+     - RTL patch
+   * - Latency of tasks without a region unstated
+     - A command without a region now takes at least four more cycles to its Send or immediate completion.
+     - minor
+     - Stated in the interface and integration notes. No bench run measures a burst of such commands.
+     - none
+   * - Tag without a task since reset unstated
+     - A response to such a tag is compared with generation 0 and QP index 0.
+     - minor
+     - Stated in the interface note, and the reference model follows it.
+     - ``invalidate`` run
+   * - Leftover text in the interface note
+     - A dropped response still pointed to an exception that no longer exists, and the invalidate window no longer needs its "may be counted" clause.
+     - minor
+     - Fixed.
+     - none
+   * - Small margin of the second rule, no check
+     - The entry leaves at W+3 and the tag is free at W+5 at the earliest, so a shortcut in the completion path would reopen the fault silently.
+     - minor
+     - Stated in the plan, and ``resp_ctrl`` asserts that no entry names a tag whose task starts.
+     - assertion in ``resp_ctrl``
+   * - Refused response for a zeroed ITT
+     - A task whose target zeroes ITT bits [18:11] never completes until a flush.
+     - minor
+     - Stated in the interface and integration notes.
+     - none
+   * - ECO pictures cover only the spare clusters
+     - The repair adds and resizes cells elsewhere, which the pictures did not show.
+     - minor
+     - The pictures also show a window around each added cell of the repair.
+     - ``make eco-pictures``

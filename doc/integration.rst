@@ -429,15 +429,34 @@ is the behaviour at the ports. What the top level sees differently:
 - **Spare cells.** 16 clusters of spare gates and flops sit in the block for
   metal-only changes. They change nothing at the ports.
 
+Release 1.3
+-----------
+
+Release 1.3 is a functional ECO on the 1.2 layout. Ports, pins, the outline,
+the place of every 1.2 cell, the port budgets, the resets and the clock tree
+are unchanged. What the top level sees differently:
+
+- **Send ITT.** The Send of every task now carries the task's generation in
+  ITT bits [18:11], also for a command without data, where 1.2 sent 0. The
+  read STag and read VA stay 0 without a region. The target must echo the
+  whole ITT in its SCSI response, as iSCSI requires. A response whose
+  generation or QP differs from its tag's latest task is refused and counted
+  in ``RKEY_FAIL``, so a target that zeroes those bits leaves its task waiting
+  for a later response or a flush.
+- **Counters.** ``RKEY_FAIL`` now also counts responses from another QP to a
+  task without a region, and responses with a stale generation to a tag whose
+  latest task has no region or has completed.
+- **Latency.** A command without data or with a failed list reads and writes
+  its tag's RS word, which puts at least four cycles ahead of its Send or
+  immediate completion. Data-in commands and the Write path are unchanged.
+- **Timing models.** Rebuilt from the ECO layout (see the views record). The
+  ECO changed no path to a port.
+
 Open items
 ----------
 
-- A task without a region has an invalid RS word, so its response is not
-  checked for its key, and a late response of the tag's earlier task from the
-  same QP is still taken by a next task that has no region. A duplicate of a
-  task's own response can also keep a pending-invalidate entry long enough to
-  refuse the Writes of the tag's next task (see Responses and completion and
-  Pending-invalidate list in the interface note).
+- A generation repeats after 256 tasks of one tag, so a response that many
+  tasks late still passes the owner check.
 - The model reads the reset pins optimistically and loses the shared clock
   path credit on outputs (see Timing with the model).
 - The SRAM and sensor layouts are abstracts in the GDS.

@@ -128,9 +128,10 @@ Units
 
 Tags are allocated round-robin among free tags, and the region index is the
 tag. An STag is the region index with the region's 8-bit key in its low byte.
-The key is incremented at each registration and kept across invalidation, so a
-stale STag fails the R_Key check until the key wraps after 256 registrations
-of one tag (524,288 commands with round-robin tags). Since release 1.1 the
+The key is the tag's generation. Since release 1.3 every task of the tag
+increments it, with or without a region, and it is kept across invalidation,
+so a stale STag fails the R_Key check until the key wraps after 256 tasks of
+one tag (524,288 commands with round-robin tags). Since release 1.1 the
 Send's Initiator Task Tag (ITT) carries the same key in bits [18:11], beside
 the tag in bits [10:0], and the target echoes it in its response.
 
@@ -714,6 +715,34 @@ Rules
   with round-robin tags), so a response that many tasks late passes the
   check. The fix does not close that, and it stays listed.
 
+The margin of the second rule is small. With W the grant cycle of the first
+copy's invalidating RS write, the entry is seen by the cycle-4 checks through
+W+2 and cleared at W+3, while the completion reaches ``cpl_`` at W+4 at the
+earliest and the tag is freed at W+5. ``resp_ctrl`` asserts that no entry
+names a tag when a task of that tag starts, so a later shortcut in the
+completion path would show in the bench.
+
+Tests, in the ``errors`` and ``ordering`` runs under random stalls of
+``tx_ready``, the AXI write channels and ``cpl_ready``:
+
+- ``case_late_responses_no_region`` brings tags 0 to 3 back after one pass
+  over the tags. Once the next tasks' Sends have left, it sends the late
+  response of an earlier no-data task, the late Send with Invalidate of an
+  earlier data-in task to a next task without a region, a response with a
+  next task's own generation from another QP, and a late response between the
+  Writes of a next task with a region. All are refused and counted in
+  ``RKEY_FAIL`` (5 in all, with a copy from another QP to a completed tag),
+  and each next task completes on its own response.
+- ``case_duplicate_in_retirement`` holds B responses so that a copy of a
+  task's response waits in retirement behind another QP's Write while the
+  task completes, and the tag's next task registers, sends its Send and
+  receives its whole message before the copy retires. The message must be
+  placed and nothing counted.
+
+On the 1.2 RTL both cases fail in ``ordering`` (run ``bench-1.2-cases``), and
+the 1.2 ``errors`` run stops earlier on the Send's ITT of tasks without a
+region. Both pass on 1.3.
+
 The target must return the whole ITT unchanged, as iSCSI requires, for tasks
 without a region too. A target that zeroes ITT bits [18:11] for a task without
 data now has its response refused and counted in ``RKEY_FAIL``.
@@ -750,57 +779,50 @@ ECO plan
 """"""""
 
 The patch is found by simulating the 1.2 layout's netlist beside the
-synthesized 1.3 netlist on 1,024 random patterns of every register, macro
-output and input port (``flow/eco_points.py``). A register input, macro pin or
+synthesized 1.3 netlist on 4,096 patterns of every register, macro output and
+input port (``flow/eco_points.py``). Half the patterns are uniform. In the
+other half whole buses take one value, so that the 8 to 11-bit index and key
+compares of this design match often. A register input, macro pin or
 clock-gate enable whose patterns differ is a changed point. Each is mended, in
 a greedy order, at the layout net or single load pin where the fewest gates do
-it: a move of the pin to a layout net that already carries the new function,
-one gate of two layout nets, or as a last resort the new netlist's own gates.
-The fault 2 term (``c4_pending`` into ``resp_accept_valid``) only matters when a
-response passes the owner check while its region is pending, which random
-patterns never reach. Its two layout nets were found by a biased simulation
-(``flow/eco_pending_net.py``) and the fix is given by hand in
-``eco/manual.json``. Random patterns prove nothing, so the ECO layout is proved
-against the 1.3 RTL by our ``equiv-eco`` and by the command's rtl and equiv
-checks.
+it: a move of the pin to a layout net that already carries the new function
+(the shallowest such net), one gate of the point's own net and a difference
+term of one or two gates, or as a last resort the new netlist's own gates.
 
-On the 1.2 layout the change touches 84 points: the 47 output registers of
-``fast_reg`` through their load enable, ``state[1:0]``, ``rs_req`` and
-``reg_valid``, the RS valid bit on the eight RS banks' write data, ten Send
-data and skid bits of ``hdr_build`` and three response registers of
-``place_addr``. Most of it is pin moves:
+The fault 2 term (``c4_pending`` into ``resp_accept_valid``) is given by hand
+in ``eco/manual.json``, since the layout has no single net for it. A biased
+simulation (``flow/eco_pending_net.py``) finds the two layout nets whose OR is
+``c4_pending``, and the build stops if they no longer carry it. The search
+keeps ``resp_accept_valid`` as it is in the layout, so that no other fix
+disturbs it.
 
-.. list-table::
-   :header-rows: 1
+Random patterns prove nothing. A first patch on 1,024 uniform patterns routed
+and met timing but differed from the 1.3 netlist in rare patterns (11 points
+on fresh patterns), and the equivalence check did not close on it. Every patch
+is therefore screened on three sets of fresh patterns (``make check-eco``,
+which also fails on the 1.2 netlist) and then proved against the 1.3 RTL by
+``equiv-eco`` and the command's rtl and equiv checks.
 
-   * - Unit
-     - Pin moves
-     - Gates
-   * - ``fast_reg``
-     - 18 (load enable of the output registers, ``reg_valid``, the STag's low byte)
-     - 6 (``state[1:0]`` and ``rs_req`` from one difference term)
-   * - ``rs_arb`` (RS write data valid bit)
-     - 2
-     - 1 inverter
-   * - ``hdr_build``
-     - 8
-     - 1 (the read STag mask)
-   * - ``place_addr``
-     - 1 net
-     - 2 (``resp_accept_valid``)
-
-No register is added, and the change fits the spare kinds: 11 gates (with
-their tie-high inverter) from clusters 8, 2 and 13.
+The patch touches the output registers of ``fast_reg`` through their load
+enable, ``state[1:0]``, ``rs_req``, ``reg_valid`` and the STag's low byte,
+the RS valid bit on the eight RS banks' write data, the Send data and skid
+bits of ``hdr_build`` that carry the read STag's low byte, and
+``c5_foreign``, ``c5_refused`` and ``resp_accept_valid`` in ``place_addr``. No
+register is added. The counts by unit, the spares used and the cells added
+are in the ECO run record.
 
 A cluster is in reach when it lies within 80 um of the centroid of the pins
 that its gates read and drive. The slack that sets it is that of the changed
 endpoints in the 1.2 layout at SS: ``resp_accept_valid`` +88 ps, ``rs_req``
 +165 ps, ``state[0]`` +188 ps, ``state[1]`` +102 ps, the RS write data
 +93 ps and the Send data bits +109 to +122 ps. An x1 spare gate and 80 um of
-wire cost about 60 ps at SS on our estimate, which leaves the +10 ps target.
-The place_addr cluster (1) lies 79 um from the ``resp_ctrl`` and ``place_addr``
-nets that ``c4_pending`` comes from, so ``resp_accept_valid`` takes cluster 13
-at 64 um.
+wire cost about 60 ps at SS on our estimate. The trial patch showed that
+estimate too low: the spare x1 gates and their taps on weak drivers missed
+setup by up to 87 ps, with slews of 280 to 350 ps at SS. The ECO therefore has
+a second stage that repairs the changed paths on extracted wires with buffers
+and resized drivers in filler space, as in 1.1, and that part changes base
+layers. A group of gates that no cluster in reach can hold would stop the
+build; none did.
 
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
