@@ -330,7 +330,7 @@ def main():
         points = [position(cell) for cell, _ in loads[fix_name]]
         inputs = []
         if kind[0] in ("inv", "op"):
-            inputs = [kind[1]] if kind[0] == "inv" else [resolve(net) for net in kind[2] if net not in helpers]
+            inputs = [resolve(kind[1])] if kind[0] == "inv" else [resolve(net) for net in kind[2] if net not in helpers]
             pending = [net for net in (kind[2] if kind[0] == "op" else []) if net in helpers]
             while pending:
                 net = pending.pop()
@@ -364,7 +364,7 @@ def main():
                 output = mapper.constant(kind[1])
                 ok = output is not None
             elif kind[0] == "inv":
-                ok = mapper.build("INV", {"A": kind[1]}, output)
+                ok = mapper.build("INV", {"A": resolve(kind[1])}, output)
             elif kind[0] == "op":
                 def helper_net(net):
                     if net not in helpers:
