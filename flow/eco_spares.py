@@ -3,8 +3,8 @@
 
 usage: eco_spares.py LIBERTY_DIR LAYOUT.v LAYOUT.def SPARES.txt PATCH.json MANUAL.json REACH_UM OUT.tcl
 
-MANUAL.json adds fixes that the patch search leaves out: a load pin takes a two-input gate of its
-own net and a helper gate of two layout nets.
+MANUAL.json adds fixes that the patch search leaves out: a load pin moves to a layout net, or
+takes a two-input gate of its own net and a helper gate of two layout nets.
 
 Each patch gate is built from the kinds that a spare cluster holds, with its unused inputs tied to
 the cluster's tie-low cell or to an inverter of it. A group of gates goes to the nearest cluster,
@@ -278,11 +278,16 @@ def main():
         loads[after].append((cell, pin))
 
     # FIXES GIVEN BY HAND
+    # A fix is a pin moved to a layout net, or a two-input gate of the pin's net and a helper.
     moved = {(cell, pin) for cell, pin, _, _ in patch["rewires"]}
+    extra_rewires = []
     for index, fix in enumerate(json.load(open(manual_path))["fixes"]):
         cell, pin = fix["load"]
         if (cell, pin) in moved or cell not in cells:
             sys.exit(f"eco_spares: the fix by hand at {cell}/{pin} meets the patch or no cell")
+        if "net" in fix:
+            extra_rewires.append((cell, pin, fix["net"]))
+            continue
         name = f"eco_manual{index}"
         helpers[f"{name}_helper"] = fix["helper"]
         fix_net[name] = ("op", fix["op"], [cells[cell][1][pin], f"{name}_helper"])
@@ -440,6 +445,8 @@ def main():
                 mapper.cluster.one = None
         if not placed:
             sys.exit(f"eco_spares: no cluster within {reach} um of ({centre[0]:.1f}, {centre[1]:.1f}) holds {fix_name}")
+
+    rewires.extend(extra_rewires)
 
     # TCL
     with open(out_path, "w") as handle:
