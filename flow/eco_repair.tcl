@@ -55,14 +55,17 @@ if {$worst < 15.0} {
 }
 repair_timing -hold -hold_margin 1 -hold_missed_only -max_buffer_percent 2
 
-# LEGALIZE NEW AND RESIZED CELLS ONLY
+# LEGALIZE NEW AND GROWN CELLS ONLY
+# A cell that kept its width, threshold swaps among them, stays where it is.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    set old_master [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
+    if {[$old_master getWidth] == [[$inst getMaster] getWidth]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
 }
 detailed_placement
