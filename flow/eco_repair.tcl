@@ -44,14 +44,15 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 # Sizes stay within each cell's footprint first, so that no cell of 1.2 has to move. Only if that
-# leaves less than 15 ps at SS may cells grow. Only hold misses are mended, since every other path
-# met hold in 1.2.
+# leaves less than 10 ps at SS may cells grow, with a margin under the 1.2 layout's worst slack of
+# +33 ps, so that paths the ECO did not touch keep their cells. Only hold misses are mended,
+# since every other path met hold in 1.2.
 repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_cell_moves -skip_placing_again -skip_last_gasp \
   -match_cell_footprint
 set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 puts [format "ECO: setup WNS %.1f ps at SS after repair within footprints" $worst]
-if {$worst < 15.0} {
-  repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_cell_moves -skip_placing_again -skip_last_gasp
+if {$worst < 10.0} {
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_cell_moves -skip_placing_again -skip_last_gasp
 }
 repair_timing -hold -hold_margin 1 -hold_missed_only -max_buffer_percent 2
 
