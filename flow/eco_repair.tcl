@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # REPAIR
@@ -70,6 +70,41 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# A grown cell that legalization had to move takes back its old size and site, and only new
+# cells are placed again, so that no cell of 1.2 moves.
+set reverted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master location orient
+  if {$location ne [$inst getLocation]} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    incr reverted
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "ECO: $reverted grown cells taken back to their 1.2 size and site"
+
+# What those cells gave up is made good with buffers and threshold swaps, which keep every width.
+if {$reverted > 0} {
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -sequence "buffer,vt_swap" -skip_last_gasp -skip_placing_again
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
