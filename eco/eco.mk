@@ -138,7 +138,7 @@ eco-pictures: $(ECO_OUT)/final.def $(ECO_DIR)/spares.tcl flow/cell_picture.py fl
 	@mkdir -p $(ECO_PICTURES)
 	python3 flow/eco_regions.py $(FLOW_OUT)/final.def $(ECO_OUT)/final.def > $(ECO_DIR)/regions.txt
 	while read name x0 y0 x1 y1 pattern; do \
-	  python3 flow/cell_picture.py $(FLOW_OUT)/final.def $(PLATFORM_DIR)/lef "$$pattern" $$x0 $$y0 $$x1 $$y1 $(ECO_PICTURES)/$${name}_before.png 16 || exit 1; \
+	  CELL_PICTURE_NONE_MARKED=1 python3 flow/cell_picture.py $(FLOW_OUT)/final.def $(PLATFORM_DIR)/lef "$$pattern" $$x0 $$y0 $$x1 $$y1 $(ECO_PICTURES)/$${name}_before.png 16 || exit 1; \
 	  python3 flow/cell_picture.py $(ECO_OUT)/final.def $(PLATFORM_DIR)/lef "$$pattern" $$x0 $$y0 $$x1 $$y1 $(ECO_PICTURES)/$${name}_after.png 16 || exit 1; \
 	done < $(ECO_DIR)/regions.txt
 	awk '/^ECO SPARES: eco_(fix|manual)/ {sub(",", "", $$5); print $$5}' $(ECO_DIR)/spares.log | sort -u | while read cluster; do \

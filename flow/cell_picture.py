@@ -6,6 +6,7 @@
 # so that they stand out at any size. Sizes come from the LEF files in LEF_FOLDER and the
 # sensor's LEF under views/.
 import glob
+import os
 import re
 import struct
 import sys
@@ -93,7 +94,8 @@ def main():
                 pixels[(line * width + column) * 3:(line * width + column) * 3 + 3] = bytes(colour)
         drawn += 1
         marked += is_marked
-    if marked == 0:
+    # A picture before a change may have nothing to mark, and says so.
+    if marked == 0 and os.environ.get('CELL_PICTURE_NONE_MARKED') != '1':
         sys.exit('cell_picture: no cell matching %s in the window' % pattern)
     write_png(sys.argv[8], width, height, pixels)
     print('PICTURE: %s, %d cells drawn, %d marked' % (sys.argv[8], drawn, marked))
