@@ -343,3 +343,189 @@ Weaknesses
   compare of the early-response check).
 - The netlist comparison that names the changed registers ends without a
   verdict; only the proofs of the result show that nothing was missed.
+
+Release 1.3: functional ECO with spare cells
+--------------------------------------------
+
+Release 1.3 fixes the two response faults that 1.2 listed (a late response
+taken by a next task without a region, and a duplicate response's
+pending-invalidate entry) by a functional ECO on the signed-off 1.2 layout.
+``rtl/`` and the scripts still rebuild the 1.2 database, which our rebuild
+reproduced exactly (the same layout picture and the flow's +33.4 ps and
++8.8 ps). The RTL change stands in ``eco/rtl.patch``, and sign-off uses
+``signoff/pheasant_iser_eco.toml``.
+
+Tests first
+~~~~~~~~~~~
+
+The 1.3 testbench on the 1.2 RTL (run ``bench-1.2-cases``) fails nine of
+twelve runs, most on the Send's ITT of tasks without a region, which now
+carries the generation. The ``errors`` run stops early on that. In
+``ordering`` both new cases fail::
+
+    BENCH FAIL ...: the next task of tag 0, handle 1049249312, completed on a response that was not its own
+    BENCH FAIL ...: after five responses ... RKEY_FAIL reads 8 ..., expected 5
+    BENCH FAIL ...: after a copy of a response held in retirement RKEY_FAIL reads 8 ..., expected 0 and 0
+    BENCH FAIL ...: 10 bursts never issued
+
+On the 1.3 RTL all twelve runs pass (run ``bench-1.3``). The ``errors`` and
+``ordering`` runs now take 109 and 50 us of simulated time (74 and 22 us
+before), since each new case makes one pass over the 2,048 tags.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+``flow/eco_points.py`` simulates the 1.2 layout's netlist beside the 1.3
+synthesized netlist and mends each point that differs at the cheapest net or
+pin, as the plan describes. Three versions of the search ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Patterns
+     - Result
+   * - ``eco-13-a``
+     - 1,024 uniform
+     - 11 spare gates, 29 pins moved, repaired to +25.1 ps at SS in the flow; ``equiv-eco`` stayed inconclusive, with the RS banks' write enables and addresses differing
+   * - ``eco-13-b``
+     - 1,024, half with whole buses alike
+     - the fault 2 term became visible to the search; ``equiv-eco`` stayed inconclusive as before, and fresh patterns showed 11 points differing (``out_stag``, ``rs_req``, ``state[1]``, ``elem_ready``, ``resp_accept_valid``)
+   * - ``eco-13-c``
+     - 4,096, half with whole buses alike
+     - fresh patterns showed one point differing (``out_stag[3]``), and a mapping fault left the RS valid bit's inverter on an undriven net
+   * - ``eco-13-d``
+     - as ``eco-13-c``, both faults fixed
+     - ``check-eco`` passes on three fresh sets of 4,096 patterns
+
+``make check-eco`` fails on the 1.2 netlist (``check-eco-negative``) and failed
+on the layouts of ``eco-13-a`` to ``eco-13-c``, so it is seen to catch a
+patch that is wrong only in rare states.
+Spare cells and pin moves
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch of the release build (run ``signoff-7``) mends 84 points at 25
+sites, and two fixes are given by hand. It adds no register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Points
+     - Pin moves
+     - Spare gates (cluster, distance from the centroid of the pins)
+   * - ``fast_reg``
+     - 54 output registers, ``state[1:0]``, ``rs_req``, ``reg_valid``
+     - 14, among them the load enable of 47 registers, the STag's low byte of 8 (one by hand) and ``reg_valid``
+     - 7 in cluster 8 (26 to 29 um): ``rs_req`` (AND2, OR2), ``state[0]`` (AND3 with a tie-high inverter, inverter), ``state[1]`` (NAND2, AO32)
+   * - ``rs_arb``
+     - RS write data valid bit of the 8 banks
+     - 3
+     - 1 inverter in cluster 2 (42 um)
+   * - ``hdr_build``
+     - 16 Send and skid data bits (the read STag's low byte)
+     - 9
+     - 1 OA332 in cluster 8 (24 um), and an OA332 and OA22 in cluster 2 (61 um)
+   * - ``place_addr``
+     - ``c5_foreign``, ``c5_refused``, and ``resp_accept_valid`` by hand
+     - 2 (one by hand)
+     - 2 in cluster 13 (16 um): the hand-given NOR2 and AND2
+
+13 of the 320 spare gates are used, in clusters 2 (3), 8 (8) and 13 (2). 307
+gates and all 32 spare flops remain, in all 16 clusters. The spare stage
+connects 54 spare pins and moves 28 load pins, creates 13 nets and routes 55
+nets again, with no router marker.
+
+Repair and split
+~~~~~~~~~~~~~~~~
+
+After the spare stage the flow read setup at SS of -137.2 ps (TNS -5,406 ps)
+on the changed paths. The x1 spares and their taps load weak drivers with long
+wires. The repair stage then, with the fill out:
+
+- repaired the design rules (4 buffers, 1 resize),
+- repaired setup with sizes kept within each cell's footprint (30 cells
+  resized, 11 of them up), to +14.9 ps,
+- took 5 grown cells that legalization would have moved back to their 1.2
+  size, site and orientation, and made up their slack with 132 buffers and
+  13 threshold swaps,
+- found no hold miss,
+- legalized only the new cells, put the fill back and routed the 280 nets
+  that gained or lost a pin again, with no router marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Count
+   * - spare gates connected (metal only)
+     - 13
+   * - load pins moved (metal only)
+     - 28
+   * - cells added in filler space (base layers)
+     - 136
+   * - cells resized in place (base layers, 13 of them threshold swaps)
+     - 21
+   * - cells moved or removed
+     - 0
+   * - nets routed again
+     - 55 in the spare stage, 280 in the repair
+   * - fill
+     - taken out and placed again, so it changes
+
+The frozen check of sign-off keeps ports, pins, their order, the outline, the
+placement of every 1.2 cell and the clock tree, and no longer keeps the base
+layers.
+
+Routed timing of the changed paths, flow extraction, worst of SS and FF
+(setup / hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup
+     - Hold
+   * - ``u_fast_reg.rs_req``
+     - +47.5 ps
+     - +77.5 ps
+   * - ``u_fast_reg.state[1]`` / ``state[0]``
+     - +43.3 / +103.3 ps
+     - +63.9 / +78.0 ps
+   * - ``u_fast_reg.out_stag[3]`` / ``out_stag[0]`` / ``out_pl_base[6]``
+     - +68.7 / +90.5 / +90.7 ps
+     - +37.9 / +41.8 / +36.5 ps
+   * - ``u_fast_reg.reg_valid``
+     - +243.0 ps
+     - +41.9 ps
+   * - ``u_place_addr.resp_accept_valid``
+     - +41.0 ps
+     - +50.1 ps
+   * - ``u_place_addr.c5_foreign`` / ``c5_refused``
+     - +139.4 / +133.4 ps
+     - +55.2 / +56.6 ps
+   * - ``u_hdr_build.tx_data[156]`` / ``skid_data[159]``
+     - +80.0 / +128.6 ps
+     - +30.8 / +26.8 ps
+   * - RS bank 6 / bank 2 ``wd_in[63]``
+     - +145.0 / +146.5 ps
+     - +93.2 / +91.7 ps
+
+The whole layout read setup +25.4 ps at SS and hold +8.8 ps at FF in the
+flow, with 105,332 cells.
+
+Pictures of each used cluster and of each window of cells that the repair
+added or resized, before and after, are in ``doc/eco`` (``spare_N`` and
+``repair_N``). The marked cells are drawn in solid magenta.
+
+Weaknesses
+~~~~~~~~~~
+
+- The ECO is not metal-only. Spares were chosen by distance from the centroid
+  of their pins, which ignores how far apart the pins lie and the drive of the
+  nets they tap. x2 spare kinds as drivers, or sites nearer the changed pins,
+  were not tried.
+- The repair's second pass may reach paths that the ECO did not touch if they
+  are under its 20 ps margin; the 1.2 layout had none.
+- The patch rests on random patterns and two fixes given by hand; only the
+  screen and the proofs of the result stand for it.

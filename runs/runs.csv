@@ -74,3 +74,11 @@ hold-compare-1.2,2026-12-23,6776fe1,flow timer against sign-off on the signoff-6
 exp-icg8,2026-12-23,66a0586 with ICGx8DC gates (not committed),trial: the 32 SRAM gates as ICGx8DC,3.2,0,-0.3,,,,106904,"4 of 32 SRAM clock pins still over 60 ps at TT (worst 73.9 ps, TC macros); flow setup and hold worse and 1,708 more cells; dropped"
 release-1.2,2026-12-23,6776fe1,signoff run --release on the build of signoff-6,32.8,,8.8,,0,18511,105196,"SIGNOFF PASS pheasant_iser, 29 passed, record check 17 of 17 figures equal; 46 min on 8 threads"
 ci-4328156,2026-12-23,4328156,CI (clean clone, empty home and environment),,,,,,,,"15 of 15 steps passed in 23.7 min with the machine to itself; the later commits change only the README"
+bench-1.2-cases,2026-12-24,ebb999d,bench of the 1.3 testbench on rtl/ (release 1.2),,,,,,,,"9 of 12 runs fail; ordering fails on case_late_responses_no_region and case_duplicate_in_retirement, errors stops at 54 us on the Send ITT of tasks without a region"
+bench-1.3,2026-12-24,ebb999d with the RTL of eco/rtl.patch,bench of the 1.3 testbench on the 1.3 RTL,,,,,,,,"12 of 12 pass; errors 109 us and ordering 50 us of simulated time"
+eco-13-a,2026-12-23,d4fb597,ECO trial: patch on 1024 uniform patterns with the c4_pending term by hand,25.1,0,8.8,,0,,105217,"11 spare gates, 29 pins moved; spare stage -87.4 ps at SS; repair added 21 and resized 16 (5 moved); equiv-eco inconclusive on the RS banks' write enables"
+eco-13-b,2026-12-24,d4fb597 with biased patterns (not committed),ECO trial: 1024 patterns with whole buses alike,-23.8,-976.5,8.8,,0,,105219,"spare stage -246.0 ps; equiv-eco inconclusive; check-eco: 11 points differ on fresh patterns; dropped"
+eco-13-c,2026-12-24,20e34e9,ECO trial: 4096 patterns with whole buses alike,39.9,0,8.8,,0,,105215,"13 spare gates, 27 pins moved; check-eco could not evaluate the RS valid bit's inverter (undriven input, a mapping fault fixed in 561228e); on a fixed mapping one point (out_stag[3]) still differed"
+eco-13-d,2026-12-24,e116d60 at 4 threads,ECO trial: out_stag[3] by hand,14.4,0,7.5,,0,,105200,"check-eco passes on three fresh sets; repair resized 25, 6 moved by legalization"
+eco-13-e,2026-12-24,092815a at 4 threads,ECO trial: repair with a second pass at 40 ps margin,,,,,,,,"794 cells added, 1663 resized, 408 moved across the block; dropped"
+eco-13-g,2026-12-24,7ef8cfb at 6 threads,ECO trial: moved cells taken back to their 1.2 size and site,25.3,0,7.4,,0,,105335,"139 added, 19 resized in place, none moved"
