@@ -432,7 +432,9 @@ is the behaviour at the ports. What the top level sees differently:
 Release 1.3
 -----------
 
-Release 1.3 is a functional ECO on the 1.2 layout. Ports, pins, the outline,
+Release 1.3 is a functional ECO on the 1.2 layout, not yet signed off: its
+gate-level runs and proofs fail on the RS write data's valid bit (see the sign-off
+record), and its views have not been built. Ports, pins, the outline,
 the place of every 1.2 cell, the port budgets, the resets and the clock tree
 are unchanged. What the top level sees differently:
 
@@ -449,8 +451,8 @@ are unchanged. What the top level sees differently:
 - **Latency.** A command without data or with a failed list reads and writes
   its tag's RS word, which puts at least four cycles ahead of its Send or
   immediate completion. Data-in commands and the Write path are unchanged.
-- **Timing models.** Rebuilt from the ECO layout (see the views record). The
-  ECO changed no path to a port.
+- **Timing models.** Not yet rebuilt from the ECO layout. The ECO changed no
+  path to a port, so the 1.2 models stand until then.
 
 Open items
 ----------

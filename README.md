@@ -57,13 +57,19 @@ The power figure includes the limits' fixed macro figures (44.3 mW). The hold-re
 
 ## Status
 
-The design is **signed off** as release 1.2, commit `6776fe1`. The whole recorded run
-`signoff-6`, `make signoff` from a clean checkout of that commit beside the locked limits (record
-in [runs/signoff.rst](runs/signoff.rst)), gave **SIGNOFF PASS** with 28 checks passed and
-none open, and its own checks (floorplan on the routed layout, SLVT, VDDA drop, X check, scan
-shift) passed. `signoff/pending` is empty. `signoff run --release` on the same build (run
-`release-1.2`) gave **SIGNOFF PASS** with 29 checks passed, its record check finding all 17 recorded figures equal. The hand-off views were built and checked in run `views-4`
-(record in [runs/views.rst](runs/views.rst), notes in [doc/integration.rst](doc/integration.rst)).
+Release 1.2, commit `6776fe1`, is the last release **signed off**: the whole recorded run
+`signoff-6`, `make signoff` from a clean checkout of that commit beside the locked limits, gave
+**SIGNOFF PASS** with 28 checks passed, and `signoff run --release` on the same build (run
+`release-1.2`) gave **SIGNOFF PASS** with 29. The figures in the tables above are that run's.
+
+Release 1.3, the functional ECO on the 1.2 layout that fixes the two response faults, is
+**not signed off**. Its whole run `signoff-7` (`make signoff` from a clean checkout, record in
+[runs/signoff.rst](runs/signoff.rst)) failed the command's equiv, rtl and gatesim checks on the
+RS write data's valid bit, which the ECO patches in the RS arbiter's write multiplexer. The ECO itself is in place: the 1.3 testbench
+fails on 1.2 and passes on 1.3, the ECO layout routes with no marker, keeps every 1.2 cell in
+place, passes the frozen check and the pattern screen, and reads setup +25.4 ps at SS and hold
++8.8 ps at FF in the flow. Its record is [runs/eco.rst](runs/eco.rst), section "Release 1.3".
+The release run and the hand-off views of 1.3 have not been run.
 
 Releases and the commits that build them:
 
@@ -72,8 +78,26 @@ Releases and the commits that build them:
 | 1.0 | `da996bb` | first layout | `signoff-5`, `release-1.0` |
 | 1.1 | `adc5ae6` | functional ECO on the 1.0 layout (patches and ECO scripts in that commit) | `signoff-eco-1`, `release-1.1` |
 | 1.2 | `6776fe1` | new layout of the 1.1 function, with SRAM clock gating and spare cells | `signoff-6`, `release-1.2` |
+| 1.3 (not signed off) | this branch | functional ECO on the 1.2 layout for the two response faults (`eco/rtl.patch`, spare cells and a repair stage) | `signoff-7` (see Status) |
 
-What changed since release 1.1:
+What changes in release 1.3, on top of 1.2:
+
+- **Generation of every task.** Every task advances its tag's 8-bit generation, with or without a
+  region, and the Send's ITT carries it in bits [18:11] for every task. The owner check compares
+  a response's QP index and generation with the tag's RS word, which every task now writes, so a
+  late response of a tag's earlier task is refused and counted in `RKEY_FAIL` also when the next
+  task has no region. A response whose region is already pending makes no pending-invalidate
+  entry, so a duplicate held in retirement no longer refuses the Writes of the tag's next task.
+  The interface note, the plan (section "Release 1.3") and the integration note give the rules.
+- **Tests.** `case_late_responses_no_region` and `case_duplicate_in_retirement` in the `errors`
+  and `ordering` runs, under random stalls, fail on 1.2 (`bench-1.2-cases`) and pass on 1.3.
+- **ECO.** The patch is found by simulating the 1.2 layout's netlist beside the 1.3 netlist
+  (`flow/eco_points.py`), two fixes are given by hand (`eco/manual.json`), 13 spare gates and 28
+  pin moves carry it, and a repair stage adds 136 buffers and resizes 21 cells in place. A fresh
+  review of the plan found sixteen faults (doc/design_review.rst, "Review of the release 1.3
+  plan").
+
+What changed in release 1.2, since release 1.1:
 
 - **Sources.** The 1.1 RTL and testbench patches are folded into `rtl/` and `tb/`, and the
   testbench is the locked one (`signoff lock` passes). The RTL changes only in the four SRAM
@@ -126,25 +150,35 @@ Weaknesses that the runs and the work found:
 - The spare clusters serve a change of one or two registers and a few gates each. A change the
   size of the 1.1 patch (9 flops, 289 cells) stays a base-layer ECO. The trial placement that sets
   their sites puts the `resp_ctrl` and Send register clusters 28 and 14 um from those units'
-  trial centroids, and farther from their final ones. No trial ECO has used them.
+  trial centroids, and farther from their final ones. The 1.3 ECO took its gates from clusters 2,
+  8 and 13, not from the four at the response logic, which lay farther from the changed pins.
+- The 1.3 ECO is not metal-only. Its spare x1 gates and their taps on weak drivers, up to 80 um
+  away, missed setup at SS by up to 137 ps before the repair stage, which adds buffers and
+  threshold swaps in filler space and so changes base layers and fill. Only x2 spare kinds as
+  drivers or sites nearer the changed pins could have avoided it; neither was tried.
+- The 1.3 ECO layout fails sign-off (run `signoff-7`): the equiv and rtl checks find the RS
+  write data's valid bit on the eight RS banks different from the 1.3 netlist and RTL, and the
+  gate-level runs `errors`, `invalidate` and `flush` of the ECO netlist place Writes that the model
+  drops. Our pattern screen passes on that layout, so its patterns miss the failing case, which we
+  have not found. `equiv-eco` stays in `make signoff`, where it fails; CI runs the 1.3 function
+  checks and the 1.2 flow, not the ECO layout.
+- The 1.3 patch is found by random simulation, not by a tool that proves it. A patch that matched
+  on the search patterns differed in rare states twice (runs `eco-13-a` to `eco-13-c`), and two
+  fixes are given by hand (the `c4_pending` term and `out_stag[3]`'s data input). The screen on
+  fresh patterns and the proofs of the result stand for it.
 - The register-D class of hold cells grew from 4,605 to 5,261, and the ports' from 6 to 350, since
   the chain ends now lie anywhere on the die. We have not traced the first. The flow reads one
   input-port register 12 ps more hold than sign-off does (`hold-compare-1.2`); elsewhere the two
   agree within 0.2 ps.
-- A task without a region has an invalid RS word, so the key check does not reach it, and a late
-  response of a tag's earlier task that arrives after the next task's Send has left is still taken
-  by a next task that has no region. Closing it needs a per-task generation in the TC word and the
-  response's generation carried with the marker to its task-context decision, about 40 registers
-  and 100 gates by our count (not synthesized), and new tests, so it comes as a release of its own
-  (not in 1.2). The key wraps after 256 registrations of a tag, so a response that late passes
-  the check.
-- While the next task's region is being registered, a late response of the tag's earlier task from
-  the same QP may be counted in `RKEY_FAIL` or not, as one from another QP may.
-- A duplicate response keeps its pending-invalidate entry until it is retired, and the key check
-  does not change that, since the duplicate carries its own task's key. If a new task of its
-  tag registers, sends its Send and receives Writes within that time, those Writes are refused.
-  This needs the duplicate to wait in retirement behind slow B responses for the new task's whole
-  registration, and no bench case reaches it.
+- A tag's generation wraps after 256 tasks of the tag (524,288 commands with round-robin tags), so
+  a response that many tasks late passes the owner check. No test covers it.
+- While the next task of a tag is being registered, a late response of the tag's earlier task may
+  be counted in `RKEY_FAIL` or not.
+- A command without a region now reads and writes its tag's RS word, which adds at least four
+  cycles before its Send or immediate completion. No bench run measures a burst of such commands.
+- The second 1.3 rule rests on a margin of two cycles between the last cycle in which a copy can
+  find the first copy's pending entry and the earliest release of the tag. `resp_ctrl` asserts it,
+  but the bench builds the RTL without assertion checks, so the assertion is not exercised.
 - The reference model takes a region as valid from its descriptor's acceptance, not from its RS
   write, so the bench never sends a Write ahead of its task's Send. The tag-beat sweep runs
   without random backpressure; the release 1.1 cases run under random stalls.
@@ -154,9 +188,6 @@ Weaknesses that the runs and the work found:
   either.
 - Sign-off times the reference clock of output-port checks on the optimistic side, about 24 ps
   of hold at FF and 40 ps of setup at SS. The flow keeps the pessimistic reading.
-- The owner check of responses needs a valid RS word, so a response from another QP to a task
-  without a region, or to one whose region a flush has already invalidated, is dropped by the TC
-  word's QP without a count, as the specification allows.
 - The protocol models predate the owner check and the response rules, and were not run again
   (their checker is not installed on this machine).
 - The timing model reads the reset pins `rst_n` and `apb_presetn` up to 323 ps more
@@ -183,21 +214,24 @@ Weaknesses that the runs and the work found:
   goal.
 - `TRACKER_FULL` cannot fire for a First that passes its other checks, because admission keeps
   the QPs with tracker entries to `TRACKER_DEPTH`.
-- The interface note's Performance section does not say that `rx_ready` also falls while the
-  engine pads a packet that ended early (true since release 1.0).
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which installs what it lacks and runs `make ci`: the sign-off
-command's lock, design, bench, coverage and mutant checks, synthesis, the layout stages through
-placement, the floorplan check and its negative case, the early sign-off check on the placed
-layout, the equivalence of the placed netlist with the RTL, then routing and the layout's ECO, the
-floorplan check on the routed layout, the routed-layout check and its negative case, the SLVT
-check and the equivalence of the routed netlist with the RTL. The own checks' negative cases run
-too. `make model` runs the protocol models (outside CI).
+command's lock, design, bench, coverage and mutant checks on the release 1.3 sources, synthesis
+of `rtl/` (release 1.2), the layout stages through placement, the floorplan check and its negative
+case, the early sign-off check on the placed layout, the equivalence of the placed netlist with the
+RTL, then routing and the layout's ECO, the floorplan check on the routed layout, the
+routed-layout check and its negative case, the SLVT check and the equivalence of the routed
+netlist with the RTL. The 1.3 ECO layout is built and checked by `make signoff` only, while its
+proofs fail (see the weaknesses below). The own checks' negative cases run too. `make model` runs the protocol models (outside CI).
 
-`make signoff` is the whole run: the layout to GDS, the bump feed points, the sign-off command with
-its figures recorded, and the own checks. `make views` builds the hand-off views of the routed
+`rtl/` holds the release 1.2 RTL, which rebuilds the signed-off 1.2 layout, and `eco/rtl.patch`
+the release 1.3 change, which the build applies to a copy under `build/eco/src`. `make signoff`
+is the whole run: the 1.2 layout to GDS, the 1.3 synthesis, the gate-level patch and its spare
+cells, the ECO stages on the 1.2 database, the bump feed points, the sign-off command on
+`signoff/pheasant_iser_eco.toml` with its figures recorded, and the own checks (`make check-eco`
+among them). `make eco-pictures` draws the changed places into `doc/eco`. `make views` builds the hand-off views of the routed
 layout into `build/views` (GDS, abstract, timing models and stand-alone constraints for both modes
 at SS, TT and FF, parasitics, netlist with its scan chain order, sensor views), and `make
 check-views` and `make check-views-negative` check them. `make spare-pictures` draws the spare
@@ -211,7 +245,8 @@ result and is never committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.2, one module per file |
+| `eco/` | release 1.3 RTL patch, the fixes given by hand, the ECO's make file |
 | `tb/`, `tests/` | testbench, reference model, own test inputs, X check and scan shift |
 | `model/` | Murphi models of the registration protocol and the region-state pipeline |
 | `constraints/` | SDC for the functional and scan shift modes |
