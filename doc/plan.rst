@@ -684,7 +684,8 @@ Release 1.3
 
 Release 1.3 fixes the two response faults that release 1.2 still lists, by a
 functional ECO on the signed-off 1.2 layout with the spare cells that 1.2
-placed for it. Ports, pins, budgets, the outline, the floorplan, the
+placed for it. It is not yet signed off: its whole run failed on the RS write
+data's valid bit (see the sign-off record). Ports, pins, budgets, the outline, the floorplan, the
 placement and the clock tree stay as they are in 1.2, and so do every limit
 and the 1.2 targets (at most 160 mW, 107,000 cells, 8,000 hold-repair cells
 and 19,500 um2 of cell area, setup at least +10 ps at SS and hold at least
