@@ -113,17 +113,19 @@ def random_bits(name):
 
 # PATTERNS
 # Half the patterns are uniform. Index and key compares of 8 to 11 bits almost never match on
-# those, so in a quarter every bit of a vector (a register bus, a macro pin bus or a port bus)
-# takes one value of that vector's own, and in the last quarter every bit of every vector takes
-# one value for the whole design.
+# those, so in the other half each vector (a register bus, a macro pin bus or a port bus) keeps its
+# own random value in half the patterns and is all zeros or all ones in the rest, chosen for each
+# vector apart. Two vectors then compare equal in one pattern of eight, while state vectors still
+# take every value.
 UNIFORM = (1 << (WIDTH // 2)) - 1
-GROUPED = ((1 << (3 * WIDTH // 4)) - 1) & ~UNIFORM
-SHARED = MASK & ~UNIFORM & ~GROUPED
 
 
 def random_value(name):
     group = re.sub(r"\[\d+\](?=[^\[]*$)", "", name)
-    return (random_bits(name) & UNIFORM) | (random_bits("group:" + group) & GROUPED) | (random_bits("shared") & SHARED)
+    own = random_bits(name)
+    keep = random_bits("keep:" + group) | UNIFORM
+    level = random_bits("level:" + group) & ~UNIFORM
+    return (own & keep) | (level & ~keep & MASK)
 
 
 class Netlist:
