@@ -575,3 +575,60 @@ figures. The verdict was PASS::
   SIGNOFF PASS pheasant_iser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its figures equal those of ``signoff-6``.
+
+Whole run signoff-7 (release 1.3 candidate)
+-------------------------------------------
+
+Run ``signoff-7`` is ``make signoff`` from a clean checkout beside the locked
+limits: the 1.2 layout rebuilt from ``rtl/``, the 1.3 synthesis, the
+gate-level patch, the ECO stages and the command on
+``signoff/pheasant_iser_eco.toml`` with ``--record``, on 8 threads. The
+checkout was of ``3a03a72``. During the patch search, before any ECO stage had
+read it, the clone was fast-forwarded to ``7ef8cfb``, which changes only
+``flow/eco_repair.tcl`` (the repair takes grown cells that had to move back to
+their 1.2 size and site). The 1.2 rebuild matched 1.2 exactly (105,196 cells,
++33.4 ps and +8.8 ps in the flow).
+
+The command failed three checks, each on the RS write data's valid bit, which
+the ECO patches in ``rs_arb``'s write data multiplexer::
+
+  PASS  frozen       6 of 6 items passed, 616 s
+  PASS  bench        17 of 17 items passed, 805 s
+  PASS  slack        36 of 36 items passed, 1384 s
+  FAIL  equiv        5 of 6 items passed, 1414 s
+          fail macros: 8 of 4443 macro inputs differ from the synthesised netlist:
+          u_rs_arb.g_bank[7].u_sram.u_macro/wd_in[63], ... and 3 more
+  FAIL  rtl          4 of 6 items passed, 2778 s
+          error registers: 1 of 29826 registers' next states are undecided, with differences
+          elsewhere: u_cmd_intake.scan_word[4]
+          fail macros: 8 of 4443 macro inputs differ from the RTL: u_rs_arb.g_bank[7].u_sram.u_macro/wd_in[63], ...
+  FAIL  gatesim      21 of 24 items passed, 2861 s
+          fail final/test=errors: fails from seed1, seed2, seed3, ones: BENCH FAIL model: AW to 0x101693000
+          with no packet placed
+          fail final/test=invalidate: ... AW to 0x100037000 with no packet placed
+          fail final/test=flush: ... AW to 0x100000100 with no packet placed
+
+The other checks that had ended when this record was written passed: lock,
+placement, size, structure, grid, design, crossings, frozen (6 of 6, no 1.2
+cell moved), bench, lvs, parasitics, electrical, slack (36 of 36), corners,
+coverage, macros, routing, power, ir, drc and mutants. The clocks check was
+still running, so the verdict line and the recorded figures are not in this
+record.
+
+The cause is in the patch. In the 1.2 layout, the valid bit of the RS write
+data is an AO32 of an invalidate term (the key compare, ``init_done`` and the
+read word's valid bit) and a registration term (``init_done`` and "no
+invalidate picked"). The patch moved the key compare's load onto a net of
+"invalidate picked or not ready" (``eco_fix2``) and built the registration term
+from its inverse and ``region``. That is right unless the invalidate's read
+word holds the task's own key, where the invalidate must write the valid bit
+as 0: the ECO netlist then keeps the region valid, and stale Writes are
+placed. Our search patterns never gave ``resp_ctrl``'s RS write state together
+with a matching key, because the non-uniform quarter of the patterns set every
+bus of the design alike, so state vectors were only all zeros or all ones. Our
+screen on fresh patterns had the same blind spot and passed.
+
+Commit ``560aab4`` changes the patterns so that each bus in the non-uniform
+half keeps its own value or is all zeros or all ones on its own. Release 1.3
+is not signed off: the ECO must be searched again with those patterns, and the
+whole run, the release run and the views of 1.3 must follow.
