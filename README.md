@@ -159,9 +159,11 @@ Weaknesses that the runs and the work found:
 - The 1.3 ECO layout fails sign-off (run `signoff-7`): the equiv and rtl checks find the RS
   write data's valid bit on the eight RS banks different from the 1.3 netlist and RTL, and the
   gate-level runs `errors`, `invalidate` and `flush` of the ECO netlist place Writes that the model
-  drops. Our pattern screen passes on that layout, so its patterns miss the failing case, which we
-  have not found. `equiv-eco` stays in `make signoff`, where it fails; CI runs the 1.3 function
-  checks and the 1.2 flow, not the ECO layout.
+  drops. The patch dropped the key compare from the invalidate's valid bit, where our search
+  patterns never met the RS write state with a matching key, and our pattern screen had the same
+  blind spot and passed. Commit `560aab4` changes the patterns; the ECO has not been searched and
+  signed off again with them. `equiv-eco` stays in `make signoff`, where it fails; CI runs the 1.3
+  function checks and the 1.2 flow, not the ECO layout.
 - The 1.3 patch is found by random simulation, not by a tool that proves it. A patch that matched
   on the search patterns differed in rare states twice (runs `eco-13-a` to `eco-13-c`), and two
   fixes are given by hand (the `c4_pending` term and `out_stag[3]`'s data input). The screen on
