@@ -82,5 +82,6 @@ eco-13-c,2026-12-24,20e34e9,ECO trial: 4096 patterns with whole buses alike,39.9
 eco-13-d,2026-12-24,e116d60 at 4 threads,ECO trial: out_stag[3] by hand,14.4,0,7.5,,0,,105200,"check-eco passes on three fresh sets; repair resized 25, 6 moved by legalization"
 eco-13-e,2026-12-24,092815a at 4 threads,ECO trial: repair with a second pass at 40 ps margin,,,,,,,,"794 cells added, 1663 resized, 408 moved across the block; dropped"
 eco-13-g,2026-12-24,7ef8cfb at 6 threads,ECO trial: moved cells taken back to their 1.2 size and site,25.3,0,7.4,,0,,105335,"139 added, 19 resized in place, none moved"
-signoff-7,2026-12-24,3a03a72 fast-forwarded to 7ef8cfb,make signoff from a clean checkout: 1.2 rebuild and the 1.3 ECO,25.4,0,8.8,,0,,105332,"SIGNOFF FAIL: equiv, rtl and gatesim fail on the RS write data's valid bit (the patch dropped the key compare from the invalidate term); frozen, slack, lvs, drc, ir, bench, coverage pass; flow figures of the ECO stage"
+signoff-7,2026-12-24,3a03a72 fast-forwarded to 7ef8cfb,make signoff from a clean checkout: 1.2 rebuild and the 1.3 ECO,25.4,0,8.8,,0,,105332,"SIGNOFF FAIL pheasant_iser_eco, 26 passed; gatesim, equiv and rtl fail on the RS write data's valid bit (the patch dropped the key compare from the invalidate term); frozen, slack, lvs, drc, ir, clocks pass; 84 min for the command; flow figures of the ECO stage"
 ci-7ef8cfb,2026-12-24,7ef8cfb,CI (clean clone, empty home and environment),,,,,,,,"20 of 21 steps passed in 83.4 min at lower priority beside signoff-7; equiv-eco failed (inconclusive); the 15 steps of the present CI list all passed"
+eco-13-h,2026-12-24,560aab4 on the base of signoff-7,ECO trial: patch search with per-bus zero/one patterns,,,,,,,,"84 points at 25 sites, 24 gates of the 1.3 netlist (the RS valid bit's select term and state[1]); the state[1] group found no spare cluster within 80 um and the spare mapping stopped, since it cannot place new cells yet"

@@ -608,12 +608,12 @@ the ECO patches in ``rs_arb``'s write data multiplexer::
           fail final/test=invalidate: ... AW to 0x100037000 with no packet placed
           fail final/test=flush: ... AW to 0x100000100 with no packet placed
 
-The other checks that had ended when this record was written passed: lock,
-placement, size, structure, grid, design, crossings, frozen (6 of 6, no 1.2
-cell moved), bench, lvs, parasitics, electrical, slack (36 of 36), corners,
-coverage, macros, routing, power, ir, drc and mutants. The clocks check was
-still running, so the verdict line and the recorded figures are not in this
-record.
+Every other check passed, among them frozen (6 of 6, no 1.2 cell moved),
+slack (36 of 36), lvs, drc, ir and clocks (22 of 22). The command took 84
+minutes beside CI and a trial, and ended::
+
+  SIGNOFF FAIL pheasant_iser_eco (not signed off): 26 passed; failed: gatesim, equiv, rtl;
+  not applicable: antenna, rebuilt, levels, faults, record
 
 The cause is in the patch. In the 1.2 layout, the valid bit of the RS write
 data is an AO32 of an invalidate term (the key compare, ``init_done`` and the
@@ -629,6 +629,11 @@ bus of the design alike, so state vectors were only all zeros or all ones. Our
 screen on fresh patterns had the same blind spot and passed.
 
 Commit ``560aab4`` changes the patterns so that each bus in the non-uniform
-half keeps its own value or is all zeros or all ones on its own. Release 1.3
-is not signed off: the ECO must be searched again with those patterns, and the
-whole run, the release run and the views of 1.3 must follow.
+half keeps its own value or is all zeros or all ones on its own. A search with
+them on the same 1.2 layout (trial ``eco-13-h``) no longer reuses the 1.2
+select net: it copies the 1.3 netlist's select term for the RS valid bit and
+its own logic for ``state[1]``, 24 gates of the new netlist in all. The
+``state[1]`` group then found no spare cluster within 80 um that holds it, and
+the spare mapping stops there, since it cannot yet place new cells in filler
+space. Release 1.3 is not signed off: the mapping needs that fallback, and
+then the whole run, the release run and the views of 1.3 must follow.

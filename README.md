@@ -161,8 +161,9 @@ Weaknesses that the runs and the work found:
   gate-level runs `errors`, `invalidate` and `flush` of the ECO netlist place Writes that the model
   drops. The patch dropped the key compare from the invalidate's valid bit, where our search
   patterns never met the RS write state with a matching key, and our pattern screen had the same
-  blind spot and passed. Commit `560aab4` changes the patterns; the ECO has not been searched and
-  signed off again with them. `equiv-eco` stays in `make signoff`, where it fails; CI runs the 1.3
+  blind spot and passed. Commit `560aab4` changes the patterns. With them the search copies 24 gates of the
+  1.3 netlist, and one group finds no spare cluster within reach, which the spare mapping cannot
+  yet answer with new cells (trial `eco-13-h`), so the ECO has not been signed off again. `equiv-eco` stays in `make signoff`, where it fails; CI runs the 1.3
   function checks and the 1.2 flow, not the ECO layout.
 - The 1.3 patch is found by random simulation, not by a tool that proves it. A patch that matched
   on the search patterns differed in rare states twice (runs `eco-13-a` to `eco-13-c`), and two
