@@ -85,3 +85,4 @@ eco-13-g,2026-12-24,7ef8cfb at 6 threads,ECO trial: moved cells taken back to th
 signoff-7,2026-12-24,3a03a72 fast-forwarded to 7ef8cfb,make signoff from a clean checkout: 1.2 rebuild and the 1.3 ECO,25.4,0,8.8,,0,,105332,"SIGNOFF FAIL pheasant_iser_eco, 26 passed; gatesim, equiv and rtl fail on the RS write data's valid bit (the patch dropped the key compare from the invalidate term); frozen, slack, lvs, drc, ir, clocks pass; 84 min for the command; flow figures of the ECO stage"
 ci-7ef8cfb,2026-12-24,7ef8cfb,CI (clean clone, empty home and environment),,,,,,,,"20 of 21 steps passed in 83.4 min at lower priority beside signoff-7; equiv-eco failed (inconclusive); the 15 steps of the present CI list all passed"
 eco-13-h,2026-12-24,560aab4 on the base of signoff-7,ECO trial: patch search with per-bus zero/one patterns,,,,,,,,"84 points at 25 sites, 24 gates of the 1.3 netlist (the RS valid bit's select term and state[1]); the state[1] group found no spare cluster within 80 um and the spare mapping stopped, since it cannot place new cells yet"
+ci-ccc64b9,2026-12-24,ccc64b9,CI (clean clone, empty home and environment),,,,,,,,"15 of 15 steps passed in 40.6 min; the later commit adds only this row"
