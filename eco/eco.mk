@@ -141,7 +141,7 @@ eco-pictures: $(ECO_OUT)/final.def $(ECO_DIR)/spares.tcl flow/cell_picture.py fl
 	  CELL_PICTURE_NONE_MARKED=1 python3 flow/cell_picture.py $(FLOW_OUT)/final.def $(PLATFORM_DIR)/lef "$$pattern" $$x0 $$y0 $$x1 $$y1 $(ECO_PICTURES)/$${name}_before.png 16 || exit 1; \
 	  python3 flow/cell_picture.py $(ECO_OUT)/final.def $(PLATFORM_DIR)/lef "$$pattern" $$x0 $$y0 $$x1 $$y1 $(ECO_PICTURES)/$${name}_after.png 16 || exit 1; \
 	done < $(ECO_DIR)/regions.txt
-	awk '/^ECO SPARES: eco_(fix|manual)/ {sub(",", "", $$5); print $$5}' $(ECO_DIR)/spares.log | sort -u | while read cluster; do \
+	awk '/^ECO SPARES: eco_(fix|manual)[0-9]* in spare_/ {sub(",", "", $$5); print $$5}' $(ECO_DIR)/spares.log | sort -u | while read cluster; do \
 	  used=$$(grep -o "$${cluster}_[a-z0-9]*_[0-9]*" $(ECO_DIR)/spares.tcl | sort -u | paste -sd'|'); \
 	  window=$$(awk -v name=$$cluster '$$1 == name {print $$2 - 10, $$3 - 10, $$2 + 10, $$3 + 10}' $(FLOW_OUT)/spares.txt); \
 	  python3 flow/cell_picture.py $(FLOW_OUT)/final.def $(PLATFORM_DIR)/lef "^($$used)$$" $$window $(ECO_PICTURES)/$${cluster}_before.png 16 || exit 1; \

@@ -8,8 +8,73 @@ set_layers
 set block [ord::get_db_block]
 source $::env(ECO_PATCH)
 
+# NEW CELLS
+# A group that no spare cluster in reach could take comes as new cells at the centroid of its
+# pins. The fill comes out, every other cell is locked, the new cells are legalized into the free
+# sites nearest that point, and the fill goes back. No cell of 1.2 moves.
+set new_count [llength $eco_new_cells]
+if {$new_count > 0} {
+  set removed_fill 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed_fill
+    }
+  }
+  set status [dict create]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    dict set places [$inst getName] [$inst getLocation]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  foreach cell $eco_new_cells {
+    lassign $cell name master_name x y
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "ECO: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  set moved_old 0
+  dict for {name old_status} $status {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne [dict get $places $name]} {
+      incr moved_old
+    }
+    $inst setPlacementStatus $old_status
+  }
+  if {$moved_old > 0} {
+    error "ECO: legalizing the new cells moved $moved_old cells of the layout"
+  }
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  set far 0.0
+  foreach cell $eco_new_cells {
+    lassign $cell name master_name x y
+    set location [[$block findInst $name] getLocation]
+    set distance [expr {abs([lindex $location 0] / double($dbu) - $x) + abs([lindex $location 1] / double($dbu) - $y)}]
+    set far [expr {max($far, $distance)}]
+  }
+  puts [format "ECO: %d new cells legalized, at most %.1f um from their group's centroid; %d fill cells replaced" \
+    $new_count $far $removed_fill]
+}
+
 # SPARES AND LOADS ONTO THE PATCH NETS
-# No cell is added, moved or resized. Only nets that gain or lose a pin lose their wires.
+# Beside the new cells, no cell is added, moved or resized. Only nets that gain or lose a pin lose
+# their wires.
 global_route -start_incremental
 set touched [dict create]
 set created 0

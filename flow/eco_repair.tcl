@@ -23,16 +23,122 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $fill_removed fill cells removed"
 
-# Spare cells keep their sites and masters.
+# Unused spare cells keep their sites and masters. A spare that the ECO connected is a gate of
+# the design, and may be sized where it fits in place.
+set spares_free 0
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 1
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            set used 1
+          }
+        }
+      }
+    }
+    if {!$used} {
+      $inst setDoNotTouch 1
+      incr spares_free
+    }
   }
 }
+puts "ECO: $spares_free unused spare cells kept as they are"
 
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# CELLS OF 1.2 KEEP THEIR PLACES
+# The resizer keeps a resized cell's centre. A cell of 1.2 that it resized goes back to its 1.2
+# origin and orientation, and keeps the new size only if that fits there beside the other cells
+# of 1.2; otherwise it takes back its 1.2 size and is barred from further sizing. New cells
+# (buffers, and the ECO's own cells named eco_new_*) may go anywhere, since legalization places
+# them afterwards.
+proc fit_in_place {block before} {
+  set rows [dict create]
+  set macros {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [string match eco_new_* $name]} {
+      continue
+    }
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros $inst
+      continue
+    }
+    lassign [dict get $before $name] master location orient
+    dict lappend rows [lindex $location 1] $inst
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [string match eco_new_* $name]} {
+      continue
+    }
+    lassign [dict get $before $name] master location orient
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+      $inst setPlacementStatus PLACED
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      lappend changed $inst
+    }
+  }
+  set core [$block getCoreArea]
+  set reverted 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst $changed {
+      set name [$inst getName]
+      lassign [dict get $before $name] master location orient
+      if {$master eq [[$inst getMaster] getName]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set clash [expr {$x1 > [$core xMax] || [$box yMax] > [$core yMax]}]
+      foreach other [dict get $rows [lindex $location 1]] {
+        if {$clash} {
+          break
+        }
+        if {$other eq $inst} {
+          continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < $x1 && $x0 < [$other_box xMax]} {
+          set clash 1
+        }
+      }
+      foreach macro $macros {
+        if {$clash} {
+          break
+        }
+        set other_box [$macro getBBox]
+        if {[$other_box xMin] < $x1 && $x0 < [$other_box xMax] && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+          set clash 1
+        }
+      }
+      if {$clash} {
+        puts "ECO: $name keeps its 1.2 size $master, since [[$inst getMaster] getName] does not fit in place"
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setDoNotTouch 1
+        incr reverted
+        set again 1
+      }
+    }
+  }
+  return [list [llength $changed] $reverted]
+}
+
+proc slow_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 }
 
 # REPAIR
@@ -43,70 +149,52 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-# Sizes stay within each cell's footprint first, so that no cell of 1.2 has to move. Only if that
-# leaves less than 10 ps at SS may cells grow, with a margin under the 1.2 layout's worst slack of
-# +33 ps, so that paths the ECO did not touch keep their cells. Only hold misses are mended,
-# since every other path met hold in 1.2.
-repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_cell_moves -skip_placing_again -skip_last_gasp \
-  -match_cell_footprint
-set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-puts [format "ECO: setup WNS %.1f ps at SS after repair within footprints" $worst]
-if {$worst < 10.0} {
-  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_cell_moves -skip_placing_again -skip_last_gasp
+lassign [fit_in_place $block $before] changed reverted
+puts "ECO: design rule repair changed $changed cells of 1.2, $reverted of them taken back"
+# Setup is repaired with a 30 ps margin, under the 1.2 layout's worst slack of +33 ps, so that paths
+# that the ECO did not touch keep their cells. Each round keeps the sizes that fit in place and
+# bars the rest, until a round takes nothing back or four rounds have run.
+for {set round 1} {$round <= 4} {incr round} {
+  # After the first round, the cells that did not fit are barred, and buffers and threshold swaps
+  # make up for them.
+  set sequence [expr {$round == 1 ? {} : {-sequence buffer,vt_swap}}]
+  repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_cell_moves -skip_placing_again -skip_last_gasp {*}$sequence
+  set worst [slow_wns]
+  lassign [fit_in_place $block $before] changed reverted
+  puts [format "ECO: setup round %d: WNS %.1f ps at SS, %d cells of 1.2 resized, %d of them taken back (WNS %.1f ps after)" \
+    $round $worst $changed $reverted [slow_wns]]
+  if {$reverted == 0} {
+    break
+  }
 }
+# Only hold misses are mended, since every other path met hold in 1.2.
 repair_timing -hold -hold_margin 1 -hold_missed_only -max_buffer_percent 2
+lassign [fit_in_place $block $before] changed reverted
+puts [format "ECO: after hold repair, %d cells of 1.2 resized, %d taken back; setup WNS %.1f ps at SS" \
+  $changed $reverted [slow_wns]]
 
-# LEGALIZE NEW AND GROWN CELLS ONLY
-# A cell that kept its width, threshold swaps among them, stays where it is.
+# LEGALIZE NEW CELLS ONLY
+# The ECO's own new cells from the spare stage are legalized again with the repair's buffers.
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"} {
-    set old_master [[ord::get_db] findMaster [lindex [dict get $before $name] 0]]
-    if {[$old_master getWidth] == [[$inst getMaster] getWidth]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  if {[dict exists $before [$inst getName]] && ![string match eco_new_* [$inst getName]] && \
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-
-# A grown cell that legalization had to move takes back its old size and site, and only new
-# cells are placed again, so that no cell of 1.2 moves.
-set reverted 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    continue
-  }
-  lassign [dict get $before $name] master location orient
-  if {$location ne [$inst getLocation]} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setOrient $orient
-    $inst setLocation {*}$location
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-    incr reverted
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "ECO: $reverted grown cells taken back to their 1.2 size and site"
-
-# What those cells gave up is made good with buffers and threshold swaps, which keep every width.
-if {$reverted > 0} {
-  repair_timing -setup -setup_margin 20 -repair_tns 100 -sequence "buffer,vt_swap" -skip_last_gasp -skip_placing_again
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+set moved_old 0
+foreach inst $locked {
+  if {[$inst getLocation] ne [lindex [dict get $before [$inst getName]] 1]} {
+    incr moved_old
+  }
+}
+if {$moved_old > 0} {
+  error "ECO: $moved_old cells of 1.2 moved"
 }
 check_placement -verbose
 
@@ -114,6 +202,7 @@ check_placement -verbose
 set touched [dict create]
 set added 0
 set changed 0
+set new_changed 0
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -122,9 +211,13 @@ foreach inst [$block getInsts] {
     if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
       continue
     }
-    incr changed
-    if {$location ne [$inst getLocation]} {
-      lappend moved $name
+    if {[string match eco_new_* $name]} {
+      incr new_changed
+    } else {
+      incr changed
+      if {$location ne [$inst getLocation]} {
+        lappend moved $name
+      }
     }
   } else {
     incr added
@@ -146,7 +239,7 @@ foreach name [dict keys $before] {
 foreach name $moved {
   puts "ECO: moved $name"
 }
-puts "ECO: $added cells added, $changed resized or moved ([llength $moved] moved), $removed removed, [dict size $touched] nets to reroute"
+puts "ECO: $added cells added, $changed cells of 1.2 resized or moved ([llength $moved] moved), $removed removed, $new_changed new cells of the spare stage resized or moved, [dict size $touched] nets to reroute"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -9,8 +9,8 @@ takes a two-input gate of its own net and a helper gate of two layout nets.
 Each patch gate is built from the kinds that a spare cluster holds, with its unused inputs tied to
 the cluster's tie-low cell or to an inverter of it. A group of gates goes to the nearest cluster,
 within REACH_UM of the centroid of the cells it reads and drives, that still holds what the group
-needs. A group that no cluster in reach can take is listed and stops the script, since it needs
-new cells in the base layers.
+needs. A group that no cluster in reach can take is built from new cells of the library, placed at
+that centroid for the layout stage to legalize in filler space; they change the base layers.
 """
 
 import json
@@ -118,6 +118,10 @@ def base_name(master):
     return match.group(1)
 
 
+# An inverter whose loads lie farther than this from their centroid is a new cell, not a spare.
+SPREAD_UM = 40.0
+
+
 class Cluster:
     def __init__(self, name, x, y):
         self.name = name
@@ -153,8 +157,9 @@ class Mapper:
             self.connections.append((inst, "Y", self.cluster.one))
         return self.cluster.one
 
-    def build(self, function, operands, output):
-        """Drives OUTPUT with FUNCTION of OPERANDS (pin to net); False if the cluster lacks a cell."""
+    def build(self, function, operands, output, master=None):
+        """Drives OUTPUT with FUNCTION of OPERANDS (pin to net); False if the cluster lacks a cell.
+        MASTER, the copied gate's own cell, is used only by new cells."""
         if function in KINDS:
             inst = self.cluster.take(function)
             if inst is None:
@@ -201,6 +206,68 @@ class Mapper:
             self.cluster.one = one
             self.count = count
         return False
+
+
+class NewCells:
+    """New cells of the library for groups that no spare cluster in reach can take."""
+
+    def __init__(self, functions):
+        self.functions = functions
+        self.cells = []
+
+    def master(self, function):
+        """The smallest regular-threshold cell of FUNCTION's base name, if the library has one."""
+        found = []
+        for name in self.functions:
+            match = re.match(r"^([A-Z0-9]+?)x(p?)(\d+)_ASAP7_75t_R$", name)
+            if match and match.group(1) == function.upper():
+                found.append((int(match.group(3)) / (10 if match.group(2) else 1), name))
+        return min(found)[1] if found else None
+
+    def add(self, master, centre):
+        name = f"eco_new_{len(self.cells)}"
+        self.cells.append((name, master, centre))
+        return name
+
+
+class NewMapper(Mapper):
+    """Builds a group from new cells: the copied gate's own master, or the function's smallest cell."""
+
+    def __init__(self, new_cells, centre):
+        self.new_cells = new_cells
+        self.centre = centre
+        self.connections = []
+        self.taken = []
+        self.count = 0
+        self.ties = {}
+        self.cluster = type("Place", (), {"name": f"new{len(new_cells.cells)}", "one": None})()
+
+    def constant(self, value):
+        if value not in self.ties:
+            master = self.new_cells.master("TIELO" if value == "0" else "TIEHI")
+            inst = self.new_cells.add(master, self.centre)
+            self.taken.append((master, inst))
+            self.ties[value] = f"{inst}_net"
+            self.connections.append((inst, "L" if value == "0" else "H", self.ties[value]))
+        return self.ties[value]
+
+    def build(self, function, operands, output, master=None):
+        if master is None:
+            master = self.new_cells.master(function)
+        if master is None:
+            return super().build(function, operands, output)
+        inputs = self.new_cells.functions[master].get("_inputs", [])
+        if sorted(inputs) != sorted(operands):
+            sys.exit(f"eco_spares: {master} has inputs {inputs}, the patch gives {sorted(operands)}")
+        inst = self.new_cells.add(master, self.centre)
+        self.taken.append((master, inst))
+        for pin in inputs:
+            net = operands[pin]
+            if net in ("0", "1"):
+                net = self.constant(net)
+            self.connections.append((inst, pin, net))
+        self.connections.append((inst, "Y", output))
+        return True
 
 
 def read_positions(def_path):
@@ -301,6 +368,7 @@ def main():
     connections = []
     rewires = []
     report = []
+    new_report = []
 
     def tree_gates(root, found):
         name = root_gate(root)
@@ -324,6 +392,7 @@ def main():
             return positions[name]
         return None
 
+    new_cells = NewCells(functions)
     for fix_name in [fix["net"] for fix in patch["fixes"]]:
         kind = fix_net[fix_name]
         if kind[0] == "net":
@@ -355,22 +424,17 @@ def main():
             sys.exit(f"eco_spares: no place for {fix_name}")
         centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         spread = max(abs(p[0] - centre[0]) + abs(p[1] - centre[1]) for p in points)
-        order = sorted(clusters.values(), key=lambda c: abs(c.x - centre[0]) + abs(c.y - centre[1]))
-        placed = False
-        for cluster in order:
-            distance = abs(cluster.x - centre[0]) + abs(cluster.y - centre[1])
-            if distance > reach:
-                break
-            mapper = Mapper(cluster)
-            output = fix_name
-            ok = True
+
+        def attempt(mapper):
+            """Builds the group with MAPPER; returns its output net, or None if a cell is missing."""
             built_here = []
             if kind[0] == "const":
                 output = mapper.constant(kind[1])
-                ok = output is not None
-            elif kind[0] == "inv":
-                ok = mapper.build("INV", {"A": resolve(kind[1])}, output)
-            elif kind[0] == "op":
+                return (output, built_here, {}) if output is not None else None
+            if kind[0] == "inv":
+                ok = mapper.build("INV", {"A": resolve(kind[1])}, fix_name)
+                return (fix_name, built_here, {}) if ok else None
+            if kind[0] == "op":
                 def helper_net(net):
                     if net not in helpers:
                         return resolve(net)
@@ -385,67 +449,96 @@ def main():
                     return net
 
                 operands = [helper_net(net) for net in kind[2]]
-                ok = None not in operands and mapper.build(kind[1], {"A": operands[0], "B": operands[1]}, output)
-            else:
-                root = kind[1]
-                if root in built:
-                    output = built[root]
-                else:
-                    nets = {}
-                    for name in reversed(tree_gates(root, [])):
-                        gate = gates[name]
-                        operands = {}
-                        for pin, value in gate["pins"].items():
-                            if value[0] == "new":
-                                if value[1] in built:
-                                    operands[pin] = built[value[1]]
-                                elif value[1] in nets:
-                                    operands[pin] = nets[value[1]]
-                                else:
-                                    operands[pin] = f"eco_{value[1]}"
-                            elif value[0] == "old":
-                                net = resolve(value[1])
-                                if value[2]:
-                                    inverted = f"eco_inv_{net}"
-                                    if inverted not in nets.values() and inverted not in built.values():
-                                        if not mapper.build("INV", {"A": net}, inverted):
-                                            ok = False
-                                            break
-                                    built.setdefault(f"inv:{net}", inverted)
-                                    net = inverted
-                                operands[pin] = net
+                ok = None not in operands and mapper.build(kind[1], {"A": operands[0], "B": operands[1]}, fix_name)
+                return (fix_name, built_here, {}) if ok else None
+            root = kind[1]
+            if root in built:
+                return built[root], built_here, {}
+            nets = {}
+            inverters = {}
+            for name in reversed(tree_gates(root, [])):
+                gate = gates[name]
+                operands = {}
+                for pin, value in gate["pins"].items():
+                    if value[0] == "new":
+                        if value[1] in built:
+                            operands[pin] = built[value[1]]
+                        elif value[1] in nets:
+                            operands[pin] = nets[value[1]]
+                        else:
+                            operands[pin] = f"eco_{value[1]}"
+                    elif value[0] == "old":
+                        net = resolve(value[1])
+                        if value[2]:
+                            key = f"inv:{net}"
+                            if key in built:
+                                net = built[key]
+                            elif key in inverters:
+                                net = inverters[key]
                             else:
-                                operands[pin] = str(value[1])
-                        if not ok:
-                            break
-                        gate_output = f"eco_{gate['output']}"
-                        if not mapper.build(base_name(gate["master"]), operands, gate_output):
-                            ok = False
-                            break
-                        nets[gate["output"]] = gate_output
-                    if ok:
-                        output = nets[root]
-                        built.update(nets)
-            if ok:
-                for net in built_here:
-                    built[net] = net
-                connections.extend(mapper.connections)
+                                inverted = f"eco_inv_{net}"
+                                if not mapper.build("INV", {"A": net}, inverted):
+                                    return None
+                                inverters[key] = inverted
+                                net = inverted
+                        operands[pin] = net
+                    else:
+                        operands[pin] = str(value[1])
+                gate_output = f"eco_{gate['output']}"
+                if not mapper.build(base_name(gate["master"]), operands, gate_output, gate["master"]):
+                    return None
+                nets[gate["output"]] = gate_output
+            nets.update(inverters)
+            return nets[root], built_here, nets
+
+        def accept(mapper, result):
+            output, built_here, nets = result
+            built.update(nets)
+            for net in built_here:
+                built[net] = net
+            connections.extend(mapper.connections)
+            fix_output[fix_name] = output
+            for cell, pin in loads[fix_name]:
+                rewires.append((cell, pin, output))
+
+        # A spare is an x1 cell that keeps its size and site. An inverter whose loads lie over more
+        # than SPREAD_UM from their centroid needs a driver that can grow and sit among them, so
+        # it is a new cell.
+        order = sorted(clusters.values(), key=lambda c: abs(c.x - centre[0]) + abs(c.y - centre[1]))
+        if kind[0] == "inv" and spread > SPREAD_UM:
+            order = []
+        placed = False
+        for cluster in order:
+            distance = abs(cluster.x - centre[0]) + abs(cluster.y - centre[1])
+            if distance > reach:
+                break
+            mapper = Mapper(cluster)
+            one = cluster.one
+            result = attempt(mapper)
+            if result is not None:
+                accept(mapper, result)
                 cluster.used.extend(inst for _, inst in mapper.taken)
-                fix_output[fix_name] = output
-                for cell, pin in loads[fix_name]:
-                    rewires.append((cell, pin, output))
                 report.append((fix_name, cluster.name, round(distance, 1), round(spread, 1),
                                Counter(kind_ for kind_, _ in mapper.taken)))
                 placed = True
                 break
             for kind_, inst in reversed(mapper.taken):
                 cluster.free[kind_].insert(0, inst)
-            if mapper.cluster.one and any(inst for k, inst in mapper.taken if k == "inv") and \
-                    all(conn[2] != mapper.cluster.one for conn in connections):
-                mapper.cluster.one = None
-        if not placed:
-            sys.exit(f"eco_spares: no cluster within {reach} um of ({centre[0]:.1f}, {centre[1]:.1f}) holds {fix_name}")
-
+            cluster.one = one
+        if placed:
+            continue
+        # NEW CELLS
+        # No cluster in reach holds the group, or the group is a wide inverter: it is built from new
+        # cells of the library at the
+        # centroid of its pins, in filler space that the layout stage legalizes, with the 1.3
+        # netlist's own masters where the group copies its gates.
+        mapper = NewMapper(new_cells, centre)
+        result = attempt(mapper)
+        if result is None:
+            sys.exit(f"eco_spares: {fix_name} cannot be built from new cells")
+        accept(mapper, result)
+        why = f"loads spread {spread:.1f} um" if not order else f"no cluster within {reach:g} um holds the whole group"
+        new_report.append((fix_name, centre, why, Counter(master for master, _ in mapper.taken)))
     rewires.extend(extra_rewires)
 
     # TCL
@@ -454,6 +547,9 @@ def main():
         handle.write("set eco_spare_pins {\n")
         for inst, pin, net in connections:
             handle.write(f"  {{{inst} {pin} {net}}}\n")
+        handle.write("}\nset eco_new_cells {\n")
+        for name, master, (x, y) in new_cells.cells:
+            handle.write(f"  {{{name} {master} {x:.3f} {y:.3f}}}\n")
         handle.write("}\nset eco_load_pins {\n")
         for cell, pin, net in rewires:
             handle.write(f"  {{{{{cell}}} {pin} {{{net}}}}}\n")
@@ -463,8 +559,10 @@ def main():
         used.update({cluster: sum(kinds.values())})
         print(f"ECO SPARES: {fix_name} in {cluster}, {distance} um from the centroid of its pins "
               f"(spread {spread} um), {dict(kinds)}")
+    for fix_name, centre, why, masters in new_report:
+        print(f"ECO NEW CELLS: {fix_name} at ({centre[0]:.1f}, {centre[1]:.1f}), {why}, {dict(masters)}")
     print(f"ECO SPARES: {sum(used.values())} spare gates in {len(used)} clusters, "
-          f"{len(rewires)} load pins moved; by cluster {dict(used)}")
+          f"{len(new_cells.cells)} new cells, {len(rewires)} load pins moved; by cluster {dict(used)}")
 
 
 if __name__ == "__main__":
