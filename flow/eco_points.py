@@ -4,11 +4,12 @@
 usage: eco_points.py LIBERTY_DIR LAYOUT.v NEW.v PATCH.json [MANUAL.json]
 
 Both netlists are simulated on the same random values of their registers, macro outputs and
-input ports (1,024 patterns at once). A register, macro input, clock-gate enable or output port
+input ports (8,192 patterns at once). A register, macro input, clock-gate enable or output port
 of NEW.v whose input reads other values than in LAYOUT.v is a changed point. Each changed point
 takes its logic from NEW.v, down to the first net whose values some net of LAYOUT.v carries,
-or carries inverted; those nets are the patch's inputs. Nets that are almost constant are not
-taken as inputs, since random values cannot tell them apart. The patch is proved afterwards by
+or carries inverted, also on a second, independent set of patterns; those nets are the patch's
+inputs. Nets that are almost constant are not taken as inputs, since random values cannot tell
+them apart. The patch is proved afterwards by
 the equivalence check of the patched layout against the RTL, not by this script.
 """
 
@@ -20,7 +21,7 @@ import re
 import sys
 from collections import defaultdict
 
-WIDTH = 4096
+WIDTH = 8192
 MASK = (1 << WIDTH) - 1
 RARE = 48
 MACRO_PREFIXES = ("fakeram", "thermal_sensor")
@@ -473,6 +474,13 @@ def main():
     if len(sys.argv) > 5:
         by_hand = {"/".join(fix["load"]) for fix in json.load(open(sys.argv[5]))["fixes"]}
     functions = read_functions(lib_dir)
+    # A second, independent set of patterns checks each net of the layout that the patch takes for
+    # a net of the new netlist, since two nets can agree on one set only by chance.
+    global SALT
+    SALT = "verify"
+    old_verify = Netlist(layout_path, functions)
+    new_verify = Netlist(new_path, functions)
+    SALT = ""
     old = Netlist(layout_path, functions)
     new = Netlist(new_path, functions)
 
@@ -505,6 +513,7 @@ def main():
 
     by_value = value_index(set())
     gates = {}
+    rejected = []
 
     def cost(net, seen, index):
         value = new.value[net]
@@ -523,14 +532,26 @@ def main():
             return 10 ** 6
         return 1 + sum(cost(input_net, seen, index) for pin, input_net in pins.items() if pin not in new.functions[master])
 
+    def agrees(new_net, old_net, inverted):
+        """False if the verifying patterns tell the two nets apart. A patch net has no value there."""
+        if old_net not in old_verify.value:
+            return True
+        expected = new_verify.value.get(new_net, 0)
+        return old_verify.value[old_net] == ((~expected & MASK) if inverted else expected)
+
     def source(net, index):
         value = new.value[net]
-        if value in index:
+        if value in index and agrees(net, index[value], False):
             return ["old", index[value], False]
-        if (~value & MASK) in index:
+        if (~value & MASK) in index and agrees(net, index[~value & MASK], True):
             return ["old", index[~value & MASK], True]
-        if value == 0 or value == MASK:
+        if value in index or (~value & MASK) in index:
+            rejected.append((net, index.get(value, index.get(~value & MASK))))
+        if (value == 0 or value == MASK) and new_verify.value.get(net, 0) == value:
             return ["const", int(value == MASK), False]
+        if net not in new.driver or new.cells[new.driver[net][0]][0].startswith(
+                REGISTER_PREFIXES + GATE_PREFIXES + MACRO_PREFIXES):
+            sys.exit(f"eco_points: {net} of the new netlist matches no layout net on the verifying patterns")
         name, _ = new.driver[net]
         master, pins = new.cells[name]
         if name not in gates:
@@ -830,6 +851,8 @@ def main():
     for fix in fixes:
         if fix["patch"]["kind"] == "op":
             masters[fix["patch"]["op"]] += 1
+    for net, old_net in rejected:
+        print(f"ECO POINTS: {net} of the new netlist agrees with {old_net} of the layout only on the search's patterns")
     print(f"ECO POINTS: {len(changed)} changed points, {len(fixes)} sites, {len(gates)} gates from the new netlist")
     for master, count in sorted(masters.items()):
         print(f"ECO POINTS: gate {master} x{count}")

@@ -350,6 +350,9 @@ def main():
     extra_rewires = []
     for index, fix in enumerate(json.load(open(manual_path))["fixes"]):
         cell, pin = fix["load"]
+        if "net" in fix and any((cell, pin, fix["net"]) == (c, p, resolve(a)) for c, p, _, a in patch["rewires"]):
+            print(f"ECO SPARES: the fix by hand at {cell}/{pin} is in the patch already")
+            continue
         if (cell, pin) in moved or cell not in cells:
             sys.exit(f"eco_spares: the fix by hand at {cell}/{pin} meets the patch or no cell")
         if "net" in fix:
