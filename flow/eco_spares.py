@@ -340,6 +340,12 @@ def main():
                 sys.exit(f"eco_spares: {net} is read before it is built")
             return net
 
+    def chase(net):
+        """The layout net that a patch net stands for, if it is one as it is."""
+        while net in fix_net and fix_net[net][0] == "net":
+            net = fix_net[net][1]
+        return net
+
     loads = defaultdict(list)
     for cell, pin, _, after in patch["rewires"]:
         loads[after].append((cell, pin))
@@ -350,7 +356,7 @@ def main():
     extra_rewires = []
     for index, fix in enumerate(json.load(open(manual_path))["fixes"]):
         cell, pin = fix["load"]
-        if "net" in fix and any((cell, pin, fix["net"]) == (c, p, resolve(a)) for c, p, _, a in patch["rewires"]):
+        if "net" in fix and any((cell, pin, fix["net"]) == (c, p, chase(a)) for c, p, _, a in patch["rewires"]):
             print(f"ECO SPARES: the fix by hand at {cell}/{pin} is in the patch already")
             continue
         if (cell, pin) in moved or cell not in cells:
@@ -396,7 +402,44 @@ def main():
         return None
 
     new_cells = NewCells(functions)
-    for fix_name in [fix["net"] for fix in patch["fixes"]]:
+    # A group is built after the patch nets that it reads: a later site's net can feed an earlier
+    # one's gates.
+    def reads(fix_name):
+        kind = fix_net[fix_name]
+        nets = []
+        if kind[0] in ("net", "inv"):
+            nets = [kind[1]]
+        elif kind[0] == "op":
+            pending = list(kind[2])
+            while pending:
+                net = pending.pop()
+                if net in helpers:
+                    pending.extend(helpers[net]["inputs"])
+                else:
+                    nets.append(net)
+        elif kind[0] == "tree":
+            nets = [pin[1] for name in tree_gates(kind[1], []) for pin in gates[name]["pins"].values()
+                    if pin[0] == "old"]
+        return [net for net in nets if net in fix_net and net != fix_name]
+
+    order_of_fixes = []
+    visiting = set()
+
+    def visit(fix_name):
+        if fix_name in order_of_fixes:
+            return
+        if fix_name in visiting:
+            sys.exit(f"eco_spares: the patch nets read each other in a loop at {fix_name}")
+        visiting.add(fix_name)
+        for net in reads(fix_name):
+            visit(net)
+        visiting.discard(fix_name)
+        order_of_fixes.append(fix_name)
+
+    for fix in patch["fixes"]:
+        visit(fix["net"])
+
+    for fix_name in order_of_fixes:
         kind = fix_net[fix_name]
         if kind[0] == "net":
             target = resolve(fix_name)
