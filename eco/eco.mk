@@ -87,6 +87,21 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/final.def flow/gds_merge.py views/thermal_senso
 eco-layout: $(ECO_OUT)/final.def $(ECO_OUT)/final.v
 eco-finish: eco-layout $(ECO_OUT)/final.gds
 
+# ROUTED TIMING OF THE CHANGED POINTS
+# The worst setup and hold slack over the corners at each point that the patch changed, in the
+# flow's extraction, and the worst of each unit (record in runs/eco.rst).
+eco-paths: $(ECO_OUT)/final.def $(ECO_DIR)/points.json
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["changed_points"]))' $(ECO_DIR)/points.json \
+	  > $(ECO_DIR)/changed_points.txt
+	ECO_POINTS=$(ECO_DIR)/changed_points.txt ECO_PATHS=$(ECO_DIR)/paths.txt FLOW_OUT=$(ECO_OUT) $(PNR_RUN) flow/eco_paths.tcl \
+	  > $(ECO_DIR)/paths.log 2>&1 || (tail -20 $(ECO_DIR)/paths.log; exit 1)
+	@awk '{split($$1, part, "."); unit = part[1]; if (!(unit in setup) || $$2 < setup[unit]) setup[unit] = $$2; \
+	  if (!(unit in hold) || $$3 < hold[unit]) hold[unit] = $$3; count[unit]++} \
+	  END {for (unit in count) printf "ECO PATHS: %s, %d points, worst setup %+.1f ps, worst hold %+.1f ps\n", unit, count[unit], setup[unit], hold[unit]}' \
+	  $(ECO_DIR)/paths.txt | sort
+
+.PHONY: eco-paths
+
 # PATCH SCREEN
 # The ECO netlist must match the 1.3 netlist on three sets of patterns that the patch search never
 # saw, and the 1.2 netlist must not.
