@@ -517,7 +517,7 @@ def main():
 
     def cost(net, seen, index):
         value = new.value[net]
-        if value in index or value == 0 or value == MASK:
+        if value in index or ((value == 0 or value == MASK) and net not in new.driver):
             return 0
         if (~value & MASK) in index:
             return 1
@@ -547,7 +547,9 @@ def main():
             return ["old", index[~value & MASK], True]
         if value in index or (~value & MASK) in index:
             rejected.append((net, index.get(value, index.get(~value & MASK))))
-        if (value == 0 or value == MASK) and new_verify.value.get(net, 0) == value:
+        # Only a tied net is a constant: a net that random patterns never set can still be set by
+        # the rare state that it decodes, so its gate is copied.
+        if (value == 0 or value == MASK) and net not in new.driver:
             return ["const", int(value == MASK), False]
         if net not in new.driver or new.cells[new.driver[net][0]][0].startswith(
                 REGISTER_PREFIXES + GATE_PREFIXES + MACRO_PREFIXES):
@@ -560,7 +562,7 @@ def main():
             for input_pin, input_net in pins.items():
                 if input_pin not in new.functions[master]:
                     connections[input_pin] = source(input_net, index)
-            gates[name] = {"master": master, "output": net, "pins": connections}
+            gates[name] = {"master": master, "output": net, "output_pin": new.driver[net][1], "pins": connections}
         return ["new", net, False]
 
     # RECTIFICATION

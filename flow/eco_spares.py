@@ -157,9 +157,9 @@ class Mapper:
             self.connections.append((inst, "Y", self.cluster.one))
         return self.cluster.one
 
-    def build(self, function, operands, output, master=None):
+    def build(self, function, operands, output, master=None, output_pin="Y"):
         """Drives OUTPUT with FUNCTION of OPERANDS (pin to net); False if the cluster lacks a cell.
-        MASTER, the copied gate's own cell, is used only by new cells."""
+        MASTER, the copied gate's own cell, and its OUTPUT_PIN are used only by new cells."""
         if function in KINDS:
             inst = self.cluster.take(function)
             if inst is None:
@@ -175,7 +175,7 @@ class Mapper:
             self.connections.append((inst, "Y", output))
             return True
         if function not in RECIPES:
-            sys.exit(f"eco_spares: no recipe for {function}")
+            return False
         for alternative in RECIPES[function]:
             state = (len(self.connections), list(self.taken), self.cluster.one, self.count)
             done = True
@@ -251,7 +251,7 @@ class NewMapper(Mapper):
             self.connections.append((inst, "L" if value == "0" else "H", self.ties[value]))
         return self.ties[value]
 
-    def build(self, function, operands, output, master=None):
+    def build(self, function, operands, output, master=None, output_pin="Y"):
         if master is None:
             master = self.new_cells.master(function)
         if master is None:
@@ -266,7 +266,7 @@ class NewMapper(Mapper):
             if net in ("0", "1"):
                 net = self.constant(net)
             self.connections.append((inst, pin, net))
-        self.connections.append((inst, "Y", output))
+        self.connections.append((inst, output_pin, output))
         return True
 
 
@@ -531,7 +531,8 @@ def main():
                     else:
                         operands[pin] = str(value[1])
                 gate_output = f"eco_{gate['output']}"
-                if not mapper.build(base_name(gate["master"]), operands, gate_output, gate["master"]):
+                if not mapper.build(base_name(gate["master"]), operands, gate_output, gate["master"],
+                                    gate.get("output_pin", "Y")):
                     return None
                 nets[gate["output"]] = gate_output
             nets.update(inverters)
