@@ -69,10 +69,10 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows every miss. The function checks run on
-# the 1.3 sources and the 1.2 flow builds the ECO's base. The 1.3 ECO layout is left to make
-# signoff while its proofs fail (see the README).
+# the 1.3 sources, the 1.2 flow builds the ECO's base, and the ECO layout follows with its checks.
 CI_STEPS := signoff-eco-function synth place check-floorplan check-floorplan-negative check-vt-negative check-vdda-negative \
-            early equiv-place routed check-floorplan-final check-route check-route-negative check-vt equiv-final
+            early equiv-place routed check-floorplan-final check-route check-route-negative check-vt equiv-final \
+            eco-layout check-eco check-eco-negative check-floorplan-eco check-vt-eco equiv-eco
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
