@@ -45,9 +45,9 @@ eco-send-watch,2026-12-23,0316d92,ECO round 2 and finish,24.3,0,3.3,0,0,60927,12
 so-phys-5,2026-12-23,0316d92,sign-off (every check but the function group),24.3,,3.3,,0,20452,,"slack, clocks, ir, drc, lvs, equiv, rtl, gatesim and the rest pass on eco-send-watch; port skew 20.3/17.7/16.5 ps at SS/TT/FF, clock-pin slew 46.7 ps at TT, drop VDD 2.09%, VSS 2.54%, VDDA 0.59%, power 201.57 mW; gatesim and goals failed only on pending rows and unmeasured bench figures"
 signoff-5,2026-12-23,da996bb,whole sign-off run (make signoff from a clean checkout),24.3,,3.3,,0,20452,129534,"release 1.0: SIGNOFF PASS, 28 checks passed, own checks 7 of 7; bench 12 of 12, coverage 99.78%/99.02%, mutants 29 of 30 and 19 of 20; port skew 20.3/17.7/16.5 ps, slew 46.7 ps, drop 2.09/2.54/0.59%, 201.6 mW; flow 14 min, command 51 min on 8 threads"
 views-3,2026-12-23,da996bb,views,,,,,,,129534,"make views, equiv-final (EQUIVALENT) and check-views-negative pass on the layout of signoff-5; check-views failed at rx_data[154] by 3.8 to 4.6 ps (82 um port net), then passed with the port listed at 6 ps"
-ci-da996bb,2026-12-23,da996bb,CI (clean clone, empty home and environment),,,,,,,,"14 of 14 steps passed in 36.7 min, run at lower priority beside signoff-5"
+ci-da996bb,2026-12-23,da996bb,"CI (clean clone, empty home and environment)",,,,,,,,"14 of 14 steps passed in 36.7 min, run at lower priority beside signoff-5"
 release-1.0,2026-12-23,da996bb,signoff run --release on the build of signoff-5,24.3,,3.3,,0,20452,129534,"SIGNOFF PASS, 29 checks passed, record check 17 of 17 figures equal; 56 min on 8 threads"
-ci-56aee01,2026-12-23,56aee01,CI (clean clone, empty home and environment),,,,,,,,"14 of 14 steps passed in 28.1 min with the machine to itself; setup +24.3 ps, hold +3.3 ps at the fast corner, equiv-final EQUIVALENT"
+ci-56aee01,2026-12-23,56aee01,"CI (clean clone, empty home and environment)",,,,,,,,"14 of 14 steps passed in 28.1 min with the machine to itself; setup +24.3 ps, hold +3.3 ps at the fast corner, equiv-final EQUIVALENT"
 bench-eco-on-1.0,2026-12-23,e911c7d,bench (1.1 testbench on the 1.0 RTL),,,,,,,,"12 of 12 runs fail: the Send's ITT bits [18:11] are 0 where the bench expects the region key"
 bench-eco-on-1.0-send,2026-12-23,e911c7d,bench (1.1 testbench on the 1.0 RTL with only the Send's new ITT),,,,,,,,"10 pass; errors and ordering fail on case_short_responses_live_tag and case_late_responses_next_key"
 bench-eco-on-1.1,2026-12-23,2418a55,bench (1.1 testbench on the 1.1 RTL),,,,,,,,"12 of 12 pass in 9.2 s of simulation"
@@ -56,10 +56,10 @@ eco-1.1-a,2026-12-23,181dacd,functional ECO without the rx_data[154] buffer,18.3
 eco-1.1,2026-12-23,83fbc43,functional ECO on the 1.0 layout,17.6,0.0,3.3,,0,,129794,"patch 289 cells added (279 copied gates, 9 flops, 1 port buffer) and 55 removed, setup -126.6 ps before repair; repair 26 added and 47 resized or moved; 0 router markers"
 so-eco-frozen,2026-12-23,83fbc43,signoff run --only frozen goals on eco-1.1,,,,,,,,"frozen 7 of 7 with the listed exceptions: 315 cells added, 55 removed, 16 resized, 5 moved, 2240 nets rerouted"
 views-eco-1,2026-12-23,adc5ae6,make views-eco on eco-1.1,,,,,,,,"equiv-eco EQUIVALENT; 26 views; check-views and check-views-negative pass with the rx_data[154] gap rows removed"
-ci-adc5ae6,2026-12-23,adc5ae6,CI (clean clone, empty home and environment),,,,,,,,"17 of 17 steps passed in 29.1 min at lower priority beside signoff-eco-1; equiv-eco EQUIVALENT"
+ci-adc5ae6,2026-12-23,adc5ae6,"CI (clean clone, empty home and environment)",,,,,,,,"17 of 17 steps passed in 29.1 min at lower priority beside signoff-eco-1; equiv-eco EQUIVALENT"
 signoff-eco-1,2026-12-23,adc5ae6,make signoff from a clean checkout (release 1.1),17.6,,3.3,,0,20481,129794,"SIGNOFF PASS pheasant_iser_eco, 29 passed; own checks 7 of 7; make signoff 50.3 min, the command 34 min, on 8 threads; frozen: 315 added, 55 removed, 16 resized, 5 moved"
 release-1.1,2026-12-23,adc5ae6,signoff run --release on the build of signoff-eco-1,17.6,,3.3,,0,20481,129794,"SIGNOFF PASS pheasant_iser_eco, 30 passed, record check 17 of 17 figures equal; 34 min on 8 threads"
-ci-236d336,2026-12-23,236d336,CI (clean clone, empty home and environment),,,,,,,,"17 of 17 steps passed in 28.7 min at lower priority beside release-1.1"
+ci-236d336,2026-12-23,236d336,"CI (clean clone, empty home and environment)",,,,,,,,"17 of 17 steps passed in 28.7 min at lower priority beside release-1.1"
 cts-12-1,2026-12-23,785a147 (work in progress),clock tree (release 1.2),-184.5,-21584.2,4.6,,,,103676,"SRAM gates fed from copies of buffers up to seven levels above their nearest leaf: copies loaded trunk nets, register spread 119 ps at SS, port registers 47.4 ps from their mean; 5,187 hold buffers at the tree; dropped"
 cts-12-2,2026-12-23,785a147 (work in progress),clock tree (release 1.2),0.2,0,5.0,,,,,"one copy per gate of a tree buffer within 30 um: 22 SRAMs 62 to 156 ps late at FF; dropped"
 cts-12-4,2026-12-23,785a147 (work in progress),clock tree (release 1.2),1.3,0,5.3,,,,,"one copy per group of gates, root buffer allowed, no repeaters: root-fed groups 24 to 81 ps late; dropped"
@@ -68,12 +68,12 @@ layout-12-1,2026-12-23,785a147 (work in progress),route and ECO (release 1.2),34
 layout-12-2,2026-12-23,785a147,whole flow to GDS (release 1.2 trial),33.4,0,8.8,,0,18511,105196,"7,174 hold cells (28 on scan inputs, 717 on SRAM inputs); SRAM pins 28.6 ps ahead of the register mean at FF after routing; 7 of 32 SRAM clock pins over 60 ps at TT"
 trial-1.2,2026-12-23,785a147,signoff run on layout-12-2 (not recorded),32.8,,8.8,,0,18511,105196,"every check passed but record, which compared with 1.0's recorded figures; 101.0 mW; 40 min on 8 threads"
 signoff-6,2026-12-23,6776fe1,make signoff from a clean checkout (release 1.2),32.8,,8.8,,0,18511,105196,"SIGNOFF PASS pheasant_iser, 28 passed; own checks 7 of 7; 101.0 mW; 7,174 hold cells; 65 min on 8 threads beside CI"
-ci-6776fe1,2026-12-23,6776fe1,CI (clean clone, empty home and environment),,,,,,,,"15 of 15 steps passed in 29.5 min at lower priority beside signoff-6"
+ci-6776fe1,2026-12-23,6776fe1,"CI (clean clone, empty home and environment)",,,,,,,,"15 of 15 steps passed in 29.5 min at lower priority beside signoff-6"
 views-4,2026-12-23,6776fe1,hand-off views of the signoff-6 layout,,,,,,,,"equiv-final EQUIVALENT; 1,780 ports within 3 ps or a listed gap in both modes at SS, TT and FF; check-views and check-views-negative pass"
 hold-compare-1.2,2026-12-23,6776fe1,flow timer against sign-off on the signoff-6 layout,,,8.8,,,,,"worst 200 hold endpoints at FF within 0.07 ps, SRAM inputs within 0.2 ps, one input-port register 12.1 ps more optimistic in the flow"
 exp-icg8,2026-12-23,66a0586 with ICGx8DC gates (not committed),trial: the 32 SRAM gates as ICGx8DC,3.2,0,-0.3,,,,106904,"4 of 32 SRAM clock pins still over 60 ps at TT (worst 73.9 ps, TC macros); flow setup and hold worse and 1,708 more cells; dropped"
 release-1.2,2026-12-23,6776fe1,signoff run --release on the build of signoff-6,32.8,,8.8,,0,18511,105196,"SIGNOFF PASS pheasant_iser, 29 passed, record check 17 of 17 figures equal; 46 min on 8 threads"
-ci-4328156,2026-12-23,4328156,CI (clean clone, empty home and environment),,,,,,,,"15 of 15 steps passed in 23.7 min with the machine to itself; the later commits change only the README"
+ci-4328156,2026-12-23,4328156,"CI (clean clone, empty home and environment)",,,,,,,,"15 of 15 steps passed in 23.7 min with the machine to itself; the later commits change only the README"
 bench-1.2-cases,2026-12-24,ebb999d,bench of the 1.3 testbench on rtl/ (release 1.2),,,,,,,,"9 of 12 runs fail; ordering fails on case_late_responses_no_region and case_duplicate_in_retirement, errors stops at 54 us on the Send ITT of tasks without a region"
 bench-1.3,2026-12-24,ebb999d with the RTL of eco/rtl.patch,bench of the 1.3 testbench on the 1.3 RTL,,,,,,,,"12 of 12 pass; errors 109 us and ordering 50 us of simulated time"
 eco-13-a,2026-12-23,d4fb597,ECO trial: patch on 1024 uniform patterns with the c4_pending term by hand,25.1,0,8.8,,0,,105217,"11 spare gates, 29 pins moved; spare stage -87.4 ps at SS; repair added 21 and resized 16 (5 moved); equiv-eco inconclusive on the RS banks' write enables"
@@ -83,6 +83,10 @@ eco-13-d,2026-12-24,e116d60 at 4 threads,ECO trial: out_stag[3] by hand,14.4,0,7
 eco-13-e,2026-12-24,092815a at 4 threads,ECO trial: repair with a second pass at 40 ps margin,,,,,,,,"794 cells added, 1663 resized, 408 moved across the block; dropped"
 eco-13-g,2026-12-24,7ef8cfb at 6 threads,ECO trial: moved cells taken back to their 1.2 size and site,25.3,0,7.4,,0,,105335,"139 added, 19 resized in place, none moved"
 signoff-7,2026-12-24,3a03a72 fast-forwarded to 7ef8cfb,make signoff from a clean checkout: 1.2 rebuild and the 1.3 ECO,25.4,0,8.8,,0,,105332,"SIGNOFF FAIL pheasant_iser_eco, 26 passed; gatesim, equiv and rtl fail on the RS write data's valid bit (the patch dropped the key compare from the invalidate term); frozen, slack, lvs, drc, ir, clocks pass; 84 min for the command; flow figures of the ECO stage"
-ci-7ef8cfb,2026-12-24,7ef8cfb,CI (clean clone, empty home and environment),,,,,,,,"20 of 21 steps passed in 83.4 min at lower priority beside signoff-7; equiv-eco failed (inconclusive); the 15 steps of the present CI list all passed"
+ci-7ef8cfb,2026-12-24,7ef8cfb,"CI (clean clone, empty home and environment)",,,,,,,,"20 of 21 steps passed in 83.4 min at lower priority beside signoff-7; equiv-eco failed (inconclusive); the 15 steps of the present CI list all passed"
 eco-13-h,2026-12-24,560aab4 on the base of signoff-7,ECO trial: patch search with per-bus zero/one patterns,,,,,,,,"84 points at 25 sites, 24 gates of the 1.3 netlist (the RS valid bit's select term and state[1]); the state[1] group found no spare cluster within 80 um and the spare mapping stopped, since it cannot place new cells yet"
-ci-ccc64b9,2026-12-24,ccc64b9,CI (clean clone, empty home and environment),,,,,,,,"15 of 15 steps passed in 40.6 min; the later commit adds only this row"
+ci-ccc64b9,2026-12-24,ccc64b9,"CI (clean clone, empty home and environment)",,,,,,,,"15 of 15 steps passed in 40.6 min; the later commit adds only this row"
+eco-13-i,2026-12-24,623de90 on the base of signoff-7,"ECO trial: new cells for the state[1] group and for the RS valid bit's wide inverter; the repair keeps a resized 1.2 cell only where it fits at its 1.2 origin",18.9,0,7.5,,0,,105227,"10 spares in 3 clusters, 27 new cells; repair round 1 +13.0 ps with 45 cells that did not fit in place while the valid bit's inverter was a spare x1 (-47.0 ps after taking them back), +30.1 then +18.9 ps once it was a new cell; check-eco failed (9, 1 and 0 points: the RS valid bits and state[1])"
+eco-13-j,2026-12-24,19bb44d on the base of signoff-7,"ECO trial: patch search on 8,192 patterns, layout nets confirmed on a second set",30.4,0,7.4,,0,,105232,"the second set rejected two select nets that agreed by chance; check-eco still found state[1] differing on one set (a rare AND4 term tied to 0); equiv-eco inconclusive"
+eco-13-k,2026-12-24,d34c890 on the base of signoff-7,"ECO trial: rare nets copied, not tied",11.9,0,7.0,,0,,105237,"11 spares in 3 clusters, 36 new cells, 40 pins moved; repair 5 added, 72 resized in place, 9 taken back, none moved; check-eco passes on three sets of 8,192 patterns; equiv-eco EQUIVALENT"
+eco-13-l,2026-12-24,working tree of d34c890 on the base of signoff-7,"ECO trial: repair rounds alternating the resizer's own choice with buffers",6.6,0,7.1,,0,,105723,"round 3 resized 562 cells and added 491 across the block, and routed worse; dropped"
