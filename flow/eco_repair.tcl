@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 
 # CELLS OF 1.2 KEEP THEIR PLACES
 # The resizer keeps a resized cell's centre. A cell of 1.2 that it resized goes back to its 1.2
-# origin and orientation, and keeps the new size only if that fits there beside the other cells
+# origin and orientation, and keeps a wider size only if that fits there beside the other cells
 # of 1.2; otherwise it takes back its 1.2 size and is barred from further sizing. New cells
 # (buffers, and the ECO's own cells named eco_new_*) may go anywhere, since legalization places
 # them afterwards.
@@ -95,7 +95,10 @@ proc fit_in_place {block before} {
     foreach inst $changed {
       set name [$inst getName]
       lassign [dict get $before $name] master location orient
-      if {$master eq [[$inst getMaster] getName]} {
+      # Cells of 1.2 at their 1.2 sites never overlap, so only a cell that grew can clash: one
+      # that kept its width or shrank (a threshold swap, say) keeps its new master.
+      if {$master eq [[$inst getMaster] getName] || \
+          [[$inst getMaster] getWidth] <= [[[ord::get_db] findMaster $master] getWidth]} {
         continue
       }
       set box [$inst getBBox]
