@@ -90,3 +90,4 @@ eco-13-i,2026-12-24,623de90 on the base of signoff-7,"ECO trial: new cells for t
 eco-13-j,2026-12-24,19bb44d on the base of signoff-7,"ECO trial: patch search on 8,192 patterns, layout nets confirmed on a second set",30.4,0,7.4,,0,,105232,"the second set rejected two select nets that agreed by chance; check-eco still found state[1] differing on one set (a rare AND4 term tied to 0); equiv-eco inconclusive"
 eco-13-k,2026-12-24,d34c890 on the base of signoff-7,"ECO trial: rare nets copied, not tied",11.9,0,7.0,,0,,105237,"11 spares in 3 clusters, 36 new cells, 40 pins moved; repair 5 added, 72 resized in place, 9 taken back, none moved; check-eco passes on three sets of 8,192 patterns; equiv-eco EQUIVALENT"
 eco-13-l,2026-12-24,working tree of d34c890 on the base of signoff-7,"ECO trial: repair rounds alternating the resizer's own choice with buffers",6.6,0,7.1,,0,,105723,"round 3 resized 562 cells and added 491 across the block, and routed worse; dropped"
+eco-13-m,2026-12-24,c93b9c8 on the spare stage of eco-13-k,"ECO trial: only grown cells checked for room in place",22.0,0,7.1,,0,,105237,"87 cells of 1.2 resized in place, 8 taken back, 5 added, none moved"
