@@ -377,7 +377,9 @@ Gate-level patch
 
 ``flow/eco_points.py`` simulates the 1.2 layout's netlist beside the 1.3
 synthesized netlist and mends each point that differs at the cheapest net or
-pin, as the plan describes. Three versions of the search ran:
+pin, as the plan describes. A net of the layout may stand for a net of the 1.3
+netlist only where both carry the same values. These versions of the search
+ran:
 
 .. list-table::
    :header-rows: 1
@@ -396,16 +398,39 @@ pin, as the plan describes. Three versions of the search ran:
      - fresh patterns showed one point differing (``out_stag[3]``), and a mapping fault left the RS valid bit's inverter on an undriven net
    * - ``eco-13-d``
      - as ``eco-13-c``, both faults fixed
-     - ``check-eco`` passes on three fresh sets of 4,096 patterns
+     - ``check-eco`` passed on three fresh sets of 4,096 patterns; this patch went into ``signoff-7``, where the command's equiv, rtl and gatesim checks found the RS valid bit wrong (section "Whole run signoff-7" of runs/signoff.rst)
+   * - ``eco-13-h``
+     - 4,096, half with each bus on its own all zeros, all ones or random
+     - the search copies the 1.3 netlist's select term for the valid bit and ``state[1]``'s logic (24 gates); the ``state[1]`` group found no spare cluster in reach, and the mapping could not yet place new cells
+   * - ``eco-13-i``
+     - as ``eco-13-h``, with new cells
+     - routed, but ``check-eco`` found the eight valid bits and ``state[1]`` differing: two select nets of the layout had matched nets of the 1.3 netlist by chance
+   * - ``eco-13-j``
+     - 8,192, and each matched net confirmed on a second, independent set
+     - the second set rejected both select nets; ``state[1]`` still differed on one fresh set, since a four-input AND of the 1.3 netlist that random values never set had been tied to 0
+   * - ``eco-13-k``
+     - as ``eco-13-j``, and a net that patterns never set is copied with its gate, not tied
+     - ``check-eco`` passes on three fresh sets of 8,192 patterns, and ``equiv-eco`` proves the layout EQUIVALENT to the 1.3 RTL
 
 ``make check-eco`` fails on the 1.2 netlist (``check-eco-negative``) and failed
-on the layouts of ``eco-13-a`` to ``eco-13-c``, so it is seen to catch a
-patch that is wrong only in rare states.
-Spare cells and pin moves
-~~~~~~~~~~~~~~~~~~~~~~~~~
+on the layouts of ``eco-13-a`` to ``eco-13-c``, ``eco-13-i`` and ``eco-13-j``,
+so it is seen to catch a patch that is wrong only in rare states. It passed on
+``eco-13-d``, which was wrong: a screen on random patterns is not a proof, and
+only the equivalence checks stand for the patch.
 
-The patch of the release build (run ``signoff-7``) mends 84 points at 25
-sites, and two fixes are given by hand. It adds no register.
+Spare cells, new cells and pin moves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch of the release build (run ``signoff-8``) mends 84 points at 26
+sites and adds no register. Of the two fixes given by hand, the
+``resp_accept_valid`` term is still needed, and the search now finds the
+``out_stag[3]`` pin move itself. ``flow/eco_spares.py`` builds each group of
+the patch from the nearest spare cluster within 80 um of the centroid of its
+pins that holds the whole group. A group that no cluster in reach holds, and an
+inverter whose loads lie farther than 40 um from their centroid, are built from
+new cells of the library instead: a spare is an x1 cell that keeps its size
+and site, and in trial ``eco-13-i`` the RS valid bit's inverter as a spare x1
+driving 14 loads over 138 um left -47 ps that the repair could not make up.
 
 .. list-table::
    :header-rows: 1
@@ -414,44 +439,61 @@ sites, and two fixes are given by hand. It adds no register.
      - Points
      - Pin moves
      - Spare gates (cluster, distance from the centroid of the pins)
+     - New cells
    * - ``fast_reg``
      - 54 output registers, ``state[1:0]``, ``rs_req``, ``reg_valid``
-     - 14, among them the load enable of 47 registers, the STag's low byte of 8 (one by hand) and ``reg_valid``
-     - 7 in cluster 8 (26 to 29 um): ``rs_req`` (AND2, OR2), ``state[0]`` (AND3 with a tie-high inverter, inverter), ``state[1]`` (NAND2, AO32)
+     - 14, among them the load enable of 46 registers, the STag's low byte of 8 and ``reg_valid``
+     - 5 in cluster 8 (27 to 29 um): ``rs_req`` (AND2, OR2), ``state[0]`` (AND3, two inverters)
+     - 35 for ``state[1]``: the 1.3 netlist's logic of the bit, copied with its own masters (30 gates, among them a full adder's carry, 4 inverters of layout nets and a tie cell)
    * - ``rs_arb``
      - RS write data valid bit of the 8 banks
-     - 3
-     - 1 inverter in cluster 2 (42 um)
+     - 16
+     - 3 in cluster 2 (33 um): the 1.3 select term (AND2, two inverters)
+     - 1 inverter for the valid term, at the centroid of its 14 loads
    * - ``hdr_build``
      - 16 Send and skid data bits (the read STag's low byte)
-     - 9
-     - 1 OA332 in cluster 8 (24 um), and an OA332 and OA22 in cluster 2 (61 um)
+     - 8
+     - 1 OA332 in cluster 8 (26 um)
+     -
    * - ``place_addr``
      - ``c5_foreign``, ``c5_refused``, and ``resp_accept_valid`` by hand
      - 2 (one by hand)
      - 2 in cluster 13 (16 um): the hand-given NOR2 and AND2
+     -
 
-13 of the 320 spare gates are used, in clusters 2 (3), 8 (8) and 13 (2). 307
-gates and all 32 spare flops remain, in all 16 clusters. The spare stage
-connects 54 spare pins and moves 28 load pins, creates 13 nets and routes 55
-nets again, with no router marker.
+11 of the 320 spare gates are used, in clusters 2 (3), 8 (6) and 13 (2). 309
+gates and all 32 spare flops remain, in all 16 clusters. The spare stage places
+36 new cells at their groups' centroids, takes the fill out, legalizes only
+the new cells with every other cell locked (the farthest 9.3 um from its
+centroid), puts the fill back, connects 164 spare and new-cell pins, moves 40
+load pins, creates 47 nets and routes 120 nets again, with no router marker.
 
 Repair and split
 ~~~~~~~~~~~~~~~~
 
-After the spare stage the flow read setup at SS of -137.2 ps (TNS -5,406 ps)
-on the changed paths. The x1 spares and their taps load weak drivers with long
-wires. The repair stage then, with the fill out:
+After the spare stage the flow read setup at SS of -260.6 ps (TNS -12,618 ps)
+on the changed paths: the ``state[1]`` group sits at the centroid of pins
+that lie up to 60 um apart, and its x1 cells drive long wires. The repair
+stage (``flow/eco_repair.tcl``) then, with the fill out:
 
-- repaired the design rules (4 buffers, 1 resize),
-- repaired setup with sizes kept within each cell's footprint (30 cells
-  resized, 11 of them up), to +14.9 ps,
-- took 5 grown cells that legalization would have moved back to their 1.2
-  size, site and orientation, and made up their slack with 132 buffers and
-  13 threshold swaps,
+- repaired the design rules (5 buffers, 1 resize),
+- repaired setup with a margin of 30 ps, under the 1.2 layout's worst slack,
+  so that paths the ECO did not touch keep their cells. The resizer keeps a
+  resized cell's centre; each 1.2 cell that it resized goes back to its 1.2
+  origin, and one that grew keeps its new size only if it fits there beside
+  the other 1.2 cells. Round 1 reached +30.7 ps in the repair's estimate, and
+  8 grown cells that did not fit took back their 1.2 size and were barred
+  (-55.8 ps after); round 2, with buffers and threshold swaps only, reached
+  +16.9 ps and took nothing back,
 - found no hold miss,
-- legalized only the new cells, put the fill back and routed the 280 nets
+- legalized only the new cells, put the fill back and routed the 380 nets
   that gained or lost a pin again, with no router marker.
+
+In trial ``eco-13-k`` the check also took back threshold swaps beside grown
+cells, which cannot clash; the repair left +11.9 ps. Trial ``eco-13-m`` and
+the release build check grown cells only. A trial that let later rounds size
+freely again (``eco-13-l``) resized 562 cells and added 491 across the block,
+and routed worse; it was dropped.
 
 .. list-table::
    :header-rows: 1
@@ -459,73 +501,78 @@ wires. The repair stage then, with the fill out:
    * - Change
      - Count
    * - spare gates connected (metal only)
-     - 13
+     - 11
    * - load pins moved (metal only)
-     - 28
-   * - cells added in filler space (base layers)
-     - 136
-   * - cells resized in place (base layers, 13 of them threshold swaps)
-     - 21
-   * - cells moved or removed
+     - 40
+   * - new cells of the patch, in filler space (base layers)
+     - 36
+   * - cells added by the repair, in filler space (base layers)
+     - 5
+   * - cells of 1.2 resized in place (base layers; 63 of them threshold swaps in round 2)
+     - 87
+   * - new cells of the patch resized or moved again by the repair
+     - 13
+   * - cells of 1.2 moved or removed
      - 0
    * - nets routed again
-     - 55 in the spare stage, 280 in the repair
+     - 120 in the spare stage, 380 in the repair
    * - fill
-     - taken out and placed again, so it changes
+     - taken out and placed again in both stages, so it changes
 
 The frozen check of sign-off keeps ports, pins, their order, the outline, the
-placement of every 1.2 cell and the clock tree, and no longer keeps the base
+placement of every 1.2 cell and the clock tree, and does not keep the base
 layers.
 
-Routed timing of the changed paths, flow extraction, worst of SS and FF
-(setup / hold):
+Routed timing of the changed points (``make eco-paths``, flow extraction,
+worst over the corners, trial ``eco-13-m``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Endpoint
-     - Setup
-     - Hold
-   * - ``u_fast_reg.rs_req``
-     - +47.5 ps
-     - +77.5 ps
-   * - ``u_fast_reg.state[1]`` / ``state[0]``
-     - +43.3 / +103.3 ps
-     - +63.9 / +78.0 ps
-   * - ``u_fast_reg.out_stag[3]`` / ``out_stag[0]`` / ``out_pl_base[6]``
-     - +68.7 / +90.5 / +90.7 ps
-     - +37.9 / +41.8 / +36.5 ps
-   * - ``u_fast_reg.reg_valid``
-     - +243.0 ps
-     - +41.9 ps
-   * - ``u_place_addr.resp_accept_valid``
-     - +41.0 ps
-     - +50.1 ps
-   * - ``u_place_addr.c5_foreign`` / ``c5_refused``
-     - +139.4 / +133.4 ps
-     - +55.2 / +56.6 ps
-   * - ``u_hdr_build.tx_data[156]`` / ``skid_data[159]``
-     - +80.0 / +128.6 ps
-     - +30.8 / +26.8 ps
-   * - RS bank 6 / bank 2 ``wd_in[63]``
-     - +145.0 / +146.5 ps
-     - +93.2 / +91.7 ps
+   * - Unit
+     - Points
+     - Worst setup
+     - Worst hold
+   * - ``fast_reg``
+     - 58
+     - +30.0 ps
+     - +34.8 ps
+   * - ``hdr_build``
+     - 16
+     - +35.4 ps
+     - +22.6 ps
+   * - ``place_addr``
+     - 2
+     - +135.1 ps
+     - +55.0 ps
+   * - ``rs_arb`` (``wd_in[63]`` of the 8 banks)
+     - 8
+     - +33.6 ps
+     - +89.8 ps
 
-The whole layout read setup +25.4 ps at SS and hold +8.8 ps at FF in the
-flow, with 105,332 cells.
+The whole layout read setup +22.0 ps at SS and hold +7.1 ps at FF in the
+flow, with 105,237 cells. Its worst path, from ``fast_reg``'s ``scan_pos``
+through an inverter whose load the ``state[1]`` group raised, ends at
+``state[2]``, which the patch does not change.
 
-Pictures of each used cluster and of each window of cells that the repair
-added or resized, before and after, are in ``doc/eco`` (``spare_N`` and
+Pictures of each used cluster and of each window of cells that the ECO added
+or resized, before and after, are in ``doc/eco`` (``spare_N`` and
 ``repair_N``). The marked cells are drawn in solid magenta.
 
 Weaknesses
 ~~~~~~~~~~
 
-- The ECO is not metal-only. Spares were chosen by distance from the centroid
-  of their pins, which ignores how far apart the pins lie and the drive of the
-  nets they tap. x2 spare kinds as drivers, or sites nearer the changed pins,
-  were not tried.
-- The repair's second pass may reach paths that the ECO did not touch if they
-  are under its 20 ps margin; the 1.2 layout had none.
-- The patch rests on random patterns and two fixes given by hand; only the
-  screen and the proofs of the result stand for it.
+- The ECO is not metal-only. The ``state[1]`` logic needs 30 gates, more
+  than a cluster holds, and the valid bit's inverter drives 14 loads over
+  138 um, which no x1 spare can. Spares were chosen by distance from the
+  centroid of their pins, which ignores the drive of the nets they tap.
+- The patch copies the 1.3 netlist's whole ``state[1]`` logic where the RTL
+  change adds one next-state arc from IDLE and one from CLEANUP. A patch
+  found by hand at the RTL's terms would be smaller.
+- The patch rests on random patterns and one fix given by hand. Twice a patch
+  that passed the search differed in rare states, and once a patch that passed
+  the fresh-pattern screen was wrong (``eco-13-d``). Only the equivalence
+  checks of the result stand for it.
+- The repair bars a grown cell that has no room at its 1.2 origin, and makes
+  up with buffers and threshold swaps. The flow's worst path runs through
+  such a cell (an inverter that needed to grow from x2 to x6).
