@@ -799,10 +799,14 @@ disturbs it.
 
 Random patterns prove nothing. A first patch on 1,024 uniform patterns routed
 and met timing but differed from the 1.3 netlist in rare patterns (11 points
-on fresh patterns), and the equivalence check did not close on it. Every patch
-is therefore screened on three sets of fresh patterns (``make check-eco``,
-which also fails on the 1.2 netlist) and then proved against the 1.3 RTL by
-``equiv-eco`` and the command's rtl and equiv checks.
+on fresh patterns), and the equivalence check did not close on it. The search
+therefore runs on 8,192 patterns, a layout net stands for a net of the 1.3
+netlist only if a second, independent set agrees, and a net that random values
+never set is copied with its gate, not tied to a constant. Every patch is then
+screened on three sets of fresh patterns (``make check-eco``, which also fails
+on the 1.2 netlist) and proved against the 1.3 RTL by ``equiv-eco`` and the
+command's rtl and equiv checks. The screen passed one patch that was wrong
+(run ``signoff-7``), so only the proofs count.
 
 The patch touches the output registers of ``fast_reg`` through their load
 enable, ``state[1:0]``, ``rs_req``, ``reg_valid`` and the STag's low byte,
@@ -822,8 +826,14 @@ estimate too low: the spare x1 gates and their taps on weak drivers missed
 setup by up to 87 ps, with slews of 280 to 350 ps at SS. The ECO therefore has
 a second stage that repairs the changed paths on extracted wires with buffers
 and resized drivers in filler space, as in 1.1, and that part changes base
-layers. A group of gates that no cluster in reach can hold would stop the
-build; none did.
+layers. A group of gates that no cluster in reach holds whole, and an
+inverter whose loads lie farther than 40 um from their centroid, are built
+from new cells of the library at the centroid of their pins, legalized in
+filler space with every other cell locked. In the release build that is the
+``state[1]`` logic (35 cells) and the RS valid term's inverter (14 loads over
+138 um), so the split between spares and base layers is in the ECO run
+record. The repair keeps a 1.2 cell that it grew only where the new size fits
+at the cell's 1.2 origin, so that no 1.2 cell moves.
 
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
