@@ -145,12 +145,14 @@ scan-sim-eco: $(ECO_OUT)/final.v
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO_OUT)/final.v SCAN_DIR=$(ECO_DIR)/scan
 
 # PICTURES OF THE CHANGED PLACES
-# Each cluster that the ECO used, in a 20 um window before and after, with the used spares in
-# the fill that stands out, and a window around each group of cells that the repair added or
-# resized, marked the same way after the ECO.
+# The whole ECO layout, as doc/layout.png shows 1.2; each cluster that the ECO used, in a 20 um
+# window before and after, with the used spares in the fill that stands out; and a window around
+# each group of cells that the ECO added or resized, marked the same way after the ECO.
 ECO_PICTURES := doc/eco
-eco-pictures: $(ECO_OUT)/final.def $(ECO_DIR)/spares.tcl flow/cell_picture.py flow/eco_regions.py
+eco-pictures: $(ECO_OUT)/final.def $(ECO_DIR)/spares.tcl flow/cell_picture.py flow/eco_regions.py flow/layout_image.tcl
 	@mkdir -p $(ECO_PICTURES)
+	QT_QPA_PLATFORM=offscreen LAYOUT_IMAGE=$(ECO_PICTURES)/layout.png FLOW_OUT=$(ECO_OUT) openroad -no_init -exit flow/layout_image.tcl \
+	  > $(ECO_DIR)/layout_image.log 2>&1 || (tail -20 $(ECO_DIR)/layout_image.log; exit 1)
 	python3 flow/eco_regions.py $(FLOW_OUT)/final.def $(ECO_OUT)/final.def > $(ECO_DIR)/regions.txt
 	while read name x0 y0 x1 y1 pattern; do \
 	  CELL_PICTURE_NONE_MARKED=1 python3 flow/cell_picture.py $(FLOW_OUT)/final.def $(PLATFORM_DIR)/lef "$$pattern" $$x0 $$y0 $$x1 $$y1 $(ECO_PICTURES)/$${name}_before.png 16 || exit 1; \
