@@ -311,7 +311,7 @@ in the plan, its ECO method and the notes.
    * - Repair not limited to the changed paths
      - The repair runs on the whole block, so any path under its margin or any net with a slew miss could gain cells, and resized cells can move.
      - moderate
-     - Kept. Every other path of the 1.2 layout has more slack than the margin, and the record lists every added, resized and moved cell. The frozen check names the moved ones.
+     - Kept. Every other path of the 1.2 layout has more slack than the 30 ps margin, and the record lists every added and resized cell. A 1.2 cell that the repair grows keeps its new size only where it fits at its 1.2 origin, so none moves, and the frozen check's placement item proves it.
      - sign-off frozen check, ECO run record
    * - Frozen table and comments contradict the plan
      - The frozen table kept ``base_layers`` and said the ECO only connects spares, and the ECO make file said no cell is added.
@@ -336,7 +336,7 @@ in the plan, its ECO method and the notes.
    * - Nothing proved before layout
      - Nets are taken as equal when they agree on random patterns, so a function that differs in rare states gets through, and the plan said nothing of a failed proof.
      - moderate
-     - Confirmed by the trial patch, which differed in rare patterns. The search now uses 4,096 patterns, half with whole buses alike, and ``make check-eco`` screens the routed netlist on three fresh sets (it fails on the trial and on 1.2) before ``equiv-eco`` and sign-off prove it.
+     - Confirmed by the trial patch, which differed in rare patterns, and again by ``signoff-7``, whose patch passed the screen and failed the proofs. The search now uses 8,192 patterns, half with each bus all zeros, all ones or random on its own, takes a layout net for a 1.3 net only if a second, independent set agrees, and copies a net that random values never set instead of tying it. ``make check-eco`` screens the routed netlist on three fresh sets (it fails on four trials and on 1.2) before ``equiv-eco`` and sign-off prove it.
      - ``check-eco``, ``equiv-eco``, sign-off equiv and rtl
    * - Hand fix rests on generated names
      - The hand fix named the buffered copies of the two nets and the flow never checked them.
