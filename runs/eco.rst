@@ -471,7 +471,7 @@ load pins, creates 47 nets and routes 120 nets again, with no router marker.
 Repair and split
 ~~~~~~~~~~~~~~~~
 
-After the spare stage the flow read setup at SS of -260.6 ps (TNS -12,618 ps)
+After the spare stage the flow read setup at SS of -266.2 ps (TNS -12,381 ps)
 on the changed paths: the ``state[1]`` group sits at the centroid of pins
 that lie up to 60 um apart, and its x1 cells drive long wires. The repair
 stage (``flow/eco_repair.tcl``) then, with the fill out:
@@ -481,17 +481,21 @@ stage (``flow/eco_repair.tcl``) then, with the fill out:
   so that paths the ECO did not touch keep their cells. The resizer keeps a
   resized cell's centre; each 1.2 cell that it resized goes back to its 1.2
   origin, and one that grew keeps its new size only if it fits there beside
-  the other 1.2 cells. Round 1 reached +30.7 ps in the repair's estimate, and
-  8 grown cells that did not fit took back their 1.2 size and were barred
-  (-55.8 ps after); round 2, with buffers and threshold swaps only, reached
-  +16.9 ps and took nothing back,
+  the other 1.2 cells. Round 1 reached +30.8 ps in the repair's estimate, and
+  6 grown cells that did not fit took back their 1.2 size and were barred
+  (-18.1 ps after); round 2, with buffers and threshold swaps only (76
+  swaps), reached +30.1 ps and took nothing back,
 - found no hold miss,
-- legalized only the new cells, put the fill back and routed the 380 nets
+- legalized only the new cells, put the fill back and routed the 427 nets
   that gained or lost a pin again, with no router marker.
 
 In trial ``eco-13-k`` the check also took back threshold swaps beside grown
 cells, which cannot clash; the repair left +11.9 ps. Trial ``eco-13-m`` and
-the release build check grown cells only. A trial that let later rounds size
+the release build check grown cells only. The trials ran on the 1.2 database
+of ``signoff-7`` and the release build on its own rebuild; the two DEFs are
+identical and the patch and spare mapping were the same, yet the spare stage
+read -260.6 ps in the trial against -266.2 ps in ``signoff-8``, and the
+repair ended at +22.0 and +30.8 ps. We have not traced the difference. A trial that let later rounds size
 freely again (``eco-13-l``) resized 562 cells and added 491 across the block,
 and routed worse; it was dropped.
 
@@ -508,23 +512,28 @@ and routed worse; it was dropped.
      - 36
    * - cells added by the repair, in filler space (base layers)
      - 5
-   * - cells of 1.2 resized in place (base layers; 63 of them threshold swaps in round 2)
-     - 87
+   * - cells of 1.2 resized in place (base layers, most of them threshold swaps)
+     - 106
    * - new cells of the patch resized or moved again by the repair
-     - 13
+     - 9
    * - cells of 1.2 moved or removed
      - 0
    * - nets routed again
-     - 120 in the spare stage, 380 in the repair
+     - 120 in the spare stage, 427 in the repair
    * - fill
      - taken out and placed again in both stages, so it changes
 
 The frozen check of sign-off keeps ports, pins, their order, the outline, the
 placement of every 1.2 cell and the clock tree, and does not keep the base
-layers.
+layers. In ``signoff-8`` it passed 6 of 6 items with these figures::
+
+  cells_added 41, cells_removed 0, cells_resized 106, cells_moved 0, nets_rerouted 1286
+
+Its count of rerouted nets includes the nets of the cells around the refilled
+gaps.
 
 Routed timing of the changed points (``make eco-paths``, flow extraction,
-worst over the corners, trial ``eco-13-m``):
+worst over the corners, build of ``signoff-8``):
 
 .. list-table::
    :header-rows: 1
@@ -535,25 +544,25 @@ worst over the corners, trial ``eco-13-m``):
      - Worst hold
    * - ``fast_reg``
      - 58
-     - +30.0 ps
+     - +30.8 ps
      - +34.8 ps
    * - ``hdr_build``
      - 16
-     - +35.4 ps
-     - +22.6 ps
+     - +36.7 ps
+     - +22.9 ps
    * - ``place_addr``
      - 2
-     - +135.1 ps
-     - +55.0 ps
+     - +135.8 ps
+     - +55.1 ps
    * - ``rs_arb`` (``wd_in[63]`` of the 8 banks)
      - 8
-     - +33.6 ps
+     - +36.9 ps
      - +89.8 ps
 
-The whole layout read setup +22.0 ps at SS and hold +7.1 ps at FF in the
-flow, with 105,237 cells. Its worst path, from ``fast_reg``'s ``scan_pos``
-through an inverter whose load the ``state[1]`` group raised, ends at
-``state[2]``, which the patch does not change.
+The whole layout read setup +30.8 ps at SS and hold +8.8 ps at FF in the
+flow, with 105,237 cells, and +30.9 and +8.8 ps in sign-off. Its worst path
+runs from ``state[1]``, whose output the new ``state[1]`` group loads, through
+the output registers' load enable to ``out_stag[6]``.
 
 Pictures of each used cluster and of each window of cells that the ECO added
 or resized, before and after, are in ``doc/eco`` (``spare_N`` and
@@ -574,5 +583,8 @@ Weaknesses
   the fresh-pattern screen was wrong (``eco-13-d``). Only the equivalence
   checks of the result stand for it.
 - The repair bars a grown cell that has no room at its 1.2 origin, and makes
-  up with buffers and threshold swaps. The flow's worst path runs through
-  such a cell (an inverter that needed to grow from x2 to x6).
+  up with buffers and threshold swaps. Six cells were barred, among them an
+  inverter on ``scan_pos`` that the repair wanted five times wider.
+- The same patch on identical 1.2 DEFs gave 8.9 ps more setup slack in the
+  release build than in the trial, for a reason we have not traced, so a
+  trial's timing predicts the release build's only roughly.

@@ -91,3 +91,4 @@ eco-13-j,2026-12-24,19bb44d on the base of signoff-7,"ECO trial: patch search on
 eco-13-k,2026-12-24,d34c890 on the base of signoff-7,"ECO trial: rare nets copied, not tied",11.9,0,7.0,,0,,105237,"11 spares in 3 clusters, 36 new cells, 40 pins moved; repair 5 added, 72 resized in place, 9 taken back, none moved; check-eco passes on three sets of 8,192 patterns; equiv-eco EQUIVALENT"
 eco-13-l,2026-12-24,working tree of d34c890 on the base of signoff-7,"ECO trial: repair rounds alternating the resizer's own choice with buffers",6.6,0,7.1,,0,,105723,"round 3 resized 562 cells and added 491 across the block, and routed worse; dropped"
 eco-13-m,2026-12-24,c93b9c8 on the spare stage of eco-13-k,"ECO trial: only grown cells checked for room in place",22.0,0,7.1,,0,,105237,"87 cells of 1.2 resized in place, 8 taken back, 5 added, none moved"
+ci-8224d43,2026-12-24,8224d43,"CI (clean clone, empty home and environment)",,,,,,,,"21 of 21 steps passed in 72.5 min at lower priority beside signoff-8, the ECO layout and its checks among them (check-eco, check-eco-negative, equiv-eco EQUIVALENT)"
