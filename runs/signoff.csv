@@ -16,16 +16,16 @@ pheasant_iser,timed_endpoints,129799
 pheasant_iser,wire_length_um,1.33077e+06
 pheasant_iser_eco,bench_rx_gbps,307.32
 pheasant_iser_eco,bench_rx_to_aw_cycles,9
-pheasant_iser_eco,cell_area_um2,20480.9
+pheasant_iser_eco,cell_area_um2,18514.5
 pheasant_iser_eco,core_area_um2,86437.8
 pheasant_iser_eco,die_area_um2,86437.8
 pheasant_iser_eco,excepted_endpoints,448
 pheasant_iser_eco,exceptions,28
-pheasant_iser_eco,hold_slack_ns,0.003325
+pheasant_iser_eco,hold_slack_ns,0.00882
 pheasant_iser_eco,max_delays_ns,0.833
 pheasant_iser_eco,period_ns,0.833
-pheasant_iser_eco,power_mw,201.633
-pheasant_iser_eco,setup_slack_ns,0.017616
-pheasant_iser_eco,synth_cells,81831
-pheasant_iser_eco,timed_endpoints,129735
-pheasant_iser_eco,wire_length_um,1.45968e+06
+pheasant_iser_eco,power_mw,101.012
+pheasant_iser_eco,setup_slack_ns,0.030901
+pheasant_iser_eco,synth_cells,82274
+pheasant_iser_eco,timed_endpoints,129799
+pheasant_iser_eco,wire_length_um,1.33463e+06
