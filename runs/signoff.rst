@@ -637,3 +637,92 @@ its own logic for ``state[1]``, 24 gates of the new netlist in all. The
 the spare mapping stops there, since it cannot yet place new cells in filler
 space. Release 1.3 is not signed off: the mapping needs that fallback, and
 then the whole run, the release run and the views of 1.3 must follow.
+
+Whole run signoff-8 (release 1.3)
+---------------------------------
+
+Run ``signoff-8`` is ``make signoff`` from a clean checkout of ``8224d43``
+beside the locked limits: the 1.2 layout rebuilt from ``rtl/``, the 1.3
+synthesis, the gate-level patch, the spare and new-cell stage, the repair
+stage, the command on ``signoff/pheasant_iser_eco.toml`` with ``--record``, and
+the own checks, on 8 threads. The whole target took 128 minutes, the command
+82 of them, beside a CI run at lower priority. The 1.2 rebuild matched 1.2
+exactly (105,196 cells, +33.4 ps and +8.8 ps in the flow). The verdict was
+PASS::
+
+  PASS  equiv        6 of 6 items passed, 369 s
+  PASS  frozen       6 of 6 items passed, 606 s
+  PASS  bench        17 of 17 items passed, 877 s
+  PASS  slack        36 of 36 items passed, 1144 s
+  PASS  rtl          6 of 6 items passed, 1589 s
+  PASS  power        5 of 5 items passed, 2273 s
+  PASS  gatesim      24 of 24 items passed, 2758 s
+  PASS  drc          3 of 3 items passed, 4088 s
+  PASS  mutants      2 of 2 items passed, 4186 s
+  PASS  clocks       22 of 22 items passed, 4900 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pheasant_iser_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks of ``make signoff`` passed 7 of 7: ``check-eco`` (no point
+differs from the 1.3 netlist on three fresh sets of 8,192 patterns), the
+floorplan check on the ECO layout (sensor 18.5 um from the placement datapath
+centroid), SLVT 7.0% (7,354 of 105,237), VDDA 0.587%, the X check of the 1.3
+RTL, the scan shift of all 16 chains, and ``equiv-eco`` (EQUIVALENT).
+
+The frozen check kept ports, pins, pin order, outline, the placement of every
+1.2 cell and the clock tree, with 41 cells added, 106 resized, none moved or
+removed and 1,286 nets rerouted. The mutants check caught 28 of 30 and 19 of
+20. Survivors 27 and 106 are those of 1.0 to 1.2. Survivor 20
+(``tc_store``'s clearing row address bit 2 stuck at 0) is new on the 1.3
+sources. It also survives in CI's function checks of 1.3, and was caught on
+1.2. See the README for what follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff-6`` (1.2)
+     - ``signoff-8`` (1.3)
+     - Limit or target
+   * - setup / hold, both modes, every corner
+     - +32.8 / +8.8 ps
+     - +30.9 / +8.8 ps
+     - 0; targets +10 / +3 ps
+   * - port skew, clk, SS / TT / FF
+     - 27.0 / 21.0 / 20.4 ps
+     - 27.1 / 21.1 / 20.4 ps
+     - 41.65 ps
+   * - register clock-pin slew at TT
+     - 30.9 ps
+     - 34.2 ps
+     - 60 ps
+   * - static drop VDD / VSS / VDDA
+     - 1.52 / 2.11 / 0.59%
+     - 1.52 / 2.11 / 0.59%
+     - 3 / 3 / 2%
+   * - cells in the layout / hold-repair cells
+     - 105,196 / 7,174
+     - 105,237 / 7,174
+     - targets 107,000 / 8,000
+   * - cell area
+     - 18,511 um2
+     - 18,514 um2
+     - target 19,500 um2
+   * - power on the workload (TT)
+     - 101.0 mW
+     - 101.0 mW
+     - target 160 mW
+   * - wire length
+     - 1,330,766 um
+     - 1,334,626 um
+     -
+   * - coverage lines / branches; mutants
+     - 99.78 / 99.02%; 29 of 30, 19 of 20
+     - 99.78 / 98.89%; 28 of 30, 19 of 20
+     - 90 / 90%; 85%, 70%
+
+The hold-repair count is ``flow/hold_classes.py`` on the ECO netlist, which
+added no hold cell. The register clock-pin slew rose by 3.3 ps (worst pin
+``u_resp_ctrl.job_tc[115]``) although the clock tree, its wires and every
+register kept their cells, as the frozen check and a comparison of the
+netlists show. We have not traced the cause.
