@@ -432,11 +432,15 @@ is the behaviour at the ports. What the top level sees differently:
 Release 1.3
 -----------
 
-Release 1.3 is a functional ECO on the 1.2 layout, not yet signed off: its
-gate-level runs and proofs fail on the RS write data's valid bit (see the sign-off
-record), and its views have not been built. Ports, pins, the outline,
-the place of every 1.2 cell, the port budgets, the resets and the clock tree
-are unchanged. What the top level sees differently:
+Release 1.3 is a functional ECO on the 1.2 layout, signed off by the whole
+run ``signoff-8``. Its views are built from the ECO layout (``make views-eco``,
+run ``views-eco-2``) and pass ``make check-views``: the timing models of both
+modes match the layout at every port within 3 ps or the listed gaps at SS, TT
+and FF, the abstract agrees with the GDS, and the netlist is the one that
+``equiv-eco`` proved. Ports, pins, the outline, the place of every 1.2 cell,
+the port budgets, the resets and the clock tree are unchanged. The ECO added
+41 cells and resized 106 in place, so the base layers and the fill differ from
+1.2. What the top level sees differently:
 
 - **Send ITT.** The Send of every task now carries the task's generation in
   ITT bits [18:11], also for a command without data, where 1.2 sent 0. The
@@ -451,8 +455,10 @@ are unchanged. What the top level sees differently:
 - **Latency.** A command without data or with a failed list reads and writes
   its tag's RS word, which puts at least four cycles ahead of its Send or
   immediate completion. Data-in commands and the Write path are unchanged.
-- **Timing models.** Not yet rebuilt from the ECO layout. The ECO changed no
-  path to a port, so the 1.2 models stand until then.
+- **Views.** Every view is rebuilt from the ECO layout and replaces the 1.2
+  set. The scan chains, their order and lengths are those of 1.2, since the
+  ECO added no register. We did not compare the 1.3 timing models with the 1.2
+  ones port by port.
 
 Open items
 ----------
