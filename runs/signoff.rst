@@ -675,7 +675,8 @@ removed and 1,286 nets rerouted. The mutants check caught 28 of 30 and 19 of
 20. Survivors 27 and 106 are those of 1.0 to 1.2. Survivor 20
 (``tc_store``'s clearing row address bit 2 stuck at 0) is new on the 1.3
 sources. It also survives in CI's function checks of 1.3, and was caught on
-1.2. See the README for what follows.
+1.2. The commit after the release adds a ``flush`` run case that catches it
+(run ``mutants-20``, record in runs/runs.csv).
 
 .. list-table::
    :header-rows: 1
