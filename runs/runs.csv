@@ -95,3 +95,4 @@ ci-8224d43,2026-12-24,8224d43,"CI (clean clone, empty home and environment)",,,,
 signoff-8,2026-12-24,8224d43,make signoff from a clean checkout: 1.2 rebuild and the 1.3 ECO (release 1.3),30.9,0,8.8,,0,18514,105237,"SIGNOFF PASS pheasant_iser_eco, 29 passed; own checks 7 of 7 (check-eco, equiv-eco EQUIVALENT); flow +30.8/+8.8 ps; frozen 41 added, 106 resized, 0 moved; 101.0 mW; 7,174 hold cells; mutant 20 survives; 128 min on 8 threads beside CI"
 views-eco-2,2026-12-24,8224d43,"make views check-views on the ECO layout of signoff-8, with its equiv-eco proof",,,,,,,,"every view built; timing models of both modes match the layout at 1,780 ports within 3 ps or the listed gaps at SS, TT and FF; abstract and GDS agree; netlist is the proved one; 3.8 min beside release-1.3"
 mutants-20,2026-12-24,1518748 (tests on top of c0cf81e),"the command's bench, mutants and coverage on the 1.3 sources with case_flush_unwritten_contexts in the flush run",,,,,,,,"bench 17 of 17 (12 runs pass); mutants 29 of 30 and 19 of 20, mutant 20 caught by the flush run, survivors 27 and 106; coverage 99.78/98.89%"
+release-1.3,2026-12-24,8224d43,signoff run --release on the build of signoff-8,30.9,0,8.8,,0,18514,105237,"SIGNOFF PASS pheasant_iser_eco, 30 passed; record 17 of 17 figures equal"

@@ -727,3 +727,24 @@ added no hold cell. The register clock-pin slew rose by 3.3 ps (worst pin
 ``u_resp_ctrl.job_tc[115]``) although the clock tree, its wires and every
 register kept their cells, as the frozen check and a comparison of the
 netlists show. We have not traced the cause.
+
+Release run release-1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pheasant_iser_eco.toml --release`` ran on the build of
+``signoff-8`` (the clean checkout of ``8224d43``) with its own output folder and
+8 threads, beside the views run and a bench helper. It judges the release bars,
+with nothing allowed open, and compares the recorded figures. The verdict was
+PASS::
+
+  PASS  frozen       6 of 6 items passed, 568 s
+  PASS  gatesim      24 of 24 items passed, 2723 s
+  PASS  drc          3 of 3 items passed, 4014 s
+  PASS  mutants      2 of 2 items passed, 4118 s
+  PASS  clocks       22 of 22 items passed, 4842 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS pheasant_iser_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of ``signoff-8``. Its mutants check names survivors
+20, 27 and 106, as ``signoff-8`` did.

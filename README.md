@@ -9,67 +9,61 @@ When the SCSI response arrives, the region is invalidated and a 128-bit completi
 host. The block is one flat level, `pheasant_iser`, in ASAP7 at 1.2 GHz, with 32 SRAM macros and a
 thermal sensor macro, on a notched-L outline.
 
-![Routed layout](doc/layout.png)
+![Routed layout, release 1.3](doc/eco/layout.png)
 
 ## Targets and results
 
+Release 1.3 is a functional ECO on the signed-off 1.2 layout that fixes two response faults.
 Release 1.2 is a new layout of the release 1.1 function with the SRAM clocks gated, the SRAM
 clock gates fed ahead of the registers, the scan chains stitched again along the clock tree and
-16 spare-cell clusters. Its figures come from the recorded whole sign-off run `signoff-6`, `make
-signoff` from a clean checkout of `6776fe1` (record in [runs/signoff.rst](runs/signoff.rst)), and
-from `signoff run --release` on the same build (`release-1.2`). Flow figures name their run in
+16 spare-cell clusters. The 1.3 figures come from the recorded whole sign-off run `signoff-8`,
+`make signoff` from a clean checkout of `8224d43`, and those of 1.2 from `signoff-6` of `6776fe1`
+(records in [runs/signoff.rst](runs/signoff.rst)). Flow figures name their run in
 [runs/runs.csv](runs/runs.csv). Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 25 ps
 of setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | 1.2 (`signoff-6`) | 1.3 (`signoff-8`) |
 |---|---|---|---|
-| Cells at synthesis | about 80,000 | 82,674 by the command's count at `TRACKER_DEPTH` = 26, 29,793 registers | signoff-6 |
-| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +32.8 ps, hold +8.8 ps, both modes, every corner | signoff-6 |
-| Main clock, routed, flow extraction | as above | setup +33.4 ps at SS, hold +8.8 ps at FF | signoff-6 (flow stages) |
-| Outline | 63% start utilization | 293.976 x 294.03 um bounding box, 117.612 x 117.72 um notch, as in 1.0 and 1.1 | signoff-6 |
-| Sensor centre to placement datapath centroid | 30 um | 18.5 um | check-floorplan-final in signoff-6 |
-| SLVT share | 28% of cells | 6.9% (7,311 of 105,196) | check-vt in signoff-6 |
-| Throughput | 307 Gb/s | 307.32 Gb/s | bench workload in signoff-6 |
-| Transport beat to AXI4 write address | 12 cycles | 9 cycles (10 for a page-crossing packet's second AW) | bench latency in signoff-6 |
-| Bench runs | all pass | 12 of 12 | signoff-6 |
-| Coverage | 90% lines and branches | 99.78% lines, 99.02% branches | signoff-6 |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 caught (survivors 27 and 106, as in 1.0, see below) | signoff-6 |
-| Router DRC markers | none | 0 | signoff-6 |
-| Static IR drop | 3% VDD and VSS, 2% VDDA | 1.52% VDD, 2.11% VSS, 0.59% VDDA | signoff-6 |
-| DRC deck, LVS | kit deck, stock classes only | DRC passes (deck, GDS wires and cells); LVS passes | signoff-6 |
-| Port-register clock | within 5% of the period of the port registers' mean | 27.0 ps at SS, 21.0 ps at TT, 20.4 ps at FF (limit 41.65 ps) | signoff-6 |
-| Register clock-pin slew | 60 ps at TT | 30.9 ps | signoff-6 |
-| RTL against the layout's netlist | equal | the command's rtl and equiv checks pass; equiv-final EQUIVALENT | signoff-6, views-4 |
+| Cells at synthesis | about 80,000 | 82,674 by the command's count at `TRACKER_DEPTH` = 26, 29,793 registers | 82,274 (synthesis of the 1.3 RTL, which the layout does not use), 29,793 registers |
+| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +32.8 ps, hold +8.8 ps, both modes, every corner | setup +30.9 ps, hold +8.8 ps |
+| Main clock, routed, flow extraction | as above | setup +33.4 ps at SS, hold +8.8 ps at FF | setup +30.8 ps, hold +8.8 ps |
+| Outline | 63% start utilization | 293.976 x 294.03 um bounding box, 117.612 x 117.72 um notch, as in 1.0 and 1.1 | unchanged (frozen check) |
+| Sensor centre to placement datapath centroid | 30 um | 18.5 um | 18.5 um |
+| SLVT share | 28% of cells | 6.9% (7,311 of 105,196) | 7.0% (7,354 of 105,237) |
+| Throughput | 307 Gb/s | 307.32 Gb/s | 307.32 Gb/s |
+| Transport beat to AXI4 write address | 12 cycles | 9 cycles (10 for a page-crossing packet's second AW) | 9 cycles |
+| Bench runs | all pass | 12 of 12 | 12 of 12 |
+| Coverage | 90% lines and branches | 99.78% lines, 99.02% branches | 99.78% lines, 98.89% branches |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 caught (survivors 27 and 106, as in 1.0, see below) | 28 of 30 and 19 of 20 (survivor 20 is new, see below) |
+| Router DRC markers | none | 0 | 0 |
+| Static IR drop | 3% VDD and VSS, 2% VDDA | 1.52% VDD, 2.11% VSS, 0.59% VDDA | 1.52%, 2.11%, 0.59% |
+| DRC deck, LVS | kit deck, stock classes only | DRC passes (deck, GDS wires and cells); LVS passes | both pass |
+| Port-register clock | within 5% of the period of the port registers' mean | 27.0 ps at SS, 21.0 ps at TT, 20.4 ps at FF (limit 41.65 ps) | 27.1, 21.1, 20.4 ps |
+| Register clock-pin slew | 60 ps at TT | 30.9 ps | 34.2 ps |
+| RTL against the layout's netlist | equal | the command's rtl and equiv checks pass; equiv-final EQUIVALENT | the command's rtl and equiv checks pass against the 1.3 RTL; equiv-eco EQUIVALENT |
 
-The release's own targets, beside release 1.1 (`signoff-eco-1`):
+The releases' own targets, set for 1.2 and kept for 1.3:
 
-| Figure, whole sign-off run | 1.1 | 1.2 target | 1.2 (`signoff-6`) |
-|---|---|---|---|
-| Power on the workload, TT | 201.6 mW | at most 160 mW | 101.0 mW |
-| Cells in the layout, spare cells included | 129,794 | at most 107,000 | 105,196 (368 spare) |
-| Hold-repair cells | 33,273 | at most 8,000 | 7,174 |
-| Cell area | 20,481 um2 | at most 19,500 um2 | 18,511 um2 |
-| Setup WNS at SS | +17.6 ps | at least +10 ps | +32.8 ps |
-| Hold WNS at FF | +3.3 ps | at least +3 ps | +8.8 ps |
+| Figure, whole sign-off run | 1.1 (`signoff-eco-1`) | target | 1.2 (`signoff-6`) | 1.3 (`signoff-8`) |
+|---|---|---|---|---|
+| Power on the workload, TT | 201.6 mW | at most 160 mW | 101.0 mW | 101.0 mW |
+| Cells in the layout, spare cells included | 129,794 | at most 107,000 | 105,196 (368 spare) | 105,237 (357 spare left) |
+| Hold-repair cells | 33,273 | at most 8,000 | 7,174 | 7,174 |
+| Cell area | 20,481 um2 | at most 19,500 um2 | 18,511 um2 | 18,514 um2 |
+| Setup WNS at SS | +17.6 ps | at least +10 ps | +32.8 ps | +30.9 ps |
+| Hold WNS at FF | +3.3 ps | at least +3 ps | +8.8 ps | +8.8 ps |
 
 The power figure includes the limits' fixed macro figures (44.3 mW). The hold-repair count is
 `flow/hold_classes.py` on the routed netlist. Every target is met.
 
 ## Status
 
-Release 1.2, commit `6776fe1`, is the last release **signed off**: the whole recorded run
-`signoff-6`, `make signoff` from a clean checkout of that commit beside the locked limits, gave
-**SIGNOFF PASS** with 28 checks passed, and `signoff run --release` on the same build (run
-`release-1.2`) gave **SIGNOFF PASS** with 29. The figures in the tables above are that run's.
-
-Release 1.3, the functional ECO on the 1.2 layout that fixes the two response faults, is
-**not signed off**. Its whole run `signoff-7` (`make signoff` from a clean checkout, record in
-[runs/signoff.rst](runs/signoff.rst)) failed the command's equiv, rtl and gatesim checks on the
-RS write data's valid bit, which the ECO patches in the RS arbiter's write multiplexer. The ECO itself is in place: the 1.3 testbench
-fails on 1.2 and passes on 1.3, the ECO layout routes with no marker, keeps every 1.2 cell in
-place, passes the frozen check and the pattern screen, and reads setup +25.4 ps at SS and hold
-+8.8 ps at FF in the flow. Its record is [runs/eco.rst](runs/eco.rst), section "Release 1.3".
-The release run and the hand-off views of 1.3 have not been run.
+Release 1.3, commit `8224d43`, is **signed off**: the whole recorded run `signoff-8`, `make
+signoff` from a clean checkout of that commit beside the locked limits, gave **SIGNOFF PASS
+pheasant_iser_eco** with 29 checks passed and its own checks at 7 of 7, and `signoff run
+--release` on the same build (run `release-1.3`) gave **SIGNOFF PASS** with 30 checks passed and the record check at 17 of 17 figures equal. Its hand-off views are built
+from the ECO layout and pass their checks (run `views-eco-2`). Later commits add records,
+documents and the bench case that catches the new mutant survivor (see the weaknesses). Release 1.2 (`6776fe1`) stays signed off as before.
 
 Releases and the commits that build them:
 
@@ -78,7 +72,7 @@ Releases and the commits that build them:
 | 1.0 | `da996bb` | first layout | `signoff-5`, `release-1.0` |
 | 1.1 | `adc5ae6` | functional ECO on the 1.0 layout (patches and ECO scripts in that commit) | `signoff-eco-1`, `release-1.1` |
 | 1.2 | `6776fe1` | new layout of the 1.1 function, with SRAM clock gating and spare cells | `signoff-6`, `release-1.2` |
-| 1.3 (not signed off) | this branch | functional ECO on the 1.2 layout for the two response faults (`eco/rtl.patch`, spare cells and a repair stage) | `signoff-7` (see Status) |
+| 1.3 | `8224d43` | functional ECO on the 1.2 layout for the two response faults (`eco/rtl.patch`, spare cells, new cells and a repair stage) | `signoff-8`, `release-1.3` |
 
 What changes in release 1.3, on top of 1.2:
 
@@ -89,13 +83,24 @@ What changes in release 1.3, on top of 1.2:
   task has no region. A response whose region is already pending makes no pending-invalidate
   entry, so a duplicate held in retirement no longer refuses the Writes of the tag's next task.
   The interface note, the plan (section "Release 1.3") and the integration note give the rules.
+  At the ports only the Send's ITT, `RKEY_FAIL`'s counts and the latency of commands without data
+  change.
 - **Tests.** `case_late_responses_no_region` and `case_duplicate_in_retirement` in the `errors`
   and `ordering` runs, under random stalls, fail on 1.2 (`bench-1.2-cases`) and pass on 1.3.
 - **ECO.** The patch is found by simulating the 1.2 layout's netlist beside the 1.3 netlist
-  (`flow/eco_points.py`), two fixes are given by hand (`eco/manual.json`), 13 spare gates and 28
-  pin moves carry it, and a repair stage adds 136 buffers and resizes 21 cells in place. A fresh
-  review of the plan found sixteen faults (doc/design_review.rst, "Review of the release 1.3
-  plan").
+  (`flow/eco_points.py`) and mends 84 points at 26 sites. 11 spare gates from clusters 2, 8 and 13
+  and 40 pin moves carry most of it. The `state[1]` logic (35 cells) and the RS valid term's
+  inverter are new cells in filler space, and the repair stage adds 5 buffers and resizes 106 cells
+  of 1.2 in place, so the base layers and the fill change. No cell of 1.2 moves, and ports, pins,
+  outline and clock tree are unchanged (the command's frozen check). 309 spare gates and all 32
+  spare flops remain, in all 16 clusters (clusters 2, 8 and 13 have 17, 14 and 18 gates left).
+  The record, with the split, the timing of the changed points and pictures before and after, is
+  [runs/eco.rst](runs/eco.rst), section "Release 1.3". A fresh review of the plan found sixteen
+  faults (doc/design_review.rst, "Review of the release 1.3 plan").
+- **Earlier candidate.** The first whole run `signoff-7` failed the command's equiv, rtl and
+  gatesim checks on the RS valid bit: its patch had matched a layout net to a 1.3 net that
+  differs in rare states, and our fresh-pattern screen had passed it. The search now confirms each
+  match on a second pattern set and copies nets that random values never set.
 
 What changed in release 1.2, since release 1.1:
 
@@ -129,9 +134,11 @@ Other notes:
   1 ps of margin and the design rules on global-route wires. Round 2 reads round 1's extraction
   with the typical corner loaded, repairs the design rules, puts one delay cell in front of each
   hold miss, and mends the last misses by threshold swaps, which move no wire.
-- CI runs the command's function checks and the whole flow through detailed routing with its own
-  checks. Its clean-clone run of `6776fe1`, with an empty home and environment, passed 15 of 15 steps in 29.5 minutes (run `ci-6776fe1`, at lower priority beside `signoff-6`),
-  and that of `4328156`, which adds only records and documents, in 23.7 minutes (run `ci-4328156`).
+- CI runs the command's function checks on the 1.3 sources, the whole 1.2 flow through detailed
+  routing with its own checks, and the 1.3 ECO layout with the pattern screen, its negative case,
+  the floorplan and SLVT checks and `equiv-eco`. Its clean-clone run of `8224d43`, with an empty
+  home and environment, passed 21 of 21 steps in 72.5 minutes (run `ci-8224d43`, at lower priority
+  beside `signoff-8`).
 - The level is flat, so no flat timing script across a hierarchy is needed.
 
 Weaknesses that the runs and the work found:
@@ -152,23 +159,29 @@ Weaknesses that the runs and the work found:
   their sites puts the `resp_ctrl` and Send register clusters 28 and 14 um from those units'
   trial centroids, and farther from their final ones. The 1.3 ECO took its gates from clusters 2,
   8 and 13, not from the four at the response logic, which lay farther from the changed pins.
-- The 1.3 ECO is not metal-only. Its spare x1 gates and their taps on weak drivers, up to 80 um
-  away, missed setup at SS by up to 137 ps before the repair stage, which adds buffers and
-  threshold swaps in filler space and so changes base layers and fill. Only x2 spare kinds as
-  drivers or sites nearer the changed pins could have avoided it; neither was tried.
-- The 1.3 ECO layout fails sign-off (run `signoff-7`): the equiv and rtl checks find the RS
-  write data's valid bit on the eight RS banks different from the 1.3 netlist and RTL, and the
-  gate-level runs `errors`, `invalidate` and `flush` of the ECO netlist place Writes that the model
-  drops. The patch dropped the key compare from the invalidate's valid bit, where our search
-  patterns never met the RS write state with a matching key, and our pattern screen had the same
-  blind spot and passed. Commit `560aab4` changes the patterns. With them the search copies 24 gates of the
-  1.3 netlist, and one group finds no spare cluster within reach, which the spare mapping cannot
-  yet answer with new cells (trial `eco-13-h`), so the ECO has not been signed off again. `equiv-eco` stays in `make signoff`, where it fails; CI runs the 1.3
-  function checks and the 1.2 flow, not the ECO layout.
-- The 1.3 patch is found by random simulation, not by a tool that proves it. A patch that matched
-  on the search patterns differed in rare states twice (runs `eco-13-a` to `eco-13-c`), and two
-  fixes are given by hand (the `c4_pending` term and `out_stag[3]`'s data input). The screen on
-  fresh patterns and the proofs of the result stand for it.
+- The 1.3 ECO is not metal-only. The `state[1]` logic needs 30 gates of the 1.3 netlist, more than a
+  spare cluster holds, and the RS valid term's inverter drives 14 loads over 138 um, which no x1
+  spare can, so both are new cells, and the repair resizes 106 cells of 1.2 in place. The patch
+  copies the whole `state[1]` logic where the RTL adds two next-state arcs; a patch written at the
+  RTL's terms would be smaller. Six cells that the repair wanted wider had no room at their 1.2
+  sites and keep their size.
+- The 1.3 patch is found by random simulation, not by a tool that proves it. Patches that passed
+  the search differed in rare states four times (trials `eco-13-a` to `eco-13-c`, `eco-13-i`,
+  `eco-13-j`), and one that passed our fresh-pattern screen failed sign-off (`signoff-7`). Only the
+  equivalence checks (`equiv-eco` and the command's equiv and rtl) stand for the result. One fix
+  is given by hand (the `c4_pending` term).
+- The same patch on identical 1.2 DEFs read 8.9 ps more setup slack in the release build than in
+  the trial (`eco-13-m` against `signoff-8`), and the register clock-pin slew rose from 30.9 to
+  34.2 ps at TT although the clock tree and every register kept their cells. We have not traced
+  either.
+- Mutant 20 of the locked draw (`tc_store`'s clearing row address, bit 2 stuck at 0) survives on
+  the 1.3 sources, in `signoff-8` and in CI, where 1.2's bench caught it. 1.3's owner check
+  refuses, before any TC read, the stray responses that reached an unwritten row on 1.2, and the
+  flush scan, which still reads every TC word, never met one. The commit after the release adds
+  `case_flush_unwritten_contexts` to the `flush` run (a flush of QP 0xFFFFFF before any task, which
+  must complete nothing), which catches it (run `mutants-20`: 29 of 30 and 19 of 20, survivors 27
+  and 106). The catch rests on the mutants check starting memories at all ones. The release
+  commit's own draw keeps survivor 20.
 - The register-D class of hold cells grew from 4,605 to 5,261, and the ports' from 6 to 350, since
   the chain ends now lie anywhere on the die. We have not traced the first. The flow reads one
   input-port register 12 ps more hold than sign-off does (`hold-compare-1.2`); elsewhere the two
@@ -226,15 +239,17 @@ of `rtl/` (release 1.2), the layout stages through placement, the floorplan chec
 case, the early sign-off check on the placed layout, the equivalence of the placed netlist with the
 RTL, then routing and the layout's ECO, the floorplan check on the routed layout, the
 routed-layout check and its negative case, the SLVT check and the equivalence of the routed
-netlist with the RTL. The 1.3 ECO layout is built and checked by `make signoff` only, while its
-proofs fail (see the weaknesses below). The own checks' negative cases run too. `make model` runs the protocol models (outside CI).
+netlist with the RTL, and then the 1.3 ECO layout with `check-eco` and its negative case, the
+floorplan and SLVT checks and `equiv-eco`. The own checks' negative cases run too. `make model` runs the protocol models (outside CI).
 
 `rtl/` holds the release 1.2 RTL, which rebuilds the signed-off 1.2 layout, and `eco/rtl.patch`
 the release 1.3 change, which the build applies to a copy under `build/eco/src`. `make signoff`
 is the whole run: the 1.2 layout to GDS, the 1.3 synthesis, the gate-level patch and its spare
-cells, the ECO stages on the 1.2 database, the bump feed points, the sign-off command on
+cells and new cells, the ECO stages on the 1.2 database, the bump feed points, the sign-off command on
 `signoff/pheasant_iser_eco.toml` with its figures recorded, and the own checks (`make check-eco`
-among them). `make eco-pictures` draws the changed places into `doc/eco`. `make views` builds the hand-off views of the routed
+among them). `make eco-pictures` draws the ECO layout and its changed places into `doc/eco`, and
+`make eco-paths` reads the routed slack at every changed point. `make views-eco` builds and checks
+the hand-off views of the ECO layout in `build/eco/views`. `make views` builds the hand-off views of the routed
 layout into `build/views` (GDS, abstract, timing models and stand-alone constraints for both modes
 at SS, TT and FF, parasitics, netlist with its scan chain order, sensor views), and `make
 check-views` and `make check-views-negative` check them. `make spare-pictures` draws the spare
