@@ -31,10 +31,6 @@ help:
 # HAND-OFF VIEWS AND THEIR CHECKS
 -include flow/views.mk
 
-# RELEASE 1.3: FUNCTIONAL ECO
--include eco/eco.mk
--include tools/eco.mk
-
 clean:
 	rm -rf $(BUILD)/*
 
@@ -54,9 +50,7 @@ early: $(BUILD)/flow/4_place.odb
 signoff-run: finish bumps
 	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out $(SIGNOFF_OUT)
 
-# Since release 1.3 it signs off the ECO layout; SIGNOFF_STEPS_1_2 holds the steps of release 1.2.
-SIGNOFF_STEPS := signoff-eco-run check-eco check-floorplan-eco check-vt-eco check-vdda-eco xcheck-eco scan-sim-eco equiv-eco
-SIGNOFF_STEPS_1_2 := signoff-run eco check-floorplan-final check-vt check-vdda xcheck scan-sim
+SIGNOFF_STEPS := signoff-run eco check-floorplan-final check-vt check-vdda xcheck scan-sim equiv-final
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -68,11 +62,9 @@ signoff:
 	test $$failed -eq 0
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, so one landing shows every miss. The function checks run on
-# the 1.3 sources, the 1.2 flow builds the ECO's base, and the ECO layout follows with its checks.
-CI_STEPS := signoff-eco-function synth place check-floorplan check-floorplan-negative check-vt-negative check-vdda-negative \
-            early equiv-place routed check-floorplan-final check-route check-route-negative check-vt equiv-final \
-            eco-layout check-eco check-eco-negative check-floorplan-eco check-vt-eco equiv-eco
+# Every step runs even after a failure, so one landing shows every miss.
+CI_STEPS := signoff-function synth place check-floorplan check-floorplan-negative check-vt-negative check-vdda-negative \
+            early equiv-place routed check-floorplan-final check-route check-route-negative check-vt equiv-final
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -1,6 +1,7 @@
 # RELEASE 1.3: FUNCTIONAL ECO ON THE SIGNED-OFF 1.2 LAYOUT
-# rtl/ and the scripts rebuild the release 1.2 layout under $(FLOW_OUT). The 1.3 RTL change stands
-# as a patch in eco/, applied here to a copy. The layout change connects spare cells and moves load
+# Kept for the record and not included since release 1.4, a new layout whose rtl/ already holds
+# this change. It runs at commit 8224d43, where rtl/ and the scripts rebuild the release 1.2
+# layout under $(FLOW_OUT). The 1.3 RTL change stands as a patch in eco/, applied here to a copy. The layout change connects spare cells and moves load
 # pins on the 1.2 database, then repairs the changed paths' timing with new and resized cells.
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
@@ -117,7 +118,7 @@ check-eco-negative: $(FLOW_OUT)/final.v $(ECO_SYNTH_NETLIST)
 
 # CHECKS OF THE ECO LAYOUT
 # The own checks run on the patched sources and the ECO layout, each in a folder of its own.
-ECO_SIGNOFF_CONFIG := signoff/pheasant_iser_eco.toml
+ECO_SIGNOFF_CONFIG := eco/pheasant_iser_eco.toml
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/pheasant_iser_eco
 
 .PHONY: signoff-eco-run signoff-eco-function check-floorplan-eco check-vt-eco check-vdda-eco xcheck-eco \

@@ -356,7 +356,7 @@ module fast_reg
     case (state)
       IDLE: begin
         if (take_none) begin
-          state_next = DONE;
+          state_next = RS_READ;
         end else if (take_elem) begin
           state_next = CHECK;
         end
@@ -401,7 +401,7 @@ module fast_reg
       end
       CLEANUP: begin
         if ((pl_count == '0) | cleanup_start) begin
-          state_next = DONE;
+          state_next = RS_READ;
         end
       end
       RS_READ: begin
@@ -470,7 +470,9 @@ module fast_reg
     end
   end
 
-  // The key wraps after 255 and survives invalidation, which rewrites only the valid bit.
+  // The key is the tag's generation. Every task of the tag advances it, with or without a
+  // region, and a task without a region writes it back in an invalid word that names the task's
+  // QP. It wraps after 255 and survives invalidation, which rewrites only the valid bit.
   always_ff @(posedge clk) begin
     if (rs_rvalid & (state == RS_WAIT)) begin
       key <= rs_rdata.key + 1'b1;
@@ -478,7 +480,7 @@ module fast_reg
   end
 
   assign rs_idx = task_q.tag;
-  assign rs_wdata.valid = 1'b1;
+  assign rs_wdata.valid = region;
   assign rs_wdata.key = key;
   assign rs_wdata.qpi = task_q.qpi;
   assign rs_wdata.pl_base = pl_base;
@@ -492,12 +494,11 @@ module fast_reg
   logic [PCNT_W-1:0] out_pages;
   logic out_region;
 
-  // A none token goes straight from IDLE to DONE, before its region flag is loaded.
-  assign out_region = region & (state != IDLE);
+  assign out_region = region;
 
   always_ff @(posedge clk) begin
     if ((state_next == DONE) & (state != DONE)) begin
-      out_stag <= out_region ? {task_q.tag, key} : '0;
+      out_stag <= {out_region ? task_q.tag : '0, key};
       out_va <= out_region ? fbo : '0;
       out_pl_base <= out_region ? pl_base : '0;
       out_pages <= out_region ? need_pages[PCNT_W-1:0] : '0;

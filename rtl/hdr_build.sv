@@ -256,7 +256,7 @@ module hdr_build
   always_comb begin
     iser_header = '0;
     iser_header[7:0] = tok_region ? 8'h14 : 8'h10;
-    iser_header[8*16 +: 32] = swap32(tok_stag);
+    iser_header[8*16 +: 32] = swap32({tok_stag[31:KEY_W], tok_stag[KEY_W-1:0] & {KEY_W{tok_region}}});
     iser_header[8*20 +: 64] = swap64(tok_va);
   end
 

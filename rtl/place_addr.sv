@@ -334,18 +334,18 @@ module place_addr
   end
 
   // CYCLE 4: OWNER CHECK OF A RESPONSE
-  // A response from a QP that does not own its tag's valid region, or whose ITT key is not the
-  // region's, is refused here, before it enters the pending list or reaches the task. A task
-  // without a region has an invalid RS word, so its response goes on to resp_ctrl, which
-  // matches the QP with the task's. A response that ended before its tag beat names no task
-  // and is dropped uncounted here, since rx_parse has counted it.
+  // Every task writes its tag's RS word with its QP and generation, valid only for a region. A
+  // response from another QP, or whose ITT generation is not the word's, is refused here, before
+  // it enters the pending list or reaches the task, whether or not the task has a region. A
+  // response that ended before its tag beat names no task and is dropped uncounted here, since
+  // rx_parse has counted it.
   // The key and cut flag are read from rx_parse, which holds them until the next tag beat.
   // That beat is at least three beats behind this one's, so it is never loaded before cycle 5.
   logic c4_foreign;
   logic c4_stale;
 
   assign c4_stale = rs_rdata.key != resp_itt_key;
-  assign c4_foreign = rs_rdata.valid & !resp_cut & ((rs_rdata.qpi != c4_qp[QPI_W-1:0]) | c4_stale);
+  assign c4_foreign = !resp_cut & ((rs_rdata.qpi != c4_qp[QPI_W-1:0]) | c4_stale);
 
   // RESPONSE AHEAD OF ITS SEND
   // A response whose tag was still ahead of its Send when the tag's beat came in, or whose tag
@@ -452,7 +452,10 @@ module place_addr
 
   // CYCLE 5: RESPONSE ACCEPTED OR REFUSED
   // A refused or early response leaves the marker queue without going on to retirement, and
-  // only a refusal by the owner check is counted with the access drops.
+  // only a refusal by the owner check is counted with the access drops. A response whose region
+  // already has a pending-invalidate entry is a copy of the response that made it, since a tag
+  // starts a new task only after that entry is gone. It makes no entry of its own, so none
+  // outlives the task's invalidate, and it goes on to be dropped as its task is answered.
   logic c5_refused;
   logic c5_foreign;
   logic c6_refused;
@@ -466,7 +469,7 @@ module place_addr
       c6_refused <= 1'b0;
       c7_refused <= 1'b0;
     end else begin
-      resp_accept_valid <= c4_response & rs_rdata.valid & !c4_foreign & !c4_early_now & !resp_cut;
+      resp_accept_valid <= c4_response & rs_rdata.valid & !c4_foreign & !c4_early_now & !resp_cut & !c4_pending;
       c5_refused <= c4_response & (c4_foreign | c4_early_now | resp_cut);
       c5_foreign <= c4_response & c4_foreign;
       c6_refused <= c5_refused;

@@ -719,6 +719,18 @@ module resp_ctrl
 
   assign cpl_data = cpl_word;
 
+  // A tag starts its next task only after the entry of its last response has left, so no entry
+  // outlives its task.
+  logic [PEND_DEPTH-1:0] pend_of_start;
+
+  always_comb begin
+    for (int entry = 0; entry < PEND_DEPTH; entry++) begin
+      pend_of_start[entry] = pend_valid[entry] && pend_entry[entry] == start_tag;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) start_valid |-> pend_of_start == '0);
+
   // QUEUE LIMITS
   assert property (@(posedge clk) disable iff (!rst_n) resp_accept_valid |-> pend_valid != '1);
   assert property (@(posedge clk) disable iff (!rst_n)
