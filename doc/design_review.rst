@@ -378,3 +378,82 @@ in the plan, its ECO method and the notes.
      - minor
      - The pictures also show a window around each added cell of the repair.
      - ``make eco-pictures``
+
+Review of the release 1.4 plan
+------------------------------
+
+A fresh reviewer worked the plan's release 1.4 section from the requirements
+and the plan alone, without the RTL, the interface note or any run, and
+reported twelve faults, five of them serious. Three of the serious ones rest
+on rules that the interface note already states and the plan did not repeat,
+so the reviewer could not see them. The plan now points to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 26 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A response cut inside its tag beat names tag 0
+     - A response whose last beat ends before payload byte 47 has its ITT read as 0. If tag 0 holds a live task of the same QP at generation 0, the owner check passes and that task completes with the cut response's status.
+     - serious
+     - None in 1.4. Missing bytes read as zero is the interface note's rule for every short packet, and a cut ITT is therefore refused only when tag 0's QP or generation differs (once in 256 tasks of tag 0 it does not). Listed as a weakness.
+     - ``case_response_without_itt`` (the refused case)
+   * - Other outputs stay high for three cycles of reset
+     - ``tx_valid``, ``cpl_valid``, ``cmd_ready`` and ``rx_ready`` fall only with the unit replicas, and after a one-cycle pulse ``axi_wr`` raises ``pld_awvalid`` again for an AW that its reset then forgets.
+     - serious
+     - The three AXI4 valids follow the AXI4 reset rule. The other ports' peers are reset with ``rst_n`` and the interface note gives their fourth-edge rule. The interface note now requires ``rst_n`` low for at least four ``clk`` cycles, which covers the pulse.
+     - ``case_axi_valids_in_reset``, ``resets`` run
+   * - Late response to a flushed task
+     - A response to a task that the flush completed after its Send left passes the owner check on the invalid RS word and completes the task twice.
+     - serious (plan gap)
+     - No fault: a response is taken only while the TC word names a live task, and the flush clears it (interface note, Responses). The plan now says so.
+     - ``flush`` run (``case_flush_between_responses``)
+   * - Writes behind the flush marker
+     - A Middle just behind the marker finds its tracker entry and is placed after the task completes.
+     - serious (plan gap)
+     - No fault: the receive side stalls from the flush's last beat until the QP's regions are invalid, so a packet behind the marker is checked after the invalidation and dropped. The plan now says so.
+     - ``flush`` run
+   * - Tag held before registration keeps its old words
+     - A stale copy of the previous task's response arrives while the tag's next command waits for admission, and completes the tag.
+     - serious (plan gap)
+     - No fault: the copy finds the TC word of a completed task and is dropped, as in 1.3. The window is longer now, which the rule does not depend on.
+     - ``ordering`` run
+   * - Crossings of the walk, report and admission
+     - A slot freed between the walk's read and its mark keeps a stale cancel, a stale report holds a later flush, and a cancel that meets an admission leaks a place.
+     - minor
+     - Held by the RTL: the mark reads the slot's state in its own cycle, taking a slot clears both flags, and the cancel is frozen at admission so that the count and the token agree. The plan now states it.
+     - ``flush`` run
+   * - End of a flush undefined
+     - A command of the flushed QP taken right after the flush could be flushed too.
+     - minor
+     - Descriptors behind the flush are taken only after its completions are queued. Stated.
+     - ``flush`` run
+   * - Header beat with ``eop``
+     - Cleared bytes in the header would read as zero fields.
+     - minor
+     - No fault: a header beat is whole, and ``mty`` is ignored on it (interface note, Transport header beat). A Write with ``eop`` on its header beat and ``pay_len`` above zero has its bytes written as zero, which is the note's rule for missing bytes. Only payload beats are cleared.
+     - ``case_write_short_last_beat``
+   * - Direct path from ``rst_n``
+     - The new path has no budget, is long, and the crossing check must know it.
+     - minor
+     - Bounded by the existing ``set_max_delay`` of one ``clk`` period from the pin, with reasons, and listed as its own crossing. ``test_mode`` blocks it.
+     - sign-off crossings and timing
+   * - The transport must take a dead QP's Sends
+     - The flush waits for the Sends of commands that have their pages.
+     - minor
+     - Stated in the interface note as a requirement on ``tx_``.
+     - none
+   * - Cancelled queued commands can complete after the flush
+     - A host that waits for them before its next flush can wait long.
+     - minor
+     - Stated in the interface note.
+     - ``case_flush_frees_tags``
+   * - Area figures incomplete
+     - The plan counted the walk only.
+     - minor
+     - The plan gives the synthesis count of the whole change.
+     - synthesis

@@ -84,13 +84,13 @@ Units
      - Job
      - Memories
    * - ``cmd_intake``
-     - accepts descriptors, allocates a tag and one of 64 slots, admits data-in commands through a QP table of at most ``TRACKER_DEPTH`` QPs, passes flushes on
+     - takes descriptors into one of 64 slots, gives tags in order as commands leave its queue, admits data-in commands through a QP table of at most ``TRACKER_DEPTH`` QPs, cancels a flushed QP's commands and passes flushes on
      - QC write
    * - ``sgl_fetch``
      - AXI4 reads of each scatter list, page-rule checks
      -
    * - ``fast_reg``
-     - page-list allocation (2,048-bit bitmap, first-fit run), page-list build, RS write with the next key
+     - page-list allocation (2,048-bit bitmap, first-fit run), page-list build, RS write with the next key, completion of a cancelled task before its pages
      - PL and RS write
    * - ``hdr_build``
      - BHS with the tag and region key in its ITT, iSER header, TC write, TX egress, immediate completions
@@ -126,8 +126,8 @@ Units
      - registers, configuration crossing, counters, sensor enable and capture
      -
 
-Tags are allocated round-robin among free tags, and the region index is the
-tag. An STag is the region index with the region's 8-bit key in its low byte.
+Tags are allocated round-robin among free tags as commands leave the queue of
+taken descriptors, and the region index is the tag. An STag is the region index with the region's 8-bit key in its low byte.
 The key is the tag's generation. Since release 1.3 every task of the tag
 increments it, with or without a region, and it is kept across invalidation,
 so a stale STag fails the R_Key check until the key wraps after 256 tasks of
@@ -751,8 +751,9 @@ data now has its response refused and counted in ``RKEY_FAIL``.
 RTL change
 """"""""""
 
-The change stands in ``eco/rtl.patch`` against ``rtl/``, which stays the
-release 1.2 RTL so that the scripts rebuild the signed-off layout.
+The change was made as ``eco/rtl.patch`` against the release 1.2 RTL. Since
+release 1.4 it is part of ``rtl/``, and the patch and the ECO scripts run at
+commit ``8224d43``.
 
 .. list-table::
    :header-rows: 1
@@ -834,6 +835,90 @@ filler space with every other cell locked. In the release build that is the
 138 um), so the split between spares and base layers is in the ECO run
 record. The repair keeps a 1.2 cell that it grew only where the new size fits
 at the cell's 1.2 origin, so that no 1.2 cell moves.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 mends three faults seen at the ports of 1.3: the empty bytes of a
+packet's last beat were used as data, a flush could not recover a QP whose
+target no longer answers, and the AXI4 valids stayed high for three cycles of
+reset. The flush repair rebuilds the command path's admission, so 1.4 is a
+new layout of the 1.2 floorplan (outline, pins, macros, grid, spare clusters
+and clock structure as in 1.2) and not an ECO. Every limit and the 1.2 targets
+hold as before.
+
+Command path and flush
+""""""""""""""""""""""
+
+In 1.3 ``cmd_ready`` fell ahead of every descriptor while no tag was free, the
+fourth beat of a data-in descriptor waited for an admission place, and a flush
+waited until every slot was free. A flush therefore waited behind the tags,
+the admission places and the pages that only it could free, and the engine
+hung until ``rst_n``. The rules are now:
+
+- A SCSI descriptor is taken whenever a slot is free and waits in its slot.
+  The queue of taken descriptors gives each command its tag when it leaves,
+  in order. Bank 0 of the command's slot is read then, and the token is held
+  in ``cmd_intake`` until a data-in command has its admission place, which it
+  keeps until its completion is accepted.
+- A flush descriptor takes no tag and no slot, so it is taken once every
+  descriptor ahead of it has been taken. While it is held, ``cmd_intake``
+  reads beat 0 of each of the 64 slots from QC, in cycles that the Send and
+  the task reads leave free, and marks the busy slots of the flush's QP
+  cancelled.
+- A cancelled command still in the queue, or whose token waits for
+  admission, leaves with ``ST_FLUSHED``, needs no admission place and is
+  neither fetched nor registered. ``fast_reg`` completes a cancelled task in
+  the same way until it has found pages for its region (a task without a list,
+  until its registration ends), and drains its list.
+- ``fast_reg`` reports each task that passes that point. The flush waits
+  until every cancelled slot so reported is free, that is until those
+  commands have been sent, and then runs as before: it lets the packets
+  accepted ahead of it retire, clears the tracker entry, invalidates the
+  regions of the QP's live tasks and completes each with ``ST_FLUSHED``.
+- The flush waits for nothing else in the command path. Descriptors behind it
+  are taken once it completes.
+
+The flush cannot wait for a cancelled command, since a cancelled command waits
+for no tag it does not hold, no admission place and no pages. A command that
+was reported passed its last wait on a resource that a flush frees, and what is
+left (list beats, the page-list and RS writes, QC, TC and ``tx_``) does not
+depend on the target. A cancel and a report that cross in one cycle leave the
+task reported, so the flush waits for its Send and completes it from TC. The
+QC walk and the wait take about 70 cycles after the flush's last beat when
+nothing is in flight.
+
+Three rules of the interface note carry the rest. The receive side stalls
+from the flush's last beat until the QP's regions are invalid, so a packet
+behind the marker is checked only after the invalidation. A response is taken
+only while the TC word of its tag names a live task, and both a completion and
+a flush clear that word, so a late response or a stale copy finds no task. The
+flush completes its tasks and queues their completions before the next
+descriptor is taken. In the walk, a slot is marked only while it is busy in
+the cycle of the mark, taking a slot clears both its flags, and a token's
+cancel is frozen at its admission so that the QP table and the token agree.
+
+One bound stays: the 64 slots. While every tag, or every admission place, or
+the pages are held by a QP whose target no longer answers, 64 later commands
+fill the slots and ``cmd_ready`` stays low, also for a flush behind them. The
+host must therefore offer the flush of such a QP within 64 descriptors of the
+first one that waits. The interface note states it.
+
+Area: the walk adds a comparator of the 24-bit QP, a slot pointer and two
+flags a slot, about 720 cells at synthesis (82,307 to 83,028). A first design
+that kept each slot's QP index in flops cost 4,300 and was dropped, since the
+1.2 target of 107,000 cells in the layout leaves about 1,800.
+
+Last beat and reset
+"""""""""""""""""""
+
+- ``rx_parse`` clears the ``mty`` empty bytes of a beat with ``eop`` before it
+  reaches the realigner and the response field registers, so a missing byte is
+  written as zero and a missing ITT reads 0.
+- ``sgl_arvalid``, ``pld_awvalid`` and ``pld_wvalid`` are cleared by the
+  ``rst_n`` pin at the first edge that samples it low, beside their unit's
+  reset replica, and stay outputs of registers. The pin is synchronous to
+  ``clk``, and the path from it is timed within one cycle.
 
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
