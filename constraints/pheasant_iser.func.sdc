@@ -70,9 +70,12 @@ set_output_delay {*}$outside -max 415 $chains_out
 set_output_delay {*}$outside -min 0 $chains_out
 
 # CLK: RESET
-# rst_n is asynchronous to clk and is read only by the first stage of its synchronizer.
+# rst_n is synchronous to clk but has no budget of its own. The first stage of its synchronizer and
+# the clear of the arvalid, awvalid and wvalid registers read it, each within one clk period of the pin.
 set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
-# The synchronizer absorbs any arrival of rst_n, so hold does not apply.
+# Hold does not apply, because the synchronizer absorbs any arrival, a valid register that takes the
+# fall an edge early only clears sooner, and at the rise the unit replicas keep the valids clear for
+# three more cycles.
 set_false_path -hold -from [get_ports rst_n]
 
 # APB_PCLK: APB SLAVE AND SCAN CHAIN 14

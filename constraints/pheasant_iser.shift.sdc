@@ -54,7 +54,8 @@ set_output_delay {*}$outside -max 3000 $engine_out
 set_output_delay {*}$outside -min 0 $engine_out
 
 # CLK: RESET
-# rst_n is asynchronous to clk and is read only by the first stage of its synchronizer.
+# rst_n has no budget of its own. test_mode blocks its clear of the three AXI4 valid registers, so in
+# shift only the first stage of its synchronizer reads it, within the functional bound of one clk period.
 set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
 # The synchronizer absorbs any arrival of rst_n, so hold does not apply.
 set_false_path -hold -from [get_ports rst_n]

@@ -4,6 +4,8 @@ module axi_wr
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_n_pin,               // rst_n pin, ahead of its synchronizer
+  input  logic test_mode,
   input  logic test_enable,
 
   // BURST REQUESTS
@@ -80,6 +82,13 @@ module axi_wr
   localparam int IQ_AW = $clog2(IQ_DEPTH);
   localparam int MQ_AW = $clog2(MQ_DEPTH);
   localparam int OUT_W = $clog2(AQ_DEPTH + IQ_DEPTH) + 1;
+
+  // The payload interconnect is reset by the rst_n pin itself, so awvalid and wvalid clear at the
+  // first edge that samples the pin low, three edges ahead of the replica. Test mode blocks the pin
+  // as it blocks the replica.
+  logic pin_reset;
+
+  assign pin_reset = !(rst_n_pin | test_mode);
 
   // FIXED AW FIELDS
   assign pld_awid = 4'd0;
@@ -217,7 +226,6 @@ module axi_wr
       aq_count <= '0;
       aq_any <= 1'b0;
       iq_wr_ptr <= '0;
-      pld_awvalid <= 1'b0;
       aw_skid_valid <= 1'b0;
     end else begin
       if (aq_push) begin
@@ -241,11 +249,18 @@ module axi_wr
       end
 
       if (aw_out_free) begin
-        pld_awvalid <= aw_skid_valid | issue;
         aw_skid_valid <= 1'b0;
       end else if (issue) begin
         aw_skid_valid <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | pin_reset) begin
+      pld_awvalid <= 1'b0;
+    end else if (aw_out_free) begin
+      pld_awvalid <= aw_skid_valid | issue;
     end
   end
 
@@ -333,7 +348,6 @@ module axi_wr
       iq_w_ptr <= '0;
       w_pending <= '0;
       w_beat <= 8'd0;
-      pld_wvalid <= 1'b0;
       w_skid_valid <= 1'b0;
       stage_ready <= 1'b0;
     end else begin
@@ -350,12 +364,16 @@ module axi_wr
         w_pending <= w_pending - 1'b1;
       end
 
-      if (w_out_free) begin
-        pld_wvalid <= w_skid_valid | w_fire;
-      end
-
       w_skid_valid <= w_skid_valid_next;
       stage_ready <= !w_skid_valid_next & w_pending_next_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | pin_reset) begin
+      pld_wvalid <= 1'b0;
+    end else if (w_out_free) begin
+      pld_wvalid <= w_skid_valid | w_fire;
     end
   end
 

@@ -20,9 +20,15 @@ module cmd_intake
   output logic task_valid,
   input  logic task_ready,
   output task_t task_word,
+  output logic flush_held,
   output logic flush_valid,
   input  logic flush_ready,
   output logic [QP_W-1:0] flush_qp,
+
+  // FLUSH CANCELS
+  output logic [(1 << SLOT_W)-1:0] cancel_slots,
+  input  logic commit_valid,
+  input  logic [SLOT_W-1:0] commit_slot,
 
   // QC READ PORT
   input  logic qc_rd_req,
@@ -136,12 +142,9 @@ module cmd_intake
   logic [1:0] arrive_count;
   logic [1:0] arrive_now;
   logic maybe_start;
-  logic maybe_fourth;
   logic can_start;
-  logic hold_fourth;
   logic f_valid;
   logic f_counted;
-  logic qp_room;
 
   assign arrive_now = !port_arrived ? arrive_count :
                       port_last ? 2'd0 :
@@ -149,12 +152,6 @@ module cmd_intake
 
   // The next beat can open a descriptor after beat 3 or between descriptors.
   assign maybe_start = (arrive_now == 2'd0) | (cmd_ready & (arrive_now == 2'd3));
-  assign maybe_fourth = (arrive_now == 2'd3) | (cmd_ready & (arrive_now == 2'd2));
-
-  // The fourth beat of a data-in command stays out while its QP would need a free table entry
-  // and none is left. Whenever the next beat can be the fourth, beat 0 was taken in an earlier
-  // cycle, so the descriptor fields are this one's and the table counts every earlier one.
-  assign hold_fourth = maybe_fourth & f_valid & f_counted & !qp_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,7 +159,7 @@ module cmd_intake
       cmd_ready <= 1'b0;
     end else begin
       arrive_count <= arrive_now;
-      cmd_ready <= engine_ready & cfg.enable & !skid_valid_next & (!maybe_start | can_start) & !hold_fourth;
+      cmd_ready <= engine_ready & cfg.enable & !skid_valid_next & (!maybe_start | can_start);
     end
   end
 
@@ -175,6 +172,7 @@ module cmd_intake
   logic start_ok;
   logic qc_gnt;
   logic task_gnt;
+  logic task_start;
   logic next_tag_valid;
   logic next_slot_valid;
   logic release_token;
@@ -182,8 +180,9 @@ module cmd_intake
 
   assign first_beat = beat_index == 3'd0;
 
-  // A tag and slot taken late by a malformed flush must not meet a new descriptor's take.
-  assign start_ok = next_tag_valid & next_slot_valid & (!f_valid | release_token) & !late_take;
+  // A slot taken late by a malformed flush must not meet a new descriptor's take. Tags are
+  // given later, when the command leaves the queue.
+  assign start_ok = next_slot_valid & (!f_valid | release_token) & !late_take;
 
   // A QC read takes the cycle of its grant and the beat waits in the skid.
   assign take = head_valid & !qc_gnt & !(task_gnt & first_beat) & (!first_beat | start_ok);
@@ -262,29 +261,29 @@ module cmd_intake
   // DESCRIPTOR STATE
   logic f_done;
   logic f_flush;
-  logic f_has_tag;
+  logic f_has_slot;
   logic f_bad;                          // ST_BAD_OPCODE
   logic f_complete;
   logic push;
   logic issue_flush;
   logic drop_flush;
-  logic flush_wait;
-  logic slots_all_free;
+  logic flush_hold;
+  logic flush_clear;
 
-  // A complete SCSI descriptor goes to the queue at once. A flush waits here until the command
-  // path has drained.
+  // A complete SCSI descriptor goes to the queue at once. A flush first cancels the commands of
+  // its QP still in the command path, and leaves once those that passed registration are sent.
   assign f_complete = f_valid & f_done;
   assign push = f_complete & !f_flush;
-  assign issue_flush = f_complete & f_flush & f_window & slots_all_free & !flush_valid;
+  assign flush_hold = f_complete & f_flush & f_window;
+  assign issue_flush = flush_hold & flush_clear & !flush_valid;
   assign drop_flush = f_complete & f_flush & !f_window;
-  assign flush_wait = f_complete & f_flush & f_window & !slots_all_free;
   assign release_token = push | (flush_valid & flush_ready) | drop_flush;
 
-  // A flush opcode with a bad length completes as a task, so it takes its tag and slot now.
-  assign late_take = push & !f_has_tag;
+  // A flush opcode with a bad length completes as a task, so it takes its slot now.
+  assign late_take = push & !f_has_slot;
 
-  // Ready falls ahead of a new descriptor while no tag or slot is free or a flush waits.
-  assign can_start = next_tag_valid & next_slot_valid & !flush_wait;
+  // Ready falls ahead of a new descriptor while no slot is free or a flush is held.
+  assign can_start = next_slot_valid & !flush_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -313,7 +312,7 @@ module cmd_intake
     end
 
     if (take_first) begin
-      f_has_tag <= !head_flush;
+      f_has_slot <= !head_flush;
     end
   end
 
@@ -330,7 +329,7 @@ module cmd_intake
   logic [TAG_W-1:0] found_tag;
   logic tag_take;
 
-  assign tag_take = (take_first & !head_flush) | late_take;
+  assign tag_take = task_start;
 
   // The word read a cycle ago is used only while the pointer still names it.
   assign scan_eval = !next_tag_valid & (scan_word_at == scan_ptr[TAG_W-1:5]);
@@ -382,9 +381,8 @@ module cmd_intake
   logic slot_take;
   logic [SLOT_W-1:0] slot_take_index;
 
-  assign slot_take = tag_take;
+  assign slot_take = (take_first & !head_flush) | late_take;
   assign slot_take_index = late_take ? f_slot : next_slot;
-  assign slots_all_free = &slot_map;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -406,51 +404,81 @@ module cmd_intake
     next_slot <= lowest_set_slot(slot_map);
   end
 
-  // QP TABLE
-  logic [11:0] entry_count [TRACKER_DEPTH];
-  logic [QPI_W-1:0] entry_qpi [TRACKER_DEPTH];
-  logic [TRACKER_DEPTH-1:0] entry_live;  // count above zero
-  logic [TRACKER_DEPTH-1:0] entry_match;
-  logic [TRACKER_DEPTH-1:0] entry_inc;
-  logic [TRACKER_DEPTH-1:0] entry_dec;
-  logic [TRACKER_DEPTH-1:0] f_hit;      // entry already held by the descriptor's QP
-  logic [TRACKER_DEPTH-1:0] f_alloc;    // free entry to take when there is no hit
+  // FLUSH CANCELS
+  // A held flush reads beat 0 of every slot from QC and marks the slots of its QP cancelled.
+  // Registration reports each task that passed the point where it could still be cancelled,
+  // and the flush leaves once those of its QP have been sent.
+  logic [SLOTS-1:0] slot_committed;
+  logic [SLOTS-1:0] slot_cancel;
+  logic [SLOT_W:0] walk_ptr;
+  logic walk_read;
+  logic walk_check;
+  logic [SLOT_W-1:0] walk_slot;
+  logic walk_hit;
+  logic [2:0] flush_age;
+  logic commit_wait;
+  logic bank0_write;
 
-  assign qp_room = (entry_match != '0) | (entry_live != '1);
+  assign walk_read = flush_hold & !walk_ptr[SLOT_W] & !qc_gnt & !task_gnt & !bank0_write;
+  assign walk_hit = walk_check & !slot_map[walk_slot] & (bank_rdata[0][87:64] == f_qp);
 
-  // The entry to count is registered. Only this descriptor's own push takes an entry, and a release
-  // between lookup and push only frees one, so the choice a cycle late is still safe to use.
   always_ff @(posedge clk) begin
-    f_hit <= entry_match;
-    f_alloc <= (entry_match != '0) ? '0 : lowest_onehot(~entry_live);
+    if (!rst_n) begin
+      walk_ptr <= '0;
+      walk_check <= 1'b0;
+    end else begin
+      walk_ptr <= !flush_hold ? '0 : walk_ptr + (SLOT_W + 1)'(walk_read);
+      walk_check <= walk_read;
+    end
   end
 
-  for (genvar e = 0; e < TRACKER_DEPTH; e++) begin : g_entry
-    assign entry_match[e] = entry_live[e] & (entry_qpi[e] == f_qp[QPI_W-1:0]);
-    assign entry_inc[e] = push & f_counted & (f_hit[e] | f_alloc[e]);
-    assign entry_dec[e] = tag_free_valid & tag_free_data_in & entry_live[e] &
-                          (entry_qpi[e] == tag_free_qpi);
+  always_ff @(posedge clk) begin
+    walk_slot <= walk_ptr[SLOT_W-1:0];
+  end
 
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        entry_count[e] <= '0;
-        entry_live[e] <= 1'b0;
-      end else if (entry_inc[e] != entry_dec[e]) begin
-        entry_count[e] <= entry_inc[e] ? entry_count[e] + 12'd1 : entry_count[e] - 12'd1;
-        entry_live[e] <= entry_inc[e] | (entry_count[e] != 12'd1);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (push & f_counted & f_alloc[e]) begin
-        entry_qpi[e] <= f_qp[QPI_W-1:0];
+        slot_committed[s] <= 1'b0;
+        slot_cancel[s] <= 1'b0;
+      end else if (slot_take & (slot_take_index == SLOT_W'(s))) begin
+        slot_committed[s] <= 1'b0;
+        slot_cancel[s] <= 1'b0;
+      end else begin
+        if (commit_valid & (commit_slot == SLOT_W'(s))) begin
+          slot_committed[s] <= 1'b1;
+        end
+        if (walk_hit & (walk_slot == SLOT_W'(s))) begin
+          slot_cancel[s] <= 1'b1;
+        end
       end
     end
   end
 
+  assign cancel_slots = slot_cancel;
+
+  // A cancel takes a cycle, registration sees it a cycle later and its report takes a third,
+  // so the wait is judged from the fourth cycle after the walk.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_age <= '0;
+      commit_wait <= 1'b0;
+    end else begin
+      flush_age <= (!flush_hold | !walk_ptr[SLOT_W] | walk_check) ? 3'd0 :
+                   (flush_age == 3'd4) ? 3'd4 : flush_age + 3'd1;
+      commit_wait <= (slot_cancel & slot_committed & ~slot_map) != '0;
+    end
+  end
+
+  assign flush_clear = (flush_age == 3'd4) & !commit_wait;
+
+  // The receive side stalls from the flush's last beat, so that the packets ahead of its
+  // marker are those taken before the flush.
+  assign flush_held = flush_hold & !flush_valid;
+
   // TASK QUEUE
-  // Accepted commands wait here in order while the downstream is busy. Beat 0 of each stays in
-  // its QC slot with the tag, so an entry holds only what QC lacks.
+  // Accepted commands wait here in order for a tag. Beat 0 of each stays in its QC slot, so an
+  // entry holds only what QC lacks.
   typedef struct packed {
     logic [SLOT_W-1:0] slot;
     logic bad;
@@ -490,14 +518,17 @@ module cmd_intake
   end
 
   // TASK ISSUE
-  // The head entry is read out with the grant, bank 0 of its slot is read in the grant cycle,
-  // and the token is complete a cycle later.
+  // The head entry is read out with its tag at the grant, and bank 0 of its slot is read in the
+  // grant cycle. The token is then held until a data-in command has its admission place.
   logic task_want;
-  logic task_start;
   logic task_fetch;
+  logic task_hold;
+  logic task_look;
+  logic task_admit;
   logic task_gclk;
   logic hdr_wins;
-  logic [TAG_W-1:0] task_tag;
+  logic [TAG_W-1:0] issued_tag;
+  logic issued_cancel;
   logic task_data_out;
   logic [QPI_W-1:0] task_qpi;
   logic [31:0] task_handle;
@@ -507,7 +538,8 @@ module cmd_intake
   logic [255:0] bank_rdata [4];
 
   assign hdr_wins = qc_rd_req & !qc_gnt;
-  assign task_want = !queue_empty & !task_gnt & !task_fetch & (!task_valid | task_ready);
+  assign task_want = !queue_empty & next_tag_valid & !task_gnt & !task_fetch & !task_hold &
+                     (!task_valid | task_ready);
   assign task_start = task_want & !hdr_wins;
 
   always_ff @(posedge clk) begin
@@ -516,6 +548,8 @@ module cmd_intake
       queue_rd <= '0;
       task_gnt <= 1'b0;
       task_fetch <= 1'b0;
+      task_hold <= 1'b0;
+      task_look <= 1'b0;
       task_valid <= 1'b0;
     end else begin
       if (push) begin
@@ -526,13 +560,23 @@ module cmd_intake
       end
       task_gnt <= task_start;
       task_fetch <= task_gnt;
-      task_valid <= task_fetch | (task_valid & !task_ready);
+      task_hold <= task_fetch | (task_hold & !task_admit);
+      task_look <= task_hold & !task_admit;
+      task_valid <= task_admit | (task_valid & !task_ready);
     end
   end
 
   always_ff @(posedge clk) begin
     if (task_start) begin
       issued <= queue[queue_rd[SLOT_W-1:0]];
+      issued_tag <= next_tag;
+    end
+  end
+
+  // The cancel is frozen at admission, so that the count and the token agree.
+  always_ff @(posedge clk) begin
+    if ((task_gnt | task_fetch | task_hold) & !task_admit) begin
+      issued_cancel <= slot_cancel[issued.slot];
     end
   end
 
@@ -544,7 +588,6 @@ module cmd_intake
   );
 
   always_ff @(posedge task_gclk) begin
-    task_tag <= bank_rdata[0][192 +: TAG_W];
     task_data_out <= bank_rdata[0][9];
     task_qpi <= bank_rdata[0][64 +: QPI_W];
     task_handle <= bank_rdata[0][63:32];
@@ -553,45 +596,95 @@ module cmd_intake
     task_sgl_count <= bank_rdata[0][31:16];
   end
 
-  assign task_word.tag = task_tag;
+  // QP TABLE
+  // Data-in commands are counted per QP from their admission until their completion, and a
+  // command of a QP without an entry waits for a free one. The lookup of the held token is
+  // registered. A release between lookup and admission only frees an entry, and an entry that
+  // matched keeps the token's QP, so the choice a cycle late is still safe to use.
+  logic [11:0] entry_count [TRACKER_DEPTH];
+  logic [QPI_W-1:0] entry_qpi [TRACKER_DEPTH];
+  logic [TRACKER_DEPTH-1:0] entry_live;  // count above zero
+  logic [TRACKER_DEPTH-1:0] entry_match;
+  logic [TRACKER_DEPTH-1:0] entry_inc;
+  logic [TRACKER_DEPTH-1:0] entry_dec;
+  logic [TRACKER_DEPTH-1:0] token_hit;   // entry already held by the token's QP
+  logic [TRACKER_DEPTH-1:0] token_alloc; // free entry to take when there is no hit
+  logic token_counted;
+
+  always_ff @(posedge clk) begin
+    token_hit <= entry_match;
+    token_alloc <= (entry_match != '0) ? '0 : lowest_onehot(~entry_live);
+  end
+
+  // A cancelled command needs no place, since it is neither fetched nor registered.
+  assign token_counted = issued.counted & !issued_cancel;
+  assign task_admit = task_look & (!token_counted | (token_hit != '0) | (token_alloc != '0));
+
+  for (genvar e = 0; e < TRACKER_DEPTH; e++) begin : g_entry
+    assign entry_match[e] = entry_live[e] & (entry_qpi[e] == task_qpi);
+    assign entry_inc[e] = task_admit & token_counted & (token_hit[e] | token_alloc[e]);
+    assign entry_dec[e] = tag_free_valid & tag_free_data_in & entry_live[e] &
+                          (entry_qpi[e] == tag_free_qpi);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_count[e] <= '0;
+        entry_live[e] <= 1'b0;
+      end else if (entry_inc[e] != entry_dec[e]) begin
+        entry_count[e] <= entry_inc[e] ? entry_count[e] + 12'd1 : entry_count[e] - 12'd1;
+        entry_live[e] <= entry_inc[e] | (entry_count[e] != 12'd1);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (task_admit & token_counted & token_alloc[e]) begin
+        entry_qpi[e] <= task_qpi;
+      end
+    end
+  end
+
+  assign task_word.tag = issued_tag;
   assign task_word.slot = issued.slot;
   assign task_word.qpi = task_qpi;
   assign task_word.handle = task_handle;
   assign task_word.data_len = task_len;
   assign task_word.sgl_addr = {task_sgl_addr, 4'd0};
   assign task_word.sgl_count = task_sgl_count;
-  assign task_word.data_in = issued.counted;
-  assign task_word.status = issued.bad ? ST_BAD_OPCODE :
+  assign task_word.data_in = token_counted;
+  assign task_word.status = issued_cancel ? ST_FLUSHED :
+                            issued.bad ? ST_BAD_OPCODE :
                             task_data_out ? ST_DATA_OUT : ST_OK;
 
   // QUEUED COMMANDS
   // The Send read of hdr_build goes first, then the task read of bank 0, then beat writes.
-  // The task tag is stored in the reserved top of beat 0, which the Send does not read.
   logic [SLOT_W-1:0] write_addr;
-  logic [255:0] beat0_data;
   logic read_wait;
   logic read_gclk;
 
   assign write_addr = first_beat ? next_slot : f_slot;
-  assign beat0_data = {head_data[255:192+TAG_W], next_tag, head_data[191:0]};
+  assign bank0_write = take & first_beat;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic bank_write;
     logic bank_task_read;
     logic [SLOT_W-1:0] bank_addr;
 
+    logic bank_walk_read;
+
     assign bank_write = take & (beat_index == 3'(bank));
     assign bank_task_read = (bank == 0) & task_gnt;
+    assign bank_walk_read = (bank == 0) & walk_read;
     assign bank_addr = qc_gnt ? qc_rd_slot :
-                       bank_task_read ? issued.slot : write_addr;
+                       bank_task_read ? issued.slot :
+                       bank_walk_read ? walk_ptr[SLOT_W-1:0] : write_addr;
 
     sram_64x256 u_sram (
       .clk(clk),
       .test_enable(test_enable),
-      .ce(bank_write | qc_gnt | bank_task_read),
+      .ce(bank_write | qc_gnt | bank_task_read | bank_walk_read),
       .we(bank_write),
       .addr(bank_addr),
-      .wdata((bank == 0) ? beat0_data : head_data),
+      .wdata(head_data),
       .rdata(bank_rdata[bank])
     );
   end

@@ -37,6 +37,11 @@ module fast_reg
   input  logic reg_ready,
   output reg_done_t reg_word,
 
+  // FLUSH CANCELS
+  input  logic [(1 << SLOT_W)-1:0] cancel_slots,
+  output logic commit_valid,
+  output logic [SLOT_W-1:0] commit_slot,
+
   // TASK IN REGISTRATION
   output logic task_busy,
   output logic [TAG_W-1:0] task_tag,
@@ -100,6 +105,19 @@ module fast_reg
   always_ff @(posedge task_gclk) begin
     task_q <= elem_word.task_info;
   end
+
+  // CANCEL BY A FLUSH
+  // A task of a flushed QP is cancelled until it holds pages for its region. It then completes
+  // at once with ST_FLUSHED, and its list is drained.
+  logic task_cancel;
+  logic has_pages;
+  logic cancel_now;
+
+  always_ff @(posedge clk) begin
+    task_cancel <= task_load ? cancel_slots[elem_word.task_info.slot] : cancel_slots[task_q.slot];
+  end
+
+  assign cancel_now = task_cancel & !has_pages & (state != IDLE) & (state != DONE);
 
   assign task_busy = state != IDLE;
   assign task_tag = task_q.tag;
@@ -309,6 +327,14 @@ module fast_reg
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (task_load | (state == CLEANUP)) begin
+      has_pages <= 1'b0;
+    end else if (found & !cancel_now) begin
+      has_pages <= 1'b1;
+    end
+  end
+
   // PAGE-LIST WRITES
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -362,7 +388,7 @@ module fast_reg
         end
       end
       CHECK: begin
-        if (check_fail) begin
+        if (check_fail | cancel_now) begin
           state_next = elem_last ? CLEANUP : DRAIN;
         end else if (elem_first) begin
           state_next = SEARCH;
@@ -371,14 +397,18 @@ module fast_reg
         end
       end
       SEARCH: begin
-        if (found) begin
+        if (cancel_now) begin
+          state_next = elem_last ? CLEANUP : DRAIN;
+        end else if (found) begin
           state_next = WRITE;
         end else if (pass_done) begin
           state_next = WAIT_FREE;
         end
       end
       WAIT_FREE: begin
-        if (freed) begin
+        if (cancel_now) begin
+          state_next = elem_last ? CLEANUP : DRAIN;
+        end else if (freed) begin
           state_next = SEARCH;
         end
       end
@@ -451,6 +481,9 @@ module fast_reg
     if (task_load) begin
       status <= elem_word.status;
       region <= !elem_word.none;
+    end else if (cancel_now) begin
+      status <= ST_FLUSHED;
+      region <= 1'b0;
     end else if ((state == CHECK) & check_fail) begin
       status <= align_bad ? ST_SGL_ALIGN : ST_SGL_SIZE;
       region <= 1'b0;
@@ -458,6 +491,19 @@ module fast_reg
       status <= elem_word.status;
       region <= 1'b0;
     end
+  end
+
+  // A task is reported once it can no longer be cancelled, at its pages or at its end.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_valid <= 1'b0;
+    end else begin
+      commit_valid <= (found & !cancel_now) | ((state_next == DONE) & (state != DONE));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    commit_slot <= task_q.slot;
   end
 
   // REGION STATE

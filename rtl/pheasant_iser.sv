@@ -180,6 +180,10 @@ module pheasant_iser
   logic tag_free_data_in;
 
   // FLUSH REQUEST
+  logic [(1 << SLOT_W)-1:0] cancel_slots;
+  logic commit_valid;
+  logic [SLOT_W-1:0] commit_slot;
+  logic flush_held;
   logic flush_valid;
   logic flush_ready;
   logic [QP_W-1:0] flush_qp;
@@ -381,9 +385,13 @@ module pheasant_iser
     .task_valid(task_valid),
     .task_ready(task_ready),
     .task_word(task_word),
+    .flush_held(flush_held),
     .flush_valid(flush_valid),
     .flush_ready(flush_ready),
     .flush_qp(flush_qp),
+    .cancel_slots(cancel_slots),
+    .commit_valid(commit_valid),
+    .commit_slot(commit_slot),
     .qc_rd_req(qc_rd_req),
     .qc_rd_slot(qc_rd_slot),
     .qc_rd_gnt(qc_rd_gnt),
@@ -400,6 +408,8 @@ module pheasant_iser
   sgl_fetch u_sgl_fetch (
     .clk(clk),
     .rst_n(unit_rst_n[R_SGL]),
+    .rst_n_pin(rst_n),
+    .test_mode(test_mode),
     .test_enable(test_enable),
     .task_valid(task_valid),
     .task_ready(task_ready),
@@ -446,6 +456,9 @@ module pheasant_iser
     .page_free_ready(page_free_ready),
     .page_free_base(page_free_base),
     .page_free_count(page_free_count),
+    .cancel_slots(cancel_slots),
+    .commit_valid(commit_valid),
+    .commit_slot(commit_slot),
     .reg_valid(reg_valid),
     .reg_ready(reg_ready),
     .reg_word(reg_word),
@@ -753,6 +766,8 @@ module pheasant_iser
   axi_wr u_axi_wr (
     .clk(clk),
     .rst_n(unit_rst_n[R_AXW]),
+    .rst_n_pin(rst_n),
+    .test_mode(test_mode),
     .test_enable(test_enable),
     .aw_valid(aw_valid),
     .aw_addr(aw_addr),
@@ -837,6 +852,7 @@ module pheasant_iser
     .imm_handle(imm_handle),
     .imm_status(imm_status),
     .imm_data_in(imm_data_in),
+    .flush_held(flush_held),
     .flush_valid(flush_valid),
     .flush_ready(flush_ready),
     .flush_qp(flush_qp),

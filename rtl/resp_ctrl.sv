@@ -33,6 +33,7 @@ module resp_ctrl
   input  logic imm_data_in,
 
   // FLUSH
+  input  logic flush_held,
   input  logic flush_valid,
   output logic flush_ready,
   input  logic [QP_W-1:0] flush_qp,
@@ -619,6 +620,8 @@ module resp_ctrl
       resp_stall <= pend_free <= PEND_COUNT_W'(PEND_ROOM)
                     || write_error_count >= (ERROR_AW + 1)'(ERROR_HIGH)
                     || place_error_count >= (ERROR_AW + 1)'(ERROR_HIGH)
+                    || flush_held
+                    || (flush_valid && phase == F_IDLE)
                     || phase == F_DRAIN
                     || phase == F_INJECT
                     || phase == F_SCAN_INVAL;

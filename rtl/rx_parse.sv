@@ -90,6 +90,7 @@ module rx_parse
   logic payload;
   logic payload_end;
   logic is_write;
+  logic [255:0] port_filled;            // bytes that arrived in the port beat
   logic [255:0] payload_data;
 
   assign is_write = !hdr_class[2];
@@ -98,7 +99,18 @@ module rx_parse
   assign header = take & !in_packet & port_sop;
   assign payload = (take & in_packet) | pad;
   assign payload_end = take & in_packet & port_eop;
-  assign payload_data = pad ? '0 : port_data;
+
+  // EMPTY LANES
+  // The mty top lanes of an eop beat are cleared, so that bytes missing from a short packet are
+  // placed and parsed as zero. The mask comes from the port registers alone and stays off the
+  // packet control.
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      port_filled[8*lane +: 8] = {8{!port_eop | (port_mty <= 5'(31 - lane))}};
+    end
+  end
+
+  assign payload_data = pad ? '0 : port_data & port_filled;
 
   // HEADER DECODE
   hdr_beat_t port_hdr;

@@ -4,6 +4,8 @@ module sgl_fetch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_n_pin,               // rst_n pin, ahead of its synchronizer
+  input  logic test_mode,
   input  logic test_enable,
 
   // TASKS
@@ -139,11 +141,24 @@ module sgl_fetch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sgl_arvalid <= 1'b0;
       in_flight <= '0;
     end else begin
-      sgl_arvalid <= sgl_arvalid ? !sgl_arready : issue;
       in_flight <= in_flight_next;
+    end
+  end
+
+  // The read interconnect is reset by the rst_n pin itself, so arvalid clears at the first edge
+  // that samples the pin low, three edges ahead of the replica. Test mode blocks the pin as it
+  // blocks the replica.
+  logic pin_reset;
+
+  assign pin_reset = !(rst_n_pin | test_mode);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | pin_reset) begin
+      sgl_arvalid <= 1'b0;
+    end else begin
+      sgl_arvalid <= sgl_arvalid ? !sgl_arready : issue;
     end
   end
 

@@ -14,6 +14,16 @@ sdc = ["constraints/pheasant_iser.func.sdc"]
 name = "shift"
 sdc = ["constraints/pheasant_iser.shift.sdc"]
 
+# rst_n is synchronous to clk, as the interface note states. Besides its synchronizer it clears the
+# three AXI4 valid registers at the first edge that samples it low, as the AXI4 reset rule asks, and
+# test_mode blocks that clear. The constraints bound the pin's path within one clk period.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_sgl_fetch.sgl_arvalid*", "u_axi_wr.pld_awvalid*", "u_axi_wr.pld_wvalid*"]
+modes = ["func"]
+reason = "synchronous reset pin read directly by the AXI4 valid registers as a synchronous clear, within one clk period of the pin"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
