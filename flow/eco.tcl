@@ -132,8 +132,12 @@ proc eco_round {round output repairs} {
 # fast-corner slews, so the test enables of the clock gates passed repair at 0.19 ns while sign-off
 # measured 0.38 ns against 0.32. Design rules are repaired with the case analysis lifted, after
 # hold repair, whose buffers on the TC write data broadcast reached 0.41 ns.
+#
+# Setup is repaired to 16 ps, for the releases' own target of +10 ps in sign-off. The final
+# extraction read a completion-queue path 2.5 ps below this round's, and the swaps of round 2 can
+# take a little more.
 set repairs(1) {
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin 16 -repair_tns 100
   repair_timing -hold -hold_margin 1 -max_buffer_percent 10
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
@@ -193,8 +197,10 @@ proc swap_threshold {inst flavor} {
   }
   $inst swapMaster $swapped
   puts "ECO round $::round_name: [$inst getName] from [$master getName] to $name"
+  dict set ::swapped_from [$inst getName] [$master getName]
   return 1
 }
+set swapped_from {}
 set round_name $round
 
 if {$round == 2} {
@@ -287,6 +293,40 @@ if {$round == 2} {
     }
   }
   puts [format "ECO round 2: %d port registers, mean clock arrival %.1f ps, %d late leaves" [dict size $port_clocks] $port_mean [llength [lsort -unique $late_drivers]]]
+
+  # A faster clock driver brings its sinks' capture earlier, and a slower register launches
+  # later. In one trial an SLVT gate of a TC macro took 22 ps off a write-data path and left it
+  # 21 ps short, so a swap that leaves a setup endpoint under the floor is taken back.
+  set setup_floor 10.0
+  set taken_back 0
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 200 -endpoint_path_count 1] {
+    set cells [list [get_cells -of_objects [$path_end pin]]]
+    set start [get_property $path_end startpoint]
+    if {![catch {get_cells -of_objects $start} start_cell] && $start_cell ne ""} {
+      lappend cells $start_cell
+    }
+    set suspects {}
+    foreach cell $cells {
+      lappend suspects [get_full_name $cell]
+      foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"] {
+        foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock_pin] -filter "direction==output"] {
+          lappend suspects [get_full_name [get_cells -of_objects $driver]]
+        }
+      }
+    }
+    foreach name $suspects {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $swapped_from [$inst getName]]} {
+        continue
+      }
+      set original [dict get $swapped_from [$inst getName]]
+      $inst swapMaster [[ord::get_db] findMaster $original]
+      dict unset swapped_from [$inst getName]
+      incr taken_back
+      puts [format "ECO round 2: %s back to %s (endpoint %s at %.1f ps)" [$inst getName] $original [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+    }
+  }
+  puts "ECO round 2: $taken_back swaps taken back for setup"
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   write_db $out/$output.odb
