@@ -611,23 +611,63 @@ ignored.
 Admission
 ~~~~~~~~~
 
-Every SCSI descriptor gets an 11-bit task tag and one of 64 queued-command
-slots. Tags are allocated round-robin among free tags. The region index of a
-task is its tag. ``cmd_ready`` stays low, and descriptors wait in order, while
-any of these holds:
+Every descriptor but a flush takes one of 64 queued-command slots when its
+first beat is taken, and then waits in order for an 11-bit task tag and, for a
+data-in command, an admission place. The region index of a task is its tag.
+``cmd_ready`` stays low ahead of a descriptor while no slot is free, while a
+flush is held (see Flush) and while ``CTRL.enable`` is 0.
 
-- no tag or no slot is free,
-- ``CTRL.enable`` is 0,
-- the descriptor is a data-in command for a QP with no outstanding data-in
-  command, and ``TRACKER_DEPTH`` QPs already have outstanding data-in
-  commands (a QP counts from the acceptance of its first such command until
-  its last one completes),
-- a flush descriptor is waiting for every earlier descriptor to leave the
-  command path.
+Tags are given in order as commands leave the queue of taken descriptors,
+round-robin among free tags. After a ``clk`` reset the first tag given is 0.
+The next tag is found ahead of the command that takes it, and the search goes
+on while no tag is free, so the choice among tags freed since the last one was
+given is free.
+
+A data-in command needs an admission place when its descriptor is a SCSI
+descriptor of four beats in the window, with the data-in bit and without the
+data-out bit, with an expected length and an element count above zero and a
+TotalAHSLength of at most 12. Its QP holds the place from the command's
+admission, which follows its tag, until the completion of the QP's last such
+command is accepted, also when a list fails. While ``TRACKER_DEPTH`` other QPs hold places, a command of a QP
+without one waits at the head of the queue, and the commands behind it wait
+too.
 
 A slot is freed when the command's Send has left on ``tx_`` or its immediate
 completion has been queued. A tag is freed when its completion is accepted on
-``cpl_``.
+``cpl_``. While all 64 slots hold commands that wait, ``cmd_ready`` stays low
+until one leaves, for a flush as for any descriptor.
+
+Flush
+~~~~~
+
+A flush descriptor is taken once every descriptor ahead of it has been taken,
+whatever those commands wait for. It then cancels the commands of its QP that
+hold a slot (taken, and neither sent nor completed):
+
+- A cancelled command that has not yet been given the pages of its region
+  completes with ``ST_FLUSHED`` and flags 0, with no Send and no region. It
+  needs no admission place. A list fetch already under way ends first, and its
+  data is discarded. A command without a list is cancelled until its RS word
+  is written.
+- A cancelled command that already has its pages is sent, and completes with
+  ``ST_FLUSHED`` when the flush completes the QP's live tasks.
+
+The flush waits only for the Sends of the second kind, so ``tx_`` must go on
+taking Sends of a QP whose target no longer answers. It then lets every
+packet accepted ahead of it retire, clears the QP's tracker entry,
+invalidates the regions of the QP's live tasks and completes each with
+``ST_FLUSHED``. It does not wait for commands of other QPs. A cancelled
+command still waiting in the queue completes when it leaves the queue in its
+turn, with a tag, which can be after the flush has completed, and the order
+of its completion and those of the flush is free. Descriptors behind the
+flush are taken once it has completed its tasks, and commands of its QP among
+them run normally.
+
+Because a cancelled command waits for nothing that the flush holds, a flush
+always completes once it is taken. While every tag, every admission place or
+the pages are held by a QP whose target no longer answers, the host must
+offer the flush of that QP within 64 descriptors of the first one that waits,
+since later descriptors fill the slots.
 
 Scatter list
 ~~~~~~~~~~~~
@@ -1085,7 +1125,7 @@ Tags and task contexts
    * - A flush and a response of one task
      - Packet order of the response and the flush marker decides. A response ahead of the marker completes its task normally. A response behind it finds the task flushed and is dropped without a count.
    * - A flush and earlier commands of its QP
-     - The flush waits until every earlier descriptor has left the command path. Commands of the QP accepted after the flush descriptor are not affected by it.
+     - Commands that hold a slot are cancelled as the Flush section states. Commands of the QP taken after the flush descriptor are not affected by it.
 
 Regions and RS words
 ^^^^^^^^^^^^^^^^^^^^
