@@ -153,13 +153,22 @@ Resets
      - the APB registers and the sensor control
      - ``apb_pclk`` and ``ts_clk``, two stages each
 
-Both are active low and may be asserted at any time. The top level must
-reset the host queue engine, the transport and both AXI4 interconnect ports
-with ``rst_n``. At power-up it must release ``apb_presetn`` first, with
-``apb_pclk`` running, and ``rst_n`` after it, which is the order the
-testbench uses. The ``clk`` side loads its configuration from the APB domain
-after each release of ``rst_n``, and every ``clk``-domain ready and valid
-stays low until that load and the 256-cycle memory initialization are done.
+Both are active low and may be asserted at any time, each for at least the
+width that the interface note gives (Ports during and after reset). The top
+level must reset the host queue engine, the transport and both AXI4
+interconnect ports with ``rst_n``. At power-up it must release
+``apb_presetn`` first, with ``apb_pclk`` running, and ``rst_n`` after it,
+which is the order the testbench uses. The ``clk`` side loads its
+configuration from the APB domain after each release of ``rst_n``, and every
+``clk``-domain ready and valid stays low until that load and the 256-cycle
+memory initialization are done.
+
+At power-up ``ts_clk`` must also run for at least three of its cycles while
+``apb_presetn`` is low. The ``ts_clk`` domain takes its reset from
+``apb_presetn`` through its own synchronizer, on ``ts_clk`` edges only, and
+its sample capture and crossing have no other reset. If ``ts_clk`` starts
+later, the first reading of ``SENSOR_DATA`` after software enables the sensor
+can return a random power-up code and channel, flagged as new.
 
 Port budgets
 ------------

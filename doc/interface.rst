@@ -91,28 +91,48 @@ Reset of the APB and sensor domains alone
 - The ``clk`` domain keeps its configuration and its traffic. It loads a new
   configuration only when an APB write starts a transfer, never because of an
   APB reset. After an APB reset the registers can therefore read values that
-  differ from those in use, and software rewrites ``CTRL``, ``QP_BASE`` and
-  ``TASK_ATTR`` to bring both sides together.
-- Apart from the configuration request that follows a ``clk`` reset, a reset
-  of one domain alone never causes a transfer, a counter clear or a sensor
-  sample in another domain.
+  differ from those in use, and software rewrites them to bring both sides
+  together. Every write carries the current values of all three registers, so
+  software writes ``QP_BASE`` first, then ``TASK_ATTR``, then ``CTRL``. With
+  ``CTRL`` written first, the engine would run with ``QP_BASE`` 0 until
+  ``QP_BASE`` followed, and drop every packet of its real window, responses
+  included. In this order ``cmd_ready`` is low from the arrival of the
+  ``QP_BASE`` write until the ``CTRL`` write arrives, and a Send built in
+  between, before the ``TASK_ATTR`` write arrives, fills a zero ATTR with 0.
+- The reset can make the configuration crossing repeat its last transfer,
+  which reloads the values in use. ``STATUS`` bit 1 is then set for up to two
+  ``apb_pclk`` cycles after the domain leaves reset, so the first access after
+  a two-cycle reset can read it set.
+- Apart from the configuration request that follows a ``clk`` reset and the
+  repeated transfer above, a reset of one domain alone never causes a
+  transfer, a counter clear or a sensor sample in another domain.
 
 Ports during and after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset. Every
+No port accepts a transfer while the logic behind it is in reset. The AXI4
+valids ``sgl_arvalid``, ``pld_awvalid`` and ``pld_wvalid`` are low from the
+first edge that samples ``rst_n`` low, as the AXI4 reset rule asks of a
+master (AMBA AXI and ACE Protocol Specification, section A3.1.2). Every other
 ``clk``-domain ready and valid output (``cmd_ready``, ``cpl_valid``,
-``sgl_arvalid``, ``sgl_rready``, ``pld_awvalid``, ``pld_wvalid``,
-``pld_bready``, ``rx_ready``, ``tx_valid``) is low from the fourth rising
-edge after the first edge that samples ``rst_n`` low. It stays low after the
-reset ends until the RS and TC initialization and the configuration load have
-all finished. Only then may any of them rise. An access offered in the first cycle after ``rst_n`` rises
-is therefore held until then, and is not lost.
+``sgl_rready``, ``pld_bready``, ``rx_ready``, ``tx_valid``) is low from the
+fourth rising edge after that edge. All of them stay low after the reset ends
+until the RS and TC initialization and the configuration load have all
+finished. Only then may any of them rise.
 
-``apb_pready`` is low while the ``apb_pclk`` domain is in reset. An access
-that starts in the first cycle after ``apb_presetn`` rises completes with wait
-states once the domain leaves reset. Out of reset, every access completes in
-its first access cycle.
+``rst_n`` is held low for at least four ``clk`` cycles, so every ready is
+already low when it rises. An access offered in the first cycle after
+``rst_n`` rises is therefore held until the readies rise again, and is not
+lost. After a shorter pulse the engine can take a beat that its internal
+reset, three cycles behind the pin, then discards, and the later beats of
+that descriptor are read as a descriptor of their own.
+
+``apb_presetn`` is held low for at least two ``apb_pclk`` cycles.
+``apb_pready`` is low while the ``apb_pclk`` domain is in reset, and an
+access that starts in the first cycle after ``apb_presetn`` rises completes
+with wait states once the domain leaves reset. After a one-cycle pulse such a
+write would complete at once and the delayed internal reset would then clear
+its register. Out of reset, every access completes in its first access cycle.
 
 Ports
 -----
@@ -601,7 +621,9 @@ The engine passes the BHS on unchanged except for three fields:
 The AHS is passed on unchanged.
 
 A descriptor whose ``cmd_last`` does not fall on its fourth beat is consumed
-up to ``cmd_last`` and completes with ``ST_BAD_OPCODE``.
+up to ``cmd_last`` and completes with ``ST_BAD_OPCODE``. This holds for the
+flush opcode too. Such a descriptor flushes nothing, and it takes a tag and a
+slot as a SCSI command does.
 
 A SCSI command with neither direction bit set is a no-data command and
 registers no region. A flush descriptor uses only the opcode and the QP of
@@ -615,7 +637,10 @@ Every descriptor but a flush takes one of 64 queued-command slots when its
 first beat is taken, and then waits in order for an 11-bit task tag and, for a
 data-in command, an admission place. The region index of a task is its tag.
 ``cmd_ready`` stays low ahead of a descriptor while no slot is free, while a
-flush is held (see Flush) and while ``CTRL.enable`` is 0.
+flush is held (see Flush) and while ``CTRL.enable`` is 0. Behind a flush
+descriptor, the next descriptor's last beat is taken 4,188 cycles after the
+flush's last beat when the flushed QP has no live task, 4,638 with 50 live
+tasks and 5,988 with 200 (half of them with a region).
 
 Tags are given in order as commands leave the queue of taken descriptors,
 round-robin among free tags. After a ``clk`` reset the first tag given is 0.
@@ -661,7 +686,8 @@ command still waiting in the queue completes when it leaves the queue in its
 turn, with a tag, which can be after the flush has completed, and the order
 of its completion and those of the flush is free. Descriptors behind the
 flush are taken once it has completed its tasks, and commands of its QP among
-them run normally.
+them run normally. The port register and its skid buffer can hold the first
+two beats of the next descriptor meanwhile.
 
 Because a cancelled command waits for nothing that the flush holds, a flush
 always completes once it is taken. While every tag, every admission place or
@@ -690,7 +716,10 @@ Element i of the list is at ``sgl_address + 16*i``. Two elements fill a
 The engine reads the list with INCR bursts that never cross a 4 KB boundary.
 Each burst starts on a 32-byte boundary, so the unused half of a first or last
 beat is ignored. A data-in command with an expected length of zero or an
-element count of zero fetches nothing and registers no region.
+element count of zero fetches nothing and registers no region. A data-in
+command with an expected length above zero has an element count above zero,
+because without elements its Send would ask for that length with no read
+STag.
 
 The list is accepted only if it keeps the page rule and fits:
 
@@ -700,6 +729,11 @@ The list is accepted only if it keeps the page rule and fits:
 - the element lengths add up to the expected data transfer length,
 - the region needs at most 2,048 pages, counting the first element's offset in
   its page.
+
+Elements are checked in list order, and the first one that fails sets the
+status, ``ST_SGL_ALIGN`` before ``ST_SGL_SIZE`` where an element has causes of
+both. A read error gives ``ST_SGL_READ`` only when no element ahead of its
+beat has failed.
 
 The region then has these properties. The first byte offset (fbo) is the
 first element's address bits [11:0]. The page list holds the 4 KB page
@@ -890,10 +924,12 @@ Messages and the tracker
 
 A QP carries one RDMA Write message at a time. A First opens a tracker entry
 for its QP that holds the message's VA, DMA length, first PSN, MTU and
-region. A First on a QP that already has an entry replaces it, whether the new
-First is placed or dropped. A Last frees its QP's entry, whether it is placed
-or dropped. The tracker has ``TRACKER_DEPTH`` entries (26 in this design). A
-First that finds it full is dropped and counted in ``TRACKER_FULL``.
+region. A placed First on a QP that already has an entry replaces it. A
+dropped First frees its QP's entry, and a Middle or Last whose header is
+accepted within three cycles after the First's can still find the old entry.
+A Last frees its QP's entry, whether it is placed or dropped. The tracker has
+``TRACKER_DEPTH`` entries (26 in this design). A First that finds it full is
+dropped and counted in ``TRACKER_FULL``.
 
 The MTU of a message is the First's ``pay_len``, one of 256, 512, 1,024, 2,048
 or 4,096. Middle and Last packets are placed at::
@@ -928,7 +964,7 @@ given under error outcomes.
    * - a free tracker entry exists (or the QP's own entry is replaced)
      - First
      - ``TRACKER_FULL``
-   * - ``pay_len`` is 256, 512, 1,024, 2,048 or 4,096
+   * - ``pay_len`` is 256, 512, 1,024, 2,048 or 4,096 and at most ``reth_dma_len``
      - First
      - ``BOUNDS_FAIL``
    * - ``pay_len`` equals the message's MTU
@@ -1058,7 +1094,7 @@ Completion word
      - engine status code
    * - [79:72]
      - ``flags``
-     - bit 0 remote invalidate, bit 1 local invalidate, others 0
+     - bit 0 remote invalidate, bit 1 local invalidate (also for a flushed task with a region), others 0
    * - [90:80]
      - ``tag``
      - task tag
@@ -1119,9 +1155,9 @@ Tags and task contexts
    * - A response from another QP, or with another generation, and a live task named by its tag
      - The response is refused, touches nothing and is counted once in ``RKEY_FAIL``, with or without a region. The task's own Writes, including those that follow the response at once, are checked and placed normally, and its own response completes it.
    * - Errors of a task's Writes and its response
-     - A Write accepted ahead of the response that the task takes is charged to the task if it is dropped by a check or answered with an error. A Write accepted after that response is dropped and not charged.
+     - A Write accepted ahead of the response that the task takes is charged to the task if it is answered with an error, or if it is dropped by a check that charges it (see Error outcomes). A Write accepted after that response is dropped and not charged.
    * - A write error and a flush that scans the task contexts
-     - The error still fails its task. A flush of another QP changes nothing of it.
+     - A flushed task completes with ``ST_FLUSHED`` whatever error it met before. A flush of another QP changes nothing of the task, and the error still fails it.
    * - A flush and a response of one task
      - Packet order of the response and the flush marker decides. A response ahead of the marker completes its task normally. A response behind it finds the task flushed and is dropped without a count.
    * - A flush and earlier commands of its QP
@@ -1174,7 +1210,7 @@ Tracker entries
    * - Case
      - Outcome
    * - A First on a QP that holds a tracker entry
-     - The new message replaces the old entry. Later Middle and Last packets of the old message are placed as part of the new one or fail its bounds check.
+     - A placed First replaces the old entry with the new message, and a dropped one frees it. Later Middle and Last packets of the old message are placed as part of the new message, fail its bounds check, or find no entry.
    * - An invalidate and an open message of its region
      - The entry is cleared. Later Middle and Last packets of the message find no entry and are dropped and counted in ``RKEY_FAIL``.
    * - An invalidate's entry clear and a First that opens a message on the same region
@@ -1227,7 +1263,7 @@ Configuration and counters
    * - An APB write to ``CTRL``, ``QP_BASE`` or ``TASK_ATTR`` while a configuration transfer is in flight
      - The register takes the value at once. A new transfer with the current values of all three starts when the one in flight ends, so the ``clk`` domain ends with the last values written. Values in between may never reach it.
    * - A configuration arriving while commands and packets are in flight
-     - Descriptors and packets accepted after the arrival use the new values. Changing ``QP_BASE`` with tasks outstanding strands them, so software changes it only while the engine is idle.
+     - Descriptors and packets accepted after the arrival use the new values. ATTR is filled from ``TASK_ATTR`` as it stands in the ``clk`` domain when the Send is built, so a Send built after the arrival carries the new value even for a descriptor accepted before it. Changing ``QP_BASE`` with tasks outstanding strands them, so software changes it only while the engine is idle.
    * - A counter increment and the clear of that counter in the same ``clk`` cycle
      - The clear is applied first and the event is counted after it, so the counter reads 1.
    * - A counter increment at its maximum
@@ -1252,7 +1288,7 @@ Error outcomes
    * - 0x01
      - ``ST_DATA_OUT``
      - SCSI descriptor with the data-out bit set
-     - immediate completion, no Send, no region
+     - immediate completion, no Send, no region, without a scatter-list fetch
    * - 0x02
      - ``ST_SGL_ALIGN``
      - the list breaks the page rule or has a zero-length element
@@ -1293,12 +1329,15 @@ meets several errors, the completion carries the first of ``ST_PLD_WRITE``,
 the data-out bit set that also has a cause of ``ST_BAD_OPCODE`` completes with
 ``ST_BAD_OPCODE``.
 
-A dropped Write is charged to a task (``ST_PLACE``) only when the region it
-names belongs to a live task of the packet's own QP and the Write was accepted
-ahead of the response that the task takes. Drops for another QP's region, for
-a stale key of a region not live, or behind that response are counted and not
-charged, so one QP cannot fail another QP's task. A response that the task
-does not take never changes its status and stops none of its Writes.
+A dropped Write is charged to its region's task (``ST_PLACE``) only when it
+passes the R_Key, owner, tracker-entry and pending-invalidate checks and fails
+a later check, which counts it in ``TRACKER_FULL`` or ``BOUNDS_FAIL``. A Write
+that one of those four checks drops is counted in ``RKEY_FAIL`` and not
+charged. This covers a Write for another QP's region, a stale key, a wrong key
+to a live region of the packet's own QP, and every Write accepted behind the
+response that the task takes, so one QP cannot fail another QP's task. A
+response that the task does not take never changes its status and stops none
+of its Writes.
 
 Registers
 ---------
@@ -1346,7 +1385,7 @@ answers with ``apb_pslverr`` and changes nothing. Reads never wait on the
      - ``STATUS``
      - RO
      - [1:0]
-     - 0
+     - bit 0 follows the ``clk`` domain, bit 1 0
      - bit 0 configuration loaded in the ``clk`` domain, bit 1 configuration transfer pending or in flight
    * - 0x020
      - ``RKEY_FAIL``
@@ -1371,7 +1410,7 @@ answers with ``apb_pslverr`` and changes nothing. Reads never wait on the
      - RO, write clears
      - [15:0]
      - 0
-     - unknown opcodes, QPs outside the window, short responses and ``pay_len`` mismatches
+     - unknown opcodes, QPs outside the window, short responses and ``pay_len`` mismatches, at most one count for a packet
    * - 0x040
      - ``SENSOR_CTRL``
      - RW
@@ -1437,8 +1476,11 @@ selected.
 - The sensor clock runs while the enable, or the enable delayed by two
   ``ts_clk`` cycles, is set, so the sensor sees the edges that sample a
   disable. It never runs while ``test_mode`` is 1.
-- Each captured strobe stores the code and its channel in ``SENSOR_DATA`` and
-  sets bit 31. After a channel change, samples of the old channel can still
+- ``SENSOR_DATA`` takes the latest captured code and its channel at most once
+  every three ``ts_clk`` cycles, which is how long a sample takes to cross,
+  and sets bit 31. A strobe that comes while a sample is crossing replaces the
+  one waiting, so with a conversion every two cycles one strobe in three is
+  never stored. After a channel change, samples of the old channel can still
   arrive for a few conversions, and bit 10 tells them apart.
 
 Performance
@@ -1446,6 +1488,14 @@ Performance
 
 - A command without a region writes its tag's RS word as a registration does,
   which adds at least four cycles ahead of its Send or immediate completion.
+- RS serves one access a cycle, and placement reads come first, then
+  invalidates, then registrations. Every First, Only and response reads RS
+  once in placement, and the page-list writes of a registration also wait
+  while a Write reads their banks. A header-only First or Only taken in every
+  cycle therefore holds back registrations and invalidates for as long as
+  such a stream lasts. At any lower rate both keep going, since every cycle
+  without such a read leaves them an access. 200 GbE carries at most about
+  one header-only packet every four cycles.
 - Latency: with ``pld_awready`` high and no other traffic, ``pld_awvalid``
   for the first AW of a Write is high at most 12 cycles after the cycle in
   which its header beat is accepted. The design reaches it in 10, including
@@ -1459,6 +1509,11 @@ Performance
   engine makes up the missing beats of a packet that ended early. A low
   ``pld_awready``, ``pld_wready`` or ``cpl_ready`` of any length stalls
   ``rx_`` and never loses a beat.
+- A flush holds ``rx_ready`` low from three cycles after its last beat until
+  its QP's regions are invalid: 2,132 cycles when the QP has no live task,
+  2,307 with 50 live tasks and 2,832 with 200 (half of them with a region).
+  It does so for a QP with nothing outstanding too, since it reads every task
+  context.
 
 Sizes
 -----

@@ -145,9 +145,9 @@ invalidates the regions of the QP's live tasks and completes them with
 The tracker is keyed by destination QP, because a QP carries one RDMA Write
 message at a time. A First allocates an entry after its checks and records the
 message's VA, DMA length, first PSN, region and MTU (the First's ``pay_len``
-as a 3-bit code). A First on a QP that holds an entry replaces it, and a Last
-frees it. The header is broadcast to every entry, and match and select finish
-in one cycle.
+as a 3-bit code). A placed First on a QP that holds an entry replaces it, and
+a dropped First or a Last frees it. The header is broadcast to every entry,
+and match and select finish in one cycle.
 
 Placement pipeline
 ------------------
