@@ -96,3 +96,11 @@ signoff-8,2026-12-24,8224d43,make signoff from a clean checkout: 1.2 rebuild and
 views-eco-2,2026-12-24,8224d43,"make views check-views on the ECO layout of signoff-8, with its equiv-eco proof",,,,,,,,"every view built; timing models of both modes match the layout at 1,780 ports within 3 ps or the listed gaps at SS, TT and FF; abstract and GDS agree; netlist is the proved one; 3.8 min beside release-1.3"
 mutants-20,2026-12-24,1518748 (tests on top of c0cf81e),"the command's bench, mutants and coverage on the 1.3 sources with case_flush_unwritten_contexts in the flush run",,,,,,,,"bench 17 of 17 (12 runs pass); mutants 29 of 30 and 19 of 20, mutant 20 caught by the flush run, survivors 27 and 106; coverage 99.78/98.89%"
 release-1.3,2026-12-24,8224d43,signoff run --release on the build of signoff-8,30.9,0,8.8,,0,18514,105237,"SIGNOFF PASS pheasant_iser_eco, 30 passed; record 17 of 17 figures equal"
+bench-1.3-new-cases,2026-12-24,c1c114c with the bench of eb62e15,bench of the 1.4 cases on the 1.3 RTL,,,,,,,,"9 of 12 runs pass; resets, errors and flush fail on the new cases only (valids high after E0 to E2, byte 99 written 0x9a, a response without ITT completes its task, each flush case not sent within 20,000 cycles)"
+trial-13n,2026-12-24,c1c114c,whole flow to GDS (1.3 RTL on a new layout),12.8,0,8.2,,0,,105480,"worst paths from cpl_ready to the completion queue through hold cells"
+trial-14,2026-12-24,working tree of c1c114c with the flush repair,whole flow to GDS (release 1.4 trial),-21.5,-45.8,7.0,,0,,105162,"TC write data -118.8 ps after routing, +1.1 after ECO round 1, -21.5 after the SLVT swap of the TC bank 4 and 5 gates"
+trial-14b,2026-12-24,trial-14 from its routed database,ECO stage again: round 1 to 12 ps; swaps under 10 ps taken back,9.4,0,7.0,,0,,105162,"2 swaps taken back; the final extraction read the completion queue 2.5 ps below round 2"
+trial-14c,2026-12-24,working tree of 0a541c9 with d401efd,whole flow to GDS (release 1.4 RTL; round 1 to 16 ps),18.5,0,7.8,,0,,102379,"kept; trial-14c-so ran 15 checks of the logic, timing and layout groups and all passed before it was stopped"
+flush-timing-1,2026-12-25,cb66d6c,make flush-timing (quick build without C++ optimization),,,,,,,,"rx_ready low 2132 / 2307 / 2832 cycles and next descriptor's last beat 4188 / 4638 / 5988 cycles after the flush's, with 0 / 50 / 200 live tasks"
+ci-18076c8,2026-12-24,18076c8,"CI (clean clone, empty home and environment)",,,,,,,,"15 of 15 steps passed in 52 min at lower priority beside signoff-9"
+signoff-9,2026-12-25,18076c8,make signoff from a clean checkout (release 1.4),18.4,0,7.8,,0,18295,102379,"SIGNOFF PASS pheasant_iser, 28 passed; own checks 8 of 8; 101.7 mW; 5,861 hold cells; 114 min on 8 threads"

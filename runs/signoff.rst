@@ -748,3 +748,93 @@ PASS::
 
 Its figures equal those of ``signoff-8``. Its mutants check names survivors
 20, 27 and 106, as ``signoff-8`` did.
+
+Whole run signoff-9 (release 1.4)
+---------------------------------
+
+Run ``signoff-9`` is ``make signoff`` from a clean checkout of ``18076c8``
+beside the locked limits: the 1.4 layout from ``rtl/`` to GDS, the bump feed
+points, the command on ``signoff/pheasant_iser.toml`` with ``--record``, and
+the own checks, on 8 threads. The whole target took 114 minutes, the command
+94 of them; the timing group's constraint audit took most of its last hour.
+A CI run of the same commit ran beside it at lower priority. The verdict was
+PASS::
+
+  PASS  equiv        6 of 6 items passed, 274 s
+  PASS  crossings    6 of 6 items passed, 334 s
+  PASS  bench        17 of 17 items passed, 1196 s
+  PASS  slack        36 of 36 items passed, 1937 s
+  PASS  coverage     3 of 3 items passed, 1970 s
+  PASS  gatesim      24 of 24 items passed, 2831 s
+  PASS  drc          3 of 3 items passed, 4140 s
+  PASS  mutants      2 of 2 items passed, 4246 s
+  PASS  clocks       22 of 22 items passed, 5612 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pheasant_iser: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The crossings check lists the ``rst_n`` pin's clear of the three AXI4 valid
+registers as a crossing of its own, taken on its reason: "listed with a
+reason, and not verified: other/rst_n". The own checks of ``make signoff``
+passed 8 of 8: the layout ECO stage, the floorplan check on the routed layout
+(sensor 13.9 um from the placement datapath centroid, 63.7% at the floorplan,
+16 chains holding all 29,951 scan flops), SLVT 3.9% (4,024 of 102,379), VDDA
+0.588%, the X check, the scan shift of all 16 chains, and ``equiv-final``
+(EQUIVALENT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-8`` (1.3)
+     - ``signoff-9`` (1.4)
+     - Limit or target
+   * - setup / hold, both modes, every corner
+     - +30.9 / +8.8 ps
+     - +18.4 / +7.8 ps
+     - 0; targets +10 / +3 ps
+   * - port skew, clk, SS / TT / FF
+     - 27.1 / 21.1 / 20.4 ps
+     - 26.1 / 21.8 / 21.2 ps
+     - 41.65 ps
+   * - register clock-pin slew at TT
+     - 34.2 ps
+     - 29.9 ps
+     - 60 ps
+   * - static drop VDD / VSS / VDDA
+     - 1.52 / 2.11 / 0.59%
+     - 1.62 / 2.31 / 0.59%
+     - 3 / 3 / 2%
+   * - cells in the layout / hold-repair cells
+     - 105,237 / 7,174
+     - 102,379 / 5,861
+     - targets 107,000 / 8,000
+   * - cell area, power on the workload
+     - 18,514 um2, 101.0 mW
+     - 18,295 um2, 101.7 mW
+     - targets 19,500 um2, 160 mW
+   * - coverage, lines / branches
+     - 99.78 / 98.89%
+     - 99.35 / 98.13%
+     - 90%
+   * - mutants caught
+     - 28 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+     - 85%, 70%
+
+The mutants check lists its survivors::
+
+  survivor 27 (all): rtl/place_addr.sv:712: u_place_addr.g_marker[2].stored[70] stuck at 1
+  survivor 93 (control): rtl/resp_ctrl.sv:294: '!error_pending' stuck at 1 in
+    'scan_active && engine_idle && !error_pending', in the logic of u_resp_ctrl.scan_issue
+  survivor 108 (control): rtl/resp_ctrl.sv:600: bit 0 of a constant inverted in
+    'pend_countdown[entry] <= 2'(PEND_HOLD);'
+
+Survivor 27 is the equivalent one of every earlier draw. The 1.4 RTL changed
+the control draw, and 93 and 108 are new; neither has a better test yet (see
+the README's weaknesses). Coverage left the new cancel paths uncovered
+(``cmd_intake.sv`` lines 451, 452 and 654 and ``fast_reg.sv`` line 400); the
+bench cases added after the release commit run them.
+
+The worst setup paths at SS run from the ``cpl_ready`` pin to the completion
+queue's pointers through hold cells, and from ``resp_ctrl``'s state to the TC
+write data. The layout's trials are in the record of the 1.4 layout.
