@@ -246,8 +246,10 @@ timing. At the layout of release 1.0 (run ``views-3``):
        not see
 
 The model is optimistic at the two reset pins. The layout meets their 833 ps
-bound with more than 780 ps to spare at SS, so the top level loses nothing,
-but it must not read the model's slack there as the block's.
+bound at SS with 386 ps to spare on ``rst_n``, whose path runs to the AXI4
+valid registers at the south edge, and 789 ps on ``apb_presetn`` (run
+``rst-bound-1``), so the top level loses nothing, but it must not read the
+model's slack there as the block's.
 
 Exceptions
 ~~~~~~~~~~
@@ -296,10 +298,10 @@ stays on one clock, and none ends on a synchronizer's first stage.
      - Flops, current layout
    * - 0 to 12
      - ``clk``
-     - 2,112 each
+     - 2,123 each
    * - 13
      - ``clk``
-     - 2,103
+     - 2,118
    * - 14
      - ``apb_pclk``
      - 195
@@ -468,6 +470,42 @@ the port budgets, the resets and the clock tree are unchanged. The ECO added
   set. The scan chains, their order and lengths are those of 1.2, since the
   ECO added no register. We did not compare the 1.3 timing models with the 1.2
   ones port by port.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout, on the 1.2 floorplan, of the 1.3 function with
+three faults mended, signed off by the whole run ``signoff-9``. Its views are
+rebuilt from that layout (``make views check-views``, run ``views-5``): the
+timing models of both modes match the layout at every port within 3 ps or the
+listed gaps at SS, TT and FF, the abstract agrees with the GDS, and the netlist
+is the one that ``equiv-final`` proved. Ports, pins, the outline, the port
+budgets and the resets' pins are unchanged. What the top level sees
+differently:
+
+- **Short last beat.** Bytes that a packet's last beat leaves empty (its
+  ``mty``) are written as zero, and a response whose ITT bytes are missing
+  reads ITT 0, where 1.3 used whatever those lanes held.
+- **Command port.** Descriptors are taken whenever a slot is free, so
+  ``cmd_ready`` no longer falls for lack of a tag, and a data-in command's
+  fourth beat is no longer held for an admission place. Tags are given as
+  commands leave the queue. A flush is taken behind waiting commands and
+  cancels its QP's commands that hold a slot, which complete with
+  ``ST_FLUSHED`` without a Send. It holds ``rx_ready`` and ``cmd_ready``
+  low for the lengths that the interface note gives. The host must offer the
+  flush of a QP that no longer answers within 64 descriptors of the first one
+  that waits, and ``tx_`` must take the Sends of that QP's registered
+  commands.
+- **Reset.** ``sgl_arvalid``, ``pld_awvalid`` and ``pld_wvalid`` are low from
+  the first edge that samples ``rst_n`` low, so the ``rst_n`` pin now reaches
+  three registers beside its synchronizer, within the same one-period bound.
+  ``rst_n`` must be low for at least four ``clk`` cycles, ``apb_presetn`` for
+  two ``apb_pclk`` cycles, and ``ts_clk`` must run for three of its cycles
+  while ``apb_presetn`` is low at power-up (see Resets).
+- **Views.** Every view is new. The scan chains hold 29,951 flops, so their
+  order and lengths differ from 1.3's (see Scan). Power is 101.7 mW on the
+  workload at TT, and the static drop is 1.62% on VDD, 2.31% on VSS and
+  0.59% on VDDA.
 
 Open items
 ----------
