@@ -211,13 +211,13 @@ corner, the abstract, and the kit's cell libraries. The model's delay arcs
 carry no derate, so the top level applies its 5% early and late derates to
 them as to any cell. ``make check-views`` times the model so at SS, TT and
 FF in both modes and compares the slack at every port with the routed layout's own
-timing. At the layout of release 1.0 (run ``views-3``):
+timing. At the layout of release 1.4 (run ``views-5``):
 
 - Every port agrees within 3 ps, once the layout's credit for clock paths
   shared between a launching register and the reference register is taken
   out, except the ports in ``flow/model_gaps.tsv``.
-- The model cannot carry that credit, so it reads outputs up to 42 ps worse
-  than the layout at SS, 29 ps at TT and 24 ps at FF. This errs on the safe
+- The model cannot carry that credit, so it reads outputs up to 58 ps worse
+  than the layout at SS, 24 ps at TT and 20 ps at FF. This errs on the safe
   side.
 - The ports in ``flow/model_gaps.tsv`` differ by more, and the check holds
   each to a limit of its own.
@@ -229,21 +229,16 @@ timing. At the layout of release 1.0 (run ``views-3``):
      - Model less layout, setup (SS, TT, FF)
      - Cause
    * - ``rst_n``
-     - +323, +250, +209 ps
+     - +346, +264, +220 ps
      - bound by ``set_max_delay -ignore_clock_latency``, which the model
        turns into a setup arc that credits the insertion delay
    * - ``apb_presetn``
-     - +131, +102, +84 ps
+     - +128, +101, +84 ps
      - as ``rst_n``
    * - ``cpl_ready``
-     - 0.0 ps at every corner (listed at 10 ps since an earlier layout)
+     - 0.0, +1.0, +1.8 ps (listed at 10 ps since an earlier layout)
      - feeds logic before its first register, and the model gives its
        driver and port net less delay
-   * - ``rx_data[154]``
-     - -3.8, -3.9, -4.2 ps, and +4.3 to +4.6 ps of hold
-     - its port net runs 82 um to a buffer that repair placed 63 um from
-       the pin, so its delay follows the driver slew, which the model does
-       not see
 
 The model is optimistic at the two reset pins. The layout meets their 833 ps
 bound at SS with 386 ps to spare on ``rst_n``, whose path runs to the AXI4
