@@ -850,11 +850,8 @@ hold as before.
 Command path and flush
 """"""""""""""""""""""
 
-In 1.3 ``cmd_ready`` fell ahead of every descriptor while no tag was free, the
-fourth beat of a data-in descriptor waited for an admission place, and a flush
-waited until every slot was free. A flush therefore waited behind the tags,
-the admission places and the pages that only it could free, and the engine
-hung until ``rst_n``. The rules are now:
+A flush must never wait behind the tags, the admission places or the pages
+that only it can free, or the engine hangs until ``rst_n``. The rules are:
 
 - A SCSI descriptor is taken whenever a slot is free and waits in its slot.
   The queue of taken descriptors gives each command its tag when it leaves,
