@@ -106,3 +106,5 @@ ci-18076c8,2026-12-24,18076c8,"CI (clean clone, empty home and environment)",,,,
 signoff-9,2026-12-25,18076c8,make signoff from a clean checkout (release 1.4),18.4,0,7.8,,0,18295,102379,"SIGNOFF PASS pheasant_iser, 28 passed; own checks 8 of 8; 101.7 mW; 5,861 hold cells; 114 min on 8 threads"
 views-5,2026-12-25,18076c8,"make views check-views on the layout of signoff-9",,,,,,,,"every view built; timing models of both modes match the layout at 1,780 ports within 3 ps or the listed gaps at SS, TT and FF (rst_n +346.2 ps at SS, under its 400 ps limit); abstract agrees with the GDS; netlist is the proved one; chains 13 x 2,123, 2,118, 195, 39"
 rst-bound-1,2026-12-25,18076c8,"report_checks -from rst_n and apb_presetn on the signoff-9 layout with the views' SS parasitics and the functional constraints",,,,,,,,"rst_n: 386.0 ps of slack to pld_awvalid, 423.6 to pld_wvalid, 461.1 to sgl_arvalid, 755.6 to its synchronizer; apb_presetn: 789.1 ps or more"
+ci-6865798,2026-12-25,6865798,"CI (clean clone, empty home and environment)",,,,,,,,"15 of 15 steps passed in 47 min at lower priority beside release-1.4; mutants 29 of 30 and 19 of 20 (survivors 27 and 108), coverage 99.79% lines and 98.71% branches"
+release-1.4,2026-12-25,18076c8,signoff run --release on the build of signoff-9,18.4,0,7.8,,0,18295,102379,"SIGNOFF PASS pheasant_iser, 29 passed; record 17 of 17 figures equal; 90 min on 8 threads"

@@ -838,3 +838,17 @@ bench cases added after the release commit run them.
 The worst setup paths at SS run from the ``cpl_ready`` pin to the completion
 queue's pointers through hold cells, and from ``resp_ctrl``'s state to the TC
 write data. The layout's trials are in the record of the 1.4 layout.
+
+Release run release-1.4
+-----------------------
+
+Run ``release-1.4`` is ``signoff run signoff/pheasant_iser.toml --release`` on
+the build of ``signoff-9``, with its own output folder, on 8 threads (90
+minutes). Nothing was open, and the record check compared the run's figures
+with those that ``signoff-9`` wrote::
+
+  PASS  clocks       22 of 22 items passed, 5411 s
+  PASS  sdc          24 of 24 items passed, 5414 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS pheasant_iser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
