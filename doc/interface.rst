@@ -623,7 +623,9 @@ The AHS is passed on unchanged.
 A descriptor whose ``cmd_last`` does not fall on its fourth beat is consumed
 up to ``cmd_last`` and completes with ``ST_BAD_OPCODE``. This holds for the
 flush opcode too. Such a descriptor flushes nothing, and it takes a tag and a
-slot as a SCSI command does.
+slot as a SCSI command does. A short flush descriptor whose first beat was
+taken while no slot was free completes instead without a tag, as a refused
+descriptor does (see Admission).
 
 A SCSI command with neither direction bit set is a no-data command and
 registers no region. A flush descriptor uses only the opcode and the QP of
@@ -636,11 +638,19 @@ Admission
 Every descriptor but a flush takes one of 64 queued-command slots when its
 first beat is taken, and then waits in order for an 11-bit task tag and, for a
 data-in command, an admission place. The region index of a task is its tag.
-``cmd_ready`` stays low ahead of a descriptor while no slot is free, while a
-flush is held (see Flush) and while ``CTRL.enable`` is 0. Behind a flush
-descriptor, the next descriptor's last beat is taken 4,188 cycles after the
-flush's last beat when the flushed QP has no live task, 4,638 with 50 live
-tasks and 5,988 with 200 (half of them with a region).
+``cmd_ready`` stays low ahead of a descriptor only while a flush is held (see
+Flush) and while ``CTRL.enable`` is 0, so the first beat of every descriptor
+reaches the engine before a slot is needed. Behind a flush descriptor, the
+next descriptor's last beat is taken 4,188 cycles after the flush's last beat
+when the flushed QP has no live task, 4,638 with 50 live tasks and 5,988 with
+200 (half of them with a region).
+
+A descriptor other than a flush whose first beat finds no free slot waits in
+the port register, and ``cmd_ready`` falls behind its second beat. When a
+slot is freed, the descriptor takes it and goes on as above. When no slot has
+been free for 4,096 cycles of that wait, the descriptor is refused: its beats
+are consumed up to ``cmd_last`` without being stored, and it completes with
+``ST_BUSY``, with no tag, no Send and no region. The host can post it again.
 
 Tags are given in order as commands leave the queue of taken descriptors,
 round-robin among free tags. After a ``clk`` reset the first tag given is 0.
@@ -659,15 +669,15 @@ too.
 
 A slot is freed when the command's Send has left on ``tx_`` or its immediate
 completion has been queued. A tag is freed when its completion is accepted on
-``cpl_``. While all 64 slots hold commands that wait, ``cmd_ready`` stays low
-until one leaves, for a flush as for any descriptor.
+``cpl_``.
 
 Flush
 ~~~~~
 
-A flush descriptor is taken once every descriptor ahead of it has been taken,
-whatever those commands wait for. It then cancels the commands of its QP that
-hold a slot (taken, and neither sent nor completed):
+A flush descriptor needs no slot, so it is taken as soon as every descriptor
+ahead of it has been taken or refused, whatever the commands in the slots wait
+for. It then cancels the commands of its QP that hold a slot (taken, and
+neither sent nor completed):
 
 - A cancelled command that has not yet been given the pages of its region
   completes with ``ST_FLUSHED`` and flags 0, with no Send and no region. It
@@ -689,11 +699,12 @@ flush are taken once it has completed its tasks, and commands of its QP among
 them run normally. The port register and its skid buffer can hold the first
 two beats of the next descriptor meanwhile.
 
-Because a cancelled command waits for nothing that the flush holds, a flush
-always completes once it is taken. While every tag, every admission place or
-the pages are held by a QP whose target no longer answers, the host must
-offer the flush of that QP within 64 descriptors of the first one that waits,
-since later descriptors fill the slots.
+A cancelled command waits for nothing that the flush holds, so a flush always
+completes once it is taken. A descriptor ahead of a flush waits at most 4,096
+cycles for a slot before it is refused, and a refused descriptor needs only
+room in the completion queue, so a flush is taken however many commands wait
+in the slots for what its QP holds, provided that the host goes on accepting
+completions.
 
 Scatter list
 ~~~~~~~~~~~~
@@ -1097,7 +1108,7 @@ Completion word
      - bit 0 remote invalidate, bit 1 local invalidate (also for a flushed task with a region), others 0
    * - [90:80]
      - ``tag``
-     - task tag
+     - task tag, 0 for a descriptor completed without a tag
    * - [95:91]
      - reserved
      -
@@ -1106,7 +1117,9 @@ Completion word
      - residual count from the response, 0 without a response
 
 Each task completes exactly once. A flush descriptor has no completion of its
-own.
+own. A refused descriptor and a short flush taken without a slot complete
+once, without a tag, and their completion frees no tag and no admission
+place when it is accepted.
 
 Ordering
 --------
@@ -1321,9 +1334,13 @@ Error outcomes
      - ``ST_BAD_OPCODE``
      - unknown descriptor opcode, a QP outside the window, a descriptor not of four beats, or a TotalAHSLength above 12
      - immediate completion, no Send, no region
+   * - 0x0A
+     - ``ST_BUSY``
+     - a descriptor other than a flush found no free slot for 4,096 cycles
+     - descriptor consumed, immediate completion without a tag, no Send, no region
 
-An immediate completion carries the tag, the handle and the status, with
-``response``, ``scsi_status``, ``residual`` and ``flags`` zero. Where one task
+An immediate completion carries the tag (0 for ``ST_BUSY``), the handle and
+the status, with ``response``, ``scsi_status``, ``residual`` and ``flags`` zero. Where one task
 meets several errors, the completion carries the first of ``ST_PLD_WRITE``,
 ``ST_PLACE`` and ``ST_INV_STAG`` in that order of priority. A descriptor with
 the data-out bit set that also has a cause of ``ST_BAD_OPCODE`` completes with

@@ -853,13 +853,12 @@ Command path and flush
 A flush must never wait behind the tags, the admission places or the pages
 that only it can free, or the engine hangs until ``rst_n``. The rules are:
 
-- A SCSI descriptor is taken whenever a slot is free and waits in its slot.
-  The queue of taken descriptors gives each command its tag when it leaves,
-  in order. Bank 0 of the command's slot is read then, and the token is held
+- A SCSI descriptor takes a slot when its first beat is taken and waits in
+  its slot (release 1.5 gives the rule at the port). The queue of taken
+  descriptors gives each command its tag when it leaves, in order. Bank 0 of the command's slot is read then, and the token is held
   in ``cmd_intake`` until a data-in command has its admission place, which it
   keeps until its completion is accepted.
-- A flush descriptor takes no tag and no slot, so it is taken once every
-  descriptor ahead of it has been taken. While it is held, ``cmd_intake``
+- A flush descriptor takes no tag and no slot. While it is held, ``cmd_intake``
   reads beat 0 of each of the 64 slots from QC, in cycles that the Send and
   the task reads leave free, and marks the busy slots of the flush's QP
   cancelled.
@@ -895,12 +894,6 @@ descriptor is taken. In the walk, a slot is marked only while it is busy in
 the cycle of the mark, taking a slot clears both its flags, and a token's
 cancel is frozen at its admission so that the QP table and the token agree.
 
-One bound stays: the 64 slots. While every tag, or every admission place, or
-the pages are held by a QP whose target no longer answers, 64 later commands
-fill the slots and ``cmd_ready`` stays low, also for a flush behind them. The
-host must therefore offer the flush of such a QP within 64 descriptors of the
-first one that waits. The interface note states it.
-
 Area: the walk adds a comparator of the 24-bit QP, a slot pointer and two
 flags a slot, about 720 cells at synthesis (82,307 to 83,028). A first design
 that kept each slot's QP index in flops cost 4,300 and was dropped, since the
@@ -916,6 +909,57 @@ Last beat and reset
   ``rst_n`` pin at the first edge that samples it low, beside their unit's
   reset replica, and stay outputs of registers. The pin is synchronous to
   ``clk``, and the path from it is timed within one cycle.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.4 still let a flush wait behind commands that wait for what only the
+flush frees: the first beat of a descriptor needed a free slot, and the
+commands in the 64 slots may wait without bound for a tag, an admission place
+or pages held by a QP whose target no longer answers. Release 1.5 removes that
+wait at the port. It changes ``cmd_intake`` and the completion queue of
+``resp_ctrl``, and is a new layout of the 1.2 floorplan, as 1.4 was. Every
+limit and the 1.2 targets hold as before.
+
+Port and refusal
+""""""""""""""""
+
+- ``cmd_ready`` no longer falls ahead of a descriptor for lack of a slot, only
+  while a flush is held and while ``CTRL.enable`` is 0. The first beat of
+  every descriptor therefore reaches the port register, and its opcode is
+  decoded before a slot is needed.
+- A flush is taken at once, with or without a free slot. Its beats are
+  written to the free slot when there is one, which a short flush needs to
+  complete as a task. A short flush taken while no slot was free completes
+  from ``cmd_intake`` with ``ST_BAD_OPCODE`` and no tag.
+- Any other descriptor whose first beat finds no slot waits at the head, and
+  the skid holds its second beat. A 12-bit counter runs while it waits for
+  nothing but a slot. When a slot is freed, the descriptor takes it as
+  before. When the counter reaches 4,095, the descriptor is refused: its beats
+  are consumed up to ``cmd_last`` and not written, and it completes from
+  ``cmd_intake`` with ``ST_BUSY`` (0x0A), no tag, no Send and no region.
+- ``cmd_intake`` keeps the handle of beat 0 for these two cases, since their
+  beat 0 is not in QC, and holds one completion at a time. ``resp_ctrl``
+  queues it behind the TC and immediate completions, marked as carrying no
+  tag, so that its acceptance frees no tag and no admission place. While it
+  waits for room, the next descriptor waits too.
+
+Every descriptor ahead of a flush is therefore taken or refused within 4,096
+cycles of reaching the head, plus the time the host takes to accept
+completions, and the flush needs no slot. A flush is taken however many
+commands wait in the slots, and then completes as in release 1.4, because a
+cancelled command waits for nothing that the flush holds. No bound on the
+host's descriptors remains.
+
+The limit of 4,096 cycles (3.4 us) lies well above the time a healthy slot
+takes to free, which is a list fetch and a registration in the command's
+turn. When the engine runs out of tags or admission places under healthy
+load, the host sees ``ST_BUSY`` after 4,096 cycles instead of a port that
+waits, which is the usual answer of a full task set.
+
+Area: the counter, the 32-bit handle and the completion register in
+``cmd_intake`` and one flag a completion-queue entry in ``resp_ctrl``, about
+150 cells.
 
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
