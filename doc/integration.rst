@@ -466,6 +466,26 @@ the port budgets, the resets and the clock tree are unchanged. The ECO added
   ECO added no register. We did not compare the 1.3 timing models with the 1.2
   ones port by port.
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout, on the 1.2 floorplan, of the 1.4 function with
+the command port changed so that a flush is never held behind commands that
+wait. Ports, pins, the outline, the port budgets and the resets' pins are
+unchanged. What the top level sees differently:
+
+- **Command port.** ``cmd_ready`` no longer falls for lack of a queued-command
+  slot, only while a flush is held and while ``CTRL.enable`` is 0, so the
+  first beat of every descriptor is taken. A flush is taken at once. Any other
+  descriptor that finds no slot holds ``cmd_ready`` low behind its second
+  beat, and is refused after 4,096 cycles without a free slot: it is consumed
+  and completes with the new status ``ST_BUSY`` (0x0A), tag 0, with no Send.
+  The host can post it again. A short flush taken while no slot was free
+  completes with ``ST_BAD_OPCODE`` and tag 0. Neither frees a tag. The host
+  no longer has to place a flush within any number of descriptors, but it
+  must go on accepting completions.
+- **Views.** Every view is new (see the README for the run that made them).
+
 Release 1.4
 -----------
 
@@ -487,10 +507,8 @@ differently:
   commands leave the queue. A flush is taken behind waiting commands and
   cancels its QP's commands that hold a slot, which complete with
   ``ST_FLUSHED`` without a Send. It holds ``rx_ready`` and ``cmd_ready``
-  low for the lengths that the interface note gives. The host must offer the
-  flush of a QP that no longer answers within 64 descriptors of the first one
-  that waits, and ``tx_`` must take the Sends of that QP's registered
-  commands.
+  low for the lengths that the interface note gives, and ``tx_`` must take
+  the Sends of that QP's registered commands.
 - **Reset.** ``sgl_arvalid``, ``pld_awvalid`` and ``pld_wvalid`` are low from
   the first edge that samples ``rst_n`` low, so the ``rst_n`` pin now reaches
   three registers beside its synchronizer, within the same one-period bound.

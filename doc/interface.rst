@@ -638,19 +638,28 @@ Admission
 Every descriptor but a flush takes one of 64 queued-command slots when its
 first beat is taken, and then waits in order for an 11-bit task tag and, for a
 data-in command, an admission place. The region index of a task is its tag.
-``cmd_ready`` stays low ahead of a descriptor only while a flush is held (see
-Flush) and while ``CTRL.enable`` is 0, so the first beat of every descriptor
-reaches the engine before a slot is needed. Behind a flush descriptor, the
-next descriptor's last beat is taken 4,188 cycles after the flush's last beat
-when the flushed QP has no live task, 4,638 with 50 live tasks and 5,988 with
-200 (half of them with a region).
+
+``cmd_ready`` is low in reset and until the engine is ready after it, while
+``CTRL.enable`` is 0, while the port register and its skid buffer both hold a
+beat that is not yet taken, and ahead of a new descriptor while a flush is
+held (see Flush). It never falls for lack of a slot, so the first beat of
+every descriptor reaches the engine and a flush is seen before a slot is
+needed. Behind a flush descriptor, the next descriptor's last beat is taken
+4,188 cycles after the flush's last beat when the flushed QP has no live task,
+4,638 with 50 live tasks and 5,988 with 200 (half of them with a region).
 
 A descriptor other than a flush whose first beat finds no free slot waits in
-the port register, and ``cmd_ready`` falls behind its second beat. When a
-slot is freed, the descriptor takes it and goes on as above. When no slot has
-been free for 4,096 cycles of that wait, the descriptor is refused: its beats
-are consumed up to ``cmd_last`` without being stored, and it completes with
-``ST_BUSY``, with no tag, no Send and no region. The host can post it again.
+the port register with its second beat in the skid buffer. When a slot is
+free at the start of a cycle, the descriptor takes it and goes on as above.
+The wait is counted in cycles in which its first beat is at the head, no
+earlier descriptor is still being taken and no slot is free, and the count
+starts again whenever a slot or a tag is freed. When it reaches 4,096, the
+descriptor is refused: its beats are consumed up to ``cmd_last`` without
+being stored, and it completes with ``ST_BUSY``, with no tag, no Send and no
+region. Until the next slot or tag is freed, each later descriptor that finds
+no slot is refused at once, in the cycle its first beat reaches the head. A
+refused descriptor waits only for room in the completion queue. The host can
+post it again.
 
 Tags are given in order as commands leave the queue of taken descriptors,
 round-robin among free tags. After a ``clk`` reset the first tag given is 0.
@@ -700,11 +709,11 @@ them run normally. The port register and its skid buffer can hold the first
 two beats of the next descriptor meanwhile.
 
 A cancelled command waits for nothing that the flush holds, so a flush always
-completes once it is taken. A descriptor ahead of a flush waits at most 4,096
-cycles for a slot before it is refused, and a refused descriptor needs only
-room in the completion queue, so a flush is taken however many commands wait
-in the slots for what its QP holds, provided that the host goes on accepting
-completions.
+completes once it is taken. A flush needs no slot, and a descriptor ahead of
+it that finds none is refused once 4,096 cycles pass without a slot or a tag
+being freed, and later ones at once (see Admission). A flush is therefore
+taken however many commands wait in the slots for what its QP holds,
+provided that the host goes on accepting completions.
 
 Scatter list
 ~~~~~~~~~~~~
@@ -1336,7 +1345,7 @@ Error outcomes
      - immediate completion, no Send, no region
    * - 0x0A
      - ``ST_BUSY``
-     - a descriptor other than a flush found no free slot for 4,096 cycles
+     - a descriptor other than a flush found no free slot while 4,096 cycles passed without a slot or tag freed, or after such a refusal (see Admission)
      - descriptor consumed, immediate completion without a tag, no Send, no region
 
 An immediate completion carries the tag (0 for ``ST_BUSY``), the handle and

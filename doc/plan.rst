@@ -934,32 +934,43 @@ Port and refusal
   from ``cmd_intake`` with ``ST_BAD_OPCODE`` and no tag.
 - Any other descriptor whose first beat finds no slot waits at the head, and
   the skid holds its second beat. A 12-bit counter runs while it waits for
-  nothing but a slot. When a slot is freed, the descriptor takes it as
-  before. When the counter reaches 4,095, the descriptor is refused: its beats
-  are consumed up to ``cmd_last`` and not written, and it completes from
-  ``cmd_intake`` with ``ST_BUSY`` (0x0A), no tag, no Send and no region.
-- ``cmd_intake`` keeps the handle of beat 0 for these two cases, since their
-  beat 0 is not in QC, and holds one completion at a time. ``resp_ctrl``
-  queues it behind the TC and immediate completions, marked as carrying no
-  tag, so that its acceptance frees no tag and no admission place. While it
-  waits for room, the next descriptor waits too.
+  nothing but a slot, and starts again whenever a slot or a tag is freed,
+  because either means that the commands in the slots still move. A slot
+  free at the start of a cycle is taken as before. When the counter reaches
+  4,095, the descriptor is refused: its beats are consumed up to
+  ``cmd_last`` and not written, and it completes from ``cmd_intake`` with
+  ``ST_BUSY`` (0x0A), no tag, no Send and no region. From then until a slot
+  or a tag is freed, a descriptor that finds no slot is refused at once, so
+  that a flush behind many of them is not held 4,096 cycles for each.
+- A short flush that finds a free slot takes it and is queued as a command,
+  as in release 1.4, so it never holds the port.
+- ``cmd_intake`` keeps the handle of beat 0 for refused descriptors and short
+  flushes without a slot, since their beat 0 is not in QC, and holds one
+  such completion at a time. ``resp_ctrl`` queues it behind the TC and
+  immediate completions, marked as carrying no tag, so that its acceptance
+  frees no tag and no admission place (and so does not restart the counter).
+  While it waits for room, the next descriptor waits too.
 
-Every descriptor ahead of a flush is therefore taken or refused within 4,096
-cycles of reaching the head, plus the time the host takes to accept
+While the commands in the slots wait for what a dead QP holds, no slot is
+freed, and tags are freed only by the completions of tasks already issued, of
+which there are at most 2,048. Every descriptor ahead of a flush is therefore
+taken or refused in bounded time, plus the time the host takes to accept
 completions, and the flush needs no slot. A flush is taken however many
 commands wait in the slots, and then completes as in release 1.4, because a
 cancelled command waits for nothing that the flush holds. No bound on the
 host's descriptors remains.
 
-The limit of 4,096 cycles (3.4 us) lies well above the time a healthy slot
-takes to free, which is a list fetch and a registration in the command's
-turn. When the engine runs out of tags or admission places under healthy
-load, the host sees ``ST_BUSY`` after 4,096 cycles instead of a port that
-waits, which is the usual answer of a full task set.
+Under healthy load a slot or a tag is freed far more often than every 4,096
+cycles (3.4 us): every accepted completion frees a tag. A refusal therefore
+means that nothing in the command path has moved for 3.4 us, and the engine
+then answers with a busy status, as a full task set is usually answered,
+rather than with a port that waits.
 
-Area: the counter, the 32-bit handle and the completion register in
-``cmd_intake`` and one flag a completion-queue entry in ``resp_ctrl``, about
-150 cells.
+Area: the counter, the refusal flag, the 32-bit handle and the completion
+register in ``cmd_intake``, and one flag in each of the eight completion-queue
+places in ``resp_ctrl``. Synthesis gives 82,881 cells with 30,046 registers
+against 1.4's 82,896 and 29,951: the registers grow by about 95 and the
+logic moves within the run-to-run spread.
 
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~

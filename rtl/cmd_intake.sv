@@ -30,6 +30,12 @@ module cmd_intake
   input  logic commit_valid,
   input  logic [SLOT_W-1:0] commit_slot,
 
+  // COMPLETIONS WITHOUT A TAG
+  output logic refuse_valid,
+  input  logic refuse_ready,
+  output logic [31:0] refuse_handle,
+  output logic [7:0] refuse_status,
+
   // QC READ PORT
   input  logic qc_rd_req,
   input  logic [SLOT_W-1:0] qc_rd_slot,
@@ -164,6 +170,8 @@ module cmd_intake
   end
 
   // BEAT CONSUMER
+  logic head_flush;
+  logic refuse_now;
   logic [2:0] beat_index;               // 4 and above: beats past a missing cmd_last
   logic first_beat;
   logic take_first;
@@ -181,8 +189,9 @@ module cmd_intake
   assign first_beat = beat_index == 3'd0;
 
   // A slot taken late by a malformed flush must not meet a new descriptor's take. Tags are
-  // given later, when the command leaves the queue.
-  assign start_ok = next_slot_valid & (!f_valid | release_token) & !late_take;
+  // given later, when the command leaves the queue. A flush needs no slot, and a descriptor
+  // that has waited too long for one is taken without it.
+  assign start_ok = (head_flush | next_slot_valid | refuse_now) & (!f_valid | release_token) & !late_take;
 
   // A QC read takes the cycle of its grant and the beat waits in the skid.
   assign take = head_valid & !qc_gnt & !(task_gnt & first_beat) & (!first_beat | start_ok);
@@ -205,7 +214,6 @@ module cmd_intake
   // BEAT 0 DECODE
   logic [7:0] head_opcode;
   logic head_scsi;
-  logic head_flush;
   logic head_window;
   logic head_nonzero;
   logic head_data_in;
@@ -252,16 +260,21 @@ module cmd_intake
     .gclk(field_gclk)
   );
 
+  logic [31:0] f_handle;
+
   always_ff @(posedge field_gclk) begin
     f_slot <= next_slot;
     f_qp <= head_data[87:64];
     f_window <= head_window;
+    f_handle <= head_data[63:32];
   end
 
   // DESCRIPTOR STATE
   logic f_done;
   logic f_flush;
   logic f_has_slot;
+  logic f_written;                      // beats stored in f_slot
+  logic f_refused;
   logic f_bad;                          // ST_BAD_OPCODE
   logic f_complete;
   logic push;
@@ -273,17 +286,18 @@ module cmd_intake
   // A complete SCSI descriptor goes to the queue at once. A flush first cancels the commands of
   // its QP still in the command path, and leaves once those that passed registration are sent.
   assign f_complete = f_valid & f_done;
-  assign push = f_complete & !f_flush;
+  assign push = f_complete & !f_flush & f_written;
   assign flush_hold = f_complete & f_flush & f_window;
   assign issue_flush = flush_hold & flush_clear & !flush_valid;
   assign drop_flush = f_complete & f_flush & !f_window;
-  assign release_token = push | (flush_valid & flush_ready) | drop_flush;
+  assign release_token = push | (flush_valid & flush_ready) | drop_flush | refuse_load;
 
   // A flush opcode with a bad length completes as a task, so it takes its slot now.
   assign late_take = push & !f_has_slot;
 
-  // Ready falls ahead of a new descriptor while no slot is free or a flush is held.
-  assign can_start = next_slot_valid & !flush_hold;
+  // Ready falls ahead of a new descriptor only while a flush is held, so every first beat
+  // reaches the head and a flush behind full slots is seen.
+  assign can_start = !flush_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -312,7 +326,45 @@ module cmd_intake
     end
 
     if (take_first) begin
-      f_has_slot <= !head_flush;
+      f_has_slot <= !head_flush & next_slot_valid;
+      f_written <= next_slot_valid;
+      f_refused <= !head_flush;
+    end
+  end
+
+  // SLOT WAIT AND REFUSAL
+  // A descriptor other than a flush that finds no slot waits at the head. After 4,096 cycles
+  // in which no slot and no tag is freed, it is consumed unstored and completes here without a
+  // tag, so that nothing behind it, a flush above all, waits on what the commands in the slots
+  // wait for. Later descriptors without a slot are refused at once until something is freed.
+  logic slot_wait;
+  logic [11:0] slot_wait_count;
+  logic progress;
+  logic refuse_run;
+  logic refuse_load;
+
+  assign slot_wait = head_valid & first_beat & !head_flush & !next_slot_valid & !f_valid;
+  assign progress = slot_free_valid | tag_free_valid;
+  assign refuse_now = slot_wait & ((slot_wait_count == '1) | refuse_run);
+  assign refuse_load = f_complete & !f_flush & !f_written & !refuse_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_wait_count <= '0;
+      refuse_run <= 1'b0;
+      refuse_valid <= 1'b0;
+    end else begin
+      slot_wait_count <= (!slot_wait | progress) ? '0 : slot_wait_count + 12'(slot_wait_count != '1);
+      refuse_run <= !progress & (refuse_run | (take_first & !head_flush & !next_slot_valid));
+      refuse_valid <= refuse_load | (refuse_valid & !refuse_ready);
+    end
+  end
+
+  // A short flush taken without a slot fails here too.
+  always_ff @(posedge clk) begin
+    if (refuse_load) begin
+      refuse_handle <= f_handle;
+      refuse_status <= f_refused ? ST_BUSY : ST_BAD_OPCODE;
     end
   end
 
@@ -381,7 +433,7 @@ module cmd_intake
   logic slot_take;
   logic [SLOT_W-1:0] slot_take_index;
 
-  assign slot_take = (take_first & !head_flush) | late_take;
+  assign slot_take = (take_first & !head_flush & next_slot_valid) | late_take;
   assign slot_take_index = late_take ? f_slot : next_slot;
 
   always_ff @(posedge clk) begin
@@ -671,7 +723,7 @@ module cmd_intake
 
     logic bank_walk_read;
 
-    assign bank_write = take & (beat_index == 3'(bank));
+    assign bank_write = take & (beat_index == 3'(bank)) & (first_beat ? next_slot_valid : f_written);
     assign bank_task_read = (bank == 0) & task_gnt;
     assign bank_walk_read = (bank == 0) & walk_read;
     assign bank_addr = qc_gnt ? qc_rd_slot :

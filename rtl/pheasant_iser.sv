@@ -207,6 +207,10 @@ module pheasant_iser
   logic [31:0] imm_handle;
   logic [7:0] imm_status;
   logic imm_data_in;
+  logic refuse_valid;
+  logic refuse_ready;
+  logic [31:0] refuse_handle;
+  logic [7:0] refuse_status;
 
   // PAGE RELEASE
   logic page_free_valid;
@@ -392,6 +396,10 @@ module pheasant_iser
     .cancel_slots(cancel_slots),
     .commit_valid(commit_valid),
     .commit_slot(commit_slot),
+    .refuse_valid(refuse_valid),
+    .refuse_ready(refuse_ready),
+    .refuse_handle(refuse_handle),
+    .refuse_status(refuse_status),
     .qc_rd_req(qc_rd_req),
     .qc_rd_slot(qc_rd_slot),
     .qc_rd_gnt(qc_rd_gnt),
@@ -852,6 +860,10 @@ module pheasant_iser
     .imm_handle(imm_handle),
     .imm_status(imm_status),
     .imm_data_in(imm_data_in),
+    .refuse_valid(refuse_valid),
+    .refuse_ready(refuse_ready),
+    .refuse_handle(refuse_handle),
+    .refuse_status(refuse_status),
     .flush_held(flush_held),
     .flush_valid(flush_valid),
     .flush_ready(flush_ready),

@@ -32,6 +32,12 @@ module resp_ctrl
   input  logic [7:0] imm_status,
   input  logic imm_data_in,
 
+  // COMPLETIONS WITHOUT A TAG
+  input  logic refuse_valid,
+  output logic refuse_ready,
+  input  logic [31:0] refuse_handle,
+  input  logic [7:0] refuse_status,
+
   // FLUSH
   input  logic flush_held,
   input  logic flush_valid,
@@ -143,6 +149,7 @@ module resp_ctrl
     logic [31:0] residual;
     logic [QPI_W-1:0] qpi;
     logic data_in;
+    logic has_tag;
   } cpl_entry_t;
 
   // ERROR QUEUES
@@ -631,13 +638,15 @@ module resp_ctrl
   // COMPLETION WORDS
   assign engine_push = state == J_PUSH && cpl_room;
   assign imm_ready = engine_ready && state != J_PUSH && cpl_room;
-  assign cpl_push = engine_push || (imm_valid && imm_ready);
+  assign refuse_ready = engine_ready && state != J_PUSH && !imm_valid && cpl_room;
+  assign cpl_push = engine_push || (imm_valid && imm_ready) || (refuse_valid && refuse_ready);
 
   always_comb begin
     cpl_in.handle = job_tc.handle;
     cpl_in.tag = job_tag;
     cpl_in.qpi = job_tc.qp[QPI_W-1:0];
     cpl_in.data_in = job_tc.has_region;
+    cpl_in.has_tag = 1'b1;
     if (kind == K_RESPONSE) begin
       cpl_in.scsi_status = job_scsi_status;
       cpl_in.response = job_response;
@@ -671,6 +680,14 @@ module resp_ctrl
       cpl_in.residual = '0;
       cpl_in.engine_status = imm_status;
       cpl_in.flags = 2'b00;
+    end
+    if (!engine_push && !imm_valid) begin
+      cpl_in.handle = refuse_handle;
+      cpl_in.tag = '0;
+      cpl_in.qpi = '0;
+      cpl_in.data_in = 1'b0;
+      cpl_in.engine_status = refuse_status;
+      cpl_in.has_tag = 1'b0;
     end
   end
 
@@ -747,7 +764,7 @@ module resp_ctrl
     if (!rst_n) begin
       tag_free_valid <= 1'b0;
     end else begin
-      tag_free_valid <= cpl_fire;
+      tag_free_valid <= cpl_fire && cpl_out.has_tag;
     end
   end
 
