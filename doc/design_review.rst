@@ -457,3 +457,55 @@ so the reviewer could not see them. The plan now points to them.
      - minor
      - The plan gives the synthesis count of the whole change.
      - synthesis
+
+Review of the release 1.5 plan
+------------------------------
+
+A fresh reviewer worked the plan's release 1.5 section from the requirements
+and the plan alone and reported seven faults, one of them serious. The plan
+and the RTL took the fixes of the first three before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 26 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Refusals under healthy load
+     - With reads on 27 QPs and 26 admission places, the head waits a whole target round trip for a place, the slots fill, and a descriptor is refused every 4,096 cycles while 26 of 2,048 tags are in use.
+     - serious
+     - The count starts again whenever a slot or a tag is freed, so it measures a command path that does not move. Every accepted completion frees a tag. The limit stays fixed, since a register for it would be a new feature.
+     - ``case_no_refusal_while_moving``
+   * - A flush behind many refused descriptors
+     - With 100 descriptors ahead of the flush, each waits 4,096 cycles, and the flush is taken after about 341 us.
+     - moderate
+     - After a refusal, every later descriptor that finds no slot is refused at once until a slot or a tag is freed.
+     - ``case_refused_ahead_of_flush``
+   * - Short flush with a free slot
+     - A two-beat flush that finds a free slot becomes a task with a tag, so its outcome depends on the slots, and a later flush of its QP completes it with ``ST_FLUSHED``.
+     - moderate
+     - Every short flush completes from ``cmd_intake`` with ``ST_BAD_OPCODE`` and no tag, and never takes a slot. The walk starts only after a full flush's last beat. The case's hang does not arise, since a queued task never holds the port.
+     - ``case_short_flush_without_slot``
+   * - ``cmd_ready`` rule incomplete
+     - The plan's rule leaves out the full port register and skid, ``engine_ready`` after reset, and a one-beat descriptor at the head.
+     - moderate
+     - The interface note gives ``cmd_ready`` as one complete list. The skid holds whatever beat follows the head, and the beat count follows ``cmd_last``, so a one-beat head is handled as before.
+     - ``resets`` and ``backpressure`` runs
+   * - Slot freed in the cycle of the refusal
+     - Taking and refusing in one cycle would give two completions for one handle.
+     - moderate
+     - No fault: the choice reads the slot state of the cycle before, so exactly one of the two happens. The interface note states the counting rule and when the completion is queued.
+     - ``case_refusal_timing_sweep``
+   * - Transport that waits for the receive side
+     - A transport that holds a Send until it has taken inbound packets would never see ``rx_ready`` rise during a flush's wait.
+     - minor
+     - Stated in the interface note: ``tx_`` takes the Sends whatever the state of ``rx_ready``.
+     - none
+   * - Area figure
+     - The plan's 150 cells is about half of what the items need.
+     - minor
+     - The plan gives the synthesis and layout counts of the change.
+     - synthesis

@@ -622,10 +622,9 @@ The AHS is passed on unchanged.
 
 A descriptor whose ``cmd_last`` does not fall on its fourth beat is consumed
 up to ``cmd_last`` and completes with ``ST_BAD_OPCODE``. This holds for the
-flush opcode too. Such a descriptor flushes nothing, and it takes a tag and a
-slot as a SCSI command does. A short flush descriptor whose first beat was
-taken while no slot was free completes instead without a tag, as a refused
-descriptor does (see Admission).
+flush opcode too. Such a descriptor flushes nothing. A short SCSI descriptor
+takes a tag and a slot as a full one does, while a short flush takes neither
+and completes without a tag, as a refused descriptor does (see Admission).
 
 A SCSI command with neither direction bit set is a no-data command and
 registers no region. A flush descriptor uses only the opcode and the QP of
@@ -658,7 +657,8 @@ descriptor is refused: its beats are consumed up to ``cmd_last`` without
 being stored, and it completes with ``ST_BUSY``, with no tag, no Send and no
 region. Until the next slot or tag is freed, each later descriptor that finds
 no slot is refused at once, in the cycle its first beat reaches the head. A
-refused descriptor waits only for room in the completion queue. The host can
+refused descriptor completes once its last beat is taken, and waits only for
+room in the completion queue, as the next descriptor then does. The host can
 post it again.
 
 Tags are given in order as commands leave the queue of taken descriptors,
@@ -697,7 +697,8 @@ neither sent nor completed):
   ``ST_FLUSHED`` when the flush completes the QP's live tasks.
 
 The flush waits only for the Sends of the second kind, so ``tx_`` must go on
-taking Sends of a QP whose target no longer answers. It then lets every
+taking Sends of a QP whose target no longer answers, whatever the state of
+``rx_ready``. It then lets every
 packet accepted ahead of it retire, clears the QP's tracker entry,
 invalidates the regions of the QP's live tasks and completes each with
 ``ST_FLUSHED``. It does not wait for commands of other QPs. A cancelled

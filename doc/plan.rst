@@ -928,10 +928,11 @@ Port and refusal
   while a flush is held and while ``CTRL.enable`` is 0. The first beat of
   every descriptor therefore reaches the port register, and its opcode is
   decoded before a slot is needed.
-- A flush is taken at once, with or without a free slot. Its beats are
-  written to the free slot when there is one, which a short flush needs to
-  complete as a task. A short flush taken while no slot was free completes
-  from ``cmd_intake`` with ``ST_BAD_OPCODE`` and no tag.
+- A flush is taken at once, with or without a free slot, and never takes
+  one. A short flush (``cmd_last`` before its fourth beat) completes from
+  ``cmd_intake`` with ``ST_BAD_OPCODE`` and no tag, so its outcome does not
+  depend on the slots. The walk starts only after the last beat of a full
+  flush.
 - Any other descriptor whose first beat finds no slot waits at the head, and
   the skid holds its second beat. A 12-bit counter runs while it waits for
   nothing but a slot, and starts again whenever a slot or a tag is freed,
@@ -942,10 +943,8 @@ Port and refusal
   ``ST_BUSY`` (0x0A), no tag, no Send and no region. From then until a slot
   or a tag is freed, a descriptor that finds no slot is refused at once, so
   that a flush behind many of them is not held 4,096 cycles for each.
-- A short flush that finds a free slot takes it and is queued as a command,
-  as in release 1.4, so it never holds the port.
 - ``cmd_intake`` keeps the handle of beat 0 for refused descriptors and short
-  flushes without a slot, since their beat 0 is not in QC, and holds one
+  flushes, since their beat 0 is not in QC, and holds one
   such completion at a time. ``resp_ctrl`` queues it behind the TC and
   immediate completions, marked as carrying no tag, so that its acceptance
   frees no tag and no admission place (and so does not restart the counter).

@@ -184,14 +184,12 @@ module cmd_intake
   logic next_tag_valid;
   logic next_slot_valid;
   logic release_token;
-  logic late_take;
 
   assign first_beat = beat_index == 3'd0;
 
-  // A slot taken late by a malformed flush must not meet a new descriptor's take. Tags are
-  // given later, when the command leaves the queue. A flush needs no slot, and a descriptor
-  // that has waited too long for one is taken without it.
-  assign start_ok = (head_flush | next_slot_valid | refuse_now) & (!f_valid | release_token) & !late_take;
+  // Tags are given later, when the command leaves the queue. A flush needs no slot, and a
+  // descriptor that has waited too long for one is taken without it.
+  assign start_ok = (head_flush | next_slot_valid | refuse_now) & (!f_valid | release_token);
 
   // A QC read takes the cycle of its grant and the beat waits in the skid.
   assign take = head_valid & !qc_gnt & !(task_gnt & first_beat) & (!first_beat | start_ok);
@@ -272,7 +270,6 @@ module cmd_intake
   // DESCRIPTOR STATE
   logic f_done;
   logic f_flush;
-  logic f_has_slot;
   logic f_written;                      // beats stored in f_slot
   logic f_refused;
   logic f_bad;                          // ST_BAD_OPCODE
@@ -291,9 +288,6 @@ module cmd_intake
   assign issue_flush = flush_hold & flush_clear & !flush_valid;
   assign drop_flush = f_complete & f_flush & !f_window;
   assign release_token = push | (flush_valid & flush_ready) | drop_flush | refuse_load;
-
-  // A flush opcode with a bad length completes as a task, so it takes its slot now.
-  assign late_take = push & !f_has_slot;
 
   // Ready falls ahead of a new descriptor only while a flush is held, so every first beat
   // reaches the head and a flush behind full slots is seen.
@@ -326,8 +320,7 @@ module cmd_intake
     end
 
     if (take_first) begin
-      f_has_slot <= !head_flush & next_slot_valid;
-      f_written <= next_slot_valid;
+      f_written <= !head_flush & next_slot_valid;
       f_refused <= !head_flush;
     end
   end
@@ -360,7 +353,7 @@ module cmd_intake
     end
   end
 
-  // A short flush taken without a slot fails here too.
+  // A short flush fails here too, so that it never waits in the queue.
   always_ff @(posedge clk) begin
     if (refuse_load) begin
       refuse_handle <= f_handle;
@@ -433,8 +426,8 @@ module cmd_intake
   logic slot_take;
   logic [SLOT_W-1:0] slot_take_index;
 
-  assign slot_take = (take_first & !head_flush & next_slot_valid) | late_take;
-  assign slot_take_index = late_take ? f_slot : next_slot;
+  assign slot_take = take_first & !head_flush & next_slot_valid;
+  assign slot_take_index = next_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -723,6 +716,7 @@ module cmd_intake
 
     logic bank_walk_read;
 
+    // A flush's beat 0 may land in the free slot, which it leaves free.
     assign bank_write = take & (beat_index == 3'(bank)) & (first_beat ? next_slot_valid : f_written);
     assign bank_task_read = (bank == 0) & task_gnt;
     assign bank_walk_read = (bank == 0) & walk_read;
