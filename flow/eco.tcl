@@ -155,12 +155,17 @@ set repairs(1) {
 # not clear, so each hold miss instead gets one delay cell in front of its pin. A second delay
 # cell, for an endpoint at +0.9 ps, left a short there too, and repeated passes of slew repair
 # diverged, since each reroute lengthened other nets.
+#
+# The releases' own target is +3 ps of hold at FF. A register launching a path under 3 ps is swapped
+# below, but a path from an input port has no register to swap, so every register pin under 4 ps
+# gets the delay cell, which keeps 1 ps in hand. Output ports are left, since sign-off reads them
+# with more hold.
 proc mend_hold {} {
   set count 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max 4.0 -group_path_count 100 -endpoint_path_count 1] {
     set pin [$path_end pin]
     set name [get_full_name $pin]
-    if {[info exists mended($name)]} {
+    if {[info exists mended($name)] || [get_ports -quiet $name] ne ""} {
       continue
     }
     set mended($name) 1
