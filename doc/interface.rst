@@ -622,9 +622,10 @@ The AHS is passed on unchanged.
 
 A descriptor whose ``cmd_last`` does not fall on its fourth beat is consumed
 up to ``cmd_last`` and completes with ``ST_BAD_OPCODE``. This holds for the
-flush opcode too. Such a descriptor flushes nothing. A short SCSI descriptor
-takes a tag and a slot as a full one does, while a short flush takes neither
-and completes without a tag, as a refused descriptor does (see Admission).
+flush opcode too. Such a descriptor flushes nothing. A SCSI descriptor of
+another length takes a tag and a slot as one of four beats does, while a flush
+descriptor of another length, shorter or longer, takes neither and completes
+without a tag, as a refused descriptor does (see Admission).
 
 A SCSI command with neither direction bit set is a no-data command and
 registers no region. A flush descriptor uses only the opcode and the QP of
@@ -650,9 +651,11 @@ needed. Behind a flush descriptor, the next descriptor's last beat is taken
 A descriptor other than a flush whose first beat finds no free slot waits in
 the port register with its second beat in the skid buffer. When a slot is
 free at the start of a cycle, the descriptor takes it and goes on as above.
-The wait is counted in cycles in which its first beat is at the head, no
-earlier descriptor is still being taken and no slot is free, and the count
-starts again whenever a slot or a tag is freed. When it reaches 4,096, the
+The wait is counted in cycles in which its first beat is in the port
+register or the skid buffer at the head, no earlier descriptor is still being
+taken or waiting to complete, and no slot is free. The first such cycle is the
+one after the first beat's handshake, at the earliest. A slot or a tag freed
+in a cycle starts the count again from the next cycle. When it reaches 4,096, the
 descriptor is refused: its beats are consumed up to ``cmd_last`` without
 being stored, and it completes with ``ST_BUSY``, with no tag, no Send and no
 region. Until the next slot or tag is freed, each later descriptor that finds
