@@ -108,3 +108,9 @@ views-5,2026-12-25,18076c8,"make views check-views on the layout of signoff-9",,
 rst-bound-1,2026-12-25,18076c8,"report_checks -from rst_n and apb_presetn on the signoff-9 layout with the views' SS parasitics and the functional constraints",,,,,,,,"rst_n: 386.0 ps of slack to pld_awvalid, 423.6 to pld_wvalid, 461.1 to sgl_arvalid, 755.6 to its synchronizer; apb_presetn: 789.1 ps or more"
 ci-6865798,2026-12-25,6865798,"CI (clean clone, empty home and environment)",,,,,,,,"15 of 15 steps passed in 47 min at lower priority beside release-1.4; mutants 29 of 30 and 19 of 20 (survivors 27 and 108), coverage 99.79% lines and 98.71% branches"
 release-1.4,2026-12-25,18076c8,signoff run --release on the build of signoff-9,18.4,0,7.8,,0,18295,102379,"SIGNOFF PASS pheasant_iser, 29 passed; record 17 of 17 figures equal; 90 min on 8 threads"
+bench-1.4-new-cases,2026-12-25,abe9e2d,"flush run of the bench with the release 1.5 cases on the release 1.4 RTL (-O0 build)",,,,,,,,"BENCH FAIL with 5 bench errors: the flush behind 64 commands waiting for a tag, for pages and for an admission place, the flush behind three more descriptors and the short flush with every slot held are never taken; every older case passes"
+bench-1.5-new-cases,2026-12-25,abe9e2d,"flush run of the bench with the release 1.5 cases on the release 1.5 RTL (-O0 build), then all 12 runs",,,,,,,,"BENCH PASS; flushes taken 261 to 262 cycles after their offer behind 64 waiting commands and 4,371 behind three refused descriptors (first refusal 4,099 cycles after its first beat, the others after 4 and 9); all 12 runs pass"
+trial-15a,2026-12-25,f457cf7,"whole flow to GDS (first 1.5 RTL, before the review's fixes)",14.4,0,8.0,,0,,106911,"dropped: 8,815 hold cells, over the 8,000 target; the clock tree's repair added 4,240 hold buffers"
+trial-15b,2026-12-25,8ddae04,whole flow to GDS (release 1.5 RTL),16.7,0,1.0,,0,,105464,"7,784 hold cells; six cmd_data port registers at +1.0 to +3.7 ps of hold at FF, under the +3 ps target"
+trial-15c,2026-12-25,11c9da3,"ECO round 2 again on trial-15b, delay cells in front of register pins under 4 ps",16.7,0,4.1,,0,,105470,"kept; 7,790 hold cells, 5.4% SLVT; six delay cells, no router marker"
+fn-15,2026-12-25,eacf2e5,"signoff run --only lock,design,bench,coverage,mutants from a clean clone",,,,,,,,"5 passed; bench 17 of 17; coverage 99.79% lines, 98.84% branches; mutants 29 of 30 and 19 of 20 (survivors 27 and 109, the pending-invalidate hold constant)"
