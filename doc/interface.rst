@@ -651,12 +651,11 @@ needed. Behind a flush descriptor, the next descriptor's last beat is taken
 A descriptor other than a flush whose first beat finds no free slot waits in
 the port register with its second beat in the skid buffer. When a slot is
 free at the start of a cycle, the descriptor takes it and goes on as above.
-The wait is counted in cycles in which its first beat is in the port
-register or the skid buffer at the head, no earlier descriptor is still being
-taken or waiting to complete, and no slot is free. The first such cycle is the
-one after the first beat's handshake, at the earliest. A slot or a tag freed
-in a cycle starts the count again from the next cycle. When it reaches 4,096, the
-descriptor is refused: its beats are consumed up to ``cmd_last`` without
+The wait is counted in cycles in which its first beat is at the head, no
+earlier descriptor is still being taken or waiting to complete, and no slot is
+free. The first such cycle is the one after the first beat's handshake, at the
+earliest. A slot or a tag freed in a cycle starts the count again from the
+next cycle. When the count reaches 4,096, the descriptor is refused: its beats are consumed up to ``cmd_last`` without
 being stored, and it completes with ``ST_BUSY``, with no tag, no Send and no
 region. Until the next slot or tag is freed, each later descriptor that finds
 no slot is refused at once, in the cycle its first beat reaches the head. A

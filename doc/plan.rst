@@ -967,9 +967,12 @@ rather than with a port that waits.
 
 Area: the counter, the refusal flag, the 32-bit handle and the completion
 register in ``cmd_intake``, and one flag in each of the eight completion-queue
-places in ``resp_ctrl``. Synthesis gives 82,881 cells with 30,046 registers
-against 1.4's 82,896 and 29,951: the registers grow by about 95 and the
-logic moves within the run-to-run spread.
+places in ``resp_ctrl``. Synthesis reports 82,881 cells with 30,046 registers
+against 82,929 and 29,951 for the 1.4 RTL: the registers grow by 95 and the
+rest moves within the run-to-run spread. The layout holds 105,470 cells, 7,790
+of them hold cells, against 102,379 and 5,861 in 1.4; the difference is hold
+repair on a new clock tree (runs, Release 1.5 layout), inside the 1.2 targets
+of 107,000 and 8,000.
 
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
