@@ -659,9 +659,11 @@ next cycle. When the count reaches 4,096, the descriptor is refused: its beats a
 being stored, and it completes with ``ST_BUSY``, with no tag, no Send and no
 region. Until the next slot or tag is freed, each later descriptor that finds
 no slot is refused at once, in the cycle its first beat reaches the head. A
-refused descriptor completes once its last beat is taken, and waits only for
-room in the completion queue, as the next descriptor then does. The host can
-post it again.
+refused descriptor completes once its last beat is taken. The engine holds one
+such completion while the completion queue has no room. While it is held, a
+further descriptor that completes without a tag waits for it, and the
+descriptors behind that one wait too, while other descriptors (a flush among
+them) are taken as usual. The host can post a refused descriptor again.
 
 Tags are given in order as commands leave the queue of taken descriptors,
 round-robin among free tags. After a ``clk`` reset the first tag given is 0.
