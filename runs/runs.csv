@@ -115,3 +115,4 @@ trial-15b,2026-12-25,8ddae04,whole flow to GDS (release 1.5 RTL),16.7,0,1.0,,0,,
 trial-15c,2026-12-25,11c9da3,"ECO round 2 again on trial-15b, delay cells in front of register pins under 4 ps",16.7,0,4.1,,0,,105470,"kept; 7,790 hold cells, 5.4% SLVT; six delay cells, no router marker"
 fn-15,2026-12-25,eacf2e5,"signoff run --only lock,design,bench,coverage,mutants from a clean clone",,,,,,,,"5 passed; bench 17 of 17; coverage 99.79% lines, 98.84% branches; mutants 29 of 30 and 19 of 20 (survivors 27 and 109, the pending-invalidate hold constant)"
 flush-timing-2,2026-12-25,8ddae04,"flush timing case of the bench on the release 1.5 RTL (-O0 build)",,,,,,,,"rx_ready low 2,132 / 2,307 / 2,832 cycles, next descriptor taken 4,188 / 4,638 / 5,988 cycles after the flush with 0 / 50 / 200 live tasks, as in flush-timing-1"
+bench-1.5-more-cases,2026-12-25,b49408f,"flush run with case_no_refusal_while_moving, case_refusal_timing_sweep, case_long_flush_descriptor and case_refusal_with_completions_held on the release 1.5 RTL (-O0 build), then all 12 runs",,,,,,,,"BENCH PASS, flush run 534 us; refusal 4,099 cycles after the last freed tag, the next one 4 cycles after its first beat; sweep taken up to offset -1 and refused from 0; eleven one-line RTL faults and one bench edit each failed a check, two RTL faults within the note's latitude did not; other runs unchanged"
