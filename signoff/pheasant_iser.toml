@@ -1,5 +1,7 @@
 include = ["signoff/pheasant_iser.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
+# the timing audit of the 1.4 layout took 58 of the 60 minutes that the default allows
+patience = 4
 
 [files]
 synth = "build/synth/pheasant_iser.synth.v"
