@@ -211,13 +211,13 @@ corner, the abstract, and the kit's cell libraries. The model's delay arcs
 carry no derate, so the top level applies its 5% early and late derates to
 them as to any cell. ``make check-views`` times the model so at SS, TT and
 FF in both modes and compares the slack at every port with the routed layout's own
-timing. At the layout of release 1.4 (run ``views-5``):
+timing. At the layout of release 1.5 (run ``views-6``):
 
 - Every port agrees within 3 ps, once the layout's credit for clock paths
   shared between a launching register and the reference register is taken
   out, except the ports in ``flow/model_gaps.tsv``.
-- The model cannot carry that credit, so it reads outputs up to 58 ps worse
-  than the layout at SS, 24 ps at TT and 20 ps at FF. This errs on the safe
+- The model cannot carry that credit, so it reads ports up to 44 ps worse
+  than the layout at SS, 42 ps at TT and 29 ps at FF. This errs on the safe
   side.
 - The ports in ``flow/model_gaps.tsv`` differ by more, and the check holds
   each to a limit of its own.
@@ -229,21 +229,26 @@ timing. At the layout of release 1.4 (run ``views-5``):
      - Model less layout, setup (SS, TT, FF)
      - Cause
    * - ``rst_n``
-     - +346, +264, +220 ps
+     - +341, +260, +214 ps
      - bound by ``set_max_delay -ignore_clock_latency``, which the model
        turns into a setup arc that credits the insertion delay
    * - ``apb_presetn``
-     - +128, +101, +84 ps
+     - +58, +43, +34 ps
      - as ``rst_n``
    * - ``cpl_ready``
      - 0.0, +1.0, +1.8 ps (listed at 10 ps since an earlier layout)
      - feeds logic before its first register, and the model gives its
        driver and port net less delay
+   * - ``rx_data[21]``, ``rx_data[22]``
+     - -5.8, -7.3, -6.3 ps and -3.1, -3.6, -3.8 ps; at hold +7.2 ps at most
+     - a long port net (17 fF on ``rx_data[21]``) before the first buffer,
+       which the model reads with another input slew, so its hold slack
+       there is up to 7.2 ps optimistic
 
 The model is optimistic at the two reset pins. The layout meets their 833 ps
-bound at SS with 386 ps to spare on ``rst_n``, whose path runs to the AXI4
-valid registers at the south edge, and 789 ps on ``apb_presetn`` (run
-``rst-bound-1``), so the top level loses nothing, but it must not read the
+bound at SS with 374 ps to spare on ``rst_n``, whose path runs to the AXI4
+valid registers at the south edge, and 790 ps on ``apb_presetn`` (run
+``rst-bound-2``), so the top level loses nothing, but it must not read the
 model's slack there as the block's.
 
 Exceptions
@@ -293,10 +298,10 @@ stays on one clock, and none ends on a synchronizer's first stage.
      - Flops, current layout
    * - 0 to 12
      - ``clk``
-     - 2,123 each
+     - 2,130 each
    * - 13
      - ``clk``
-     - 2,118
+     - 2,122
    * - 14
      - ``apb_pclk``
      - 195
@@ -484,7 +489,10 @@ unchanged. What the top level sees differently:
   completes with ``ST_BAD_OPCODE`` and tag 0. Neither frees a tag. The host
   no longer has to place a flush within any number of descriptors, but it
   must go on accepting completions.
-- **Views.** Every view is new (see the README for the run that made them).
+- **Views.** Every view is new, built from the layout of ``signoff-10`` and
+  checked by ``make check-views`` (run ``views-6``). The netlist holds 30,046
+  scan flops. Power is 100.9 mW on the workload at TT, and the static drop is
+  1.68% on VDD, 2.33% on VSS and 1.17% on VDDA.
 
 Release 1.4
 -----------

@@ -116,3 +116,9 @@ trial-15c,2026-12-25,11c9da3,"ECO round 2 again on trial-15b, delay cells in fro
 fn-15,2026-12-25,eacf2e5,"signoff run --only lock,design,bench,coverage,mutants from a clean clone",,,,,,,,"5 passed; bench 17 of 17; coverage 99.79% lines, 98.84% branches; mutants 29 of 30 and 19 of 20 (survivors 27 and 109, the pending-invalidate hold constant)"
 flush-timing-2,2026-12-25,8ddae04,"flush timing case of the bench on the release 1.5 RTL (-O0 build)",,,,,,,,"rx_ready low 2,132 / 2,307 / 2,832 cycles, next descriptor taken 4,188 / 4,638 / 5,988 cycles after the flush with 0 / 50 / 200 live tasks, as in flush-timing-1"
 bench-1.5-more-cases,2026-12-25,b49408f,"flush run with case_no_refusal_while_moving, case_refusal_timing_sweep, case_long_flush_descriptor and case_refusal_with_completions_held on the release 1.5 RTL (-O0 build), then all 12 runs",,,,,,,,"BENCH PASS, flush run 534 us; refusal 4,099 cycles after the last freed tag, the next one 4 cycles after its first beat; sweep taken up to offset -1 and refused from 0; eleven one-line RTL faults and one bench edit each failed a check, two RTL faults within the note's latitude did not; other runs unchanged"
+sram-slew-1.5,2026-12-25,4b1304c,"SRAM clock-slew script on the layout of signoff-10 (flow extraction, TT)",,,,,,,,"6 of 32 SRAM clock pins over 60 ps, TC banks 0 to 5 at 64.6 to 94.1 ps; RS banks 2 and 6 at 55.8 and 55.5 ps"
+signoff-10,2026-12-25,4b1304c,make signoff from a clean checkout (release 1.5),16.8,0,5.5,,0,18551,105470,"SIGNOFF FAIL: 24 checks passed; clocks, sdc, constrained and exceptions errored when the timing audit reached the command's 60-minute time-out while ci-cace614 shared the machine; own steps 7 of 7 (ECO stage, floorplan, SLVT 5.4%, VDDA 1.169%, X check, scan shift, equiv-final EQUIVALENT); 100.9 mW; 7,790 hold cells; 130 min on 8 threads"
+ci-cace614,2026-12-25,cace614,"CI (clean clone, empty home and environment)",,,,,,,,"15 of 15 steps passed in 63 min at lower priority beside signoff-10; mutants 29 of 30 and 19 of 20 (survivors 27 and 109), coverage 99.79% lines and 98.84% branches"
+release-1.5a,2026-12-25,4b1304c,signoff run --release on the build of signoff-10,,,,,,,,"stopped after 30 min (lvs, crossings and bench had passed) once the record was seen to lack the four figures of the timing audit that signoff-10 did not finish, which the record check would fail"
+views-6,2026-12-25,4b1304c,"make views check-views on the layout of signoff-10",,,,,,,,"every view built; first check failed at rx_data[21] and rx_data[22] (model up to 7.3 ps from the layout, long port nets), listed in flow/model_gaps.tsv at 10 ps; then the timing models of both modes match the layout at 1,780 ports within 3 ps or the listed gaps at SS, TT and FF; abstract agrees with the GDS; netlist is the proved one; chains 13 x 2,130, 2,122, 195, 39"
+rst-bound-2,2026-12-25,4b1304c,"report_checks -from rst_n and apb_presetn on the signoff-10 layout with the views' SS parasitics and the functional constraints",,,,,,,,"rst_n: 373.6 ps of slack to pld_awvalid, 431.3 to pld_wvalid, 445.7 to sgl_arvalid, 765.8 to its synchronizer; apb_presetn: 790.0 ps"

@@ -852,3 +852,73 @@ with those that ``signoff-9`` wrote::
   PASS  goals        3 of 3 items passed, 0 s
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS pheasant_iser: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Whole run signoff-10
+--------------------
+
+Run ``signoff-10`` is ``make signoff`` from a clean checkout of ``4b1304c``
+(release 1.5) beside the locked limits, on 8 threads (130 minutes). The layout
+stages gave the figures of ``trial-15c`` exactly. The command passed 24
+checks and gave SIGNOFF FAIL, because the timing audit behind four checks ran
+into its time-out while the CI run ``ci-cace614`` shared the machine::
+
+  PASS  slack        36 of 36 items passed, 1899 s
+  PASS  drc          3 of 3 items passed, 5392 s
+  PASS  mutants      2 of 2 items passed, 5466 s
+  ERROR sdc          0 of 1 items passed, 5643 s
+          error run: openroad had not finished after 60 minutes (patience = 3
+          triples every time-out)
+  ERROR exceptions, clocks, constrained: the same
+  SIGNOFF FAIL pheasant_iser (not signed off): 24 passed; failed: clocks, sdc,
+  constrained, exceptions
+
+The audit of the 1.4 layout had taken 58 of those 60 minutes alone, so the
+configuration now sets ``patience = 4``. The own steps passed 7 of 7: the
+ECO stage, the floorplan check on the routed layout (sensor 14.0 um from the
+datapath centroid, 16 chains holding all 30,046 scan flops), SLVT 5.4% (5,741
+of 105,470), VDDA 1.169%, the X check, the scan shift of all 16 chains, and
+``equiv-final`` (EQUIVALENT). The record holds the run's figures but not the
+four of the audit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-9`` (1.4)
+     - ``signoff-10`` (1.5)
+     - Limit or target
+   * - setup / hold, both modes, every corner
+     - +18.4 / +7.8 ps
+     - +16.8 / +5.5 ps
+     - 0; targets +10 / +3 ps
+   * - static drop VDD / VSS / VDDA
+     - 1.62 / 2.31 / 0.59%
+     - 1.68 / 2.33 / 1.17%
+     - 3 / 3 / 2%
+   * - cells in the layout / hold-repair cells
+     - 102,379 / 5,861
+     - 105,470 / 7,790
+     - targets 107,000 / 8,000
+   * - cell area, power on the workload
+     - 18,295 um2, 101.7 mW
+     - 18,551 um2, 100.9 mW
+     - targets 19,500 um2, 160 mW
+   * - coverage, lines / branches
+     - 99.35 / 98.13%
+     - 99.79 / 98.84%
+     - 90%
+   * - mutants caught
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+     - 85%, 70%
+
+The survivors are 27, the equivalent one of every draw, and control mutant
+109, the pending-invalidate hold of 2 cycles read as 3 (108 in the 1.4
+draw)::
+
+  survivor 109 (control): rtl/resp_ctrl.sv:607: bit 0 of a constant inverted in
+    'pend_countdown[entry] <= 2'(PEND_HOLD);'
+
+A release run on the same build (``release-1.5a``) was stopped after 30
+minutes, since its record check would have failed on the four figures that
+the record lacks.
