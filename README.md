@@ -9,61 +9,69 @@ When the SCSI response arrives, the region is invalidated and a 128-bit completi
 host. The block is one flat level, `pheasant_iser`, in ASAP7 at 1.2 GHz, with 32 SRAM macros and a
 thermal sensor macro, on a notched-L outline.
 
-![Routed layout, release 1.4](doc/layout.png)
+![Routed layout, release 1.5](doc/layout.png)
 
 ## Targets and results
 
-Release 1.4 is a new layout, on the 1.2 floorplan, of the 1.3 function with three faults at the
-ports mended: the empty bytes of a short packet's last beat, a flush that could not recover a QP
-whose target no longer answers, and the AXI4 valids during reset. The 1.4 figures come from the
-recorded whole sign-off run `signoff-9`, `make signoff` from a clean checkout of `18076c8`, and
-those of 1.3 from `signoff-8` of `8224d43` (records in [runs/signoff.rst](runs/signoff.rst)).
-Flow figures name their run in [runs/runs.csv](runs/runs.csv). Timing is at SS (0.63 V, 100 C)
-and FF with 5% derates and 25 ps of setup uncertainty. Figures that rest on the SRAMs'
-typical-only model are estimates.
+Release 1.5 is a new layout, on the 1.2 floorplan, of the 1.4 function with the command port
+changed so that a flush of a QP whose target no longer answers is taken however many commands
+wait ahead of it. The 1.5 figures come from `make signoff` from a clean checkout of `4b1304c`
+(run `signoff-10`, whose timing audit ran out of time beside a CI run, see Status) and from the
+audit's four checks run again alone on the same build (run `audit-15`); those of 1.4 come from
+`signoff-9` of `18076c8`
+(records in [runs/signoff.rst](runs/signoff.rst)). Flow figures name their run in
+[runs/runs.csv](runs/runs.csv). Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 25 ps
+of setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
 
-| Target | Limit | 1.3 (`signoff-8`) | 1.4 (`signoff-9`) |
+| Target | Limit | 1.4 (`signoff-9`) | 1.5 (`signoff-10`, `audit-15`) |
 |---|---|---|---|
-| Cells at synthesis | about 80,000 | 82,674 by the command's count (the 1.2 netlist, which the ECO layout keeps) | 82,896 by the command's count at `TRACKER_DEPTH` = 26, 29,951 registers |
-| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +30.9 ps, hold +8.8 ps | setup +18.4 ps, hold +7.8 ps, both modes, every corner |
-| Main clock, routed, flow extraction | as above | setup +30.8 ps, hold +8.8 ps | setup +18.5 ps at SS, hold +7.8 ps at FF |
-| Outline | 63% start utilization | 293.976 x 294.03 um bounding box, 117.612 x 117.72 um notch | unchanged; 63.7% at the floorplan with scan flops |
-| Sensor centre to placement datapath centroid | 30 um | 18.5 um | 13.9 um |
-| SLVT share | 28% of cells | 7.0% (7,354 of 105,237) | 3.9% (4,024 of 102,379) |
+| Cells at synthesis | about 80,000 | 82,896 by the command's count at `TRACKER_DEPTH` = 26, 29,951 registers | 83,398 by the command's count, 30,046 registers |
+| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +18.4 ps, hold +7.8 ps, both modes, every corner | setup +16.8 ps, hold +5.5 ps, both modes, every corner |
+| Main clock, routed, flow extraction | as above | setup +18.5 ps at SS, hold +7.8 ps at FF | setup +16.7 ps at SS, hold +4.1 ps at FF |
+| Outline | 63% start utilization | unchanged; 63.7% at the floorplan with scan flops | unchanged; 64.1% at the floorplan with scan flops |
+| Sensor centre to placement datapath centroid | 30 um | 13.9 um | 14.0 um |
+| SLVT share | 28% of cells | 3.9% (4,024 of 102,379) | 5.4% (5,741 of 105,470) |
 | Throughput | 307 Gb/s | 307.32 Gb/s | 307.32 Gb/s |
-| Transport beat to AXI4 write address | 12 cycles | 9 cycles | 9 cycles (10 for a page-crossing packet's second AW) |
+| Transport beat to AXI4 write address | 12 cycles | 9 cycles (10 for a page-crossing packet's second AW) | 9 cycles |
 | Bench runs | all pass | 12 of 12 | 12 of 12 |
-| Coverage | 90% lines and branches | 99.78% lines, 98.89% branches | 99.35% lines, 98.13% branches |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 | 29 of 30 and 18 of 20 (survivors 27, 93 and 108, see below) |
+| Coverage | 90% lines and branches | 99.35% lines, 98.13% branches | 99.79% lines, 98.84% branches |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20 (survivors 27, 93 and 108) | 29 of 30 and 19 of 20 (survivors 27 and 109, see below) |
 | Router DRC markers | none | 0 | 0 |
-| Static IR drop | 3% VDD and VSS, 2% VDDA | 1.52% VDD, 2.11% VSS, 0.59% VDDA | 1.62% VDD, 2.31% VSS, 0.59% VDDA |
+| Static IR drop | 3% VDD and VSS, 2% VDDA | 1.62% VDD, 2.31% VSS, 0.59% VDDA | 1.68% VDD, 2.33% VSS, 1.17% VDDA |
 | DRC deck, LVS | kit deck, stock classes only | both pass | both pass |
-| Port-register clock | within 5% of the period of the port registers' mean | 27.1, 21.1, 20.4 ps at SS, TT, FF (limit 41.65 ps) | 26.1, 21.8, 21.2 ps |
-| Register clock-pin slew | 60 ps at TT | 34.2 ps | 29.9 ps |
-| RTL against the layout's netlist | equal | rtl and equiv pass; equiv-eco EQUIVALENT | the command's rtl and equiv checks pass; equiv-final EQUIVALENT |
+| Port-register clock | within 5% of the period of the port registers' mean | 26.1, 21.8, 21.2 ps at SS, TT, FF (limit 41.65 ps) | not yet measured (the clocks check did not finish in `signoff-10`) |
+| Register clock-pin slew | 60 ps at TT | 29.9 ps | not yet measured (as above) |
+| RTL against the layout's netlist | equal | the command's rtl and equiv checks pass; equiv-final EQUIVALENT | the command's rtl and equiv checks pass; equiv-final EQUIVALENT |
 
 The releases' own targets, set for 1.2 and kept since:
 
-| Figure, whole sign-off run | target | 1.2 (`signoff-6`) | 1.3 (`signoff-8`) | 1.4 (`signoff-9`) |
+| Figure, whole sign-off run | target | 1.3 (`signoff-8`) | 1.4 (`signoff-9`) | 1.5 (`signoff-10`) |
 |---|---|---|---|---|
-| Power on the workload, TT | at most 160 mW | 101.0 mW | 101.0 mW | 101.7 mW |
-| Cells in the layout, spare cells included | at most 107,000 | 105,196 | 105,237 | 102,379 (368 spare) |
-| Hold-repair cells | at most 8,000 | 7,174 | 7,174 | 5,861 |
-| Cell area | at most 19,500 um2 | 18,511 um2 | 18,514 um2 | 18,295 um2 |
-| Setup WNS at SS | at least +10 ps | +32.8 ps | +30.9 ps | +18.4 ps |
-| Hold WNS at FF | at least +3 ps | +8.8 ps | +8.8 ps | +7.8 ps |
+| Power on the workload, TT | at most 160 mW | 101.0 mW | 101.7 mW | 100.9 mW |
+| Cells in the layout, spare cells included | at most 107,000 | 105,237 | 102,379 (368 spare) | 105,470 (368 spare) |
+| Hold-repair cells | at most 8,000 | 7,174 | 5,861 | 7,790 |
+| Cell area | at most 19,500 um2 | 18,514 um2 | 18,295 um2 | 18,551 um2 |
+| Setup WNS at SS | at least +10 ps | +30.9 ps | +18.4 ps | +16.8 ps |
+| Hold WNS at FF | at least +3 ps | +8.8 ps | +7.8 ps | +5.5 ps |
 
 The power figure includes the limits' fixed macro figures (44.3 mW). The hold-repair count is
-`flow/hold_classes.py` on the routed netlist. Every target is met.
+`flow/hold_classes.py` on the routed netlist. Every target measured for 1.5 is met; the port-register
+clock and the clock-pin slew await the clocks check.
 
 ## Status
 
-Release 1.4, commit `18076c8`, is **signed off**: the whole recorded run `signoff-9`, `make
-signoff` from a clean checkout of that commit beside the locked limits, gave **SIGNOFF PASS
-pheasant_iser** with 28 checks passed and its own checks at 8 of 8, and `signoff run --release`
-on the same build (run `release-1.4`) gave **SIGNOFF PASS** with 29 checks passed and the record check at 17 of 17 figures equal. Its hand-off views are rebuilt from the `signoff-9` layout and pass their checks (run `views-5`). Later commits add
-bench cases for the flush's cancellations, the flush timing measurement, documents and records
-(see the weaknesses).
+Release 1.5, commit `4b1304c`, is **not yet signed off**. `make signoff` from a clean checkout of
+that commit beside the locked limits (run `signoff-10`, recorded) passed 24 of the command's
+checks and all 7 own steps, but gave SIGNOFF FAIL: the timing audit behind the checks clocks,
+sdc, constrained and exceptions reached the command's 60-minute time-out while a CI run shared
+the machine (the 1.4 audit had taken 58 minutes alone). The sign-off configuration now sets
+`patience = 4` (commit `223a07a`), and those four checks, run again alone on the same build with
+`--record` (run `audit-15`), were still running when this commit was made; their verdict is not known here. The release run, `signoff run --release` on that build, has
+not been run to its end: one started after `signoff-10` was stopped, since the record then lacked
+the audit's figures. It is the next step. The hand-off views are rebuilt from the `signoff-10`
+layout and pass their checks (run `views-6`). Release 1.4, commit `18076c8`, stays the last
+signed-off release. Commits after `4b1304c` add bench cases, the configuration's patience,
+documents and records.
 
 Releases and the commits that build them:
 
@@ -74,43 +82,43 @@ Releases and the commits that build them:
 | 1.2 | `6776fe1` | new layout of the 1.1 function, with SRAM clock gating and spare cells | `signoff-6`, `release-1.2` |
 | 1.3 | `8224d43` | functional ECO on the 1.2 layout for the two response faults | `signoff-8`, `release-1.3` |
 | 1.4 | `18076c8` | new layout of the 1.3 function with the short last beat, the flush and the AXI4 reset mended | `signoff-9`, `release-1.4` |
+| 1.5 | `4b1304c` | new layout of the 1.4 function with the command port taking every descriptor's first beat and refusing one that finds no slot; not yet signed off | `signoff-10`, `audit-15`; release run to do |
 
 The 1.3 ECO's scripts and configuration stay in `eco/` and `flow/eco_*`, outside the build and
 CI. They run at commit `8224d43`, where `rtl/` held the 1.2 RTL and `eco/rtl.patch` the 1.3
 change; since 1.4 that change is part of `rtl/`.
 
-What changes in release 1.4, on top of 1.3:
+What changes in release 1.5, on top of 1.4:
 
-- **Last beat.** `rx_parse` clears the `mty` empty lanes of a payload beat with `eop` before the
-  realigner and the response fields, so a byte missing from a short Write is written as zero and
-  a response whose ITT bytes are missing reads ITT 0.
-- **Flush.** Descriptors take a slot and wait in it, in order, for a tag and an admission place,
-  so `cmd_ready` no longer falls for lack of a tag, and a data-in command no longer holds its
-  fourth beat. A flush descriptor needs no slot, so it is taken behind any waiting command. It
-  reads beat 0 of each slot from QC and cancels the commands of its QP: those without pages yet
-  complete with `ST_FLUSHED` and no Send, and those with pages are sent and then flushed. It
-  waits only for those Sends, not for other QPs' commands. The receive side stalls from the
-  flush's last beat. The interface note's sections Admission and Flush give the rules, and the
-  plan's section "Release 1.4" derives them; a fresh review of the change found twelve faults
-  (doc/design_review.rst, "Review of the release 1.4 plan").
-- **AXI4 reset.** The `rst_n` pin clears `sgl_arvalid`, `pld_awvalid` and `pld_wvalid` at the
-  first edge that samples it low, beside their units' reset replicas, and `test_mode` blocks it.
-  The constraints bound the pin's path within one `clk` period, and the sign-off configuration
-  lists it as a crossing of its own.
-- **Tests.** `case_write_short_last_beat` and `case_response_without_itt` (`errors` run),
-  `case_flush_frees_tags` in both orders, `case_flush_frees_admission` and
-  `case_flush_frees_pages` (`flush`) and `case_axi_valids_in_reset` (`resets`) fail on 1.3 (run
-  `bench-1.3-new-cases`) and pass on 1.4. The cases that cancel commands waiting for a tag, for
-  pages and for an admission place, and that hold a flushed command's Send, came after the
-  release commit (`8b23faf`).
-- **Layout.** The flow is 1.2's, with the ECO stage's round 1 repairing setup to 16 ps and
-  taking back a threshold swap that leaves a setup path under 10 ps (trial runs in
-  [runs/layout_1_4.rst](runs/layout_1_4.rst)). Ports, pins, outline, macros, grid, spare clusters
-  and clock structure follow the 1.2 scripts.
-- **Documents.** The interface and integration notes now state the reset pulse widths, `ts_clk`
-  at power-up, the sensor's sample rate, and a dozen other rules that a reader had to guess.
+- **Command port.** `cmd_ready` no longer falls for lack of a queued-command slot, so the first
+  beat of every descriptor is taken and a flush is seen with all 64 slots held. A flush needs no
+  slot and is taken at once. Any other descriptor that finds no slot waits at the port; once
+  4,096 cycles pass in which no slot and no tag is freed, it is consumed without being stored
+  and completes with the new status `ST_BUSY` (0x0A), tag 0, no Send and no region, and later
+  descriptors that find no slot are refused at once until a slot or a tag is freed. A flush
+  descriptor of any length but four beats completes with `ST_BAD_OPCODE` and tag 0 without
+  taking a slot. `resp_ctrl` queues these completions marked as carrying no tag, so their
+  acceptance frees none. The host no longer has to offer a flush within any number of
+  descriptors; it must go on accepting completions. The interface note's sections Admission and
+  Flush give the rules, and the plan's section "Release 1.5" derives them; a fresh review of the
+  change found seven faults, and the RTL took the fixes of the three that changed the design
+  before the layout (doc/design_review.rst, "Review of the release 1.5 plan").
+- **Tests.** `case_flush_behind_tag_wait`, `case_flush_behind_page_wait`,
+  `case_flush_behind_place_wait`, `case_refused_ahead_of_flush` and
+  `case_short_flush_without_slot` (`flush` run) fail on 1.4, where the flush is never taken
+  (run `bench-1.4-new-cases`), and pass on 1.5 (`bench-1.5-new-cases`). After the release
+  commit, `case_no_refusal_while_moving`, `case_refusal_timing_sweep`,
+  `case_long_flush_descriptor` and `case_refusal_with_completions_held` check the wait count,
+  the cycle of a refusal against a freed slot, a five-beat flush and a full completion queue
+  (`bench-1.5-more-cases`). Other runs, the mutant draw settings and the coverage goals are
+  unchanged.
+- **Layout.** A new layout of the 1.2 floorplan with the 1.4 flow, except that ECO round 2 puts
+  a delay cell in front of every register pin under 4 ps of hold, since paths from input ports
+  have no launching register to swap (trial runs in [runs/layout_1_5.rst](runs/layout_1_5.rst)).
 
-Earlier releases: 1.3 added the owner check by generation for every task (record in
+Earlier releases: 1.4 mended the short last beat, made descriptors wait in slots with the flush
+cancelling its QP's commands, and cleared the AXI4 valids at the first edge of reset; 1.3 added
+the owner check by generation for every task (record in
 [runs/eco.rst](runs/eco.rst)); 1.2 gated the SRAM clocks, fed their gates ahead of the
 registers, stitched the chains along the tree and placed 16 spare-cell clusters (record in
 [runs/layout_1_2.rst](runs/layout_1_2.rst)).
@@ -120,19 +128,22 @@ Other notes:
 - The layout's own ECO on the routed database runs in two rounds. Round 1 repairs setup to 16 ps,
   hold with 1 ps of margin and the design rules on global-route wires. Round 2 reads round 1's
   extraction with the typical corner loaded, repairs the design rules, puts one delay cell in
-  front of each hold miss, and mends the last misses by threshold swaps, which move no wire.
+  front of each register pin under 4 ps of hold, and mends the last misses by threshold swaps,
+  which move no wire.
 - CI runs the command's function checks, the whole flow through detailed routing with its own
   checks, and the equivalence of the routed netlist with the RTL.
-  Its clean-clone run of `6865798` (the release commit with the later bench cases and records),
-  with an empty home and environment, passed 15 of 15 steps in 47 minutes at lower priority
-  beside the release run (run `ci-6865798`); the commits after it change only documents and
-  records. The release commit itself passed 15 of 15 in 52 minutes (run `ci-18076c8`).
+  Its clean-clone run of `cace614` (the release commit with the later bench cases and records),
+  with an empty home and environment, passed 15 of 15 steps in 63 minutes at lower priority
+  beside `signoff-10` (run `ci-cace614`), with coverage at 99.79% of lines and 98.84% of branches
+  and mutants at 29 of 30 and 19 of 20. The commits after it change documents and records, the
+  model check's listed gaps and the sign-off configuration's patience.
 - The level is flat, so no flat timing script across a hierarchy is needed.
 
 Weaknesses that the runs and the work found:
 
-- Six SRAM clock pins read 66.2 to 86.0 ps of slew at TT on the flow's extraction (`make
-  sram-clock-slew` on the layout of `signoff-9`), all TC macros (banks 0 to 5), whose gates stand
+- Six SRAM clock pins read 64.6 to 94.1 ps of slew at TT on the flow's extraction (the SRAM
+  clock-slew script on the layout of `signoff-10`, run `sram-slew-1.5`), all TC macros (banks 0
+  to 5), whose gates stand
   up to 85 um from their pins because the TC pairs face 6 um gaps without rows. Sign-off's slew
   limit of 60 ps covers the registers' clock pins, and the macros' Liberty is characterized up to
   227 ps, but the plan aimed at 60 ps for every SRAM pin. The ECO stage's SLVT swap of the gates
@@ -140,21 +151,34 @@ Weaknesses that the runs and the work found:
   trial with ICGx8DC gates in 1.2 (run `exp-icg8`) left 4 pins over 60 ps, so the wire from the
   gate sets the slew. A driver near the pin (rows in the gaps) or a wider wire is left for a later
   layout.
-- Setup closes at +18.4 ps, 14 ps below 1.2's, on paths from the `cpl_ready` pin to the
-  completion queue's pointers through hold cells, and on the TC write data from `resp_ctrl`. The
-  1.3 RTL on a new layout already read +12.8 ps in the flow (run `trial-13n`), so the loss comes
-  with the 1.3 function and the placement, not with the 1.4 change. We reached the target by a
-  repair margin, not by a change in the RTL or the floorplan.
+- Setup closes at +16.8 ps, 16 ps below 1.2's, and the 1.4 layout's +18.4 ps came the same way:
+  the 1.3 RTL on a new layout already read +12.8 ps in the flow (run `trial-13n`), and we reach
+  the target by the ECO stage's repair margin, not by a change in the RTL or the floorplan.
+- Hold at FF closes at +5.5 ps in sign-off with 7,790 hold cells, 210 under the releases' 8,000.
+  The same RTL and flow gave 8,815 hold cells on a layout of the first 1.5 RTL (run `trial-15a`),
+  so the count moves by a thousand from one new layout to the next with the clock tree. The
+  `cmd_data` port registers reached +1.0 ps at FF in the flow until ECO round 2 put delay cells
+  in front of every register pin under 4 ps.
+- The VDDA drop reads 1.17% against 0.59% in 1.4, within the 2% limit. The sensor, which follows
+  the placement datapath's centroid, sits 3.5 um farther south; we have not traced its feed.
 - A response cut inside its tag beat reads ITT 0, which names tag 0. It is refused and counted in
   `RKEY_FAIL` only while tag 0's QP index or generation differs from the response's; once in 256
   tasks of tag 0, with a live task of the same QP there, the cut response would complete that task
   (review of the 1.4 plan, first finding). The interface note's rule for missing bytes sets this,
   and no bench case sends such a response to a matching tag 0.
-- A flush is taken only behind every descriptor ahead of it, and each SCSI descriptor needs a
-  slot. While a dead QP holds every tag, every admission place or the pages, 64 later commands
-  fill the slots and a flush behind them is not taken; the host must offer it within 64
-  descriptors. Cancelled commands still in the queue complete when they leave it, which can be
-  long after the flush. No bench case fills the 64 slots ahead of a flush.
+- The refusal limit of 4,096 cycles is fixed. Under healthy overload in which no slot and no
+  tag is freed for 3.4 us (for example every admission place held by targets slower than that,
+  with no other task completing), commands are refused with `ST_BUSY` where 1.4 held the port.
+  The review's proposal of a register for the limit was not taken, since it would be a new
+  feature. Cancelled commands still in the queue complete when they leave it, which can be long
+  after the flush.
+- A refused descriptor completes with tag 0, which the host must tell from a task of tag 0 by
+  its status. The reference model judges a refusal within a band of 16 cycles around the count,
+  since it does not see the slots, and accepts either outcome for descriptors of one or two
+  beats while 64 descriptors may hold slots.
+- A transport whose `tx_ready` waits for `rx_ready` would hold a flush that waits for its QP's
+  Sends while the receive side is stalled (review of the 1.5 plan). The interface note requires
+  `tx_` not to wait; no bench case holds `tx_ready` during that wait.
 - The `rst_n` pin's direct path to the three AXI4 valid registers is bounded by the existing
   `set_max_delay` of one period, with hold not timed, and the crossing check takes it on its
   reason alone ("other", not verified). An `rst_n` that is not synchronous to `clk` could leave a
@@ -166,19 +190,14 @@ Weaknesses that the runs and the work found:
   trial centroids, and farther from their final ones.
 - Mutant 27 of the draw (a stuck bit of the marker queue's third slot) survives as before; it is
   equivalent at the ports, since a flush marker enters only an idle queue while responses are
-  stalled and responses come at least four cycles apart. The 1.4 RTL changed the draw's control
-  mutants, and `signoff-9` left two more: 93 (`!error_pending` stuck at 1 in the flush scan's read
-  issue) and 108 (the pending-invalidate hold of 2 cycles read as 3). `case_write_error_in_flush_scan`,
-  added after the release commit, returns a Write's B error into a flush's scan and catches 93
-  (CI run `ci-6865798`: 29 of 30 and 19 of 20, survivors 27 and 108). 108 lengthens the hold by
-  one cycle, like 1.3's survivor 106, and by our reading refuses only packets that the region's
-  invalid RS word refuses anyway; it has no better test. The release commit's own draw keeps 93.
-- The coverage and mutant figures of `signoff-9` come from the release commit's bench, which left
-  the new cancel paths uncovered (`cmd_intake` lines 451, 452 and 654, `fast_reg` line 400). The
-  cancel cases added after it run them (CI run `ci-6865798`: 99.79% of lines, 98.71% of
-  branches).
-- The register-D class of hold cells holds 4,715 of the 5,861, and the ports 77; we have not
-  traced the first. In 1.2 the flow read one input-port register 12 ps more hold than sign-off
+  stalled and responses come at least four cycles apart. Control mutant 109 of the 1.5 draw (108
+  in 1.4's) reads the pending-invalidate hold of 2 cycles as 3. It lengthens the hold by one
+  cycle, like 1.3's survivor 106, and by our reading refuses only packets that the region's
+  invalid RS word refuses anyway; it has no better test.
+- The coverage and mutant figures of `signoff-10` come from the release commit's bench. The four
+  cases added after it (`bench-1.5-more-cases`) change neither figure in CI (`ci-cace614`).
+- The register-D class of hold cells holds 5,917 of the 7,790, SRAM inputs 313 and the ports
+  202; we have not traced the first. In 1.2 the flow read one input-port register 12 ps more hold than sign-off
   did (`hold-compare-1.2`); this was not repeated on 1.4.
 - A tag's generation wraps after 256 tasks of the tag (524,288 commands with round-robin tags), so
   a response that many tasks late passes the owner check. No test covers it.
@@ -202,11 +221,12 @@ Weaknesses that the runs and the work found:
   sensor domain may not be reset by it.
 - Sign-off times the reference clock of output-port checks on the optimistic side, about 24 ps
   of hold at FF and 40 ps of setup at SS. The flow keeps the pessimistic reading.
-- The protocol models predate the owner check, the response rules and the 1.4 flush, and were not
-  run again (their checker is not installed on this machine).
-- The timing model reads the reset pins `rst_n` and `apb_presetn` up to 346 ps more
-  optimistically than the layout at SS, and lacks the layout's credit for shared clock paths, so
-  it reads outputs up to 58 ps worse (run `views-5`). The exceptions the model leaves out reach
+- The protocol models predate the owner check, the response rules and the 1.4 and 1.5 command
+  path, and were not run again (their checker is not installed on this machine).
+- The timing model reads the reset pins `rst_n` and `apb_presetn` up to 354 ps more
+  optimistically than the layout at SS, `rx_data[21]` and `rx_data[22]` up to 7.3 ps from the
+  layout (long port nets, listed at 10 ps), and lacks the layout's credit for shared clock paths,
+  so it reads ports up to 44 ps worse (run `views-6`). The exceptions the model leaves out reach
   no port.
 - The SRAMs and the sensor are outline-and-pin abstracts in the hand-off GDS, since the kit ships
   no SRAM layout and the sensor's comes from its owners.
@@ -248,7 +268,7 @@ result and is never committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.4, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.5, one module per file |
 | `eco/` | the release 1.3 ECO's RTL patch, fixes given by hand, make file and configuration, which run at `8224d43` |
 | `tb/`, `tests/` | testbench, reference model, own test inputs, X check and scan shift |
 | `model/` | Murphi models of the registration protocol and the region-state pipeline |
