@@ -122,3 +122,4 @@ ci-cace614,2026-12-25,cace614,"CI (clean clone, empty home and environment)",,,,
 release-1.5a,2026-12-25,4b1304c,signoff run --release on the build of signoff-10,,,,,,,,"stopped after 30 min (lvs, crossings and bench had passed) once the record was seen to lack the four figures of the timing audit that signoff-10 did not finish, which the record check would fail"
 views-6,2026-12-25,4b1304c,"make views check-views on the layout of signoff-10",,,,,,,,"every view built; first check failed at rx_data[21] and rx_data[22] (model up to 7.3 ps from the layout, long port nets), listed in flow/model_gaps.tsv at 10 ps; then the timing models of both modes match the layout at 1,780 ports within 3 ps or the listed gaps at SS, TT and FF; abstract agrees with the GDS; netlist is the proved one; chains 13 x 2,130, 2,122, 195, 39"
 rst-bound-2,2026-12-25,4b1304c,"report_checks -from rst_n and apb_presetn on the signoff-10 layout with the views' SS parasitics and the functional constraints",,,,,,,,"rst_n: 373.6 ps of slack to pld_awvalid, 431.3 to pld_wvalid, 445.7 to sgl_arvalid, 765.8 to its synchronizer; apb_presetn: 790.0 ps"
+audit-15,2026-12-25,223a07a,"signoff run --only clocks,sdc,constrained,exceptions --record on the build of signoff-10, alone, patience 4",,,,,,,,"started 08:38; still running when this stop landed: its audit table held 9.4 MB after 53 minutes, where the 1.4 audit's finished at 12.6 MB after 58 minutes; verdict unknown"
