@@ -509,3 +509,104 @@ and the RTL took the fixes of the first three before the layout.
      - minor
      - The plan gives the synthesis and layout counts of the change.
      - synthesis
+
+Review of the release 1.5 refusal fence
+---------------------------------------
+
+A fresh reviewer worked the plan's subsection "Order after a refusal" from the
+requirements and the plan alone and reported eleven faults, three of them
+serious. Five more cases were worked and are not faults, and they close the
+table. The plan and the RTL took the fixes of findings 1, 2, 3, 5 and 7 and
+the plan's text those of 4, 9 and 10 before the layout. Findings 6, 8 and 11
+keep the design as it is, for the reasons given. A finding without a case
+name in the last column has no testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 8 26 14
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A flush that the host did not send for the refusal ends the fence
+     - The host posts A (QP 1), B (QP 2, CmdSN n), F (a full flush of QP 1 for a timeout of its own) and C (QP 2, CmdSN n+1) before it has seen any completion. A is refused with ``ST_BUSY`` and sets the fence, and B completes with ``ST_FENCED``. The first beat of F ends the fence, the flush frees QP 1's slots, and C is taken and sent. On the ``ST_BUSY`` the host follows the stated duty and offers B and C again, taking both for fenced. B leaves after C on QP 2, and C is sent twice.
+     - serious
+     - Fixed. A flush ends the fence only when it carries the fenced QP and handle, which the host knows only from the ``ST_BUSY`` completion. Any other flush leaves the fence set.
+     - ``case_fence_independent_flush``
+   * - The handle alone ends the fence
+     - The host numbers handles per QP (a send-queue index). A (QP 1, handle 7) is refused with ``ST_BUSY``. Already posted behind it are X (QP 2, handle 7) and Y (QP 1, handle 9). A Send leaves and frees a slot, X has the fenced handle, so it is taken and ends the fence, and Y is taken next. The host then offers A, X and Y again. Y is sent ahead of A on QP 1, and X and Y are sent twice. A host that gives the re-offer a fresh handle (its new ring position) never ends the fence, and every non-flush descriptor of every QP is refused until it flushes QP 1.
+     - serious
+     - Fixed. The fence ends on a descriptor whose QP and handle both match. The interface note states that the second offer carries the refused descriptor's handle, and that the host gives that handle to no other descriptor of the QP meanwhile.
+     - none: the testbench's model keys tasks by handle alone and cannot hold two commands with one handle
+   * - The fence has no handle register of its own
+     - The area paragraph lists one 32-bit handle, which the held completion already needs for every refusal. The counter (12), refusal flag (1), two handles (64), the fenced QP (24, or 9 as an index), the fence flag (1) and the eight queue flags come to 110 (95) flops before the completion register holds any status, against the 95 reported. If the fence shares the held handle, B's ``ST_FENCED`` overwrites it, A's re-offer no longer matches and completes with ``ST_FENCED``, and A is never sent. The target then waits on A's CmdSN and holds every later command of QP 1, while B's re-offer matches and ends the fence.
+     - serious
+     - Fixed. The fence has its own flag, 32-bit handle and 24-bit QP registers, apart from the held completion. Synthesis and the layout are run again, and their counts are in the plan's area paragraph.
+     - ``case_order_after_refusal``, in which nine fenced descriptors follow the refusal and the second offer must still be taken
+   * - ``ST_FENCED`` names tag 0
+     - ``ST_BUSY`` completes with no tag and the queue's no-tag flag, but ``ST_FENCED`` is given tag 0. If a fenced completion is queued as a task's, its acceptance frees tag 0 while tag 0 holds a live task, may release an admission place, and restarts the refusal counter. A host that keys completions by tag also sees a second completion for tag 0's task.
+     - moderate
+     - Not a fault of the design: a fenced descriptor completes through the held completion register with the no-tag flag, as ``ST_BUSY`` does. The plan now says so.
+     - ``case_refused_ahead_of_flush``, in which two fenced completions must free no tag
+   * - A re-offer is refused at once while the path moves
+     - A is refused at cycle T. At T+200 a tag is freed, the head of the queue takes it and starts its fetch, and its slot is freed only when its Send leaves, some hundreds of cycles later. The re-offer of A arrives in between. The fence refuses it at once with ``ST_BUSY``, where the counter rule would have let it wait a few hundred cycles for the slot. Every such round costs a completion and a host round trip with every QP fenced.
+     - moderate
+     - Fixed. A descriptor with the fenced QP and handle is judged as if no fence were set: it waits for a slot under the count and is refused at once only while no slot or tag has been freed since the refusal.
+     - none
+   * - The fence is not shown and its reset is not given
+     - The host driver restarts with ``CTRL.enable`` at 0 and then 1 and no ``rst_n``, while the fence is set for a command whose ``ST_BUSY`` the old driver took. Every descriptor of the new driver completes with ``ST_FENCED``, it holds no ``ST_BUSY`` to act on, and no register names the fenced QP or handle, so nothing is sent until it happens to flush that QP. The plan also does not say whether ``rst_n`` clears the fence, which decides the first descriptor after a reset.
+     - moderate
+     - Partly taken. ``rst_n`` clears the fence and ``CTRL.enable`` leaves it set, since clearing it would let posted descriptors overtake as in the first finding; the plan and the interface note say so. No status register is added, since a register is a new feature. A host driver that restarts without ``rst_n`` must keep the ``ST_BUSY`` completions it has taken. Listed as a weakness.
+     - none; every case starts after a ``clk`` reset, which a fence left by the case before would fail
+   * - A fenced descriptor takes a slot for a cycle
+     - The fence is set and slot 5 is the only free one. B, without the fenced handle, takes slot 5 in cycle t, and the compare releases it in t+1. The plan does not say whether that release counts as a freed slot (it would restart the counter and end the refusal mode though nothing moved), whether slot 5 enters the queue of taken descriptors in t (an empty queue would give B a tag and a Send, and the host offers B again, a duplicate), or what a first beat in t+1 sees, since the choice reads the slot state of the cycle before. It also contradicts "It takes no slot".
+     - moderate
+     - Fixed as suggested: the QP and handle compare gates the slot's take in the take cycle, so a fenced descriptor never takes a slot. Its beat 0 may be written into the free slot, which stays free, as a flush's is.
+     - ``case_refusal_timing_sweep``, in which the descriptor behind a refusal is fenced with a slot free at its first beat
+   * - A short flush of the fenced QP ends the fence
+     - The host's recovery flush of QP 1 has ``cmd_last`` on its second beat. Its first beat ends the fence, and it then completes with ``ST_BAD_OPCODE`` and flushes nothing. The fence is gone though QP 1 was neither recovered nor offered again, and the outcome of a short flush now depends on the fence.
+     - minor
+     - Kept. With the first finding's fix only a flush that carries the fenced QP and handle ends the fence, so the case needs a malformed flush written for that purpose. The interface note states that such a flush ends the fence whatever its length. Ending it at the last beat would need a compare in the cycle that releases a flush outside the window, which takes the next first beat at once.
+     - none
+   * - Set and end cycles stated loosely
+     - The plan decides both at a first beat, but the counter refusal sets the fence at the 4,095th cycle of the wait, and the handle compare ends it "after the take". With a registered compare the end is seen at t+1. A one-beat descriptor right behind a one-beat re-offer taken in t is judged in t+1 on the old fence and completes with ``ST_FENCED`` with no ``ST_BUSY`` ahead of it, which by the stated duty asks nothing of the host, so that command is never sent.
+     - minor
+     - Not a fault of the design: the set and the end are both decided at the first beat that causes them, from a compare that is not registered, and the next first beat is judged a cycle later at the earliest. Only the refusal of a fenced descriptor that finds no slot uses a registered compare, of the same beat. The plan now gives the cycles.
+     - ``case_refusal_timing_sweep`` sweeps a freed slot around the refusal, not the next first beat
+   * - Cost of the fence understated
+     - Descriptors are refused anyway only until the first slot or tag is freed, but the fence lasts until the re-offer arrives. A flush of the dead QP (not the fenced one) frees its slots at T, and every descriptor of every QP offered until the re-offer arrives, about 2,400 cycles at a 2 us host round trip, is refused, costs its beats and a completion and is offered twice. The number of QPs with a refusal outstanding is also bounded by the 512 QPs served.
+     - minor
+     - Taken in the plan's text: the cost is a host round trip of refusals on every QP, and a fence per QP would need about 16,000 registers.
+     - none
+   * - Order of no-tag completions
+     - "Behind the TC and immediate completions" can be read as a lower priority. Under the fence every descriptor makes a no-tag completion, and a steady stream of TC completions would hold ``ST_BUSY`` or ``ST_FENCED`` in the register, and with it the port and any flush behind it.
+     - minor
+     - Not changed and not examined in this release: the completion queue's arbitration is that of the 1.5 plan, section Port and refusal. Listed as open.
+     - none
+   * - Later descriptors judged before the set
+     - A descriptor behind A might be taken while A waits.
+     - none
+     - No fault: the head holds the port for its whole wait, with its second beat in the skid, so nothing behind A is judged before the refusal.
+     - none
+   * - ``ST_FENCED`` ahead of ``ST_BUSY``
+     - The host might see a fenced completion before the ``ST_BUSY`` that explains it.
+     - none
+     - No fault: the next descriptor is not judged until the held completion has gone to the queue, so ``ST_BUSY`` precedes every ``ST_FENCED`` it covers, given the order of the previous finding.
+     - none
+   * - A flush behind fenced descriptors
+     - A flush might wait on the fence.
+     - none
+     - No fault: a flush is never fenced, and each descriptor ahead of it costs its beats and one completion, bounded by the host's acceptance as in release 1.5.
+     - none
+   * - Re-offer before its own ``ST_FENCED`` arrives
+     - The host offers B again without waiting, so two completions carry B's handle.
+     - none
+     - No fault: B's ``ST_FENCED`` is queued before the re-offer is judged and asks nothing, so the host can ignore it.
+     - none
+   * - Send order after the take
+     - A command taken after A might be sent before it.
+     - none
+     - No fault: taken commands leave the queue in order, and registration and the Send builder hold one task each, so the Sends of a QP keep the take order.
+     - none

@@ -924,31 +924,34 @@ limit and the 1.2 targets hold as before.
 Port and refusal
 """"""""""""""""
 
-- ``cmd_ready`` no longer falls ahead of a descriptor for lack of a slot, only
-  while a flush is held and while ``CTRL.enable`` is 0. The first beat of
-  every descriptor therefore reaches the port register, and its opcode is
-  decoded before a slot is needed.
-- A flush is taken at once, with or without a free slot, and never takes
-  one. A short flush (``cmd_last`` before its fourth beat) completes from
-  ``cmd_intake`` with ``ST_BAD_OPCODE`` and no tag, so its outcome does not
-  depend on the slots. The walk starts only after the last beat of a full
-  flush.
+- ``cmd_ready`` never falls for lack of a slot, so the first beat of every
+  descriptor is taken into the port register and its opcode is decoded before
+  a slot is needed. The interface note, section Admission, lists when it is
+  low.
+- A flush needs no slot and never takes one, so it is taken as soon as the
+  descriptors ahead of it have been taken or refused. A flush descriptor not
+  of four beats completes from ``cmd_intake`` with ``ST_BAD_OPCODE`` and tag
+  0, whether or not a slot is free. The walk starts only after the last beat
+  of a flush of four beats.
 - Any other descriptor whose first beat finds no slot waits at the head, and
   the skid holds its second beat. A 12-bit counter runs while it waits for
   nothing but a slot, and starts again whenever a slot or a tag is freed,
   because either means that the commands in the slots still move. A slot
-  free at the start of a cycle is taken as before. When the counter reaches
-  4,095, the descriptor is refused: its beats are consumed up to
+  free at the start of a cycle is taken as before. The counter starts at 0,
+  so it reaches 4,095 once 4,096 cycles pass in which no slot and no tag is
+  freed, and the descriptor is then refused: its beats are consumed up to
   ``cmd_last`` and not written, and it completes from ``cmd_intake`` with
-  ``ST_BUSY`` (0x0A), no tag, no Send and no region. From then until a slot
-  or a tag is freed, a descriptor that finds no slot is refused at once, so
-  that a flush behind many of them is not held 4,096 cycles for each.
-- ``cmd_intake`` keeps the handle of beat 0 for refused descriptors and short
-  flushes, since their beat 0 is not in QC, and holds one
+  ``ST_BUSY`` (0x0A), tag 0, no Send and no region. From then until a slot or
+  a tag is freed, each later descriptor that finds no slot is refused at
+  once, so that a flush behind many of them is not held 4,096 cycles for
+  each. The refusal also sets the fence of the next subsection.
+- ``cmd_intake`` keeps the handle of beat 0 for refused descriptors and flush
+  descriptors not of four beats, since their beat 0 is not in QC, and holds one
   such completion at a time. ``resp_ctrl`` queues it behind the TC and
   immediate completions, marked as carrying no tag, so that its acceptance
   frees no tag and no admission place (and so does not restart the counter).
-  While it waits for room, the next descriptor waits too.
+  While it waits for room, a further descriptor that completes without a tag
+  waits for it, and the descriptors behind that one wait too.
 
 While the commands in the slots wait for what a dead QP holds, no slot is
 freed, and tags are freed only by the completions of tasks already issued, of
@@ -958,6 +961,79 @@ completions, and the flush needs no slot. A flush is taken however many
 commands wait in the slots, and then completes as in release 1.4, because a
 cancelled command waits for nothing that the flush holds. No bound on the
 host's descriptors remains.
+
+Order after a refusal
+"""""""""""""""""""""
+
+iSCSI requires the initiator to send the commands of a connection in
+increasing CmdSN order, apart from retries for digest and connection recovery
+(iSCSI, section Command Numbering and Acknowledging). The host numbers its
+commands in the order it posts them, and the engine passes the BHS through,
+so Sends of one QP must leave in the order of its descriptors. A refusal alone
+breaks this: the refused command goes back to the host, and a later command of
+the same QP that finds a slot is sent before the host can offer the refused
+one again. Its refusal completion is the host's first sign, and by then the
+later descriptors are already on the port.
+
+Release 1.5 therefore fences the port after a refusal:
+
+- A descriptor refused for want of a slot (``ST_BUSY``) sets the fence, and
+  ``cmd_intake`` copies its handle and QP into fence registers of their own,
+  apart from the held completion's handle.
+- While the fence is set, every descriptor other than a flush that does not
+  carry both the fenced QP and the fenced handle is refused, slot or no slot.
+  It completes with the new status ``ST_FENCED`` (0x0B), tag 0, no Send and
+  no region, through the same held completion without a tag as ``ST_BUSY``,
+  so its acceptance frees no tag and no admission place. It takes no slot,
+  and its beat 0 may be written into the free slot, which stays free, as a
+  flush's is.
+- A descriptor with the fenced QP and handle (the host's second offer of the
+  refused command) waits for a slot as any descriptor does, under the same
+  count, and ends the fence when it takes one. If it is refused again, it
+  sets the fence again with the same QP and handle.
+- A flush that carries the fenced QP and handle also ends the fence, for a
+  host that recovers the connection instead of offering the command again.
+  Any other flush is taken as before and leaves the fence set, so a flush
+  that the host sends for its own reasons cannot open the port.
+- ``rst_n`` clears the fence, and ``CTRL.enable`` leaves it as it is.
+
+The QP is matched as well as the handle because a host may number its
+handles per QP. The host must give the second offer the refused command's
+handle, and no other descriptor of that QP offered while the fence holds may
+carry it.
+
+The fence is global rather than per QP. A per-QP fence would need a handle
+for each of the 512 QPs of the window, about 16,000 registers, while a global
+fence is one handle, one QP and a flag. It costs throughput for a host round
+trip after each refusal, since every descriptor is refused until the host
+offers the refused one again: about 2,400 cycles at a round trip of 2 us.
+A refusal already means that nothing in the command path has moved for 4,096
+cycles, so the cost falls only on a stalled engine.
+
+Both the set and the end are decided at the first beat that causes them, and
+the next descriptor's first beat is judged at least a cycle later, because it
+is taken no earlier than the release of the descriptor ahead. The fence adds
+nothing to the path from the port register to the take. The QP and handle
+compare decides, at the take, whether the descriptor keeps the slot it finds
+and which status a refusal gets. A fenced descriptor that finds no slot is
+refused in the cycle after its first wait cycle, from the compare registered a
+cycle earlier, which is the same beat while it waits.
+
+The host keeps its order by offering every refused descriptor again once it
+has accepted its completion, in the order of the refusal completions, which
+is the order of the refused descriptors at the port. A host queue that is
+first in, first out can do this by posting each refused descriptor again at
+its end. Every descriptor that reaches the port after a ``ST_BUSY`` refusal
+and ahead of the second offer is fenced, so a command of the refused QP that
+the host had already posted cannot pass the refused one. After a ``ST_BUSY``
+completion the host posts nothing new until it has offered again the
+descriptors that it had posted ahead of the second offer, because a new
+command would otherwise be taken ahead of a fenced one of its QP once the
+fence ends. Instead of the second offer it can send a flush with the refused
+command's QP and handle. A command is then taken only after every earlier
+command of its QP has been taken, in descriptor order. No command waits
+without bound, since every fenced descriptor is refused within two cycles of
+its wait and the second offer waits under the count. A flush is never fenced.
 
 Under healthy load a slot or a tag is freed far more often than every 4,096
 cycles (3.4 us): every accepted completion frees a tag. A refusal therefore
