@@ -188,7 +188,8 @@ module cmd_intake
   assign first_beat = beat_index == 3'd0;
 
   // Tags are given later, when the command leaves the queue. A flush needs no slot, and a
-  // descriptor that has waited too long for one is taken without it.
+  // descriptor that has waited too long for one, or that finds no slot behind a refusal, is
+  // taken without it.
   assign start_ok = (head_flush | next_slot_valid | refuse_now) & (!f_valid | release_token);
 
   // A QC read takes the cycle of its grant and the beat waits in the skid.
@@ -272,6 +273,17 @@ module cmd_intake
   logic f_flush;
   logic f_written;                      // beats stored in f_slot
   logic f_refused;
+  logic f_fenced;                       // ST_FENCED, refused behind an earlier refusal
+  logic fence_valid;
+  logic [31:0] fence_handle;
+  logic [QP_W-1:0] fence_qp;
+  logic head_fenced;
+  logic head_match;
+  logic fence_set;
+  logic fence_end;
+  logic slot_take;
+  logic slot_wait_held;                 // the same first beat waited a cycle ago
+  logic fenced_held;
   logic f_bad;                          // ST_BAD_OPCODE
   logic f_complete;
   logic push;
@@ -320,8 +332,9 @@ module cmd_intake
     end
 
     if (take_first) begin
-      f_written <= !head_flush & next_slot_valid;
+      f_written <= slot_take;
       f_refused <= !head_flush;
+      f_fenced <= head_fenced;
     end
   end
 
@@ -338,7 +351,7 @@ module cmd_intake
 
   assign slot_wait = head_valid & first_beat & !head_flush & !next_slot_valid & !f_valid;
   assign progress = slot_free_valid | tag_free_valid;
-  assign refuse_now = slot_wait & ((slot_wait_count == '1) | refuse_run);
+  assign refuse_now = slot_wait & ((slot_wait_count == '1) | refuse_run | (slot_wait_held & fenced_held));
   assign refuse_load = f_complete & !f_flush & !f_written & !refuse_valid;
 
   always_ff @(posedge clk) begin
@@ -348,7 +361,7 @@ module cmd_intake
       refuse_valid <= 1'b0;
     end else begin
       slot_wait_count <= (!slot_wait | progress) ? '0 : slot_wait_count + 12'(slot_wait_count != '1);
-      refuse_run <= !progress & (refuse_run | (take_first & !head_flush & !next_slot_valid));
+      refuse_run <= !progress & (refuse_run | fence_set);
       refuse_valid <= refuse_load | (refuse_valid & !refuse_ready);
     end
   end
@@ -357,7 +370,41 @@ module cmd_intake
   always_ff @(posedge clk) begin
     if (refuse_load) begin
       refuse_handle <= f_handle;
-      refuse_status <= f_refused ? ST_BUSY : ST_BAD_OPCODE;
+      refuse_status <= !f_refused ? ST_BAD_OPCODE : f_fenced ? ST_FENCED : ST_BUSY;
+    end
+  end
+
+  // REFUSAL FENCE
+  // A refusal for want of a slot fences the port, so that no later command of any QP, the
+  // refused one's own QP among them, is taken ahead of it. Until the refused descriptor is
+  // taken again into a slot, or a flush with its QP and handle is taken, every other
+  // descriptor but a flush is refused. The refused descriptor itself waits for a slot as any
+  // descriptor does. Both the set and the end are decided at a first beat, a cycle ahead of
+  // the next first beat. A fenced descriptor that finds no slot is refused a cycle after it
+  // starts to wait, from a registered compare, to keep the compare off the take path.
+  assign head_match = (head_data[63:32] == fence_handle) & (head_data[87:64] == fence_qp);
+  assign head_fenced = fence_valid & !head_flush & !head_match;
+  assign fence_set = take_first & !head_flush & !head_fenced & !next_slot_valid;
+  assign fence_end = take_first & head_match & (head_flush | slot_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence_valid <= 1'b0;
+      slot_wait_held <= 1'b0;
+    end else begin
+      fence_valid <= fence_set | (fence_valid & !fence_end);
+      slot_wait_held <= slot_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fenced_held <= head_fenced;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fence_set) begin
+      fence_handle <= head_data[63:32];
+      fence_qp <= head_data[87:64];
     end
   end
 
@@ -423,10 +470,9 @@ module cmd_intake
 
   // SLOT ALLOCATION
   logic [SLOTS-1:0] slot_map;           // 1 = free
-  logic slot_take;
   logic [SLOT_W-1:0] slot_take_index;
 
-  assign slot_take = take_first & !head_flush & next_slot_valid;
+  assign slot_take = take_first & !head_flush & !head_fenced & next_slot_valid;
   assign slot_take_index = next_slot;
 
   always_ff @(posedge clk) begin

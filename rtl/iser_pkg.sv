@@ -38,6 +38,7 @@ package iser_pkg;
   localparam logic [7:0] ST_FLUSHED = 8'h08;       // the task's QP was flushed
   localparam logic [7:0] ST_BAD_OPCODE = 8'h09;    // unknown descriptor opcode or QP outside the window
   localparam logic [7:0] ST_BUSY = 8'h0A;          // no slot for 4,096 cycles, refused without a tag
+  localparam logic [7:0] ST_FENCED = 8'h0B;        // refused behind an earlier ST_BUSY, without a tag
 
   // TRANSPORT HEADER BEAT
   typedef struct packed {
