@@ -479,16 +479,29 @@ the command port changed so that a flush is never held behind commands that
 wait. Ports, pins, the outline, the port budgets and the resets' pins are
 unchanged. What the top level sees differently:
 
-- **Command port.** ``cmd_ready`` no longer falls for lack of a queued-command
-  slot, only while a flush is held and while ``CTRL.enable`` is 0, so the
-  first beat of every descriptor is taken. A flush is taken at once. Any other
-  descriptor that finds no slot holds ``cmd_ready`` low behind its second
-  beat, and is refused after 4,096 cycles without a free slot: it is consumed
-  and completes with the new status ``ST_BUSY`` (0x0A), tag 0, with no Send.
-  The host can post it again. A short flush taken while no slot was free
-  completes with ``ST_BAD_OPCODE`` and tag 0. Neither frees a tag. The host
-  no longer has to place a flush within any number of descriptors, but it
-  must go on accepting completions.
+- **Command port.** ``cmd_ready`` never falls for lack of a queued-command
+  slot, so the first beat of every descriptor is taken (the interface note,
+  section Admission, lists when it is low). A flush needs no slot, so it is
+  taken as soon as the descriptors ahead of it have been taken or refused.
+  Any other descriptor that finds no slot holds ``cmd_ready`` low behind its
+  second beat. It is refused once 4,096 cycles pass in which no slot and no
+  tag is freed, and each later one that finds no slot is refused at once
+  until a slot or a tag is freed. A refused descriptor is consumed and
+  completes with the new status ``ST_BUSY`` (0x0A), tag 0, with no Send. A
+  flush descriptor not of four beats completes with ``ST_BAD_OPCODE`` and tag
+  0, whether or not a slot is free. The host no longer has to place a flush
+  within any number of descriptors, but it must go on accepting completions.
+- **Refusal fence.** A ``ST_BUSY`` refusal fences the port. Until the refused
+  descriptor is offered again and takes a slot, or a flush with its QP and
+  handle arrives, every other descriptor but a flush is refused, slot or no
+  slot, with the new status ``ST_FENCED`` (0x0B), tag 0, with no Send. The
+  host offers every refused descriptor again, with its QP and handle, once
+  it has accepted its completion, in the order of the completions, and after
+  a ``ST_BUSY`` it posts nothing new until it has offered again those that it
+  had posted ahead of the second offer. The Sends of each QP then keep their
+  order (the interface note, section Admission, gives the host's duty). ``rst_n`` clears the fence and ``CTRL.enable`` does not. The
+  completion of a refused descriptor, or of a flush descriptor not of four
+  beats, frees no tag.
 - **Views.** Every view is new, built from the layout of ``signoff-10`` and
   checked by ``make check-views`` (run ``views-6``). The netlist holds 30,046
   scan flops. Power is 100.9 mW on the workload at TT, and the static drop is

@@ -636,8 +636,9 @@ Admission
 ~~~~~~~~~
 
 Every descriptor but a flush takes one of 64 queued-command slots when its
-first beat is taken, and then waits in order for an 11-bit task tag and, for a
-data-in command, an admission place. The region index of a task is its tag.
+first beat is taken, unless it is refused as below, and then waits in order
+for an 11-bit task tag and, for a data-in command, an admission place. The
+region index of a task is its tag.
 
 ``cmd_ready`` is low in reset and until the engine is ready after it, while
 ``CTRL.enable`` is 0, while the port register and its skid buffer both hold a
@@ -649,21 +650,57 @@ needed. Behind a flush descriptor, the next descriptor's last beat is taken
 4,638 with 50 live tasks and 5,988 with 200 (half of them with a region).
 
 A descriptor other than a flush whose first beat finds no free slot waits in
-the port register with its second beat in the skid buffer. When a slot is
-free at the start of a cycle, the descriptor takes it and goes on as above.
-The wait is counted in cycles in which its first beat is at the head, no
-earlier descriptor is still being taken or waiting to complete, and no slot is
-free. The first such cycle is the one after the first beat's handshake, at the
-earliest. A slot or a tag freed in a cycle starts the count again from the
-next cycle. When the count reaches 4,096, the descriptor is refused: its beats are consumed up to ``cmd_last`` without
-being stored, and it completes with ``ST_BUSY``, with no tag, no Send and no
-region. Until the next slot or tag is freed, each later descriptor that finds
-no slot is refused at once, in the cycle its first beat reaches the head. A
-refused descriptor completes once its last beat is taken. The engine holds one
-such completion while the completion queue has no room. While it is held, a
-further descriptor that completes without a tag waits for it, and the
-descriptors behind that one wait too, while other descriptors (a flush among
-them) are taken as usual. The host can post a refused descriptor again.
+the port register with its second beat in the skid buffer, unless the
+refusal fence below ends its wait sooner. When a slot is free at the start of a cycle,
+the descriptor takes it and goes on as above. The wait is counted in cycles
+in which its first beat is at the head, no earlier descriptor is still being
+taken or waiting to complete, and no slot is free. The first such cycle is the
+one after the first beat's handshake, at the earliest. A slot or a tag freed
+in a cycle starts the count again from the next cycle. When the count reaches
+4,096, the descriptor is refused with ``ST_BUSY``. Until the next slot or tag
+is freed, each later descriptor that finds no slot, and that the fence does
+not refuse, is refused with ``ST_BUSY`` at once, in the cycle its first beat
+reaches the head.
+
+A refused descriptor's beats are consumed up to ``cmd_last`` without being
+stored, and it completes once its last beat is taken, with tag 0, no Send and
+no region. The engine holds one such completion while the completion queue
+has no room. While it is held, a further descriptor that completes without a
+tag waits for it, and the descriptors behind that one wait too, while other
+descriptors (a flush among them) are taken as usual.
+
+A refusal with ``ST_BUSY`` sets the refusal fence, which records the refused
+descriptor's QP (beat 0 bits [87:64]) and handle (beat 0 bits [63:32]). The
+port has one fence for all QPs. ``rst_n`` clears it, and ``CTRL.enable``
+leaves it as it is. While it is set, each later descriptor is judged at its
+first beat:
+
+- A descriptor other than a flush that does not carry both the fenced QP and
+  the fenced handle is refused, whether or not a slot is free, and completes
+  with ``ST_FENCED`` as a refused descriptor does. It is refused at once when
+  a slot is free, and otherwise no later than the second cycle counted in its
+  wait.
+- A descriptor with the fenced QP and handle is judged as if no fence were
+  set. When it takes a slot, the fence ends. When it is refused again with
+  ``ST_BUSY``, the fence stays with the same QP and handle.
+- A flush descriptor with the fenced QP and handle ends the fence at its first
+  beat, whatever its length. Any other flush is taken as usual and leaves the
+  fence set. No flush is refused.
+
+The host keeps the order of each QP's commands by offering every refused
+descriptor again, with the same beats, QP and handle, once it has accepted
+that descriptor's completion, in the order in which the refusal completions
+come on ``cpl_``, which is the order of the refused descriptors on ``cmd_``.
+Every descriptor that reaches ``cmd_`` after a ``ST_BUSY`` refusal and ahead
+of its second offer completes with ``ST_FENCED``. After accepting a
+``ST_BUSY`` completion, the host posts no descriptor that it has not offered
+before until it has offered again each descriptor that it had posted ahead of
+that second offer. Instead of the second offer it can offer a flush of the
+refused descriptor's QP that carries its handle, and then offer again those
+of the other QPs. A second offer can itself be refused, and the same then
+starts again from it. The host gives the refused descriptor's handle to no
+other descriptor of that QP, a flush included, until the second offer has
+completed with a status other than ``ST_BUSY`` or the flush has been offered.
 
 Tags are given in order as commands leave the queue of taken descriptors,
 round-robin among free tags. After a ``clk`` reset the first tag given is 0.
@@ -714,10 +751,11 @@ them run normally. The port register and its skid buffer can hold the first
 two beats of the next descriptor meanwhile.
 
 A cancelled command waits for nothing that the flush holds, so a flush always
-completes once it is taken. A flush needs no slot, and a descriptor ahead of
-it that finds none is refused once 4,096 cycles pass without a slot or a tag
-being freed, and later ones at once (see Admission). A flush is therefore
-taken however many commands wait in the slots for what its QP holds,
+completes once it is taken. A flush needs no slot and is never refused. A
+descriptor ahead of it that finds no slot is refused once 4,096 cycles pass
+without a slot or a tag being freed, and each later one that finds none is
+refused at once until a slot or a tag is freed (see Admission). A flush is
+therefore taken however many commands wait in the slots for what its QP holds,
 provided that the host goes on accepting completions.
 
 Scatter list
@@ -782,12 +820,12 @@ on ``tx_``, and the task's TC word is written before that beat too.
 Outgoing Send
 ~~~~~~~~~~~~~
 
-Every accepted SCSI command without an error goes out as one Send Only, in
-descriptor order. The header beat has opcode 0x04, ``dest_qp`` the command's
-QP, ``psn`` 0 (the transport numbers packets), ``pay_len`` 76 + 4 x
-TotalAHSLength and every other field zero. The payload is the 28-byte iSER
-header, the 48-byte BHS and then the AHS. The empty bytes of the last beat are
-zero.
+Every SCSI command that takes a slot and has no error goes out as one Send
+Only, in descriptor order (see Ordering). The header beat has opcode 0x04,
+``dest_qp`` the command's QP, ``psn`` 0 (the transport numbers packets),
+``pay_len`` 76 + 4 x TotalAHSLength and every other field zero. The payload
+is the 28-byte iSER header, the 48-byte BHS and then the AHS. The empty bytes
+of the last beat are zero.
 
 .. list-table::
    :header-rows: 1
@@ -1130,10 +1168,11 @@ Completion word
      - ``residual``
      - residual count from the response, 0 without a response
 
-Each task completes exactly once. A flush descriptor has no completion of its
-own. A refused descriptor and a short flush taken without a slot complete
-once, without a tag, and their completion frees no tag and no admission
-place when it is accepted.
+Each task completes exactly once. A flush descriptor of four beats has no
+completion of its own. A refused descriptor (``ST_BUSY`` or ``ST_FENCED``)
+completes once for each offer, and a flush descriptor not of four beats once,
+both with tag 0, and their completion frees no tag and no admission place when
+it is accepted.
 
 Ordering
 --------
@@ -1148,9 +1187,16 @@ Data and completions
 - AWs leave in packet order, which is also the W order. The W beats of a
   burst are contiguous and follow the bursts' AW order. A W beat may be
   offered before its AW, as AXI4 allows.
-- Sends leave ``tx_`` in descriptor order. Completions of different tasks
-  come in any order. A task's completion never comes before its Send has left
-  on ``tx_``, except for an immediate completion, which has no Send.
+- Sends leave ``tx_`` in descriptor order, counting only the descriptors that
+  take a slot. A refused descriptor has no Send, and a descriptor offered
+  again is ordered at its last offer. While the refusal fence is set, no
+  descriptor but the refused one takes a slot, so when the host offers
+  descriptors again as Admission requires, no descriptor of a QP takes a slot
+  while an earlier refused one of that QP is still to be taken again, and the
+  Sends of each QP leave in the order of its descriptors.
+- Completions of different tasks come in any order. A task's completion never
+  comes before its Send has left on ``tx_``, except for an immediate
+  completion, which has no Send.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -1258,7 +1304,9 @@ Admission and queues
    * - A data-in descriptor and the acceptance of the completion of its QP's last outstanding data-in command, in the same cycle
      - The QP keeps its place in the admission table and counts the new command, and the QP limit does not hold the descriptor back.
    * - A descriptor and a queued-command slot released in the same cycle
-     - The order is free. The descriptor takes the released slot or waits a cycle for it.
+     - The order is free. The descriptor takes the released slot or waits a cycle for it. After a refusal with no slot or tag freed since, it takes the released slot or is refused with ``ST_BUSY``.
+   * - A descriptor with the fenced QP and handle and a queued-command slot released in the same cycle
+     - As for any descriptor. When it takes the released slot the fence ends, and when it is refused again with ``ST_BUSY`` the fence stays.
    * - A full AW queue, staging buffer, completion queue, pending-invalidate list or RS arbiter
      - ``rx_ready`` falls early enough that no accepted beat is lost and the pending-invalidate list never holds more than its 8 regions.
    * - A completion of a response or flush and an immediate completion in the same cycle
@@ -1350,11 +1398,16 @@ Error outcomes
      - immediate completion, no Send, no region
    * - 0x0A
      - ``ST_BUSY``
-     - a descriptor other than a flush found no free slot while 4,096 cycles passed without a slot or tag freed, or after such a refusal (see Admission)
+     - a descriptor other than a flush found no free slot while 4,096 cycles passed without a slot or tag freed, or found none after such a refusal before a slot or tag was freed (see Admission)
+     - descriptor consumed, immediate completion without a tag, no Send, no region
+   * - 0x0B
+     - ``ST_FENCED``
+     - a descriptor other than a flush without both the fenced QP and the fenced handle, while the refusal fence is set (see Admission)
      - descriptor consumed, immediate completion without a tag, no Send, no region
 
-An immediate completion carries the tag (0 for ``ST_BUSY``), the handle and
-the status, with ``response``, ``scsi_status``, ``residual`` and ``flags`` zero. Where one task
+An immediate completion carries the tag (0 for ``ST_BUSY`` and ``ST_FENCED``,
+and for a flush descriptor not of four beats), the handle and the status, with
+``response``, ``scsi_status``, ``residual`` and ``flags`` zero. Where one task
 meets several errors, the completion carries the first of ``ST_PLD_WRITE``,
 ``ST_PLACE`` and ``ST_INV_STAG`` in that order of priority. A descriptor with
 the data-out bit set that also has a cause of ``ST_BAD_OPCODE`` completes with
