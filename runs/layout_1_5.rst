@@ -30,3 +30,39 @@ the final netlist.
      - +16.7, +4.1
      - 105,470, 7,790
      - Kept. Six delay cells, no router marker after the round, the same six global-route cells over capacity as 1.4. A sign-off run of the logic, timing and layout groups on it is ``trial-15c-so``.
+
+With the refusal fence
+----------------------
+
+The refusal fence (plan, section Release 1.5, "Order after a refusal") changes
+``cmd_intake`` after ``trial-15c``, so release 1.5 is laid out again from
+synthesis with the same flow. The table reads as the one above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Setup, hold (ps)
+     - Cells, hold cells
+     - What it showed
+   * - ``trial-16a``
+     - the first fence RTL, matching the handle alone, 1.5 flow
+     - stopped at routing
+     - 100,799 after the clock tree
+     - Synthesis estimated 30 ps of setup slack and the clock tree +4.6 ps at SS. Stopped once the review's first two findings changed the match to the QP and the handle.
+   * - ``trial-16b``
+     - the fence RTL of ``3f17514``, 1.5 flow
+     - +20.8, +8.9
+     - 105,513, 8,094
+     - Every target but the hold cells, 94 over the releases' 8,000. The SRAM class grew from 313 to 1,005 cells: 942 of them sit on the four ``stage_buf`` SRAMs and 125 on ``tc_store`` banks 4 to 7, whose clock pins arrive -10 to +50 ps on the register mean at FF against the -35 ps that the SRAM clock feed aims for. Register D pins fell from 5,923 to 5,621.
+   * - ``cts-16c``
+     - ``trial-16b`` from placement, the SRAM feed search run for five passes instead of three
+     - not routed
+     - not routed
+     - Passes 4 and 5 each moved two groups, and the late groups ended where they were (TC banks 4 to 7 at +48 to +16 ps). Not kept.
+   * - ``cts-16d``
+     - ``trial-16b`` from placement, six passes that from the fourth on feed a group more than 15 ps off its target from the best estimated feed not yet measured, then the feed measured nearest
+     - not routed
+     - not routed
+     - Every feed measured for the four late groups was later than the one that the first three passes kept: group 13 (TC banks 4 to 7) read +68 to +93 ps on its target from four feeds, group 9 (``stage_buf`` banks 0 and 1) +25 to +30 ps. The distance from the tree to these macros, not the choice of feed, sets their arrival. Not kept, and the flow stays that of ``trial-16b``.

@@ -122,4 +122,10 @@ ci-cace614,2026-12-25,cace614,"CI (clean clone, empty home and environment)",,,,
 release-1.5a,2026-12-25,4b1304c,signoff run --release on the build of signoff-10,,,,,,,,"stopped after 30 min (lvs, crossings and bench had passed) once the record was seen to lack the four figures of the timing audit that signoff-10 did not finish, which the record check would fail"
 views-6,2026-12-25,4b1304c,"make views check-views on the layout of signoff-10",,,,,,,,"every view built; first check failed at rx_data[21] and rx_data[22] (model up to 7.3 ps from the layout, long port nets), listed in flow/model_gaps.tsv at 10 ps; then the timing models of both modes match the layout at 1,780 ports within 3 ps or the listed gaps at SS, TT and FF; abstract agrees with the GDS; netlist is the proved one; chains 13 x 2,130, 2,122, 195, 39"
 rst-bound-2,2026-12-25,4b1304c,"report_checks -from rst_n and apb_presetn on the signoff-10 layout with the views' SS parasitics and the functional constraints",,,,,,,,"rst_n: 373.6 ps of slack to pld_awvalid, 431.3 to pld_wvalid, 445.7 to sgl_arvalid, 765.8 to its synchronizer; apb_presetn: 790.0 ps"
-audit-15,2026-12-25,223a07a,"signoff run --only clocks,sdc,constrained,exceptions --record on the build of signoff-10, alone, patience 4",,,,,,,,"started 08:38; still running when this stop landed: its audit table held 9.4 MB after 53 minutes, where the 1.4 audit's finished at 12.6 MB after 58 minutes; verdict unknown"
+audit-15,2026-12-25,223a07a,"signoff run --only clocks,sdc,constrained,exceptions --record on the build of signoff-10, alone, patience 4",,,,,,,,"started 08:38; ended by the stop that landed 0014f4e before its verdict (its audit table held 9.4 MB after 53 minutes, where the 1.4 audit's finished at 12.6 MB after 58 minutes); not run again, since the refusal fence changes the RTL and the layout"
+bench-1.5-before-fence,2026-12-25,e55f612,"flush run of the fence bench on the RTL of 4b1304c (release 1.5 before the fence, -O0 build)",,,,,,,,"BENCH FAIL, 27 bench and 52 model errors: case_order_after_refusal shows QP X's Sends leaving tx_ with CmdSN n+6 n+7 n+8 n+9 n+0 n+1 n+2 n+3 n+4 n+5 (the order the fault describes); case_fence_independent_flush, the refused-ahead, completions-held, moving and sweep cases fail where a descriptor behind a refusal is taken or refused with ST_BUSY instead of ST_FENCED"
+bench-1.5-fence,2026-12-25,e55f612,flush run with the fence RTL and bench (-O0 build),,,,,,,,"BENCH PASS: QP X's Sends left tx_ with CmdSN n to n+9 in order after 10 refusal completions (1 ST_BUSY, 9 ST_FENCED); C behind a flush of the fenced QP with another handle was fenced and sent after B; the third descriptor of the moving case refused 4,098 cycles after its first beat once a flush with the refused QP and handle ended the fence; sweep TTTTTTTTRRRRRRRRR with the second descriptor fenced after every refusal"
+trial-16a,2026-12-25,9bbd67e,"flow from synthesis on the first fence RTL (handle match only), 8 threads",,,,,,,100799,"stopped at routing once the review changed the match; synthesis estimate +30 ps, clock tree +4.6 ps setup at SS"
+trial-16b,2026-12-25,3f17514,"flow from synthesis on the fence RTL, 8 threads",20.8,0,8.9,,0,,105513,"every target but the hold cells: 8,094 (reg_d 5,621, other 1,236, sram 1,005, port 147, scan_si 85); the SRAM class sits on the four stage_buf macros (942) and TC banks 4 to 7 (125), whose clock pins arrive -10 to +50 ps on the register mean at FF"
+cts-16c,2026-12-25,3f17514,clock tree stage of trial-16b with the SRAM feed search at five passes (not kept),,,,,,,,passes 4 and 5 moved two groups each; the late groups stayed (TC banks 4 to 7 at +48 to +16 ps on the register mean)
+cts-16d,2026-12-25,3f17514,"clock tree stage of trial-16b with six passes feeding late groups from unmeasured feeds, then the feed measured nearest (not kept)",,,,,,,,"every other feed of the late groups measured later: group 13 (TC banks 4 to 7) +68 to +93 ps on its target, group 9 (stage_buf 0 and 1) +25 to +30 ps; distance, not the choice of feed, sets their arrival"
