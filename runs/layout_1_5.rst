@@ -66,3 +66,8 @@ synthesis with the same flow. The table reads as the one above.
      - not routed
      - not routed
      - Every feed measured for the four late groups was later than the one that the first three passes kept: group 13 (TC banks 4 to 7) read +68 to +93 ps on its target from four feeds, group 9 (``stage_buf`` banks 0 and 1) +25 to +30 ps. The distance from the tree to these macros, not the choice of feed, sets their arrival. Not kept, and the flow stays that of ``trial-16b``.
+   * - ``cts-16f``
+     - ``trial-16b`` from placement, the SRAM feed chains' repeaters at most 100 um apart instead of 50
+     - stopped after routing
+     - 107,063 after routing
+     - The late groups came 25 to 35 ps earlier (``stage_buf`` banks 0 and 1 at -41 ps on the register mean, TC banks 4 to 7 at +28 to -4 ps), but hold at FF after global route fell from -23.6 to -44.9 ps and the route stage's repair inserted 5,553 hold buffers against 3,670, because the SRAM read paths then launch earlier. The cells passed the 107,000 target before the ECO stage. Not kept: a late SRAM clock trades hold cells on the SRAM inputs for fewer on the registers that its read data reaches, and the flow of ``trial-16b`` stays.

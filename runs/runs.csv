@@ -129,3 +129,4 @@ trial-16a,2026-12-25,9bbd67e,"flow from synthesis on the first fence RTL (handle
 trial-16b,2026-12-25,3f17514,"flow from synthesis on the fence RTL, 8 threads",20.8,0,8.9,,0,,105513,"every target but the hold cells: 8,094 (reg_d 5,621, other 1,236, sram 1,005, port 147, scan_si 85); the SRAM class sits on the four stage_buf macros (942) and TC banks 4 to 7 (125), whose clock pins arrive -10 to +50 ps on the register mean at FF"
 cts-16c,2026-12-25,3f17514,clock tree stage of trial-16b with the SRAM feed search at five passes (not kept),,,,,,,,passes 4 and 5 moved two groups each; the late groups stayed (TC banks 4 to 7 at +48 to +16 ps on the register mean)
 cts-16d,2026-12-25,3f17514,"clock tree stage of trial-16b with six passes feeding late groups from unmeasured feeds, then the feed measured nearest (not kept)",,,,,,,,"every other feed of the late groups measured later: group 13 (TC banks 4 to 7) +68 to +93 ps on its target, group 9 (stage_buf 0 and 1) +25 to +30 ps; distance, not the choice of feed, sets their arrival"
+cts-16f,2026-12-25,3f17514,"trial-16b from placement with the SRAM feed chains' repeaters at most 100 um apart instead of 50 (stopped after routing, not kept)",,,,,,,107063,"the late SRAM groups came 25 to 35 ps earlier (stage_buf banks 0 and 1 at -41 ps on the register mean, TC banks 4 to 7 at +28 to -4 ps), but hold at FF after global route fell from -23.6 to -44.9 ps and route repair inserted 5,553 hold buffers against 3,670, since the SRAM read paths then launch earlier; 107,063 cells after routing, over the 107,000 target before the ECO stage"
