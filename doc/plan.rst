@@ -1041,14 +1041,17 @@ means that nothing in the command path has moved for 3.4 us, and the engine
 then answers with a busy status, as a full task set is usually answered,
 rather than with a port that waits.
 
-Area: the counter, the refusal flag, the 32-bit handle and the completion
-register in ``cmd_intake``, and one flag in each of the eight completion-queue
-places in ``resp_ctrl``. Synthesis reports 82,881 cells with 30,046 registers
-against 82,929 and 29,951 for the 1.4 RTL: the registers grow by 95 and the
-rest moves within the run-to-run spread. The layout holds 105,470 cells, 7,790
-of them hold cells, against 102,379 and 5,861 in 1.4; the difference is hold
-repair on a new clock tree (runs, Release 1.5 layout), inside the 1.2 targets
-of 107,000 and 8,000.
+Area: the counter, the refusal flag, the held completion's handle and status
+and the fence (a flag, a 32-bit handle, a 24-bit QP, the status flag and two
+wait flags, 60 registers, with a 56-bit compare) in ``cmd_intake``, and one
+flag in each of the eight completion-queue places in ``resp_ctrl``. Synthesis
+reports 83,307 cells with 30,106 registers by the flow's count, against 83,431
+and 30,046 for 1.5 before the fence. The layout holds 105,513 cells, 8,094 of
+them hold cells, against 102,379 and 5,861 in 1.4 (runs, Release 1.5 layout,
+``trial-16b``, which ``signoff-11`` repeats). The cells stay inside the 1.2
+target of 107,000, but the hold cells are 94 over its 8,000: the new clock tree
+leaves the ``stage_buf`` and far TC SRAM clocks late, and their inputs take
+1,005 hold cells where 1.5 before the fence took 313.
 
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~

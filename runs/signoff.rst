@@ -922,3 +922,75 @@ draw)::
 A release run on the same build (``release-1.5a``) was stopped after 30
 minutes, since its record check would have failed on the four figures that
 the record lacks.
+
+Whole run signoff-11
+--------------------
+
+Run ``signoff-11`` is ``make signoff`` from a clean checkout of ``e55f612``
+(release 1.5 with the refusal fence) beside the locked limits, on 8 threads
+(98 minutes, alone on the machine). The layout stages gave the figures of
+``trial-16b`` exactly. The command passed every check it ran, the timing
+audit among them (74 minutes into the command), and gave SIGNOFF PASS::
+
+  PASS  bench        17 of 17 items passed, 947 s
+  PASS  slack        36 of 36 items passed, 983 s
+  PASS  gatesim      24 of 24 items passed, 3114 s
+  PASS  drc          3 of 3 items passed, 4116 s
+  PASS  mutants      2 of 2 items passed, 4262 s
+  PASS  clocks       22 of 22 items passed, 4430 s
+  PASS  sdc          24 of 24 items passed, 4431 s
+  SIGNOFF PASS pheasant_iser: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+The own steps passed 8 of 8: the sign-off run, the ECO stage, the floorplan
+check on the routed layout (sensor 12.1 um from the datapath centroid, 16
+chains holding all 30,106 scan flops), SLVT 5.1% (5,420 of 105,513), VDDA
+0.583%, the X check, the scan shift of all 16 chains, and ``equiv-final``
+(EQUIVALENT). The figures went into the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-9`` (1.4)
+     - ``signoff-11`` (1.5)
+     - Limit or target
+   * - setup / hold, both modes, every corner
+     - +18.4 / +7.8 ps
+     - +19.0 / +8.9 ps
+     - 0; targets +10 / +3 ps
+   * - static drop VDD / VSS / VDDA
+     - 1.62 / 2.31 / 0.59%
+     - 1.64 / 2.35 / 0.58%
+     - 3 / 3 / 2%
+   * - port-register clock skew at SS / TT / FF, clock-pin slew at TT
+     - 26.1 / 21.8 / 21.2 ps, 29.9 ps
+     - 28.6 / 25.6 / 23.9 ps, 30.6 ps
+     - 41.65 ps, 60 ps
+   * - cells in the layout / hold-repair cells
+     - 102,379 / 5,861
+     - 105,513 / 8,094
+     - targets 107,000 / 8,000
+   * - cell area, power on the workload
+     - 18,295 um2, 101.7 mW
+     - 18,627 um2, 102.3 mW
+     - targets 19,500 um2, 160 mW
+   * - cells at synthesis by the command's count
+     - 82,896
+     - 83,274 (30,106 registers)
+     - about 80,000
+   * - coverage, lines / branches
+     - 99.35 / 98.13%
+     - 99.79 / 98.85%
+     - 90%
+   * - mutants caught
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+     - 85%, 70%
+
+Every limit holds. Of the releases' own targets, the hold-repair cells miss
+theirs: 8,094 against 8,000, with the SRAM class at 1,005 (runs, Release 1.5
+layout, ``trial-16b``). The survivors are 27 and control mutant 109, as in
+``signoff-10``. One mutant of the draw falls in a line that the fence
+changed: control mutant 90, ``take_first`` stuck at 1 in the logic of
+``f_written``, caught by the ``smoke`` run.
