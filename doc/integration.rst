@@ -246,10 +246,10 @@ timing. At the layout of release 1.5 (run ``views-6``):
        there is up to 7.2 ps optimistic
 
 The model is optimistic at the two reset pins. The layout meets their 833 ps
-bound at SS with 374 ps to spare on ``rst_n``, whose path runs to the AXI4
-valid registers at the south edge, and 790 ps on ``apb_presetn`` (run
-``rst-bound-2``), so the top level loses nothing, but it must not read the
-model's slack there as the block's.
+bound at SS with 399 ps to spare on ``rst_n``, whose path runs to the AXI4
+valid registers, and 788 ps on ``apb_presetn`` (run ``rst-bound-3``), so the
+top level loses nothing, but it must not read the model's slack there as the
+block's.
 
 Exceptions
 ~~~~~~~~~~
@@ -298,10 +298,10 @@ stays on one clock, and none ends on a synchronizer's first stage.
      - Flops, current layout
    * - 0 to 12
      - ``clk``
-     - 2,130 each
+     - 2,134 each
    * - 13
      - ``clk``
-     - 2,122
+     - 2,130
    * - 14
      - ``apb_pclk``
      - 195

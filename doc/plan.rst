@@ -917,9 +917,11 @@ Release 1.4 still let a flush wait behind commands that wait for what only the
 flush frees: the first beat of a descriptor needed a free slot, and the
 commands in the 64 slots may wait without bound for a tag, an admission place
 or pages held by a QP whose target no longer answers. Release 1.5 removes that
-wait at the port. It changes ``cmd_intake`` and the completion queue of
-``resp_ctrl``, and is a new layout of the 1.2 floorplan, as 1.4 was. Every
-limit and the 1.2 targets hold as before.
+wait at the port, and fences the port after a refusal so that each QP's
+commands keep their order. It changes ``cmd_intake``, the completion queue of
+``resp_ctrl`` and the status codes of ``iser_pkg``, and is a new layout of the
+1.2 floorplan, as 1.4 was. Every limit holds, and so do the 1.2 targets but
+the hold-repair cells (see Area below).
 
 Port and refusal
 """"""""""""""""

@@ -131,3 +131,5 @@ cts-16c,2026-12-25,3f17514,clock tree stage of trial-16b with the SRAM feed sear
 cts-16d,2026-12-25,3f17514,"clock tree stage of trial-16b with six passes feeding late groups from unmeasured feeds, then the feed measured nearest (not kept)",,,,,,,,"every other feed of the late groups measured later: group 13 (TC banks 4 to 7) +68 to +93 ps on its target, group 9 (stage_buf 0 and 1) +25 to +30 ps; distance, not the choice of feed, sets their arrival"
 cts-16f,2026-12-25,3f17514,"trial-16b from placement with the SRAM feed chains' repeaters at most 100 um apart instead of 50 (stopped after routing, not kept)",,,,,,,107063,"the late SRAM groups came 25 to 35 ps earlier (stage_buf banks 0 and 1 at -41 ps on the register mean, TC banks 4 to 7 at +28 to -4 ps), but hold at FF after global route fell from -23.6 to -44.9 ps and route repair inserted 5,553 hold buffers against 3,670, since the SRAM read paths then launch earlier; 107,063 cells after routing, over the 107,000 target before the ECO stage"
 signoff-11,2026-12-25,e55f612,make signoff from a clean checkout (release 1.5 with the refusal fence),19.0,0,8.9,,0,18627,105513,"SIGNOFF PASS: 28 checks passed, the timing audit within 74 minutes alone; own steps 8 of 8 (ECO stage, floorplan with sensor 12.1 um, SLVT 5.1%, VDDA 0.583%, X check, scan shift, equiv-final EQUIVALENT); 102.3 mW; IR 1.64/2.35/0.58%; port skew 28.6 ps at SS, clock-pin slew 30.6 ps; coverage 99.79/98.85%; mutants 29 of 30 and 19 of 20 (survivors 27 and 109); 83,274 cells at synthesis; 8,094 hold cells, over the releases' 8,000"
+sram-slew-1.5b,2026-12-25,e55f612,"SRAM clock-slew script on the layout of signoff-11 (flow extraction, TT)",,,,,,,,"6 of 32 SRAM clock pins over 60 ps, TC banks 0 to 5 at 63.4 to 86.0 ps; the others 39.9 to 57.7 ps"
+rst-bound-3,2026-12-25,e55f612,report_checks -from rst_n and apb_presetn on the signoff-11 layout with the flow's extraction at SS and the functional constraints,,,,,,,,"rst_n: 399.1 ps of slack to sgl_arvalid, 409.6 to pld_wvalid, 411.1 to pld_awvalid, 754.1 to its synchronizer; apb_presetn: 788.3 ps"
