@@ -211,13 +211,13 @@ corner, the abstract, and the kit's cell libraries. The model's delay arcs
 carry no derate, so the top level applies its 5% early and late derates to
 them as to any cell. ``make check-views`` times the model so at SS, TT and
 FF in both modes and compares the slack at every port with the routed layout's own
-timing. At the layout of release 1.5 (run ``views-6``):
+timing. At the layout of release 1.5 (run ``views-7``):
 
 - Every port agrees within 3 ps, once the layout's credit for clock paths
   shared between a launching register and the reference register is taken
   out, except the ports in ``flow/model_gaps.tsv``.
-- The model cannot carry that credit, so it reads ports up to 44 ps worse
-  than the layout at SS, 42 ps at TT and 29 ps at FF. This errs on the safe
+- The model cannot carry that credit, so it reads ports up to 30 ps worse
+  than the layout at SS, 29 ps at TT and 15 ps at FF. This errs on the safe
   side.
 - The ports in ``flow/model_gaps.tsv`` differ by more, and the check holds
   each to a limit of its own.
@@ -229,21 +229,20 @@ timing. At the layout of release 1.5 (run ``views-6``):
      - Model less layout, setup (SS, TT, FF)
      - Cause
    * - ``rst_n``
-     - +341, +260, +214 ps
+     - +335, +250, +208 ps
      - bound by ``set_max_delay -ignore_clock_latency``, which the model
        turns into a setup arc that credits the insertion delay
    * - ``apb_presetn``
-     - +58, +43, +34 ps
+     - +134, +106, +88 ps
      - as ``rst_n``
    * - ``cpl_ready``
-     - 0.0, +1.0, +1.8 ps (listed at 10 ps since an earlier layout)
+     - -0.1, -0.3, -0.4 ps (listed at 10 ps since an earlier layout)
      - feeds logic before its first register, and the model gives its
        driver and port net less delay
    * - ``rx_data[21]``, ``rx_data[22]``
-     - -5.8, -7.3, -6.3 ps and -3.1, -3.6, -3.8 ps; at hold +7.2 ps at most
+     - within 0.2 ps at setup and hold on this layout (listed at 10 ps since ``views-6``)
      - a long port net (17 fF on ``rx_data[21]``) before the first buffer,
-       which the model reads with another input slew, so its hold slack
-       there is up to 7.2 ps optimistic
+       which the model reads with another input slew
 
 The model is optimistic at the two reset pins. The layout meets their 833 ps
 bound at SS with 399 ps to spare on ``rst_n``, whose path runs to the AXI4
@@ -502,10 +501,10 @@ unchanged. What the top level sees differently:
   order (the interface note, section Admission, gives the host's duty). ``rst_n`` clears the fence and ``CTRL.enable`` does not. The
   completion of a refused descriptor, or of a flush descriptor not of four
   beats, frees no tag.
-- **Views.** Every view is new, built from the layout of ``signoff-10`` and
-  checked by ``make check-views`` (run ``views-6``). The netlist holds 30,046
-  scan flops. Power is 100.9 mW on the workload at TT, and the static drop is
-  1.68% on VDD, 2.33% on VSS and 1.17% on VDDA.
+- **Views.** Every view is new, built from the layout of ``signoff-11`` and
+  checked by ``make check-views`` (run ``views-7``). The netlist holds 30,106
+  scan flops. Power is 102.3 mW on the workload at TT, and the static drop is
+  1.64% on VDD, 2.35% on VSS and 0.58% on VDDA.
 
 Release 1.4
 -----------

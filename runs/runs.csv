@@ -133,3 +133,4 @@ cts-16f,2026-12-25,3f17514,"trial-16b from placement with the SRAM feed chains' 
 signoff-11,2026-12-25,e55f612,make signoff from a clean checkout (release 1.5 with the refusal fence),19.0,0,8.9,,0,18627,105513,"SIGNOFF PASS: 28 checks passed, the timing audit within 74 minutes alone; own steps 8 of 8 (ECO stage, floorplan with sensor 12.1 um, SLVT 5.1%, VDDA 0.583%, X check, scan shift, equiv-final EQUIVALENT); 102.3 mW; IR 1.64/2.35/0.58%; port skew 28.6 ps at SS, clock-pin slew 30.6 ps; coverage 99.79/98.85%; mutants 29 of 30 and 19 of 20 (survivors 27 and 109); 83,274 cells at synthesis; 8,094 hold cells, over the releases' 8,000"
 sram-slew-1.5b,2026-12-25,e55f612,"SRAM clock-slew script on the layout of signoff-11 (flow extraction, TT)",,,,,,,,"6 of 32 SRAM clock pins over 60 ps, TC banks 0 to 5 at 63.4 to 86.0 ps; the others 39.9 to 57.7 ps"
 rst-bound-3,2026-12-25,e55f612,report_checks -from rst_n and apb_presetn on the signoff-11 layout with the flow's extraction at SS and the functional constraints,,,,,,,,"rst_n: 399.1 ps of slack to sgl_arvalid, 409.6 to pld_wvalid, 411.1 to pld_awvalid, 754.1 to its synchronizer; apb_presetn: 788.3 ps"
+views-7,2026-12-25,e55f612,make views check-views on the layout of signoff-11,,,,,,,,"every view built and checked: the timing models of both modes match the layout at 1,780 ports within 3 ps or the listed gaps at SS, TT and FF (rst_n +335/+250/+208 ps, apb_presetn +134/+106/+88, cpl_ready and rx_data[21], rx_data[22] within 0.4 ps); model less layout with the shared-path credit down to -29.8 ps at SS; abstract agrees with the GDS; netlist is the one equiv-final proved"
