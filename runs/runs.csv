@@ -134,3 +134,4 @@ signoff-11,2026-12-25,e55f612,make signoff from a clean checkout (release 1.5 wi
 sram-slew-1.5b,2026-12-25,e55f612,"SRAM clock-slew script on the layout of signoff-11 (flow extraction, TT)",,,,,,,,"6 of 32 SRAM clock pins over 60 ps, TC banks 0 to 5 at 63.4 to 86.0 ps; the others 39.9 to 57.7 ps"
 rst-bound-3,2026-12-25,e55f612,report_checks -from rst_n and apb_presetn on the signoff-11 layout with the flow's extraction at SS and the functional constraints,,,,,,,,"rst_n: 399.1 ps of slack to sgl_arvalid, 409.6 to pld_wvalid, 411.1 to pld_awvalid, 754.1 to its synchronizer; apb_presetn: 788.3 ps"
 views-7,2026-12-25,e55f612,make views check-views on the layout of signoff-11,,,,,,,,"every view built and checked: the timing models of both modes match the layout at 1,780 ports within 3 ps or the listed gaps at SS, TT and FF (rst_n +335/+250/+208 ps, apb_presetn +134/+106/+88, cpl_ready and rx_data[21], rx_data[22] within 0.4 ps); model less layout with the shared-path credit down to -29.8 ps at SS; abstract agrees with the GDS; netlist is the one equiv-final proved"
+release-1.5,2026-12-25,e55f612,signoff run --release on the build of signoff-11,,,,,,,,"SIGNOFF PASS: 29 passed, record 17 of 17, nothing open; 88 minutes on 8 threads; figures equal to signoff-11"

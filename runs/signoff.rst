@@ -994,3 +994,26 @@ layout, ``trial-16b``). The survivors are 27 and control mutant 109, as in
 ``signoff-10``. One mutant of the draw falls in a line that the fence
 changed: control mutant 90, ``take_first`` stuck at 1 in the logic of
 ``f_written``, caught by the ``smoke`` run.
+
+Release run release-1.5
+-----------------------
+
+Run ``release-1.5`` is ``signoff run signoff/pheasant_iser.toml --release`` on
+the build of ``signoff-11``, with its own output folder, on 8 threads (88
+minutes, beside the views run ``views-7`` and two one-thread reports). Nothing
+was open, and the record check compared the run's figures with those that
+``signoff-11`` wrote::
+
+  PASS  bench        17 of 17 items passed, 1480 s
+  PASS  slack        36 of 36 items passed, 1645 s
+  PASS  gatesim      24 of 24 items passed, 3183 s
+  PASS  drc          3 of 3 items passed, 4352 s
+  PASS  mutants      2 of 2 items passed, 4475 s
+  PASS  clocks       22 of 22 items passed, 5255 s
+  PASS  sdc          24 of 24 items passed, 5258 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS pheasant_iser: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+Its figures equal those of ``signoff-11``.
