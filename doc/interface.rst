@@ -691,8 +691,8 @@ The host keeps the order of each QP's commands by offering every refused
 descriptor again, with the same beats, QP and handle, once it has accepted
 that descriptor's completion, in the order in which the refusal completions
 come on ``cpl_``, which is the order of the refused descriptors on ``cmd_``.
-Every descriptor that reaches ``cmd_`` after a ``ST_BUSY`` refusal and ahead
-of its second offer completes with ``ST_FENCED``. After accepting a
+Every descriptor other than a flush that reaches ``cmd_`` after a ``ST_BUSY``
+refusal and ahead of its second offer completes with ``ST_FENCED``. After accepting a
 ``ST_BUSY`` completion, the host posts no descriptor that it has not offered
 before until it has offered again each descriptor that it had posted ahead of
 that second offer. Instead of the second offer it can offer a flush of the
