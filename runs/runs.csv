@@ -135,3 +135,4 @@ sram-slew-1.5b,2026-12-25,e55f612,"SRAM clock-slew script on the layout of signo
 rst-bound-3,2026-12-25,e55f612,report_checks -from rst_n and apb_presetn on the signoff-11 layout with the flow's extraction at SS and the functional constraints,,,,,,,,"rst_n: 399.1 ps of slack to sgl_arvalid, 409.6 to pld_wvalid, 411.1 to pld_awvalid, 754.1 to its synchronizer; apb_presetn: 788.3 ps"
 views-7,2026-12-25,e55f612,make views check-views on the layout of signoff-11,,,,,,,,"every view built and checked: the timing models of both modes match the layout at 1,780 ports within 3 ps or the listed gaps at SS, TT and FF (rst_n +335/+250/+208 ps, apb_presetn +134/+106/+88, cpl_ready and rx_data[21], rx_data[22] within 0.4 ps); model less layout with the shared-path credit down to -29.8 ps at SS; abstract agrees with the GDS; netlist is the one equiv-final proved"
 release-1.5,2026-12-25,e55f612,signoff run --release on the build of signoff-11,,,,,,,,"SIGNOFF PASS: 29 passed, record 17 of 17, nothing open; 88 minutes on 8 threads; figures equal to signoff-11"
+ci-550d970,2026-12-25,550d970,"CI (clean clone, empty home and environment)",,,,,,,,15 of 15 steps passed in 44 minutes alone; coverage 99.79% lines and 98.85% branches; mutants 29 of 30 and 19 of 20 (survivors 27 and 109)

@@ -15,63 +15,58 @@ thermal sensor macro, on a notched-L outline.
 
 Release 1.5 is a new layout, on the 1.2 floorplan, of the 1.4 function with the command port
 changed so that a flush of a QP whose target no longer answers is taken however many commands
-wait ahead of it. The 1.5 figures come from `make signoff` from a clean checkout of `4b1304c`
-(run `signoff-10`, whose timing audit ran out of time beside a CI run, see Status) and from the
-audit's four checks run again alone on the same build (run `audit-15`); those of 1.4 come from
-`signoff-9` of `18076c8`
+wait ahead of it, and so that a refused command is never overtaken by a later command of its QP.
+The 1.5 figures come from `make signoff` from a clean checkout of `e55f612` (run `signoff-11`);
+those of 1.4 come from `signoff-9` of `18076c8`
 (records in [runs/signoff.rst](runs/signoff.rst)). Flow figures name their run in
 [runs/runs.csv](runs/runs.csv). Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 25 ps
 of setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
 
-| Target | Limit | 1.4 (`signoff-9`) | 1.5 (`signoff-10`, `audit-15`) |
+| Target | Limit | 1.4 (`signoff-9`) | 1.5 (`signoff-11`) |
 |---|---|---|---|
-| Cells at synthesis | about 80,000 | 82,896 by the command's count at `TRACKER_DEPTH` = 26, 29,951 registers | 83,398 by the command's count, 30,046 registers |
-| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +18.4 ps, hold +7.8 ps, both modes, every corner | setup +16.8 ps, hold +5.5 ps, both modes, every corner |
-| Main clock, routed, flow extraction | as above | setup +18.5 ps at SS, hold +7.8 ps at FF | setup +16.7 ps at SS, hold +4.1 ps at FF |
-| Outline | 63% start utilization | unchanged; 63.7% at the floorplan with scan flops | unchanged; 64.1% at the floorplan with scan flops |
-| Sensor centre to placement datapath centroid | 30 um | 13.9 um | 14.0 um |
-| SLVT share | 28% of cells | 3.9% (4,024 of 102,379) | 5.4% (5,741 of 105,470) |
+| Cells at synthesis | about 80,000 | 82,896 by the command's count at `TRACKER_DEPTH` = 26, 29,951 registers | 83,274 by the command's count, 30,106 registers |
+| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +18.4 ps, hold +7.8 ps, both modes, every corner | setup +19.0 ps, hold +8.9 ps, both modes, every corner |
+| Main clock, routed, flow extraction | as above | setup +18.5 ps at SS, hold +7.8 ps at FF | setup +20.8 ps at SS, hold +8.9 ps at FF |
+| Outline | 63% start utilization | unchanged; 63.7% at the floorplan with scan flops | unchanged |
+| Sensor centre to placement datapath centroid | 30 um | 13.9 um | 12.1 um |
+| SLVT share | 28% of cells | 3.9% (4,024 of 102,379) | 5.1% (5,420 of 105,513) |
 | Throughput | 307 Gb/s | 307.32 Gb/s | 307.32 Gb/s |
 | Transport beat to AXI4 write address | 12 cycles | 9 cycles (10 for a page-crossing packet's second AW) | 9 cycles |
 | Bench runs | all pass | 12 of 12 | 12 of 12 |
-| Coverage | 90% lines and branches | 99.35% lines, 98.13% branches | 99.79% lines, 98.84% branches |
+| Coverage | 90% lines and branches | 99.35% lines, 98.13% branches | 99.79% lines, 98.85% branches |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20 (survivors 27, 93 and 108) | 29 of 30 and 19 of 20 (survivors 27 and 109, see below) |
 | Router DRC markers | none | 0 | 0 |
-| Static IR drop | 3% VDD and VSS, 2% VDDA | 1.62% VDD, 2.31% VSS, 0.59% VDDA | 1.68% VDD, 2.33% VSS, 1.17% VDDA |
+| Static IR drop | 3% VDD and VSS, 2% VDDA | 1.62% VDD, 2.31% VSS, 0.59% VDDA | 1.64% VDD, 2.35% VSS, 0.58% VDDA |
 | DRC deck, LVS | kit deck, stock classes only | both pass | both pass |
-| Port-register clock | within 5% of the period of the port registers' mean | 26.1, 21.8, 21.2 ps at SS, TT, FF (limit 41.65 ps) | not yet measured (the clocks check did not finish in `signoff-10`) |
-| Register clock-pin slew | 60 ps at TT | 29.9 ps | not yet measured (as above) |
+| Port-register clock | within 5% of the period of the port registers' mean | 26.1, 21.8, 21.2 ps at SS, TT, FF (limit 41.65 ps) | 28.6, 25.6, 23.9 ps at SS, TT, FF |
+| Register clock-pin slew | 60 ps at TT | 29.9 ps | 30.6 ps |
 | RTL against the layout's netlist | equal | the command's rtl and equiv checks pass; equiv-final EQUIVALENT | the command's rtl and equiv checks pass; equiv-final EQUIVALENT |
 
 The releases' own targets, set for 1.2 and kept since:
 
-| Figure, whole sign-off run | target | 1.3 (`signoff-8`) | 1.4 (`signoff-9`) | 1.5 (`signoff-10`) |
+| Figure, whole sign-off run | target | 1.3 (`signoff-8`) | 1.4 (`signoff-9`) | 1.5 (`signoff-11`) |
 |---|---|---|---|---|
-| Power on the workload, TT | at most 160 mW | 101.0 mW | 101.7 mW | 100.9 mW |
-| Cells in the layout, spare cells included | at most 107,000 | 105,237 | 102,379 (368 spare) | 105,470 (368 spare) |
-| Hold-repair cells | at most 8,000 | 7,174 | 5,861 | 7,790 |
-| Cell area | at most 19,500 um2 | 18,514 um2 | 18,295 um2 | 18,551 um2 |
-| Setup WNS at SS | at least +10 ps | +30.9 ps | +18.4 ps | +16.8 ps |
-| Hold WNS at FF | at least +3 ps | +8.8 ps | +7.8 ps | +5.5 ps |
+| Power on the workload, TT | at most 160 mW | 101.0 mW | 101.7 mW | 102.3 mW |
+| Cells in the layout, spare cells included | at most 107,000 | 105,237 | 102,379 (368 spare) | 105,513 (368 spare) |
+| Hold-repair cells | at most 8,000 | 7,174 | 5,861 | **8,094, missed** |
+| Cell area | at most 19,500 um2 | 18,514 um2 | 18,295 um2 | 18,627 um2 |
+| Setup WNS at SS | at least +10 ps | +30.9 ps | +18.4 ps | +19.0 ps |
+| Hold WNS at FF | at least +3 ps | +8.8 ps | +7.8 ps | +8.9 ps |
 
 The power figure includes the limits' fixed macro figures (44.3 mW). The hold-repair count is
-`flow/hold_classes.py` on the routed netlist. Every target measured for 1.5 is met; the port-register
-clock and the clock-pin slew await the clocks check.
+`flow/hold_classes.py` on the routed netlist. Every limit holds for 1.5, and so does every
+release target but the hold-repair cells, 94 over: the SRAM inputs take 1,005 of them against 313
+in the 1.5 layout before the fence (see the weaknesses).
 
 ## Status
 
-Release 1.5, commit `4b1304c`, is **not yet signed off**. `make signoff` from a clean checkout of
-that commit beside the locked limits (run `signoff-10`, recorded) passed 24 of the command's
-checks and all 7 own steps, but gave SIGNOFF FAIL: the timing audit behind the checks clocks,
-sdc, constrained and exceptions reached the command's 60-minute time-out while a CI run shared
-the machine (the 1.4 audit had taken 58 minutes alone). The sign-off configuration now sets
-`patience = 4` (commit `223a07a`), and those four checks, run again alone on the same build with
-`--record` (run `audit-15`), were still running when this commit was made; their verdict is not known here. The release run, `signoff run --release` on that build, has
-not been run to its end: one started after `signoff-10` was stopped, since the record then lacked
-the audit's figures. It is the next step. The hand-off views are rebuilt from the `signoff-10`
-layout and pass their checks (run `views-6`). Release 1.4, commit `18076c8`, stays the last
-signed-off release. Commits after `4b1304c` add bench cases, the configuration's patience,
-documents and records.
+Release 1.5, commit `e55f612`, is **signed off**: `make signoff` from a clean checkout of that
+commit beside the locked limits gave SIGNOFF PASS with its figures recorded and passed all 8 own
+steps (run `signoff-11`), and the release run on that build, `signoff run --release`, gave
+SIGNOFF PASS with nothing open and the record matched (run `release-1.5`). The hand-off views are rebuilt from the
+`signoff-11` layout and pass their checks (run `views-7`). Every lock limit holds. One of the releases' own
+targets is missed: the layout holds 8,094 hold-repair cells against 8,000. Commits after
+`e55f612` add documents and records only.
 
 Releases and the commits that build them:
 
@@ -82,7 +77,7 @@ Releases and the commits that build them:
 | 1.2 | `6776fe1` | new layout of the 1.1 function, with SRAM clock gating and spare cells | `signoff-6`, `release-1.2` |
 | 1.3 | `8224d43` | functional ECO on the 1.2 layout for the two response faults | `signoff-8`, `release-1.3` |
 | 1.4 | `18076c8` | new layout of the 1.3 function with the short last beat, the flush and the AXI4 reset mended | `signoff-9`, `release-1.4` |
-| 1.5 | `4b1304c` | new layout of the 1.4 function with the command port taking every descriptor's first beat and refusing one that finds no slot; not yet signed off | `signoff-10`, `audit-15`; release run to do |
+| 1.5 | `e55f612` | new layout of the 1.4 function with the command port taking every descriptor's first beat, refusing one that finds no slot, and fencing the port after a refusal | `signoff-11`, `release-1.5` |
 
 The 1.3 ECO's scripts and configuration stay in `eco/` and `flow/eco_*`, outside the build and
 CI. They run at commit `8224d43`, where `rtl/` held the 1.2 RTL and `eco/rtl.patch` the 1.3
@@ -90,31 +85,42 @@ change; since 1.4 that change is part of `rtl/`.
 
 What changes in release 1.5, on top of 1.4:
 
-- **Command port.** `cmd_ready` no longer falls for lack of a queued-command slot, so the first
-  beat of every descriptor is taken and a flush is seen with all 64 slots held. A flush needs no
-  slot and is taken at once. Any other descriptor that finds no slot waits at the port; once
-  4,096 cycles pass in which no slot and no tag is freed, it is consumed without being stored
-  and completes with the new status `ST_BUSY` (0x0A), tag 0, no Send and no region, and later
-  descriptors that find no slot are refused at once until a slot or a tag is freed. A flush
-  descriptor of any length but four beats completes with `ST_BAD_OPCODE` and tag 0 without
-  taking a slot. `resp_ctrl` queues these completions marked as carrying no tag, so their
-  acceptance frees none. The host no longer has to offer a flush within any number of
-  descriptors; it must go on accepting completions. The interface note's sections Admission and
-  Flush give the rules, and the plan's section "Release 1.5" derives them; a fresh review of the
-  change found seven faults, and the RTL took the fixes of the three that changed the design
-  before the layout (doc/design_review.rst, "Review of the release 1.5 plan").
+- **Command port.** `cmd_ready` never falls for lack of a queued-command slot, so the first beat
+  of every descriptor is taken and a flush is seen with all 64 slots held. A flush needs no slot,
+  so it is taken as soon as the descriptors ahead of it have been taken or refused. Any other
+  descriptor that finds no slot waits at the port; once 4,096 cycles pass in which no slot and no
+  tag is freed, it is consumed without being stored and completes with the new status `ST_BUSY`
+  (0x0A), tag 0, no Send and no region, and each later descriptor that finds no slot is refused
+  at once until a slot or a tag is freed. A refusal also fences the port: until the refused
+  descriptor is offered again and takes a slot, or a flush with its QP and handle arrives, every
+  other descriptor but a flush is refused with the new status `ST_FENCED` (0x0B), tag 0, so that
+  a host that offers the refused descriptor again, then those behind it, keeps each QP's
+  commands in order. A flush descriptor not of four beats completes with `ST_BAD_OPCODE` and
+  tag 0, whether or not a slot is free. `resp_ctrl` queues these completions marked as carrying
+  no tag, so their acceptance frees none. The host no longer has to offer a flush within any
+  number of descriptors; it must go on accepting completions. The interface note's sections
+  Admission and Flush give the rules, and the plan's section "Release 1.5" derives them. Two
+  fresh reviews worked the change from the requirements and the plan: the first found seven
+  faults and the RTL took the fixes of the three that changed the design, the second found eleven
+  in the fence and the RTL took five (the design review, sections "Review of the release 1.5
+  plan" and "Review of the release 1.5 refusal fence").
 - **Tests.** `case_flush_behind_tag_wait`, `case_flush_behind_page_wait`,
   `case_flush_behind_place_wait`, `case_refused_ahead_of_flush` and
   `case_short_flush_without_slot` (`flush` run) fail on 1.4, where the flush is never taken
-  (run `bench-1.4-new-cases`), and pass on 1.5 (`bench-1.5-new-cases`). After the release
-  commit, `case_no_refusal_while_moving`, `case_refusal_timing_sweep`,
+  (run `bench-1.4-new-cases`), and pass on 1.5 (`bench-1.5-new-cases`).
+  `case_no_refusal_while_moving`, `case_refusal_timing_sweep`,
   `case_long_flush_descriptor` and `case_refusal_with_completions_held` check the wait count,
   the cycle of a refusal against a freed slot, a five-beat flush and a full completion queue
-  (`bench-1.5-more-cases`). Other runs, the mutant draw settings and the coverage goals are
-  unchanged.
+  (`bench-1.5-more-cases`). `case_order_after_refusal` sends ten commands of one QP behind 64
+  held Sends and refuses the first; on the 1.5 RTL before the fence they leave `tx_` with CmdSN
+  n+6 to n+9 ahead of n to n+5 (run `bench-1.5-before-fence`), and with the fence in order
+  (`bench-1.5-fence`). `case_fence_independent_flush` checks that a flush of the fenced QP with
+  another handle leaves the fence set. The existing refusal cases now expect `ST_FENCED` behind a
+  refusal. Other runs, the mutant draw settings and the coverage goals are unchanged.
 - **Layout.** A new layout of the 1.2 floorplan with the 1.4 flow, except that ECO round 2 puts
   a delay cell in front of every register pin under 4 ps of hold, since paths from input ports
-  have no launching register to swap (trial runs in [runs/layout_1_5.rst](runs/layout_1_5.rst)).
+  have no launching register to swap (trial runs in [runs/layout_1_5.rst](runs/layout_1_5.rst),
+  section "With the refusal fence" for this layout).
 
 Earlier releases: 1.4 mended the short last beat, made descriptors wait in slots with the flush
 cancelling its QP's commands, and cleared the AXI4 valids at the first edge of reset; 1.3 added
@@ -132,17 +138,16 @@ Other notes:
   which move no wire.
 - CI runs the command's function checks, the whole flow through detailed routing with its own
   checks, and the equivalence of the routed netlist with the RTL.
-  Its clean-clone run of `cace614` (the release commit with the later bench cases and records),
-  with an empty home and environment, passed 15 of 15 steps in 63 minutes at lower priority
-  beside `signoff-10` (run `ci-cace614`), with coverage at 99.79% of lines and 98.84% of branches
-  and mutants at 29 of 30 and 19 of 20. The commits after it change documents and records, the
-  model check's listed gaps and the sign-off configuration's patience.
+  Its clean-clone run of `550d970` (the release commit with the later documents and records),
+  with an empty home and environment, passed 15 of 15 steps in 44 minutes alone (run `ci-550d970`), with coverage at 99.79% of
+  lines and 98.85% of branches and mutants at 29 of 30 and 19 of 20. The commits after it change
+  documents and records only.
 - The level is flat, so no flat timing script across a hierarchy is needed.
 
 Weaknesses that the runs and the work found:
 
-- Six SRAM clock pins read 64.6 to 94.1 ps of slew at TT on the flow's extraction (the SRAM
-  clock-slew script on the layout of `signoff-10`, run `sram-slew-1.5`), all TC macros (banks 0
+- Six SRAM clock pins read 63.4 to 86.0 ps of slew at TT on the flow's extraction (the SRAM
+  clock-slew script on the layout of `signoff-11`, run `sram-slew-1.5b`), all TC macros (banks 0
   to 5), whose gates stand
   up to 85 um from their pins because the TC pairs face 6 um gaps without rows. Sign-off's slew
   limit of 60 ps covers the registers' clock pins, and the macros' Liberty is characterized up to
@@ -151,16 +156,17 @@ Weaknesses that the runs and the work found:
   trial with ICGx8DC gates in 1.2 (run `exp-icg8`) left 4 pins over 60 ps, so the wire from the
   gate sets the slew. A driver near the pin (rows in the gaps) or a wider wire is left for a later
   layout.
-- Setup closes at +16.8 ps, 16 ps below 1.2's, and the 1.4 layout's +18.4 ps came the same way:
-  the 1.3 RTL on a new layout already read +12.8 ps in the flow (run `trial-13n`), and we reach
-  the target by the ECO stage's repair margin, not by a change in the RTL or the floorplan.
-- Hold at FF closes at +5.5 ps in sign-off with 7,790 hold cells, 210 under the releases' 8,000.
-  The same RTL and flow gave 8,815 hold cells on a layout of the first 1.5 RTL (run `trial-15a`),
-  so the count moves by a thousand from one new layout to the next with the clock tree. The
-  `cmd_data` port registers reached +1.0 ps at FF in the flow until ECO round 2 put delay cells
-  in front of every register pin under 4 ps.
-- The VDDA drop reads 1.17% against 0.59% in 1.4, within the 2% limit. The sensor, which follows
-  the placement datapath's centroid, sits 3.5 um farther south; we have not traced its feed.
+- The layout holds 8,094 hold-repair cells, 94 over the releases' target of 8,000 (`signoff-11`).
+  The SRAM inputs take 1,005 of them, 942 on the four `stage_buf` macros and 125 on TC banks 4
+  to 7, whose clock pins arrive -10 to +50 ps on the register mean at FF where the SRAM feed aims
+  at -35 ps; the 1.5 layout before the fence had 313 there and 7,790 in all. Feeding those groups
+  from other tree buffers found none earlier (`cts-16c`, `cts-16d`), and sparser repeaters brought
+  them earlier but put more hold cells on the registers that the SRAMs' read data reach
+  (`cts-16f`). The count moves by about a thousand from one new layout to the next with the clock
+  tree (8,815 on the first 1.5 RTL, `trial-15a`).
+- Setup closes at +19.0 ps, 14 ps below 1.2's: the 1.3 RTL on a new layout already read +12.8 ps
+  in the flow (run `trial-13n`), and we reach the target by the ECO stage's repair margin, not by
+  a change in the RTL or the floorplan.
 - A response cut inside its tag beat reads ITT 0, which names tag 0. It is refused and counted in
   `RKEY_FAIL` only while tag 0's QP index or generation differs from the response's; once in 256
   tasks of tag 0, with a live task of the same QP there, the cut response would complete that task
@@ -173,7 +179,19 @@ Weaknesses that the runs and the work found:
   feature. Cancelled commands still in the queue complete when they leave it, which can be long
   after the flush.
 - A refused descriptor completes with tag 0, which the host must tell from a task of tag 0 by
-  its status. The reference model judges a refusal within a band of 16 cycles around the count,
+  its status.
+- The refusal fence is one for the whole port, so after a refusal every QP's descriptors are
+  refused for a host round trip, until the host offers the refused one again. Nothing shows the
+  fence in a register, so a host driver that restarts without `rst_n` and has lost the `ST_BUSY`
+  completion can only guess the QP and handle to offer again (review of the fence, finding 6).
+  A flush with the fenced QP and handle ends the fence at its first beat even when it is not of
+  four beats and flushes nothing (finding 8).
+- No bench case gives two QPs the same handle, since the model keys tasks by handle alone; the
+  fence's QP compare (review finding 2) is checked only by reading the RTL and by equivalence.
+  No case offers the second offer while the commands in the slots still move, so its wait under
+  the count (finding 5) is untested, and no case breaks the host's duty of posting nothing new
+  before the fenced descriptors are offered again. The completion queue's order between refusal
+  and task completions under a steady stream of completions (finding 11) was not examined. The reference model judges a refusal within a band of 16 cycles around the count,
   since it does not see the slots, and accepts either outcome for descriptors of one or two
   beats while 64 descriptors may hold slots.
 - A transport whose `tx_ready` waits for `rx_ready` would hold a flush that waits for its QP's
@@ -194,10 +212,8 @@ Weaknesses that the runs and the work found:
   in 1.4's) reads the pending-invalidate hold of 2 cycles as 3. It lengthens the hold by one
   cycle, like 1.3's survivor 106, and by our reading refuses only packets that the region's
   invalid RS word refuses anyway; it has no better test.
-- The coverage and mutant figures of `signoff-10` come from the release commit's bench. The four
-  cases added after it (`bench-1.5-more-cases`) change neither figure in CI (`ci-cace614`).
-- The register-D class of hold cells holds 5,917 of the 7,790, SRAM inputs 313 and the ports
-  202; we have not traced the first. In 1.2 the flow read one input-port register 12 ps more hold than sign-off
+- The register-D class of hold cells holds 5,621 of the 8,094 and the ports 147; we have not
+  traced the first. In 1.2 the flow read one input-port register 12 ps more hold than sign-off
   did (`hold-compare-1.2`); this was not repeated on 1.4.
 - A tag's generation wraps after 256 tasks of the tag (524,288 commands with round-robin tags), so
   a response that many tasks late passes the owner check. No test covers it.
@@ -223,11 +239,11 @@ Weaknesses that the runs and the work found:
   of hold at FF and 40 ps of setup at SS. The flow keeps the pessimistic reading.
 - The protocol models predate the owner check, the response rules and the 1.4 and 1.5 command
   path, and were not run again (their checker is not installed on this machine).
-- The timing model reads the reset pins `rst_n` and `apb_presetn` up to 354 ps more
-  optimistically than the layout at SS, `rx_data[21]` and `rx_data[22]` up to 7.3 ps from the
-  layout (long port nets, listed at 10 ps), and lacks the layout's credit for shared clock paths,
-  so it reads ports up to 44 ps worse (run `views-6`). The exceptions the model leaves out reach
-  no port.
+- The timing model reads the reset pins `rst_n` and `apb_presetn` up to 335 ps and 134 ps more
+  optimistically than the layout at SS, and lacks the layout's credit for shared clock paths, so
+  it reads ports up to 30 ps worse (run `views-7`). `rx_data[21]` and `rx_data[22]` stay listed
+  at 10 ps for their long port nets, though they agree within 0.2 ps on this layout. The
+  exceptions the model leaves out reach no port.
 - The SRAMs and the sensor are outline-and-pin abstracts in the hand-off GDS, since the kit ships
   no SRAM layout and the sensor's comes from its owners.
 - Our own drop estimate (a flat activity) reads VDD about 1.2 times and VSS about 1.6 times the
