@@ -17,11 +17,18 @@ $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/6_route.hash $(FLOW_OUT)/5_cts.odb
 	@grep -h '^TIMING\|^ROUTE\|^CELLS' $(FLOW_OUT)/6_route.log
 
 # ECO ON THE ROUTED DATABASE
-# The last hold and design-rule misses are repaired on extracted parasitics in two rounds, each in
-# a session of its own, and only the touched nets are routed again.
-$(FLOW_OUT)/6_eco_1.hash: $(FLOW_OUT)/6_route.hash flow/eco.tcl flow/extract.tcl FORCE
+# Round 0 removes the hold cells that the routed extraction no longer needs; rounds 1 and 2 then
+# repair the last setup, hold and design-rule misses on extracted parasitics. Each round is a
+# session of its own, and only the touched nets are routed again.
+$(FLOW_OUT)/6_trim.hash: $(FLOW_OUT)/6_route.hash flow/eco.tcl flow/extract.tcl FORCE
 	$(stamp)
-$(FLOW_OUT)/6_eco_1.odb: $(FLOW_OUT)/6_eco_1.hash $(FLOW_OUT)/6_route.odb
+$(FLOW_OUT)/6_trim.odb: $(FLOW_OUT)/6_trim.hash $(FLOW_OUT)/6_route.odb
+	ECO_ROUND=0 $(PNR_RUN) flow/eco.tcl > $(FLOW_OUT)/6_trim.log 2>&1 || (tail -20 $(FLOW_OUT)/6_trim.log; exit 1)
+	@grep -h '^TIMING\|^ROUTE\|^CELLS\|^ECO' $(FLOW_OUT)/6_trim.log
+
+$(FLOW_OUT)/6_eco_1.hash: $(FLOW_OUT)/6_trim.hash FORCE
+	$(stamp)
+$(FLOW_OUT)/6_eco_1.odb: $(FLOW_OUT)/6_eco_1.hash $(FLOW_OUT)/6_trim.odb
 	ECO_ROUND=1 $(PNR_RUN) flow/eco.tcl > $(FLOW_OUT)/6_eco_1.log 2>&1 || (tail -20 $(FLOW_OUT)/6_eco_1.log; exit 1)
 	@grep -h '^TIMING\|^ROUTE\|^CELLS\|^ECO' $(FLOW_OUT)/6_eco_1.log
 

@@ -6,7 +6,7 @@ if {$round == 2} {
 }
 source flow/setup.tcl
 source flow/timing_setup.tcl
-set input [dict get {1 6_route 2 6_eco_1} $round]
+set input [dict get {0 6_route 1 6_trim 2 6_eco_1} $round]
 read_db $out/$input.odb
 set ::clock_tree_built 1
 read_sdc constraints/pheasant_iser.func.sdc
@@ -75,6 +75,13 @@ proc eco_round {round output repairs} {
       incr changed
     }
   }
+  # A removed hold cell leaves no changed cell behind: the net that took its loads is routed again.
+  foreach name $::trimmed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $name $net
+    }
+  }
   puts "ECO round $round: $added cells added, $changed resized, moved or removed, [dict size $touched] nets to reroute"
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -120,7 +127,136 @@ proc eco_round {round output repairs} {
   report_timing_summary "after ECO round $round"
 }
 
-# ROUND 1 ON THE ROUTE STAGE'S EXTRACTION
+# ROUND 0: HOLD CELLS THAT THE ROUTED LAYOUT NO LONGER NEEDS
+# Hold is repaired at the clock tree on placement wires with 2 ps of margin, and again at global
+# route with 5 ps. On the signoff-11 layout the routed extraction left 6,410 of the 8,094 hold
+# cells each with more hold slack than its own delay plus 8 ps (the record of run trim-probe), so
+# most of them were repairs that later stages made needless. This round removes them one at a
+# time on the route stage's extraction: the cells with the least delay at the fast corner first,
+# each only if, with its loads moved onto its input net, every path through that net's driver
+# keeps at least 8 ps of hold at each corner (or what it had, if less) and 30 ps of setup at the
+# slow corner (or what it had). Otherwise the loads go back. A moved load has no wire in the timer
+# until the net is routed again, so the round reads the hold of its paths low and their setup high;
+# round 1 then repairs both on the new extraction. A cell on a chain that ends on a scan-in pin is
+# kept, since the shift mode clocks those paths differently, as is one at a port, whose buffer the
+# sign-off rules ask for, and one that the functional constraints leave untimed.
+set trimmed_nets {}
+proc trim_hold {floor setup_floor} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name] || [reaches_scan_in [[$inst findITerm Y] getNet]]} {
+      continue
+    }
+    set path_ends [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner fast -group_path_count 1]
+    if {[llength $path_ends] == 0} {
+      continue
+    }
+    set gain [hold_gain [lindex $path_ends 0] $name]
+    if {$gain ne ""} {
+      lappend candidates [list $name $gain]
+    }
+  }
+  set candidates [lsort -real -index 1 [lsort -index 0 $candidates]]
+  set removed 0
+  foreach candidate $candidates {
+    set name [lindex $candidate 0]
+    set inst [$block findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [$in_net isSpecial] || [$out_net isSpecial]
+        || [llength [$in_net getBTerms]] > 0 || [llength [$out_net getBTerms]] > 0} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets [$in_net getName]] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set before [driver_slacks $driver]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+    }
+    set after [driver_slacks $driver]
+    set keep 0
+    foreach {corner type} {slow min fast min slow max} slack $after old $before {
+      set bound [expr {$type eq "min" ? min($floor, $old) : min($setup_floor, $old)}]
+      if {$slack eq "" || $slack < $bound} {
+        set keep 1
+      }
+    }
+    if {$keep} {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out_net
+      }
+      continue
+    }
+    lappend ::trimmed_nets [$in_net getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr removed
+  }
+  puts "ECO round 0: $removed of [llength $candidates] timed hold cells removed"
+}
+
+# Worst hold slack at the slow and fast corners and worst setup slack at the slow corner, in ps, of
+# the paths through a driver pin; empty where no path is timed.
+proc driver_slacks {driver} {
+  set slacks {}
+  foreach {corner type} {slow min fast min slow max} {
+    set path_ends [find_timing_paths -through $driver -path_delay $type -corner $corner -group_path_count 1]
+    lappend slacks [expr {[llength $path_ends] ? [get_property [lindex $path_ends 0] slack] : ""}]
+  }
+  return $slacks
+}
+
+# A hold cell's share of a path: its arrival at Y less that at A.
+proc hold_gain {path_end name} {
+  set arrival_a ""
+  set arrival_y ""
+  foreach point [get_property $path_end points] {
+    set pin [get_full_name [get_property $point pin]]
+    if {$pin eq "$name/A"} {
+      set arrival_a [get_property $point arrival]
+    } elseif {$pin eq "$name/Y"} {
+      set arrival_y [get_property $point arrival]
+    }
+  }
+  if {$arrival_a eq "" || $arrival_y eq ""} {
+    return ""
+  }
+  return [expr {$arrival_y - $arrival_a}]
+}
+
+# Whether a net reaches a scan flop's SI pin, directly or through hold cells.
+proc reaches_scan_in {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+    if {[string match hold* [$inst getName]] && [reaches_scan_in [[$inst findITerm Y] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set repairs(0) {
+  trim_hold 8.0 30.0
+}
+
+# ROUND 1 ON ROUND 0'S EXTRACTION
 # Setup is repaired before hold, so that hold repair keeps the setup slack.
 #
 # With sign-off's extraction, the port budgets picked on it and gates timed input by input, this
@@ -184,7 +320,7 @@ set repairs(2) {
   mend_hold
 }
 
-set output [dict get {1 6_eco_1 2 6_eco} $round]
+set output [dict get {0 6_trim 1 6_eco_1 2 6_eco} $round]
 eco_round $round $output $repairs($round)
 
 # THRESHOLD SWAPS
@@ -301,8 +437,10 @@ if {$round == 2} {
 
   # A faster clock driver brings its sinks' capture earlier, and a slower register launches
   # later. In one trial an SLVT gate of a TC macro took 22 ps off a write-data path and left it
-  # 21 ps short, so a swap that leaves a setup endpoint under the floor is taken back.
-  set setup_floor 10.0
+  # 21 ps short, so a swap that leaves a setup endpoint under the floor is taken back. The floor
+  # keeps 5 ps above the releases' own target of +10 ps: with a floor of 10 ps, run trial-17a kept
+  # the swap of TC bank 3's gate at 10.4 ps, where the final extraction can read less.
+  set setup_floor 15.0
   set taken_back 0
   foreach path_end [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 200 -endpoint_path_count 1] {
     set cells [list [get_cells -of_objects [$path_end pin]]]
