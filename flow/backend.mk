@@ -38,6 +38,12 @@ $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/6_eco.hash $(FLOW_OUT)/6_eco_1.odb
 	ECO_ROUND=2 $(PNR_RUN) flow/eco.tcl > $(FLOW_OUT)/6_eco.log 2>&1 || (tail -20 $(FLOW_OUT)/6_eco.log; exit 1)
 	@grep -h '^TIMING\|^ROUTE\|^CELLS\|^ECO' $(FLOW_OUT)/6_eco.log
 
+# HOLD PROBE
+# The hold slack that each hold cell of the ECO stage leaves beyond its own delay (run trim-probe).
+hold-probe: $(FLOW_OUT)/6_eco.odb flow/hold_probe.tcl
+	$(PNR_RUN) flow/hold_probe.tcl > $(FLOW_OUT)/hold_probe.log 2>&1 || (tail -20 $(FLOW_OUT)/hold_probe.log; exit 1)
+	@grep -h '^HOLD PROBE' $(FLOW_OUT)/hold_probe.log
+
 # CLOCK REPORTS
 $(FLOW_OUT)/%.clock.txt: $(FLOW_OUT)/%.odb flow/clock_report.tcl
 	CLOCK_STAGE=$* $(PNR_RUN) flow/clock_report.tcl > $(FLOW_OUT)/$*.clock.log 2>&1 || (tail -20 $(FLOW_OUT)/$*.clock.log; exit 1)
@@ -112,4 +118,4 @@ hold-compare: $(HOLD_STA) flow/hold_compare.tcl flow/compare_hold.py
 	  echo "$$group:"; python3 flow/compare_hold.py $(FLOW_OUT)/hold_compare/$$group.tsv $(FLOW_OUT)/hold_compare/flow.log 200 || exit 1; \
 	done
 
-.PHONY: hold-compare
+.PHONY: hold-compare hold-probe

@@ -129,17 +129,18 @@ proc eco_round {round output repairs} {
 
 # ROUND 0: HOLD CELLS THAT THE ROUTED LAYOUT NO LONGER NEEDS
 # Hold is repaired at the clock tree on placement wires with 2 ps of margin, and again at global
-# route with 5 ps. On the signoff-11 layout the routed extraction left 6,410 of the 8,094 hold
-# cells each with more hold slack than its own delay plus 8 ps (the record of run trim-probe), so
-# most of them were repairs that later stages made needless. This round removes them one at a
-# time on the route stage's extraction: the cells with the least delay at the fast corner first,
-# each only if, with its loads moved onto its input net, every path through that net's driver
-# keeps at least 8 ps of hold at each corner (or what it had, if less) and 30 ps of setup at the
-# slow corner (or what it had). Otherwise the loads go back. A moved load has no wire in the timer
-# until the net is routed again, so the round reads the hold of its paths low and their setup high;
-# round 1 then repairs both on the new extraction. A cell on a chain that ends on a scan-in pin is
-# kept, since the shift mode clocks those paths differently, as is one at a port, whose buffer the
-# sign-off rules ask for, and one that the functional constraints leave untimed.
+# route with 5 ps, and each repair also pads ends that meet its margin narrowly. On the signoff-11
+# layout the routed extraction left 6,409 of the 8,094 hold cells each with more hold slack than
+# its own delay plus 8 ps at every corner (flow/hold_probe.tcl, run trim-probe). This round removes
+# such cells one at a time on the route stage's extraction, those with the least delay at the fast
+# corner first. A cell goes only if, with its loads moved onto its input net, every path through
+# that net's driver keeps at least 8 ps of hold at the slow and fast corners (or what it had, if
+# less) and 30 ps of setup at the slow corner (or what it had); otherwise its loads go back. The
+# timer reads a moved load without its new wire, so a path can read less hold once it is routed
+# again (run trial-17b: -10.9 ps at FF on two stage_buf write-data pins). Rounds 1 and 2 repair
+# hold and setup on the new extraction. A cell on a chain that ends on a scan-in pin is kept, since
+# the shift mode clocks those paths differently, as is one at a port, whose buffer the sign-off
+# rules ask for, and one that the functional constraints leave untimed.
 set trimmed_nets {}
 proc trim_hold {floor setup_floor} {
   set block [ord::get_db_block]
