@@ -1,7 +1,7 @@
 name,figure,value
 pheasant_iser,bench_rx_gbps,307.32
 pheasant_iser,bench_rx_to_aw_cycles,9
-pheasant_iser,cell_area_um2,18627.3
+pheasant_iser,cell_area_um2,18350.4
 pheasant_iser,core_area_um2,86437.8
 pheasant_iser,die_area_um2,86437.8
 pheasant_iser,excepted_endpoints,456
@@ -9,11 +9,11 @@ pheasant_iser,exceptions,28
 pheasant_iser,hold_slack_ns,0.008865
 pheasant_iser,max_delays_ns,0.833
 pheasant_iser,period_ns,0.833
-pheasant_iser,power_mw,102.295
-pheasant_iser,setup_slack_ns,0.019004
+pheasant_iser,power_mw,102.186
+pheasant_iser,setup_slack_ns,0.022339
 pheasant_iser,synth_cells,83274
 pheasant_iser,timed_endpoints,131052
-pheasant_iser,wire_length_um,1.2919e+06
+pheasant_iser,wire_length_um,1.28667e+06
 pheasant_iser_eco,bench_rx_gbps,307.32
 pheasant_iser_eco,bench_rx_to_aw_cycles,9
 pheasant_iser_eco,cell_area_um2,18514.5
