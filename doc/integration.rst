@@ -211,14 +211,14 @@ corner, the abstract, and the kit's cell libraries. The model's delay arcs
 carry no derate, so the top level applies its 5% early and late derates to
 them as to any cell. ``make check-views`` times the model so at SS, TT and
 FF in both modes and compares the slack at every port with the routed layout's own
-timing. At the layout of release 1.5 (run ``views-7``):
+timing. At the layout of release 1.5 (run ``views-8``):
 
 - Every port agrees within 3 ps, once the layout's credit for clock paths
   shared between a launching register and the reference register is taken
   out, except the ports in ``flow/model_gaps.tsv``.
-- The model cannot carry that credit, so it reads ports up to 30 ps worse
-  than the layout at SS, 29 ps at TT and 15 ps at FF. This errs on the safe
-  side.
+- The model cannot carry that credit, so it reads ports up to 52 ps worse
+  than the layout at SS (``scan_out[3]``), 23 ps at TT and 15 ps at FF. This
+  errs on the safe side.
 - The ports in ``flow/model_gaps.tsv`` differ by more, and the check holds
   each to a limit of its own.
 
@@ -229,14 +229,14 @@ timing. At the layout of release 1.5 (run ``views-7``):
      - Model less layout, setup (SS, TT, FF)
      - Cause
    * - ``rst_n``
-     - +335, +250, +208 ps
+     - +323, +250, +208 ps (shift mode +344, +264, +220 ps)
      - bound by ``set_max_delay -ignore_clock_latency``, which the model
        turns into a setup arc that credits the insertion delay
    * - ``apb_presetn``
      - +134, +106, +88 ps
      - as ``rst_n``
    * - ``cpl_ready``
-     - -0.1, -0.3, -0.4 ps (listed at 10 ps since an earlier layout)
+     - +0.2, +2.0, +3.2 ps (listed at 10 ps since an earlier layout)
      - feeds logic before its first register, and the model gives its
        driver and port net less delay
    * - ``rx_data[21]``, ``rx_data[22]``
@@ -245,8 +245,8 @@ timing. At the layout of release 1.5 (run ``views-7``):
        which the model reads with another input slew
 
 The model is optimistic at the two reset pins. The layout meets their 833 ps
-bound at SS with 399 ps to spare on ``rst_n``, whose path runs to the AXI4
-valid registers, and 788 ps on ``apb_presetn`` (run ``rst-bound-3``), so the
+bound at SS with 407 ps to spare on ``rst_n``, whose path runs to the AXI4
+valid registers, and 788 ps on ``apb_presetn`` (run ``rst-bound-4``), so the
 top level loses nothing, but it must not read the model's slack there as the
 block's.
 
@@ -501,10 +501,13 @@ unchanged. What the top level sees differently:
   order (the interface note, section Admission, gives the host's duty). ``rst_n`` clears the fence and ``CTRL.enable`` does not. The
   completion of a refused descriptor, or of a flush descriptor not of four
   beats, frees no tag.
-- **Views.** Every view is new, built from the layout of ``signoff-11`` and
-  checked by ``make check-views`` (run ``views-7``). The netlist holds 30,106
-  scan flops. Power is 102.3 mW on the workload at TT, and the static drop is
-  1.64% on VDD, 2.35% on VSS and 0.58% on VDDA.
+- **Views.** Every view is new, built from the layout of ``signoff-12`` and
+  checked by ``make check-views`` (run ``views-8``). They replace the views of
+  the first 1.5 layout (``signoff-11``, ``views-7``), which held 3,620 more
+  hold cells; ports, pins, the outline, the port budgets, the resets and the
+  scan chain lengths are the same. The netlist holds 30,106 scan flops. Power
+  is 102.2 mW on the workload at TT, and the static drop is 1.62% on VDD,
+  2.44% on VSS and 0.58% on VDDA.
 
 Release 1.4
 -----------

@@ -630,6 +630,16 @@ slow setup repair. The hold margins stay as the hold correlation record set
 them: 2 ps at the tree, 5 ps at global route and 1 ps in the ECO on extracted
 wires, against a flow timer that reads hold within 0.25 ps of sign-off.
 
+Each of these repairs also pads ends that meet its margin narrowly, on wires
+that later stages change. On the first layout of 1.5, 6,409 of its 8,094 hold
+cells each left more hold slack than their own delay plus 8 ps at every corner
+once routed (runs, Release 1.5 layout, ``trim-probe``). Since 1.5 the ECO stage
+therefore starts with a round that removes hold cells one at a time on the
+route stage's extraction, each only if the paths through its input net's driver
+keep 8 ps of hold and 30 ps of setup (or what they had), and keeps those on
+scan-in chains and at ports. The repair rounds then run on the new extraction
+as before.
+
 Spare cells
 """""""""""
 
@@ -1048,12 +1058,13 @@ and the fence (a flag, a 32-bit handle, a 24-bit QP, the status flag and two
 wait flags, 60 registers, with a 56-bit compare) in ``cmd_intake``, and one
 flag in each of the eight completion-queue places in ``resp_ctrl``. Synthesis
 reports 83,307 cells with 30,106 registers by the flow's count, against 83,431
-and 30,046 for 1.5 before the fence. The layout holds 105,513 cells, 8,094 of
-them hold cells, against 102,379 and 5,861 in 1.4 (runs, Release 1.5 layout,
-``trial-16b``, which ``signoff-11`` repeats). The cells stay inside the 1.2
-target of 107,000, but the hold cells are 94 over its 8,000: the new clock tree
-leaves the ``stage_buf`` and far TC SRAM clocks late, and their inputs take
-1,005 hold cells where 1.5 before the fence took 313.
+and 30,046 for 1.5 before the fence. With the first round of the ECO stage
+(Hold, above) the layout holds 101,893 cells, 4,474 of them hold cells, against
+102,379 and 5,861 in 1.4 and the 1.2 targets of 107,000 and 8,000 (runs,
+Release 1.5 layout, ``trial-17b``). Without that round it held 105,513 and
+8,094 (``trial-16b``): the new clock tree leaves the ``stage_buf`` and far TC
+SRAM clocks late, and their inputs took 1,005 hold cells where 1.5 before the
+fence took 313; with it they take 679.
 
 Regions and macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -71,3 +71,43 @@ synthesis with the same flow. The table reads as the one above.
      - stopped after routing
      - 107,063 after routing
      - The late groups came 25 to 35 ps earlier (``stage_buf`` banks 0 and 1 at -41 ps on the register mean, TC banks 4 to 7 at +28 to -4 ps), but hold at FF after global route fell from -23.6 to -44.9 ps and the route stage's repair inserted 5,553 hold buffers against 3,670, because the SRAM read paths then launch earlier. The cells passed the 107,000 target before the ECO stage. Not kept: a late SRAM clock trades hold cells on the SRAM inputs for fewer on the registers that its read data reaches, and the flow of ``trial-16b`` stays.
+
+Hold cells after routing
+------------------------
+
+The layout of ``signoff-11`` holds 8,094 hold cells, over the releases' 8,000.
+Its route stage already held 7,809 of them, and round 1 of the ECO stage added
+285 for a single end under its 1 ps margin: the repair also pads ends that meet
+its margin narrowly. The trials below start from a copy of the ``signoff-11``
+build, whose stages up to routing stay valid since their inputs are unchanged,
+so only the ECO stage and the finish run again. The table reads as the ones
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Setup, hold (ps)
+     - Cells, hold cells
+     - What it showed
+   * - ``trim-probe``
+     - ``flow/hold_probe.tcl`` (``make hold-probe``) on the ECO stage of ``signoff-11``, its own extraction at SS, TT and FF
+     - +19.4, +8.9 (the stage's own)
+     - 105,513, 8,094
+     - Taken one at a time, 6,409 of the 8,094 hold cells each leave more hold slack than their own delay plus 8 ps at every corner on the worst path through them; none is untimed. Most of the hold cells are padding that the later stages made needless.
+   * - ``trial-17a``
+     - ``signoff-11`` from its route stage, with ECO round 0 (``b0c3f94`` with a take-back floor of 10 ps in round 2)
+     - +10.4, +8.9
+     - 101,893, 4,474
+     - Round 0 removed 4,832 of the 7,724 timed hold cells (the 85 on scan-in chains stay) and rerouted 2,717 nets with no router marker. Its timer read hold at 8 ps or more; the new extraction read -10.9 ps at FF on two ``stage_buf`` write-data pins, and six TC write-data pins read under 0. Round 1 then padded as before and added 1,495 hold buffers, and round 2 put delay cells in front of two pins at -7.9 and -6.5 ps. Setup at SS fell to +10.4 ps on a write-data pin of TC bank 3, whose gate round 2 had swapped to SLVT for its clock slew and kept, since the pin stayed above the 10 ps floor of the take-back.
+   * - ``slack-17a``
+     - ``signoff run --only slack,clocks,electrical`` on the layout of ``trial-17a``
+     - +10.5, +8.9 (sign-off's, func and shift)
+     - as ``trial-17a``
+     - Slack and electrical pass in both modes at every corner: hold +26.1, +15.6 and +8.9 ps at SS, TT and FF in func and in shift, setup +10.5 ps at SS in func. Sign-off reads the trimmed layout as the flow does. The clocks check had not ended after 40 minutes and was stopped, so that the whole run of the next layout had the machine; it did not judge this layout.
+   * - ``trial-17b``
+     - ``trial-17a`` with the take-back floor at 15 ps (``b0c3f94``)
+     - +23.3, +8.9
+     - 101,893, 4,474
+     - Kept. Rounds 0 and 1 repeat ``trial-17a``; round 2 takes back four swaps, TC bank 3's gate among them. Every release target is met in the flow: 4,474 hold cells (register D 2,725, other 834, SRAM 679, ports 151, scan-in 85), 3,620 fewer cells than ``signoff-11``, and 0 router markers after fill.

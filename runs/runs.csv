@@ -136,3 +136,12 @@ rst-bound-3,2026-12-25,e55f612,report_checks -from rst_n and apb_presetn on the 
 views-7,2026-12-25,e55f612,make views check-views on the layout of signoff-11,,,,,,,,"every view built and checked: the timing models of both modes match the layout at 1,780 ports within 3 ps or the listed gaps at SS, TT and FF (rst_n +335/+250/+208 ps, apb_presetn +134/+106/+88, cpl_ready and rx_data[21], rx_data[22] within 0.4 ps); model less layout with the shared-path credit down to -29.8 ps at SS; abstract agrees with the GDS; netlist is the one equiv-final proved"
 release-1.5,2026-12-25,e55f612,signoff run --release on the build of signoff-11,,,,,,,,"SIGNOFF PASS: 29 passed, record 17 of 17, nothing open; 88 minutes on 8 threads; figures equal to signoff-11"
 ci-550d970,2026-12-25,550d970,"CI (clean clone, empty home and environment)",,,,,,,,15 of 15 steps passed in 44 minutes alone; coverage 99.79% lines and 98.85% branches; mutants 29 of 30 and 19 of 20 (survivors 27 and 109)
+trim-probe,2026-12-25,9541bb7,"hold probe (make hold-probe) on the ECO stage of signoff-11, its extraction at SS, TT and FF",19.4,0,8.9,,,,105513,"6,409 of 8,094 hold cells each leave more hold slack than their own delay plus 8 ps at every corner on the worst path through them, taken one at a time; 0 untimed"
+trial-17a,2026-12-25,b0c3f94,"signoff-11 from its route stage with ECO round 0 and round 2's take-back floor at 10 ps, 8 threads",10.4,0,8.9,,0,,101893,"round 0 removed 4,832 of 7,724 timed hold cells and rerouted 2,717 nets (0 markers); new extraction read -10.9 ps of hold at FF, round 1 added 1,495 hold buffers and round 2 two delay cells; 4,474 hold cells; setup +10.4 ps on a TC bank 3 write-data pin behind its gate's SLVT swap"
+slack-17a,2026-12-25,b0c3f94,"signoff run --only slack,clocks,electrical on the layout of trial-17a",10.5,,8.9,,,,101893,"slack and electrical pass in func and shift at every corner; hold +26.1/+15.6/+8.9 ps at SS/TT/FF in both modes; the clocks check was stopped unfinished after 40 minutes, so it gave no verdict"
+trial-17b,2026-12-25,b0c3f94,"trial-17a with round 2's take-back floor at 15 ps, 8 threads",23.3,0,8.9,,0,,101893,"kept; four swaps taken back, TC bank 3's gate among them; 4,474 hold cells (reg_d 2,725, other 834, sram 679, port 151, scan_si 85); every release target met in the flow"
+signoff-12,2026-12-25,9541bb7,"make signoff from a clean checkout, 8 threads, 106 minutes",22.3,0,8.9,,0,18350,101893,"SIGNOFF PASS, 28 checks, own steps 8 of 8; layout as trial-17b; hold cells 4,474 (reg_d 2,725, other 834, sram 679, port 151, scan_si 85); IR 1.62/2.44/0.58%; port skew 29.1/26.0/24.2 ps; clock-pin slew 30.4 ps; SLVT 5.3%; power 102.2 mW; coverage 99.79/98.85%; mutants 29 of 30, 19 of 20 (survivors 27, 109); equiv-final EQUIVALENT"
+views-8,2026-12-25,9541bb7,make views check-views on the layout of signoff-12,,,,,,,,"every view built and checked: the timing models of both modes match the layout at 1,780 ports within 3 ps or the listed gaps at SS, TT and FF (rst_n +323/+250/+208 ps in func and +344/+264/+220 in shift, apb_presetn +134/+106/+88, cpl_ready +0.2/+2.0/+3.2, rx_data[21] and rx_data[22] within 0.2 ps); model less layout with the shared-path credit down to -51.6 ps at SS (scan_out[3]); abstract agrees with the GDS; netlist is the one equiv-final proved; scan chains 13 of 2,134, 2,130, 195, 39"
+rst-bound-4,2026-12-25,9541bb7,report_checks -from rst_n and apb_presetn on the signoff-12 layout with the views' extraction at SS and the functional constraints,,,,,,,,"rst_n: 406.7 ps of slack to pld_wvalid, 407.9 to pld_awvalid, 469.7 to sgl_arvalid, 752.5 to its synchronizer; apb_presetn: 788.0 ps"
+sram-slew-1.5c,2026-12-25,9541bb7,"SRAM clock-slew script (make sram-clock-slew) on the layout of signoff-12 (flow extraction, TT)",,,,,,,,"6 of 32 SRAM clock pins over 60 ps: TC banks 0 to 3 at 89.9 to 95.5 ps, whose gates' SLVT swaps round 2 took back for setup, and banks 4 and 5 at 66.8 and 63.4 ps; the others 39.9 to 57.7 ps"
+hold-compare-1.5,2026-12-25,9541bb7,flow timer against sign-off on the signoff-12 layout (make hold-compare),,,8.9,,,,,"worst 200 hold endpoints at FF: flow less sign-off -0.06 to +0.96 ps, both worst at 8.9 ps; worst 100 SRAM inputs -0.12 to +1.07 ps (stage_buf bank 2 write data, flow optimistic); worst 100 register D pins within 0.09 ps"

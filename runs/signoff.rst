@@ -1017,3 +1017,77 @@ was open, and the record check compared the run's figures with those that
   rebuilt, levels, faults
 
 Its figures equal those of ``signoff-11``.
+
+Whole run signoff-12
+--------------------
+
+Run ``signoff-12`` is ``make signoff`` from a clean checkout of ``9541bb7``
+(the release 1.5 RTL of ``e55f612`` with ECO round 0 and round 2's take-back
+floor at 15 ps) beside the locked limits, on 8 threads (106 minutes, beside
+the views build ``views-8`` and one-thread reports). The layout stages gave
+the figures of ``trial-17b`` exactly. The command passed every check it ran,
+the timing audit among them (84 minutes into the command), and gave SIGNOFF
+PASS::
+
+  PASS  bench        17 of 17 items passed, 1035 s
+  PASS  slack        36 of 36 items passed, 1238 s
+  PASS  gatesim      24 of 24 items passed, 3644 s
+  PASS  drc          3 of 3 items passed, 4729 s
+  PASS  mutants      2 of 2 items passed, 4876 s
+  PASS  clocks       22 of 22 items passed, 5024 s
+  PASS  sdc          24 of 24 items passed, 5027 s
+  SIGNOFF PASS pheasant_iser: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record
+
+The own steps passed 8 of 8: the sign-off run, the ECO stage, the floorplan
+check on the routed layout (sensor 12.1 um from the datapath centroid, 16
+chains holding all 30,106 scan flops), SLVT 5.3% (5,390 of 101,893), VDDA
+0.583%, the X check, the scan shift of all 16 chains, and ``equiv-final``
+(EQUIVALENT). The figures went into the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-11`` (1.5, first layout)
+     - ``signoff-12`` (1.5)
+     - Limit or target
+   * - setup / hold, both modes, every corner
+     - +19.0 / +8.9 ps
+     - +22.3 / +8.9 ps
+     - 0; targets +10 / +3 ps
+   * - static drop VDD / VSS / VDDA
+     - 1.64 / 2.35 / 0.58%
+     - 1.62 / 2.44 / 0.58%
+     - 3 / 3 / 2%
+   * - port-register clock skew at SS / TT / FF, clock-pin slew at TT
+     - 28.6 / 25.6 / 23.9 ps, 30.6 ps
+     - 29.1 / 26.0 / 24.2 ps, 30.4 ps
+     - 41.65 ps, 60 ps
+   * - cells in the layout / hold-repair cells
+     - 105,513 / 8,094
+     - 101,893 / 4,474
+     - targets 107,000 / 8,000
+   * - cell area, power on the workload
+     - 18,627 um2, 102.3 mW
+     - 18,350 um2, 102.2 mW
+     - targets 19,500 um2, 160 mW
+   * - cells at synthesis by the command's count
+     - 83,274 (30,106 registers)
+     - 83,274 (30,106 registers)
+     - about 80,000
+   * - coverage, lines / branches
+     - 99.79 / 98.85%
+     - 99.79 / 98.85%
+     - 90%
+   * - mutants caught
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 85%, 70%
+
+Every limit and every one of the releases' own targets holds. The hold-repair
+cells are ``flow/hold_classes.py`` on the routed netlist: register D 2,725,
+other 834, SRAM inputs 679, ports 151, scan inputs 85. The worst VSS drop
+reads 17.1 mV at the die's lower edge (x = 244 um), as in ``signoff-11``, and
+0.09 points more. The survivors are 27 and control
+mutant 109, as in ``signoff-11``.
