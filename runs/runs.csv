@@ -145,3 +145,4 @@ views-8,2026-12-25,9541bb7,make views check-views on the layout of signoff-12,,,
 rst-bound-4,2026-12-25,9541bb7,report_checks -from rst_n and apb_presetn on the signoff-12 layout with the views' extraction at SS and the functional constraints,,,,,,,,"rst_n: 406.7 ps of slack to pld_wvalid, 407.9 to pld_awvalid, 469.7 to sgl_arvalid, 752.5 to its synchronizer; apb_presetn: 788.0 ps"
 sram-slew-1.5c,2026-12-25,9541bb7,"SRAM clock-slew script (make sram-clock-slew) on the layout of signoff-12 (flow extraction, TT)",,,,,,,,"6 of 32 SRAM clock pins over 60 ps: TC banks 0 to 3 at 89.9 to 95.5 ps, whose gates' SLVT swaps round 2 took back for setup, and banks 4 and 5 at 66.8 and 63.4 ps; the others 39.9 to 57.7 ps"
 hold-compare-1.5,2026-12-25,9541bb7,flow timer against sign-off on the signoff-12 layout (make hold-compare),,,8.9,,,,,"worst 200 hold endpoints at FF: flow less sign-off -0.06 to +0.96 ps, both worst at 8.9 ps; worst 100 SRAM inputs -0.12 to +1.07 ps (stage_buf bank 2 write data, flow optimistic); worst 100 register D pins within 0.09 ps"
+release-1.5b,2026-12-25,52dc3ca,signoff run --release on the build of signoff-12,,,,,,,,"SIGNOFF PASS: 29 passed, record 17 of 17, nothing open; 90 minutes on 8 threads; figures equal to signoff-12"

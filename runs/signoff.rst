@@ -1091,3 +1091,26 @@ other 834, SRAM inputs 679, ports 151, scan inputs 85. The worst VSS drop
 reads 17.1 mV at the die's lower edge (x = 244 um), as in ``signoff-11``, and
 0.09 points more. The survivors are 27 and control
 mutant 109, as in ``signoff-11``.
+
+Release run release-1.5b
+------------------------
+
+Run ``release-1.5b`` is ``signoff run signoff/pheasant_iser.toml --release`` on
+the build of ``signoff-12``, from a checkout of ``52dc3ca`` (``9541bb7`` with
+the record of ``signoff-12``), with its own output folder, on 8 threads (90
+minutes, beside one-thread reports). Nothing was open, and the record check
+compared the run's figures with those that ``signoff-12`` wrote::
+
+  PASS  bench        17 of 17 items passed, 389 s
+  PASS  slack        36 of 36 items passed, 1276 s
+  PASS  gatesim      24 of 24 items passed, 3146 s
+  PASS  drc          3 of 3 items passed, 4656 s
+  PASS  mutants      2 of 2 items passed, 4809 s
+  PASS  clocks       22 of 22 items passed, 5405 s
+  PASS  sdc          24 of 24 items passed, 5407 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS pheasant_iser: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+Its figures equal those of ``signoff-12`` but the bench's run time.

@@ -16,57 +16,60 @@ thermal sensor macro, on a notched-L outline.
 Release 1.5 is a new layout, on the 1.2 floorplan, of the 1.4 function with the command port
 changed so that a flush of a QP whose target no longer answers is taken however many commands
 wait ahead of it, and so that a refused command is never overtaken by a later command of its QP.
-The 1.5 figures come from `make signoff` from a clean checkout of `e55f612` (run `signoff-11`);
-those of 1.4 come from `signoff-9` of `18076c8`
+The 1.5 figures come from `make signoff` from a clean checkout of `9541bb7` (run `signoff-12`),
+which lays out the 1.5 RTL of `e55f612` with a layout ECO round that removes the hold cells that
+the routed layout no longer needs; those of 1.4 come from `signoff-9` of `18076c8`
 (records in [runs/signoff.rst](runs/signoff.rst)). Flow figures name their run in
 [runs/runs.csv](runs/runs.csv). Timing is at SS (0.63 V, 100 C) and FF with 5% derates and 25 ps
 of setup uncertainty. Figures that rest on the SRAMs' typical-only model are estimates.
 
-| Target | Limit | 1.4 (`signoff-9`) | 1.5 (`signoff-11`) |
+| Target | Limit | 1.4 (`signoff-9`) | 1.5 (`signoff-12`) |
 |---|---|---|---|
 | Cells at synthesis | about 80,000 | 82,896 by the command's count at `TRACKER_DEPTH` = 26, 29,951 registers | 83,274 by the command's count, 30,106 registers |
-| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +18.4 ps, hold +7.8 ps, both modes, every corner | setup +19.0 ps, hold +8.9 ps, both modes, every corner |
-| Main clock, routed, flow extraction | as above | setup +18.5 ps at SS, hold +7.8 ps at FF | setup +20.8 ps at SS, hold +8.9 ps at FF |
+| Main clock, routed, sign-off extraction | 833 ps at SS, hold at SS, TT and FF | setup +18.4 ps, hold +7.8 ps, both modes, every corner | setup +22.3 ps, hold +8.9 ps, both modes, every corner |
+| Main clock, routed, flow extraction | as above | setup +18.5 ps at SS, hold +7.8 ps at FF | setup +23.3 ps at SS, hold +8.9 ps at FF |
 | Outline | 63% start utilization | unchanged; 63.7% at the floorplan with scan flops | unchanged |
 | Sensor centre to placement datapath centroid | 30 um | 13.9 um | 12.1 um |
-| SLVT share | 28% of cells | 3.9% (4,024 of 102,379) | 5.1% (5,420 of 105,513) |
+| SLVT share | 28% of cells | 3.9% (4,024 of 102,379) | 5.3% (5,390 of 101,893) |
 | Throughput | 307 Gb/s | 307.32 Gb/s | 307.32 Gb/s |
 | Transport beat to AXI4 write address | 12 cycles | 9 cycles (10 for a page-crossing packet's second AW) | 9 cycles |
 | Bench runs | all pass | 12 of 12 | 12 of 12 |
 | Coverage | 90% lines and branches | 99.35% lines, 98.13% branches | 99.79% lines, 98.85% branches |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30 and 18 of 20 (survivors 27, 93 and 108) | 29 of 30 and 19 of 20 (survivors 27 and 109, see below) |
 | Router DRC markers | none | 0 | 0 |
-| Static IR drop | 3% VDD and VSS, 2% VDDA | 1.62% VDD, 2.31% VSS, 0.59% VDDA | 1.64% VDD, 2.35% VSS, 0.58% VDDA |
+| Static IR drop | 3% VDD and VSS, 2% VDDA | 1.62% VDD, 2.31% VSS, 0.59% VDDA | 1.62% VDD, 2.44% VSS, 0.58% VDDA |
 | DRC deck, LVS | kit deck, stock classes only | both pass | both pass |
-| Port-register clock | within 5% of the period of the port registers' mean | 26.1, 21.8, 21.2 ps at SS, TT, FF (limit 41.65 ps) | 28.6, 25.6, 23.9 ps at SS, TT, FF |
-| Register clock-pin slew | 60 ps at TT | 29.9 ps | 30.6 ps |
+| Port-register clock | within 5% of the period of the port registers' mean | 26.1, 21.8, 21.2 ps at SS, TT, FF (limit 41.65 ps) | 29.1, 26.0, 24.2 ps at SS, TT, FF |
+| Register clock-pin slew | 60 ps at TT | 29.9 ps | 30.4 ps |
 | RTL against the layout's netlist | equal | the command's rtl and equiv checks pass; equiv-final EQUIVALENT | the command's rtl and equiv checks pass; equiv-final EQUIVALENT |
 
 The releases' own targets, set for 1.2 and kept since:
 
-| Figure, whole sign-off run | target | 1.3 (`signoff-8`) | 1.4 (`signoff-9`) | 1.5 (`signoff-11`) |
+| Figure, whole sign-off run | target | 1.3 (`signoff-8`) | 1.4 (`signoff-9`) | 1.5 (`signoff-12`) |
 |---|---|---|---|---|
-| Power on the workload, TT | at most 160 mW | 101.0 mW | 101.7 mW | 102.3 mW |
-| Cells in the layout, spare cells included | at most 107,000 | 105,237 | 102,379 (368 spare) | 105,513 (368 spare) |
-| Hold-repair cells | at most 8,000 | 7,174 | 5,861 | **8,094, missed** |
-| Cell area | at most 19,500 um2 | 18,514 um2 | 18,295 um2 | 18,627 um2 |
-| Setup WNS at SS | at least +10 ps | +30.9 ps | +18.4 ps | +19.0 ps |
+| Power on the workload, TT | at most 160 mW | 101.0 mW | 101.7 mW | 102.2 mW |
+| Cells in the layout, spare cells included | at most 107,000 | 105,237 | 102,379 (368 spare) | 101,893 (368 spare) |
+| Hold-repair cells | at most 8,000 | 7,174 | 5,861 | 4,474 |
+| Cell area | at most 19,500 um2 | 18,514 um2 | 18,295 um2 | 18,350 um2 |
+| Setup WNS at SS | at least +10 ps | +30.9 ps | +18.4 ps | +22.3 ps |
 | Hold WNS at FF | at least +3 ps | +8.8 ps | +7.8 ps | +8.9 ps |
 
 The power figure includes the limits' fixed macro figures (44.3 mW). The hold-repair count is
-`flow/hold_classes.py` on the routed netlist. Every limit holds for 1.5, and so does every
-release target but the hold-repair cells, 94 over: the SRAM inputs take 1,005 of them against 313
-in the 1.5 layout before the fence (see the weaknesses).
+`flow/hold_classes.py` on the routed netlist. Every limit and every release target holds for 1.5.
+The first layout of the 1.5 RTL (`e55f612`, run `signoff-11`) held 8,094 hold-repair cells, 94 over
+the target; the layout's ECO stage now starts with a round that removes the hold cells that the
+routed layout no longer needs (see the notes below).
 
 ## Status
 
-Release 1.5, commit `e55f612`, is **signed off**: `make signoff` from a clean checkout of that
+Release 1.5, commit `9541bb7`, is **signed off**: `make signoff` from a clean checkout of that
 commit beside the locked limits gave SIGNOFF PASS with its figures recorded and passed all 8 own
-steps (run `signoff-11`), and the release run on that build, `signoff run --release`, gave
-SIGNOFF PASS with nothing open and the record matched (run `release-1.5`). The hand-off views are rebuilt from the
-`signoff-11` layout and pass their checks (run `views-7`). Every lock limit holds. One of the releases' own
-targets is missed: the layout holds 8,094 hold-repair cells against 8,000. Commits after
-`e55f612` add documents and records only.
+steps (run `signoff-12`), and the release run on that build, `signoff run --release`, gave
+SIGNOFF PASS with nothing open and the record matched (run `release-1.5b`). The hand-off views
+are rebuilt from the `signoff-12` layout and pass their checks (run `views-8`). Every lock limit
+and every one of the releases' own targets holds. The RTL is that of `e55f612`, whose first
+layout (`signoff-11`, `release-1.5`) missed the hold-cell target; `9541bb7` changes only the
+layout's ECO stage. Commits after `9541bb7` add documents and records only.
 
 Releases and the commits that build them:
 
@@ -77,7 +80,7 @@ Releases and the commits that build them:
 | 1.2 | `6776fe1` | new layout of the 1.1 function, with SRAM clock gating and spare cells | `signoff-6`, `release-1.2` |
 | 1.3 | `8224d43` | functional ECO on the 1.2 layout for the two response faults | `signoff-8`, `release-1.3` |
 | 1.4 | `18076c8` | new layout of the 1.3 function with the short last beat, the flush and the AXI4 reset mended | `signoff-9`, `release-1.4` |
-| 1.5 | `e55f612` | new layout of the 1.4 function with the command port taking every descriptor's first beat, refusing one that finds no slot, and fencing the port after a refusal | `signoff-11`, `release-1.5` |
+| 1.5 | `9541bb7` | new layout of the 1.4 function with the command port taking every descriptor's first beat, refusing one that finds no slot, and fencing the port after a refusal (RTL of `e55f612`, whose first layout missed the hold-cell target) | `signoff-12`, `release-1.5b` |
 
 The 1.3 ECO's scripts and configuration stay in `eco/` and `flow/eco_*`, outside the build and
 CI. They run at commit `8224d43`, where `rtl/` held the 1.2 RTL and `eco/rtl.patch` the 1.3
@@ -117,10 +120,15 @@ What changes in release 1.5, on top of 1.4:
   (`bench-1.5-fence`). `case_fence_independent_flush` checks that a flush of the fenced QP with
   another handle leaves the fence set. The existing refusal cases now expect `ST_FENCED` behind a
   refusal. Other runs, the mutant draw settings and the coverage goals are unchanged.
-- **Layout.** A new layout of the 1.2 floorplan with the 1.4 flow, except that ECO round 2 puts
-  a delay cell in front of every register pin under 4 ps of hold, since paths from input ports
-  have no launching register to swap (trial runs in [runs/layout_1_5.rst](runs/layout_1_5.rst),
-  section "With the refusal fence" for this layout).
+- **Layout.** A new layout of the 1.2 floorplan with the 1.4 flow and three changes to its ECO
+  stage on the routed database. A new first round removes hold cells one at a time where the
+  route stage's extraction shows them needless: 4,832 of the 7,809 that routing left, which brings
+  the layout from 8,094 hold cells to 4,474 and from 105,513 cells to 101,893 (runs `signoff-11`,
+  `trial-17b`, `signoff-12`). Round 2 puts a
+  delay cell in front of every register pin under 4 ps of hold, since paths from input ports have
+  no launching register to swap, and takes back a threshold swap that leaves setup under 15 ps
+  instead of 10. Trial runs are in [runs/layout_1_5.rst](runs/layout_1_5.rst), sections "With the
+  refusal fence" and "Hold cells after routing".
 
 Earlier releases: 1.4 mended the short last beat, made descriptors wait in slots with the flush
 cancelling its QP's commands, and cleared the AXI4 valids at the first edge of reset; 1.3 added
@@ -131,11 +139,14 @@ registers, stitched the chains along the tree and placed 16 spare-cell clusters 
 
 Other notes:
 
-- The layout's own ECO on the routed database runs in two rounds. Round 1 repairs setup to 16 ps,
-  hold with 1 ps of margin and the design rules on global-route wires. Round 2 reads round 1's
-  extraction with the typical corner loaded, repairs the design rules, puts one delay cell in
-  front of each register pin under 4 ps of hold, and mends the last misses by threshold swaps,
-  which move no wire.
+- The layout's own ECO on the routed database runs in three rounds, each in a session of its own
+  that reroutes only the nets it touched and extracts again. Round 0 removes a hold cell where,
+  with its loads moved onto its input net, the paths through that net's driver keep 8 ps of hold
+  at SS and FF and 30 ps of setup at SS (`make hold-probe` counts the candidates). Round 1
+  repairs setup to 16 ps, hold with 1 ps of margin and the design rules on the new extraction.
+  Round 2 reads round 1's extraction with the typical corner loaded, repairs the design rules,
+  puts one delay cell in front of each register pin under 4 ps of hold, and mends the last misses
+  by threshold swaps, which move no wire.
 - CI runs the command's function checks, the whole flow through detailed routing with its own
   checks, and the equivalence of the routed netlist with the RTL.
   Its clean-clone run of `550d970` (the release commit with the later documents and records),
@@ -146,25 +157,28 @@ Other notes:
 
 Weaknesses that the runs and the work found:
 
-- Six SRAM clock pins read 63.4 to 86.0 ps of slew at TT on the flow's extraction (the SRAM
-  clock-slew script on the layout of `signoff-11`, run `sram-slew-1.5b`), all TC macros (banks 0
-  to 5), whose gates stand
+- Six SRAM clock pins read 63.4 to 95.5 ps of slew at TT on the flow's extraction (the SRAM
+  clock-slew script on the layout of `signoff-12`, run `sram-slew-1.5c`), all TC macros: banks 0
+  to 3 at 89.9 to 95.5 ps and banks 4 and 5 at 66.8 and 63.4 ps. Their gates stand
   up to 85 um from their pins because the TC pairs face 6 um gaps without rows. Sign-off's slew
   limit of 60 ps covers the registers' clock pins, and the macros' Liberty is characterized up to
   227 ps, but the plan aimed at 60 ps for every SRAM pin. The ECO stage's SLVT swap of the gates
-  of TC banks 4 and 5 is taken back where it cost setup, which leaves those two over 60 ps. A
+  of TC banks 0 to 3 is taken back, since it left their write-data paths under 15 ps of setup,
+  and banks 4 and 5 got no swap; the first 1.5 layout read 63.4 to 86.0 ps on banks 0 to 5. A
   trial with ICGx8DC gates in 1.2 (run `exp-icg8`) left 4 pins over 60 ps, so the wire from the
   gate sets the slew. A driver near the pin (rows in the gaps) or a wider wire is left for a later
   layout.
-- The layout holds 8,094 hold-repair cells, 94 over the releases' target of 8,000 (`signoff-11`).
-  The SRAM inputs take 1,005 of them, 942 on the four `stage_buf` macros and 125 on TC banks 4
-  to 7, whose clock pins arrive -10 to +50 ps on the register mean at FF where the SRAM feed aims
-  at -35 ps; the 1.5 layout before the fence had 313 there and 7,790 in all. Feeding those groups
-  from other tree buffers found none earlier (`cts-16c`, `cts-16d`), and sparser repeaters brought
-  them earlier but put more hold cells on the registers that the SRAMs' read data reach
-  (`cts-16f`). The count moves by about a thousand from one new layout to the next with the clock
-  tree (8,815 on the first 1.5 RTL, `trial-15a`).
-- Setup closes at +19.0 ps, 14 ps below 1.2's: the 1.3 RTL on a new layout already read +12.8 ps
+- The hold-cell count rests on the ECO stage's round 0, not on the clock tree: the stage_buf and
+  far TC SRAM clocks still arrive -10 to +50 ps on the register mean at FF where the SRAM feed
+  aims at -35 ps (`trial-16b`), and their inputs take 679 hold cells. Round 0 judges each removal
+  on the route stage's extraction with the moved loads unwired, which is not safe on its own: the
+  new extraction read -10.9 ps of hold at FF on two `stage_buf` write-data pins, and rounds 1 and
+  2 mended it with 1,495 hold buffers and two delay cells (`trial-17b`). Round 1's repair still
+  pads ends that meet hold narrowly, so the count could fall further; we did not try its options
+  that keep nothing in hand, since round 2 mends only pins under 4 ps, one delay cell each.
+  Round 0 chooses on the functional mode alone and keeps every hold cell on a scan-in chain;
+  sign-off reads hold +8.9 ps at FF in the shift mode too.
+- Setup closes at +22.3 ps, 11 ps below 1.2's: the 1.3 RTL on a new layout already read +12.8 ps
   in the flow (run `trial-13n`), and we reach the target by the ECO stage's repair margin, not by
   a change in the RTL or the floorplan.
 - A response cut inside its tag beat reads ITT 0, which names tag 0. It is refused and counted in
@@ -212,9 +226,11 @@ Weaknesses that the runs and the work found:
   in 1.4's) reads the pending-invalidate hold of 2 cycles as 3. It lengthens the hold by one
   cycle, like 1.3's survivor 106, and by our reading refuses only packets that the region's
   invalid RS word refuses anyway; it has no better test.
-- The register-D class of hold cells holds 5,621 of the 8,094 and the ports 147; we have not
-  traced the first. In 1.2 the flow read one input-port register 12 ps more hold than sign-off
-  did (`hold-compare-1.2`); this was not repeated on 1.4.
+- The register-D class of hold cells holds 2,725 of the 4,474 and the ports 151; we have not
+  traced the first. On the `signoff-12` layout the flow's timer reads the worst 200 hold endpoints
+  at FF within -0.06 to +0.96 ps of sign-off and register D pins within 0.09 ps, but reads SRAM
+  inputs up to 1.07 ps more optimistically (`hold-compare-1.5`); in 1.2 it read one input-port
+  register 12 ps more hold than sign-off did (`hold-compare-1.2`).
 - A tag's generation wraps after 256 tasks of the tag (524,288 commands with round-robin tags), so
   a response that many tasks late passes the owner check. No test covers it.
 - While the next task of a tag is being registered, a late response of the tag's earlier task may
@@ -239,9 +255,9 @@ Weaknesses that the runs and the work found:
   of hold at FF and 40 ps of setup at SS. The flow keeps the pessimistic reading.
 - The protocol models predate the owner check, the response rules and the 1.4 and 1.5 command
   path, and were not run again (their checker is not installed on this machine).
-- The timing model reads the reset pins `rst_n` and `apb_presetn` up to 335 ps and 134 ps more
+- The timing model reads the reset pins `rst_n` and `apb_presetn` up to 344 ps and 134 ps more
   optimistically than the layout at SS, and lacks the layout's credit for shared clock paths, so
-  it reads ports up to 30 ps worse (run `views-7`). `rx_data[21]` and `rx_data[22]` stay listed
+  it reads ports up to 52 ps worse (run `views-8`, `scan_out[3]` at SS). `rx_data[21]` and `rx_data[22]` stay listed
   at 10 ps for their long port nets, though they agree within 0.2 ps on this layout. The
   exceptions the model leaves out reach no port.
 - The SRAMs and the sensor are outline-and-pin abstracts in the hand-off GDS, since the kit ships
