@@ -146,3 +146,4 @@ rst-bound-4,2026-12-25,9541bb7,report_checks -from rst_n and apb_presetn on the 
 sram-slew-1.5c,2026-12-25,9541bb7,"SRAM clock-slew script (make sram-clock-slew) on the layout of signoff-12 (flow extraction, TT)",,,,,,,,"6 of 32 SRAM clock pins over 60 ps: TC banks 0 to 3 at 89.9 to 95.5 ps, whose gates' SLVT swaps round 2 took back for setup, and banks 4 and 5 at 66.8 and 63.4 ps; the others 39.9 to 57.7 ps"
 hold-compare-1.5,2026-12-25,9541bb7,flow timer against sign-off on the signoff-12 layout (make hold-compare),,,8.9,,,,,"worst 200 hold endpoints at FF: flow less sign-off -0.06 to +0.96 ps, both worst at 8.9 ps; worst 100 SRAM inputs -0.12 to +1.07 ps (stage_buf bank 2 write data, flow optimistic); worst 100 register D pins within 0.09 ps"
 release-1.5b,2026-12-25,52dc3ca,signoff run --release on the build of signoff-12,,,,,,,,"SIGNOFF PASS: 29 passed, record 17 of 17, nothing open; 90 minutes on 8 threads; figures equal to signoff-12"
+ci-793eb9f,2026-12-25,793eb9f,"CI (clean clone, empty home and environment)",,,,,,,,15 of 15 steps passed in 47 minutes alone with ECO round 0 in the flow; coverage 99.79% lines and 98.85% branches; mutants 29 of 30 and 19 of 20 (survivors 27 and 109)

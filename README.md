@@ -142,17 +142,18 @@ Other notes:
 - The layout's own ECO on the routed database runs in three rounds, each in a session of its own
   that reroutes only the nets it touched and extracts again. Round 0 removes a hold cell where,
   with its loads moved onto its input net, the paths through that net's driver keep 8 ps of hold
-  at SS and FF and 30 ps of setup at SS (`make hold-probe` counts the candidates). Round 1
+  at SS and FF and 30 ps of setup at SS (`make hold-probe` reads how much hold each hold cell of
+  the finished ECO stage leaves beyond its own delay). Round 1
   repairs setup to 16 ps, hold with 1 ps of margin and the design rules on the new extraction.
   Round 2 reads round 1's extraction with the typical corner loaded, repairs the design rules,
   puts one delay cell in front of each register pin under 4 ps of hold, and mends the last misses
   by threshold swaps, which move no wire.
 - CI runs the command's function checks, the whole flow through detailed routing with its own
   checks, and the equivalence of the routed netlist with the RTL.
-  Its clean-clone run of `550d970` (the release commit with the later documents and records),
-  with an empty home and environment, passed 15 of 15 steps in 44 minutes alone (run `ci-550d970`), with coverage at 99.79% of
-  lines and 98.85% of branches and mutants at 29 of 30 and 19 of 20. The commits after it change
-  documents and records only.
+  Its clean-clone run of `793eb9f` (the release commit with the later documents and records),
+  with an empty home and environment, passed 15 of 15 steps in 47 minutes alone (run
+  `ci-793eb9f`), ECO round 0 included, with coverage at 99.79% of lines and 98.85% of branches
+  and mutants at 29 of 30 and 19 of 20. The commits after it change the README only.
 - The level is flat, so no flat timing script across a hierarchy is needed.
 
 Weaknesses that the runs and the work found:
